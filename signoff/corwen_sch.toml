@@ -1,0 +1,41 @@
+# Corwen-SCH sign-off configuration
+include = "signoff/corwen_sch.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/corwen_sch.v"
+def = "build/pnr/5_final.def"
+gds = "build/pnr/5_final.gds"
+
+# Functional and scan-shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/corwen_sch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corwen_sch_shift.sdc"]
+
+# Macros, with models of the right ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
