@@ -1,0 +1,90 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the
+plan alone. A second set of cases was later raised against the plan by reading it and the requirements, without
+running anything. Each finding below was worked through against the plan, and the plan or the specification now
+carries its fix. The last column names the bench run (``+test=NAME`` in design.json) or the layout run that covers
+it. Where that run has not been made yet, the column says so.
+
+First review
+------------
+
+===== ========================================== ======== ============================================== ============================
+Case   Failing case                               Severity Fix                                            Covered by
+===== ========================================== ======== ============================================== ============================
+R1     Leaves 3, 5 and 12 of one group are the    high     A group that won the cycle before grants       ``rotation``
+       only eligible band-0 leaves. Port 1                 whichever registered leaf comes first after
+       pauses, and the stale pair (3, 5) gives             the leaf just granted, in circular order.
+       leaf 5 every grant.
+R2     Leaves 24 to 31 of tenant 3 depart at      high     The departure time of every in-flight          ``estimator``
+       cycles 1,100 to 1,107. Only average idle            departure of the same class (E1 to E8)
+       is forwarded, so the tenant's elapsed               replaces the stored last departure.
+       time is 254 instead of 43.
+R3     At line rate with 64-byte frames the       high     A departure whose words are all in flight      ``ahb``
+       tenant configuration bank is read every             skips its read. An access that has waited 16
+       cycle, and an AHB access waits as long as           cycles takes the bank, the report waits in
+       traffic lasts.                                      the intake queue and one grant is withheld.
+R4     Leaves 0, 16, 32 and 48 keep leaf bank 0   medium   A sweep visit that has waited 16 cycles takes  ``sweep``
+       busy, and overlimit leaf 64 is never                the bank, as in R3.
+       reactivated.
+R5     Leaf 100's sweep visit reads the word      medium   A sweep result for a class with a departure in ``sweep``
+       before a departure changes it, and sets             flight (E0 to E8) is dropped, and the
+       it underlimit after the estimator has               estimator's write wins a flag written by both
+       made it overlimit.                                  in one cycle.
+R6     Nine facing pairs of register files need   high     Macros stand in vertical columns on the west   floorplan runs at both ends
+       240.5 um, wider than the outline at any             and east edges, in facing pairs.               of ``LEAVES``
+       ``LEAVES``.
+R7     Four-band pickers in 32 groups need about  high     Each group finds its highest band first and    first synthesis, cells by
+       130,000 cells.                                      keeps one first-two finder.                    unit
+R8     With no traffic, the sweep reads every     high     The sweep runs only on banks with overlimit    idle and full-load power
+       bank and the pick registers load, 31 to             classes or due aging visits, and a group's     runs (not yet made)
+       43% of full-load clock power.                       pick registers are gated while it has no
+                                                           backlogged leaf.
+R9     The SRAM read stage is 27 to 39 ps short   medium   Read data is registered in the pin channel     placed timing at SS, and
+       at SS.                                              and the bank multiplexer takes the next        ``latency``
+                                                           stage. The departure path is 11 cycles.
+R10    A reset of ``clk`` alone strands queued    high     ``event_ready`` stays low through reset and    ``core_reset``
+       leaves and owed credits.                            initialization, and its rise restarts event
+                                                           reporting and credits.
+R11    The 24-bit time base wraps after 14.1 ms,  high     The sweep ages every word well within a        ``aging``
+       and a leaf that rests past it reads a               quarter of the wrap, and an aged word's next
+       short elapsed time and falls overlimit.             departure takes idle as maxidle.
+R12    A one-domain reset loses the handshake's   high     A four-phase handshake that both resets        ``core_reset``,
+       phase, and a request taken before the               return to idle. The core takes no request      ``fabric_reset``
+       reset is performed after it.                        until it has seen the request low after its
+                                                           own reset.
+===== ========================================== ======== ============================================== ============================
+
+Second set of cases
+-------------------
+
+===== ========================================== ======== ============================================== ============================
+Case   Failing case                               Severity Outcome                                        Covered by
+===== ========================================== ======== ============================================== ============================
+S1     A report that still waits in the pipeline  high     Fixed. A report's backlogged bit goes from     ``backlog_race``
+       clears the backlogged flag after a newer            the report's input register to the flag with
+       event set it, and the leaf is never                 the delay of an event, and a set wins over a
+       served again.                                       clear at one edge.
+S2     Rotation over groups rather than leaves    high     Fixed. The band's pointer stays on a group     ``rotation``
+       gives leaf 0, alone in its group, half of           while it has an eligible leaf after the leaf
+       the grants against 64 leaves in the next            last granted there, so rotation runs over
+       group.                                              leaves.
+S3     An isolated band-0 frame is granted until  high     Open. A fix needs a frame count in the event   listed in signoff/pending
+       its report's result reaches the flags, so           and report formats, whose spare bits are
+       about 12 grants carry one frame and line            reserved, and a count of grants in flight
+       rate falls to about 433 Gb/s.                       per leaf. It waits for a decision on those
+                                                           formats.
+S4     With a grant-to-report delay above about   high     Fixed. A forced access takes a bank only       ``ahb``, ``sweep``
+       85 cycles, forced bank accesses fill the            while the intake queue has a free entry, and
+       four-entry intake queue and a report is             the source must report each departure within
+       lost.                                               64 cycles, from which the AHB bound follows.
+S5     After a reset of ``clk`` alone, the flag   high     Fixed. The initialization pass clears the      ``core_reset``
+       copies of band, may-borrow and port                 configuration words too, and ``event_ready``
+       return to 0 while the configuration words           waits for ``CTRL.enable``, which ``rst_n``
+       keep their values.                                  clears.
+S6     After a reset of ``hclk`` alone, the       high     Fixed. The AHB side starts a request only      ``fabric_reset``
+       acknowledge of an old access completes a            with the acknowledge low, and a core access
+       new one.                                            whose request fell first is finished without
+                                                           an acknowledge.
+===== ========================================== ======== ============================================== ============================
