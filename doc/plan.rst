@@ -1,0 +1,173 @@
+Corwen-SCH design plan
+======================
+
+Corwen-SCH shares each of four 200 Gb/s egress ports among 256 tenants and ``LEAVES`` leaf classes by class-based
+link sharing. It issues one grant per cycle of a 1.19 GHz core clock, which is the rate of 64-byte frames (672 bits
+on the wire each) at 800 Gb/s. It is one flat ASAP7 level, ``corwen_sch``, with 27 SRAM macros. What is seen at its
+ports and registers is given in the interface specification. This page gives the units, the pipeline, the memories,
+the clocks and resets, the floorplan, and the budgets that the layout is held to.
+
+Units
+-----
+
+=================================== ==========================================================================
+Unit                                 Work
+=================================== ==========================================================================
+event intake                         registers backlog events and departure reports at their edges. A
+                                     report's backlogged bit goes to the flag at once. A report of length 0
+                                     goes no further.
+leaf, tenant and port estimators     one pipeline per level, all three run on each departure (see Pipeline)
+status                               leaf flags (backlogged, underlimit, band, may-borrow), tenant flags
+                                     (underlimit, may-borrow, port) and port flags (underlimit, paused)
+eligibility                          the rule of the interface specification, evaluated for every leaf in
+                                     every cycle
+selector                             strict priority over four bands, round-robin over the leaves of a band
+reactivation sweep                   rechecks overlimit classes through idle read ports, and ages old words
+configuration and counters           AHB-Lite slave on ``hclk``, crossing to ``clk``, registers, counters and
+                                     the time base
+=================================== ==========================================================================
+
+Pipeline
+--------
+
+A departure report is counted in clock edges from its input register (E0).
+
+====== ==============================================================================================
+Edge    Work ending at the edge
+====== ==============================================================================================
+E1      bank decode, read addresses to the leaf and tenant state and configuration banks
+E2      SRAM read (218 ps clock to output, 240 ps with the 10% derate), into a register in the
+        macro's pin channel
+E3      bank multiplexer and the wire to the estimators
+E4      elapsed time, first half of the 14 x 24 bit multiply
+E5      product, idle time, shift by the weight
+E6      average idle recursion with its clamps, through the forwarding multiplexer
+E7      underlimit decision, undertime, write-back word
+E8      SRAM write, status bus registered near the status flags
+E9      status flags written
+E10     eligibility and the per-group pick registered
+E11     group stage, grant register at the pins
+====== ==============================================================================================
+
+The estimator result of a report thus reaches the grants 11 cycles after the report, against the requirements'
+limit of 12. A class that departs again while an earlier departure is in flight reads the newest state through
+forwarding: the recursion takes its own result of the cycle before, results in E6 to E8 replace the SRAM word, and the
+departure time of each in-flight departure of the same class (E1 to E8) replaces the stored last departure. A
+departure whose words are all in flight skips its SRAM read, which leaves the read port to the sweep and to AHB.
+
+The single-cycle loops of the block are the recursion, the credit counter and the selector's round-robin pointers.
+
+Selector
+~~~~~~~~
+
+The leaves form ``LEAVES/64`` groups of 64. Each group registers its highest band with an eligible leaf, the first
+eligible leaf of that band from the start of the group, and the first two eligible leaves after the group's pointer.
+The group stage takes the highest registered band, stays on the band's current group while that group has an eligible
+leaf after the leaf last granted there, and otherwise moves on to the next group with an eligible leaf in that band.
+This makes the rotation run over leaves, not groups. A group that won the cycle before grants whichever registered leaf
+comes first after the leaf just granted, so that rotation stays right after eligibility changes. One first-two finder
+per group, rather than one per band, keeps the selector within the cell budget.
+
+Memories
+--------
+
+================================== ========================= ====== ======= ===================================
+Contents                            Macro                     Count  Words   Bank select
+================================== ========================= ====== ======= ===================================
+leaf average idle, last, undertime  ``fakeregfile_128x64``    16     2,048   leaf[3:0]
+leaf rate, bounds, band, borrow     ``fakeram_256x64``        8      2,048   leaf[2:0]
+tenant average idle, last,          ``fakeregfile_128x64``    2      256     tenant[0]
+undertime
+tenant rate, bounds, port, borrow   ``fakeram_256x64``        1      256     ..
+================================== ========================= ====== ======= ===================================
+
+Port state and configuration are flops. Each macro stands behind a wrapper (``sch_rf_128x64``, ``sch_sp_256x64``)
+with a behavioural model of its own, because the kit's register-file model has other ports than its views. The
+register file's write mask is tied high.
+
+The estimators normally leave a bank idle for an AHB access or a sweep visit. A bank can be busy in every cycle at full
+load, so an access or visit that has waited 16 cycles takes the bank, provided that the four-entry intake queue has a
+free entry. The report that needed the bank then waits in the queue, and the selector withholds one grant for each
+such cycle, so that a gap reaches the report stream and the queue drains. With the source's 64-cycle report bound, a
+full queue frees an entry within about 64 + 12 cycles, and an AHB access that needs the core ends within about
+(16 + 76 + 10) x 0.84 ns = 86 ns of core time, plus two synchronizer delays each way, under the stated 64 cycles of
+``hclk`` (160 ns).
+
+After ``rst_n`` an initialization pass writes every state and configuration word (256 cycles).
+
+Time base and aging
+~~~~~~~~~~~~~~~~~~~
+
+The time base is 24 bits of core cycles, so it wraps every 2^24 x 0.84 ns = 14.1 ms. The sweep visits every state word
+at least every 2^21 cycles (1.76 ms), half of a quarter of the wrap, and marks a word whose last departure is older
+than 2^22 cycles (3.52 ms) as aged.
+
+Clocks, resets and test
+-----------------------
+
+========== ========== ============= ============================================
+Clock       Period     Mode          Source
+========== ========== ============= ============================================
+``clk``     840 ps     func          north edge, centre
+``hclk``    2.5 ns     func          west edge, asynchronous to ``clk``
+both        10 ns      shift         the same ports, ``scan_en`` = 1
+========== ========== ============= ============================================
+
+Both resets are asserted asynchronously and released through two-flop synchronizers in their own domain. Every other
+flop has a synchronous reset, because the kit's scan flops have none, or no reset where its value does not matter
+(the synchronizers' own flops). The crossing between ``hclk`` and ``clk`` is a four-phase request and acknowledge
+handshake through two-flop synchronizers, with address and data held stable while the request is high. It is bounded
+in the constraints by a maximum delay of one ``clk`` period, not cut.
+
+Clock gates (``ICGx1`` behind the wrapper ``sch_clock_gate``, test enable on ``scan_en``) sit on the status flag
+groups, the estimator pipelines, the group pick registers and the counters. Large groups are gated close to the root,
+because standard-cell idle power must stay within 15% of full load.
+
+Full scan: every flop but the reset synchronizers' is swapped for an ``SDFH`` scan flop after the floorplan and
+stitched by location after global placement, in 16 chains (chain 0 on ``hclk``, 1 to 15 on ``clk``). No chain ends on
+a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the long edge north. Its size comes from the measured cell area at 56% of the area
+that macros and halos leave free, and is fixed at RTL freeze. The macros' pins lie on one vertical edge in M4, so the
+macros stand in vertical columns in R0 and MY pairs that face a shared pin channel. The channel holds the read-data
+registers, the sweep compare and the hold buffers of the macro inputs.
+
+================================ ==============================================================================
+Side                              Contents
+================================ ==============================================================================
+west                              the 16 leaf-state register files in four columns of four (two facing pairs),
+                                  next to the sweep and the status logic in the centre. AHB, ``pause``,
+                                  ``hclk`` and the resets
+north                             backlog events, ``clk`` at the centre, grants
+centre                            status flags, selector, estimators, sweep control
+east                              the 9 configuration macros and the 2 tenant-state register files, three
+                                  single-port macros or four register files high, with a gap at the north-east
+                                  corner for the departure pins and intake
+south                             scan ports, at the corners
+================================ ==============================================================================
+
+Power uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh with the block's pins on M9. Signals route on M2
+to M7, so that a later metal-only change touches only V1 and above.
+
+Budgets
+-------
+
+================================ ==============================================================================
+Item                              Budget
+================================ ==============================================================================
+recursion loop                    about 520 ps of logic against about 690 ps left of 840 ps after 25 ps of
+                                  setup uncertainty, 5% OCV and the flop
+SRAM read stage                   240 ps derated clock to output into the pin-channel register, then a full
+                                  cycle for the bank multiplexer and the wire
+clock tree                        insertion at most 380 ps, skew at most 60 ps
+cells                             about 80,000 placed at ``LEAVES`` = 2,048
+Vt                                LVT and RVT, SLVT only on critical paths, at most 32% of cells
+IR drop                           static drop at most 3% per rail at the block's M9 pins, with the SRAMs at
+                                  1.5 mW (register file) and 1.0 mW (single port). The block is one level, so
+                                  the chip's grid above its pins must hold its own share apart
+idle power                        standard-cell idle power at most 15% of full load
+spare cells                       about 1.5% of cell area. Each stepping-B change takes at most 30 spare gates
+================================ ==============================================================================
