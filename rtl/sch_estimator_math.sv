@@ -1,0 +1,175 @@
+// Estimator arithmetic, stages E3 to E7
+
+module sch_estimator_math #(
+  parameter int ID_BITS = 11
+) (
+  input  logic               clk,
+  input  logic               scan_en,
+  input  logic [2:0]         weight,
+
+  // Stage occupancy and class of each stage
+  input  logic               e3_valid,
+  input  logic               e4_valid,
+  input  logic               e5_valid,
+  input  logic               e6_valid,
+  input  logic [ID_BITS-1:0] e3_id,
+  input  logic [ID_BITS-1:0] e4_id,
+  input  logic [ID_BITS-1:0] e5_id,
+  input  logic [ID_BITS-1:0] e6_id,
+  input  logic [23:0]        e3_time,
+  input  logic [23:0]        e6_time,
+
+  // Departure and class words at E3
+  input  logic [13:0]        e3_length,
+  input  logic [14:0]        e3_avgidle,
+  input  logic [23:0]        e3_last,
+  input  logic               e3_aged,
+  input  logic [23:0]        e3_invrate,
+  input  logic [14:0]        e3_minidle,
+  input  logic [14:0]        e3_maxidle,
+
+  // Results
+  output logic [14:0]        e6_avgidle,
+  output logic [14:0]        e7_avgidle,
+  output logic [23:0]        e7_undertime,
+  output logic               e7_under
+);
+
+  localparam int SUM_BITS = 26;
+
+  logic gated_clk;
+
+  logic [23:0]         e4_elapsed;
+  logic [13:0]         e4_product_low;
+  logic [25:0]         e4_product_high;
+  logic                e4_aged;
+  logic [14:0]         e4_avgidle;
+  logic [14:0]         e4_minidle;
+  logic [14:0]         e4_maxidle;
+
+  logic [23:0]         e5_idle;
+  logic [SUM_BITS-1:0] e5_bound_high;
+  logic [SUM_BITS-1:0] e5_bound_low;
+  logic [14:0]         e5_clamp_high;
+  logic [14:0]         e5_minidle;
+  logic [2:0]          e5_weight;
+  logic [14:0]         e5_avgidle;
+
+  logic [13:0]         e3_product_low;
+  logic [14:0]         e3_avgidle_fwd;
+  logic [14:0]         e4_avgidle_fwd;
+  logic [26:0]         e4_tx;
+  logic [27:0]         e4_difference;
+  logic [23:0]         e4_idle_saturated;
+  logic [23:0]         e4_idle;
+  logic [15:0]         e4_maxidle_plus;
+  logic [SUM_BITS-1:0] e4_bound_high;
+  logic [SUM_BITS-1:0] e4_bound_low;
+  logic [14:0]         e4_clamp_high;
+
+  logic [14:0]         e5_previous;
+  logic [SUM_BITS-1:0] e5_previous_wide;
+  logic [SUM_BITS-1:0] e5_sum;
+  logic [14:0]         e5_quotient;
+  logic                e5_over;
+  logic                e5_below;
+  logic [14:0]         e5_result;
+
+  logic                e6_under;
+  logic [23:0]         e6_undertime;
+
+  // Gate the arithmetic while no departure is in flight
+  sch_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (e3_valid | e4_valid | e5_valid | e6_valid),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Take the newest average idle from E6
+  assign e3_avgidle_fwd = (e6_valid && e6_id == e3_id) ? e6_avgidle : e3_avgidle;
+
+  // Elapsed time and partial products
+  assign e3_product_low = 14'((26'(e3_length) * 26'(e3_invrate[11:0])) >> 12);
+
+  always_ff @(posedge gated_clk) begin
+    e4_elapsed      <= e3_time - e3_last;
+    e4_product_low  <= e3_product_low;
+    e4_product_high <= e3_length * e3_invrate[23:12];
+    e4_aged         <= e3_aged;
+    e4_avgidle      <= e3_avgidle_fwd;
+    e4_minidle      <= e3_minidle;
+    e4_maxidle      <= e3_maxidle;
+  end
+
+  // Transmit time and idle time
+  assign e4_tx         = {1'b0, e4_product_high} + {13'd0, e4_product_low};
+  assign e4_difference = {4'd0, e4_elapsed} - {1'b0, e4_tx};
+
+  // Saturate idle to 24 bits. Any idle beyond that range clamps to the same bound, so the result is unchanged.
+  always_comb begin
+    if (!e4_difference[27] && e4_difference[26:23] != 4'd0) begin
+      e4_idle_saturated = 24'h7f_ffff;
+    end else if (e4_difference[27] && e4_difference[26:23] != 4'hf) begin
+      e4_idle_saturated = 24'h80_0000;
+    end else begin
+      e4_idle_saturated = e4_difference[23:0];
+    end
+  end
+
+  assign e4_idle = e4_aged ? {{9{e4_maxidle[14]}}, e4_maxidle} : e4_idle_saturated;
+
+  // Clamp bounds scaled by the weight
+  assign e4_maxidle_plus = {e4_maxidle[14], e4_maxidle} + 16'd1;
+  assign e4_bound_high   = {{(SUM_BITS-16){e4_maxidle_plus[15]}}, e4_maxidle_plus} << weight;
+  assign e4_bound_low    = {{(SUM_BITS-15){e4_minidle[14]}}, e4_minidle} << weight;
+  assign e4_clamp_high   = ($signed(e4_maxidle) < $signed(e4_minidle)) ? e4_minidle : e4_maxidle;
+  assign e4_avgidle_fwd  = (e6_valid && e6_id == e4_id) ? e6_avgidle : e4_avgidle;
+
+  always_ff @(posedge gated_clk) begin
+    e5_idle       <= e4_idle;
+    e5_bound_high <= e4_bound_high;
+    e5_bound_low  <= e4_bound_low;
+    e5_clamp_high <= e4_clamp_high;
+    e5_minidle    <= e4_minidle;
+    e5_weight     <= weight;
+    e5_avgidle    <= e4_avgidle_fwd;
+  end
+
+  // Recursion, with the result of the cycle before for the same class
+  assign e5_previous      = (e6_valid && e6_id == e5_id) ? e6_avgidle : e5_avgidle;
+  assign e5_previous_wide = {{(SUM_BITS-15){e5_previous[14]}}, e5_previous};
+
+  // Compute avgidle * (2^w - 1) + idle, then divide by 2^w
+  assign e5_sum      = (e5_previous_wide << e5_weight) - e5_previous_wide + {{(SUM_BITS-24){e5_idle[23]}}, e5_idle};
+  assign e5_quotient = 15'($signed(e5_sum) >>> e5_weight);
+
+  // Compare before the shift to keep the loop short
+  assign e5_over  = $signed(e5_sum) >= $signed(e5_bound_high);
+  assign e5_below = $signed(e5_sum) < $signed(e5_bound_low);
+
+  always_comb begin
+    if (e5_over) begin
+      e5_result = e5_clamp_high;
+    end else if (e5_below) begin
+      e5_result = e5_minidle;
+    end else begin
+      e5_result = e5_quotient;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    e6_avgidle <= e5_result;
+  end
+
+  // Underlimit decision and undertime
+  assign e6_under     = !e6_avgidle[14];
+  assign e6_undertime = e6_under ? e6_time : e6_time - {{9{e6_avgidle[14]}}, e6_avgidle};
+
+  always_ff @(posedge gated_clk) begin
+    e7_avgidle   <= e6_avgidle;
+    e7_undertime <= e6_undertime;
+    e7_under     <= e6_under;
+  end
+
+endmodule
