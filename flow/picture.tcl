@@ -1,0 +1,23 @@
+# Layout picture
+
+source [file join [file dirname [info script]] settings.tcl]
+set def_file [setting_from_env PICTURE_DEF $pnr_dir/2_place.def]
+set image_file [file normalize [setting_from_env PICTURE_FILE $repo_dir/runs/corwen_sch_placed.png]]
+
+# Read the placed design
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor $threshold_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+}
+read_def $def_file
+
+# Draw cells and macros without the power grid
+set hidden {}
+foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins} {
+    lappend hidden -display_option [list $control false]
+}
+puts "Picture: writing $image_file"
+save_image -width 640 {*}$hidden $image_file

@@ -1,0 +1,88 @@
+# Layout settings
+
+# Design and inputs
+set design corwen_sch
+set repo_dir [file dirname [file dirname [file normalize [info script]]]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set netlist_file [setting_from_env NETLIST $repo_dir/build/synth/corwen_sch.v]
+set sdc_file [setting_from_env SDC_FILE $repo_dir/constraints/corwen_sch_func.sdc]
+set pnr_dir [setting_from_env PNR_DIR $repo_dir/build/pnr]
+set thread_count [setting_from_env THREADS 4]
+
+# Libraries
+set threshold_flavors {R L SL}
+set macro_masters {fakeregfile_128x64 fakeram_256x64}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* HB*}
+
+# Timing
+set ocv_derate 0.05
+set macro_ocv_derate 0.10
+
+# Floorplan
+set utilization_target 0.56
+set utilization_tolerance 0.02
+set aspect_ratio 1.5
+set die_grid 0.54
+set core_margin 2.16
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+set pin_channel 8.0
+set channel_max_density 60
+set tap_distance 25
+
+# Pin edges, in order of matching
+set pin_edges {
+    clk          north
+    event_*      north
+    grant_*      north
+    depart_*     east
+    rst_n        west
+    hresetn      west
+    hclk         west
+    pause*       west
+    h*           west
+    scan_*       south
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# At M8 offsets of 2.0 and 3.5 um the generator dropped every VDD stack from M5, so 10.0 is used
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 10.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
+set macro_grid_halo 0.54
+set upper_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chain_count 16
+set scan_hclk_chain 0
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_no_twin {DFFASRHQNx1}
+set synchronizer_pattern {u_sync}
+
+# Placement
+set place_density 0.62
+set spare_fraction 0.015
+set spare_cells {NAND2x1 NOR2x1 XOR2x1 INVx1 AO22x1 SDFHx1}
+set spare_tie TIELOx1
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
