@@ -12,7 +12,6 @@ module sch_estimator_math #(
   input  logic               e4_valid,
   input  logic               e5_valid,
   input  logic               e6_valid,
-  input  logic [ID_BITS-1:0] e3_id,
   input  logic [ID_BITS-1:0] e4_id,
   input  logic [ID_BITS-1:0] e5_id,
   input  logic [ID_BITS-1:0] e6_id,
@@ -56,7 +55,6 @@ module sch_estimator_math #(
   logic [14:0]         e5_avgidle;
 
   logic [13:0]         e3_product_low;
-  logic [14:0]         e3_avgidle_fwd;
   logic [14:0]         e4_avgidle_fwd;
   logic [26:0]         e4_tx;
   logic [27:0]         e4_difference;
@@ -86,9 +84,6 @@ module sch_estimator_math #(
     .gated_clk   (gated_clk)
   );
 
-  // Take the newest average idle from E6
-  assign e3_avgidle_fwd = (e6_valid && e6_id == e3_id) ? e6_avgidle : e3_avgidle;
-
   // Elapsed time and partial products
   assign e3_product_low = 14'((26'(e3_length) * 26'(e3_invrate[11:0])) >> 12);
 
@@ -97,7 +92,7 @@ module sch_estimator_math #(
     e4_product_low  <= e3_product_low;
     e4_product_high <= e3_length * e3_invrate[23:12];
     e4_aged         <= e3_aged;
-    e4_avgidle      <= e3_avgidle_fwd;
+    e4_avgidle      <= e3_avgidle;
     e4_minidle      <= e3_minidle;
     e4_maxidle      <= e3_maxidle;
   end

@@ -60,7 +60,6 @@ module estimator_math_tb;
     .e4_valid     (stage_valid[4]),
     .e5_valid     (stage_valid[5]),
     .e6_valid     (stage_valid[6]),
-    .e3_id        (e3_id),
     .e4_id        (stage_id[4]),
     .e5_id        (stage_id[5]),
     .e6_id        (stage_id[6]),
@@ -214,11 +213,13 @@ module estimator_math_tb;
       e3_minidle = 15'(model_minidle[id]);
       e3_maxidle = 15'(model_maxidle[id]);
 
-      // Read the stored word, with the newest E7 result and the newest last time in flight
+      // Read the stored word, with the newest E6 or E7 result and the newest last time in flight
       e3_avgidle = memory_avgidle[id];
       e3_last = memory_last[id];
       e3_aged = memory_aged[id];
-      if (stage_valid[7] && stage_id[7] == id) begin
+      if (stage_valid[6] && stage_id[6] == id) begin
+        e3_avgidle = e6_avgidle;
+      end else if (stage_valid[7] && stage_id[7] == id) begin
         e3_avgidle = e7_avgidle;
       end
       newest = 0;
