@@ -10,7 +10,7 @@ module sch_estimator #(
 
   // Candidate at E0
   input  logic             issue,
-  input  logic [10:0]      issue_leaf,
+  input  logic [ID_BITS-1:0] issue_id,
   output logic             state_hit,
   output logic             config_hit,
 
@@ -27,19 +27,16 @@ module sch_estimator #(
   input  logic [23:0]      memory_invrate,
   input  logic [14:0]      memory_minidle,
   input  logic [14:0]      memory_maxidle,
-  output logic             e2_config_hit,
 
   // Write-back word and status at E7 and E8
   output logic [14:0]      e7_avgidle,
   output logic [23:0]      e7_undertime,
-  output logic             e7_under,
   output logic             e8_under
 );
 
   logic gated_clk;
 
   logic [7:0][ID_BITS-1:0] stage_id;
-  logic [ID_BITS-1:0]      issue_id;
   logic [7:1]              issue_match;
   logic [23:0]             issue_last;
   logic                    issue_capture;
@@ -58,6 +55,8 @@ module sch_estimator #(
   logic                    e2_capture;
   logic [14:0]             e2_avgidle;
   logic                    e2_from_e6;
+  logic                    e2_config_hit;
+  logic                    e7_under;
 
   logic [14:0]             e3_avgidle;
   logic [14:0]             e3_avgidle_fwd;
@@ -68,8 +67,6 @@ module sch_estimator #(
   logic [14:0]             e3_maxidle;
 
   // Class of each stage
-  assign issue_id = issue_leaf[ID_LSB +: ID_BITS];
-
   always_comb begin
     stage_id[0] = issue_id;
     for (int k = 1; k <= 7; k++) begin

@@ -15,10 +15,11 @@ module sch_estimator_pipe (
   output logic [8:1]       stage_valid,
   output logic [8:1][10:0] stage_leaf,
   output logic [7:1][23:0] stage_time,
-  output logic [3:1][13:0] stage_length
+  output logic [13:0]      e3_length
 );
 
-  logic gated_clk;
+  logic             gated_clk;
+  logic [3:1][13:0] stage_length;
 
   // Occupancy runs on the free clock so that it drains
   always_ff @(posedge clk) begin
@@ -42,5 +43,7 @@ module sch_estimator_pipe (
     stage_time   <= {stage_time[6:1], issue_time};
     stage_length <= {stage_length[2:1], issue_length};
   end
+
+  assign e3_length = stage_length[3];
 
 endmodule

@@ -12,7 +12,8 @@ module sch_estimator_port (
 
   // Port field of the tenant configuration at E2
   input  logic [1:0]       memory_port,
-  input  logic             e2_config_hit,
+  input  logic [7:0]       e2_tenant,
+  input  logic [7:0]       e3_tenant,
 
   // Port words held in registers
   input  logic [3:0][14:0] port_avgidle,
@@ -28,11 +29,12 @@ module sch_estimator_port (
   // Write-back word and status at E7 and E8
   output logic [14:0]      e7_avgidle,
   output logic [23:0]      e7_undertime,
-  output logic             e7_under,
   output logic             e8_under
 );
 
   logic [7:4]  e3_match;
+  logic        e2_config_hit;
+  logic        e7_under;
   logic [1:0]  e3_port;
   logic [14:0] e3_avgidle;
   logic [14:0] e6_avgidle;
@@ -40,6 +42,8 @@ module sch_estimator_port (
   logic        e3_aged;
 
   // Port of the departure, or of the same tenant one stage ahead
+  assign e2_config_hit = stage_valid[3] && e3_tenant == e2_tenant;
+
   always_ff @(posedge clk) begin
     if (!e2_config_hit) begin
       stage_port[3] <= memory_port;

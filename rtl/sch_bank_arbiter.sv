@@ -1,0 +1,88 @@
+// Bank port arbiter
+
+module sch_bank_arbiter #(
+  parameter int BANKS       = 27,
+  parameter int SWEEP_BANKS = 18
+) (
+  input  logic                         clk,
+  input  logic                         rst_sync_n,
+
+  // Estimator candidate and the banks that it reads
+  input  logic                         candidate_valid,
+  input  logic [BANKS-1:0]             candidate_need,
+  output logic                         issue,
+  output logic                         withhold,
+  output logic [BANKS-1:0]             estimator_grant,
+
+  // Core access
+  input  logic                         access_request,
+  input  logic [4:0]                   access_bank,
+  output logic                         access_grant,
+
+  // Sweep visits, and the bank of each sweep requester
+  input  logic [SWEEP_BANKS-1:0]       sweep_request,
+  input  logic [SWEEP_BANKS-1:0][4:0]  sweep_bank,
+  output logic [SWEEP_BANKS-1:0]       sweep_grant,
+
+  input  logic                         queue_free
+);
+
+  logic [4:0]                  access_wait;
+  logic [SWEEP_BANKS-1:0][4:0] sweep_wait;
+  logic                        access_forced;
+  logic [SWEEP_BANKS-1:0]      sweep_forced;
+  logic [BANKS-1:0]            forced_bank;
+  logic [BANKS-1:0]            access_bank_onehot;
+
+  assign access_bank_onehot = BANKS'(1) << access_bank;
+
+  // An access or visit that has waited 16 cycles takes the bank, while the queue can take the report
+  assign access_forced = access_request & access_wait[4] & queue_free;
+
+  always_comb begin
+    forced_bank = access_forced ? access_bank_onehot : '0;
+    for (int s = 0; s < SWEEP_BANKS; s++) begin
+      sweep_forced[s] = sweep_request[s] & sweep_wait[s][4] & queue_free;
+      if (sweep_forced[s]) begin
+        forced_bank = forced_bank | (BANKS'(1) << sweep_bank[s]);
+      end
+    end
+  end
+
+  // Estimator first, unless a forced access displaces it
+  assign withhold        = candidate_valid && (candidate_need & forced_bank) != '0;
+  assign issue           = candidate_valid & ~withhold;
+  assign estimator_grant = issue ? candidate_need : '0;
+
+  // Core access ahead of the sweep
+  assign access_grant = access_request && (estimator_grant & access_bank_onehot) == '0;
+
+  always_comb begin
+    for (int s = 0; s < SWEEP_BANKS; s++) begin
+      sweep_grant[s] = sweep_request[s] && !estimator_grant[sweep_bank[s]] &&
+                       !(access_grant && access_bank == sweep_bank[s]);
+    end
+  end
+
+  // Count waiting cycles up to 16
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      access_wait <= '0;
+      sweep_wait  <= '0;
+    end else begin
+      if (!access_request || access_grant) begin
+        access_wait <= '0;
+      end else if (!access_wait[4]) begin
+        access_wait <= access_wait + 5'd1;
+      end
+      for (int s = 0; s < SWEEP_BANKS; s++) begin
+        if (!sweep_request[s] || sweep_grant[s]) begin
+          sweep_wait[s] <= '0;
+        end else if (!sweep_wait[s][4]) begin
+          sweep_wait[s] <= sweep_wait[s] + 5'd1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,109 @@
+// Port configuration and state registers
+
+module sch_port_state (
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             enable,
+  input  logic [23:0]      now,
+
+  // Estimator write-back at E7
+  input  logic             write_valid,
+  input  logic [1:0]       write_port,
+  input  logic [14:0]      write_avgidle,
+  input  logic [23:0]      write_last,
+  input  logic [23:0]      write_undertime,
+
+  // Configuration word from the core access
+  input  logic             config_write,
+  input  logic [1:0]       config_port,
+  input  logic [26:0]      config_low_word,
+  input  logic [14:0]      config_minidle_word,
+  input  logic [14:0]      config_maxidle_word,
+
+  // Departures in flight, by port
+  input  logic [8:3]       stage_valid,
+  input  logic [8:3][1:0]  stage_port,
+
+  // Words for the estimator and for reads
+  output logic [3:0][63:0] config_data,
+  output logic [3:0][63:0] state_data,
+  output logic [3:0][14:0] port_avgidle,
+  output logic [3:0][23:0] port_last,
+  output logic [3:0]       port_aged,
+  output logic [3:0][23:0] port_invrate,
+  output logic [3:0][14:0] port_minidle,
+  output logic [3:0][14:0] port_maxidle,
+
+  // Ports whose undertime has passed
+  output logic [3:0]       react_port
+);
+
+  logic [3:0][26:0] config_low;
+  logic [3:0][14:0] config_minidle;
+  logic [3:0][14:0] config_maxidle;
+  logic [3:0][23:0] undertime;
+  logic [3:0]       in_flight;
+  logic [3:0]       passed;
+  logic [3:0]       old;
+
+  // Check every port in every cycle
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      in_flight[p] = 1'b0;
+      for (int k = 3; k <= 8; k++) begin
+        if (stage_valid[k] && stage_port[k] == 2'(p)) begin
+          in_flight[p] = 1'b1;
+        end
+      end
+      passed[p] = 24'(now - undertime[p]) < 24'h80_0000;
+      old[p]    = 24'(now - port_last[p]) >= 24'h40_0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      config_low     <= '0;
+      config_minidle <= '0;
+      config_maxidle <= '0;
+      port_avgidle   <= '0;
+      port_last      <= '0;
+      undertime      <= '0;
+      port_aged      <= '1;
+      react_port     <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        // Store a configuration word whole
+        if (config_write && config_port == 2'(p)) begin
+          config_low[p]     <= config_low_word;
+          config_minidle[p] <= config_minidle_word;
+          config_maxidle[p] <= config_maxidle_word;
+        end
+
+        // Write back a departure, else mark an old entry
+        if (write_valid && write_port == 2'(p)) begin
+          port_avgidle[p] <= write_avgidle;
+          port_last[p]    <= write_last;
+          undertime[p]    <= write_undertime;
+          port_aged[p]    <= 1'b0;
+        end else if (enable && old[p] && !in_flight[p]) begin
+          port_aged[p] <= 1'b1;
+        end
+
+        // Drop the result while the port has a departure in flight
+        react_port[p] <= enable & passed[p] & ~in_flight[p];
+      end
+    end
+  end
+
+  // Words as read
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      port_invrate[p] = config_low[p][23:0];
+      port_minidle[p] = config_minidle[p];
+      port_maxidle[p] = config_maxidle[p];
+      config_data[p]  = {1'b0, config_maxidle[p], 1'b0, config_minidle[p], 5'd0, config_low[p]};
+      state_data[p]   = {port_aged[p], undertime[p], port_last[p], port_avgidle[p]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,127 @@
+// Reactivation and aging sweep of one level
+
+module sch_sweep #(
+  parameter int BANKS   = 16,
+  parameter int ENTRIES = 128,
+  parameter int ID_BITS = 11
+) (
+  input  logic                         clk,
+  input  logic                         rst_sync_n,
+  input  logic                         enable,
+  input  logic [23:0]                  now,
+  input  logic [BANKS*ENTRIES-1:0]     under,
+
+  // Departures in flight, E0 to E8
+  input  logic [8:0]                   stage_valid,
+  input  logic [8:0][ID_BITS-1:0]      stage_id,
+
+  // Bank ports
+  output logic [BANKS-1:0]             read_request,
+  output logic [BANKS-1:0][6:0]        read_address,
+  input  logic [BANKS-1:0]             read_grant,
+  input  logic [BANKS-1:0][63:15]      read_data,
+  input  logic [BANKS-1:0]             write_busy,
+  output logic [BANKS-1:0]             mark_enable,
+  output logic [BANKS-1:0][6:0]        mark_address,
+
+  // Reactivation results, one per cycle
+  output logic                         react_valid,
+  output logic [ID_BITS-1:0]           react_id
+);
+
+  localparam int BANK_BITS = $clog2(BANKS);
+
+  logic [19:0]                 age_count;
+  logic                        age_strobe;
+  logic [BANKS-1:0]            pending;
+  logic [BANKS-1:0][6:0]       pending_entry;
+  logic [BANKS-1:0]            taken;
+  logic [BANK_BITS-1:0]        pointer;
+  logic [BANK_BITS-1:0]        pick;
+  logic                        pick_valid;
+  logic [8:0][BANK_BITS-1:0]   stage_bank;
+  logic [8:0][6:0]             stage_entry;
+
+  // Visit one entry of every bank each 8192 cycles, so each word within 2^20 cycles
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      age_count <= '0;
+    end else if (enable) begin
+      age_count <= age_count + 20'd1;
+    end
+  end
+
+  assign age_strobe = enable && age_count[12:0] == 13'd0;
+
+  // Split the class of each stage into bank and entry
+  always_comb begin
+    for (int k = 0; k <= 8; k++) begin
+      stage_bank[k]  = stage_id[k][BANK_BITS-1:0];
+      stage_entry[k] = stage_id[k][BANK_BITS +: 7];
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [ENTRIES-1:0] overlimit;
+    logic [8:0]         stage_match;
+
+    always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        overlimit[e] = !under[e * BANKS + b];
+      end
+      for (int k = 0; k <= 8; k++) begin
+        stage_match[k] = stage_valid[k] && stage_bank[k] == BANK_BITS'(b);
+      end
+    end
+
+    sch_sweep_bank #(.ENTRIES(ENTRIES)) u_bank (
+      .clk          (clk),
+      .rst_sync_n   (rst_sync_n),
+      .enable       (enable),
+      .now          (now),
+      .overlimit    (overlimit),
+      .age_strobe   (age_strobe),
+      .age_entry    (age_count[19:13]),
+      .read_request (read_request[b]),
+      .read_address (read_address[b]),
+      .read_grant   (read_grant[b]),
+      .read_data    (read_data[b]),
+      .stage_match  (stage_match),
+      .stage_entry  (stage_entry),
+      .write_busy   (write_busy[b]),
+      .mark_enable  (mark_enable[b]),
+      .mark_address (mark_address[b]),
+      .react_valid  (pending[b]),
+      .react_entry  (pending_entry[b]),
+      .react_taken  (taken[b])
+    );
+  end
+
+  // Take one result per cycle, rotating over the banks
+  always_comb begin
+    pick_valid = 1'b0;
+    pick       = '0;
+    for (int i = BANKS - 1; i >= 0; i--) begin
+      if (pending[BANK_BITS'(32'(pointer) + i)]) begin
+        pick_valid = 1'b1;
+        pick       = BANK_BITS'(32'(pointer) + i);
+      end
+    end
+    taken = pick_valid ? BANKS'(1) << pick : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      pointer     <= '0;
+      react_valid <= 1'b0;
+      react_id    <= '0;
+    end else begin
+      react_valid <= pick_valid;
+      if (pick_valid) begin
+        pointer  <= pick + BANK_BITS'(1);
+        react_id <= ID_BITS'({pending_entry[pick], pick});
+      end
+    end
+  end
+
+endmodule
