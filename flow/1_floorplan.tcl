@@ -103,3 +103,4 @@ source $repo_dir/flow/power_grid.tcl
 file mkdir $pnr_dir
 write_db $pnr_dir/1_floorplan.odb
 write_def $pnr_dir/1_floorplan.def
+write_verilog $pnr_dir/1_floorplan.v

@@ -1,34 +1,8 @@
 # Macro placement
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x0 [expr {double([$core xMin]) / $dbu}]
-set core_y0 [expr {double([$core yMin]) / $dbu}]
-set core_x1 [expr {double([$core xMax]) / $dbu}]
-set core_y1 [expr {double([$core yMax]) / $dbu}]
+source $repo_dir/flow/floorplan_query.tcl
 
-# Find the banks by master and instance path
-proc find_banks {master_name path_part} {
-    set banks {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} {
-            continue
-        }
-        set name [$inst getName]
-        if {[string first $path_part $name] < 0} {
-            continue
-        }
-        set bank 0
-        regexp {g_bank\\?\[([0-9]+)\\?\]} $name -> bank
-        lappend banks [list $bank $inst]
-    }
-    return [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
-}
-set leaf_state [find_banks fakeregfile_128x64 u_leaf_state]
-set leaf_config [find_banks fakeram_256x64 u_leaf_config]
-set tenant_state [find_banks fakeregfile_128x64 u_tenant_state]
-set tenant_config [find_banks fakeram_256x64 u_tenant_config]
+# Check the bank counts
 foreach {group count} {leaf_state 16 leaf_config 8 tenant_state 2 tenant_config 1} {
     set found [llength [set $group]]
     puts "Macros: $group has $found of $count"
@@ -87,21 +61,18 @@ place_column [concat [lrange $leaf_config 6 7] $tenant_config] MY $east_x2 $east
 place_column $tenant_state R0 $east_x3 $east_bottom up
 
 # Keep placement out of a halo round each macro
-foreach inst [concat $leaf_state $leaf_config $tenant_state $tenant_config] {
+foreach inst $all_macros {
     odb::dbBox_create $inst [expr {round($macro_halo_x * $dbu)}] [expr {round($macro_halo_y * $dbu)}] \
         [expr {round($macro_halo_x * $dbu)}] [expr {round($macro_halo_y * $dbu)}]
 }
 
 # Fill the pin channels only partly, to leave room for their wires
-set west_bottom [expr {[[[lindex $leaf_state 3] getBBox] yMin] / double($dbu)}]
-set east_top [expr {[[[lindex $tenant_config 0] getBBox] yMax] / double($dbu)}]
-set channels [list \
-    [list [expr {$west_x0 + $rf_width}] $west_bottom $west_x1 $west_top] \
-    [list [expr {$west_x2 + $rf_width}] $west_bottom $west_x3 $west_top] \
-    [list [expr {$east_x0 + $sp_width}] $east_bottom $east_x1 $east_top] \
-    [list [expr {$east_x2 + $sp_width}] $east_bottom $east_x3 $east_top]]
+# The blockage stops short of the end caps, which the placer would otherwise count as misplaced.
+set tap_width [expr {double([[[ord::get_db] findMaster $tap_master] getWidth]) / $dbu}]
+set channels [pin_channels [macro_columns $all_macros] [expr {2.0 * $pin_channel}]]
 foreach channel $channels {
     lassign $channel x0 y0 x1 y1
-    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $channel_max_density
+    set inset [expr {$macro_halo_x + 2 * $tap_width}]
+    create_blockage -region [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] $y1] -max_density $channel_max_density
     puts [format "Macros: pin channel %.2f um wide from %.2f to %.2f" [expr {$x1 - $x0}] $x0 $x1]
 }

@@ -20,4 +20,4 @@ foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins
     lappend hidden -display_option [list $control false]
 }
 puts "Picture: writing $image_file"
-save_image -width 640 {*}$hidden $image_file
+save_image -width 1000 {*}$hidden $image_file

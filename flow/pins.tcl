@@ -31,8 +31,9 @@ dict for {edge names} $edge_pins {
 
 # Fix the core clock at the middle of the north edge
 set clk_x [expr {round($die_width / 2.0 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clk_x $die_height] \
-    -pin_size {0.024 0.48}
+set clk_length 0.48
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clk_x [expr {$die_height - $clk_length / 2.0}]] \
+    -pin_size [list 0.024 $clk_length]
 
 # Place events west and grants east of the clock
 proc pins_matching {pattern} {

@@ -22,10 +22,6 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* HB*}
 
-# Timing
-set ocv_derate 0.05
-set macro_ocv_derate 0.10
-
 # Floorplan
 set utilization_target 0.56
 set utilization_tolerance 0.02

@@ -1,0 +1,62 @@
+# Placement stage
+
+source [file join [file dirname [info script]] settings.tcl]
+source $repo_dir/flow/libraries.tcl
+source $repo_dir/flow/clock_query.tcl
+read_db $pnr_dir/1_floorplan.odb
+source $repo_dir/flow/timing.tcl
+
+# Recover the floorplan's macro columns and channels
+source $repo_dir/flow/floorplan_query.tcl
+
+# Spread the cells by wire length first
+global_placement -density $place_density
+
+# Add spare groups, then stitch the chains in placement order
+source $repo_dir/flow/spares.tcl
+source $repo_dir/flow/scan_stitch.tcl
+
+# Legalize, then fix the spares in place while the rest moves for timing
+detailed_placement
+foreach inst $spare_insts {
+    $inst setPlacementStatus LOCKED
+}
+
+# Keep the timing-driven placer's buffering off scan_en, which gets a tree of its own
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+$scan_enable_net setDoNotTouch 1
+global_placement -timing_driven -incremental -density $place_density
+$scan_enable_net setDoNotTouch 0
+
+# Build the scan_en tree, and keep repair off it
+source $repo_dir/flow/scan_enable_tree.tcl
+foreach net $scan_enable_nets {
+    $net setDoNotTouch 1
+}
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+foreach net $scan_enable_nets {
+    $net setDoNotTouch 0
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+foreach inst $spare_insts {
+    $inst setPlacementStatus PLACED
+}
+
+# Report placed timing
+estimate_parasitics -placement
+set report $pnr_dir/2_place.timing.rpt
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_design_area
+
+# Save the stage
+write_db $pnr_dir/2_place.odb
+write_def $pnr_dir/2_place.def
+write_verilog $pnr_dir/2_place.v

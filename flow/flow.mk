@@ -1,0 +1,44 @@
+# Layout stages
+
+OPENROAD ?= openroad
+LAYOUT_STAGES := 1_floorplan 2_place
+LAYOUT_LAST := $(LAYOUT_DIR)/$(lastword $(LAYOUT_STAGES)).odb
+PICTURE := runs/corwen_sch_placed.png
+
+LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl flow/timing.tcl flow/floorplan_query.tcl flow/clock_query.tcl
+LAYOUT_ENV = env NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) PNR_DIR=$(LAYOUT_DIR) THREADS=$(THREADS)
+
+# Inputs of each stage beyond the common scripts and the stage before
+1_floorplan_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) flow/1_floorplan.tcl flow/macros.tcl flow/pins.tcl \
+	flow/scan_swap.tcl flow/power_grid.tcl
+2_place_INPUTS := $(LAYOUT_DIR)/1_floorplan.odb $(FUNC_SDC) flow/2_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+	flow/scan_enable_tree.tcl
+
+# Stamp and run one stage
+define layout_stage
+$(LAYOUT_DIR)/$(1).sha256: FORCE | $(firstword $($(1)_INPUTS))
+	$$(call refresh_stamp,$$($(1)_INPUTS) $$(LAYOUT_COMMON),$$(PNR) --version)
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
+	@echo "layout: $(1) into $(LAYOUT_DIR)"
+	$$(LAYOUT_ENV) $$(PNR) $$(PNR_FLAGS) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+.PHONY: floorplan place pnr picture check-floorplan
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+
+place: $(LAYOUT_DIR)/2_place.odb
+
+pnr: $(LAYOUT_LAST)
+
+# Picture of the placed design, drawn by OpenROAD without a display
+picture: $(LAYOUT_DIR)/2_place.odb
+	env QT_QPA_PLATFORM=offscreen PNR_DIR=$(LAYOUT_DIR) PICTURE_FILE=$(PICTURE) \
+		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# Floorplan and scan targets on the placed design
+check-floorplan:
+	@test -f $(EARLY_DEF) || { echo "check-floorplan: $(EARLY_DEF) is missing, so the check cannot run"; exit 1; }
+	env PNR_DIR=$(LAYOUT_DIR) CHECK_DEF=$(EARLY_DEF) $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl

@@ -1,0 +1,169 @@
+# Spare groups
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Count groups from the placed cell area
+set group_masters {}
+set group_area 0.0
+foreach cell [concat $spare_cells $spare_tie] {
+    set master [$db findMaster ${cell}_ASAP7_75t_R]
+    lappend group_masters $cell $master
+    set group_area [expr {$group_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_master} {
+        continue
+    }
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set group_count [expr {int(round($spare_fraction * $placed_area / $group_area))}]
+puts [format "Spares: %d groups of %.3f um2 for %.1f um2 of cells" $group_count $group_area $placed_area]
+
+# Find the departure intake and the fabric read multiplexer by their ports
+proc port_centroid {pattern direction} {
+    set xs {}
+    set ys {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach pin [[$bterm getNet] getITerms] {
+            if {($direction eq "load" && [$pin isInputSignal]) || ($direction eq "driver" && [$pin isOutputSignal])} {
+                lassign [inst_centre [$pin getInst]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    if {[llength $xs] == 0} {
+        error "no cells on ports $pattern"
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set intake [port_centroid depart_* load]
+set read_mux [port_centroid hrdata* driver]
+puts [format "Spares: departure intake near %.1f %.1f, read multiplexer near %.1f %.1f" {*}$intake {*}$read_mux]
+
+# Bound the centre by the macro columns
+set macro_column_list [macro_columns $all_macros]
+set west_edge 0.0
+set east_edge $core_x1
+foreach column $macro_column_list {
+    lassign $column x0 x1
+    if {$x1 < ($core_x0 + $core_x1) / 2.0} {
+        set west_edge [expr {max($west_edge, $x1)}]
+    } else {
+        set east_edge [expr {min($east_edge, $x0)}]
+    }
+}
+set channels [pin_channels $macro_column_list [expr {2.0 * $pin_channel}]]
+set centre_x0 [expr {$west_edge + $macro_halo_x + 4.0}]
+set centre_x1 [expr {$east_edge - $macro_halo_x - 4.0}]
+
+# Lay out the sites: a cluster at each of those two, some along the pin channels, the rest on a centre grid
+proc cluster_sites {centre count pitch} {
+    lassign $centre x0 y0
+    set side [expr {int(ceil(sqrt($count)))}]
+    set sites {}
+    for {set index 0} {$index < $count} {incr index} {
+        set column [expr {$index % $side - ($side - 1) / 2.0}]
+        set row [expr {$index / $side - ($side - 1) / 2.0}]
+        lappend sites [list [expr {$x0 + $column * $pitch}] [expr {$y0 + $row * $pitch}]]
+    }
+    return $sites
+}
+set cluster_count [expr {$group_count / 8}]
+set channel_count [expr {$group_count / 8 / [llength $channels]}]
+set sites [concat [cluster_sites $intake $cluster_count 4.0] [cluster_sites $read_mux $cluster_count 4.0]]
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    for {set index 0} {$index < $channel_count} {incr index} {
+        lappend sites [list [expr {($x0 + $x1) / 2.0 - 1.0}] [expr {$y0 + ($index + 0.5) * ($y1 - $y0) / $channel_count}]]
+    }
+}
+set centre_count [expr {$group_count - [llength $sites]}]
+set centre_y0 [expr {$core_y0 + 4.0}]
+set centre_y1 [expr {$core_y1 - 4.0}]
+set columns [expr {max(1, int(round(sqrt($centre_count * ($centre_x1 - $centre_x0) / ($centre_y1 - $centre_y0)))))}]
+set rows [expr {int(ceil(double($centre_count) / $columns))}]
+for {set index 0} {$index < $centre_count} {incr index} {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    lappend sites [list [expr {$centre_x0 + ($column + 0.5) * ($centre_x1 - $centre_x0) / $columns}] \
+        [expr {$centre_y0 + ($row + 0.5) * ($centre_y1 - $centre_y0) / $rows}]]
+}
+
+# Collect ungated clock leaves on the core clock for the spare flops
+set clock_leaves {}
+foreach flop [scan_flops] {
+    set pin [$flop findITerm CLK]
+    if {[clock_source $pin] eq "clk" && ![clock_gated $pin]} {
+        lappend clock_leaves [concat [inst_centre $flop] [$pin getNet]]
+    }
+}
+if {[llength $clock_leaves] == 0} {
+    error "no ungated flop on clk to hang the spare flops on"
+}
+proc nearest_leaf {x y} {
+    global clock_leaves
+    set best ""
+    set best_distance 1e12
+    foreach leaf $clock_leaves {
+        lassign $leaf leaf_x leaf_y net
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    return $best
+}
+
+# Build each group in a row at its site, inputs tied low
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set spare_insts {}
+set spare_gates {}
+set group 0
+foreach site $sites {
+    lassign $site x y
+    set tie [odb::dbInst_create $block [dict get $group_masters $spare_tie] spare_${group}_tie]
+    set tie_net [odb::dbNet_create $block spare_${group}_low]
+    [$tie findITerm L] connect $tie_net
+    set cursor [expr {round($x * $dbu)}]
+    foreach {cell master} $group_masters {
+        if {$cell eq $spare_tie} {
+            set inst $tie
+        } else {
+            set inst [odb::dbInst_create $block $master spare_${group}_[string tolower [regsub {x[0-9]+$} $cell ""]]]
+        }
+        foreach pin [$inst getITerms] {
+            set pin_name [[$pin getMTerm] getName]
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            switch $pin_name {
+                CLK {$pin connect [nearest_leaf $x $y]}
+                SE {$pin connect $scan_enable_net}
+                SI {}
+                default {$pin connect $tie_net}
+            }
+        }
+        $inst setLocation $cursor [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        set cursor [expr {$cursor + [$master getWidth]}]
+        lappend spare_insts $inst
+        if {[string match SDFH* $cell]} {
+            continue
+        }
+        # Keep the gates and ties through repair, but leave the flop free for the clock tree
+        $inst setDoNotTouch 1
+        lappend spare_gates $inst
+    }
+    $tie_net setDoNotTouch 1
+    incr group
+}
+puts "Spares: placed $group groups"
