@@ -1,0 +1,161 @@
+# Corwen-SCH build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+
+THREADS ?= 4
+LEAVES ?= 2048
+
+# Design description
+design_value = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
+TOP := $(call design_value,["top"])
+RTL_FILES := $(call design_value,["files"])
+BENCH_TOP := $(call design_value,["bench"]["top"])
+BENCH_FILES := $(call design_value,["bench"]["files"])
+BENCH_DATA := $(call design_value,["bench"]["data"])
+MODEL_FILES := $(wildcard models/*.sv)
+
+# Inputs and folders
+FUNC_SDC := constraints/corwen_sch_func.sdc
+SHIFT_SDC := constraints/corwen_sch_shift.sdc
+SIGNOFF_CONFIG := signoff/corwen_sch.toml
+SYNTH_DIR ?= build/synth
+EQ_DIR ?= build/eq
+BENCH_DIR ?= build/bench
+XCHECK_DIR ?= build/xcheck
+SIGNOFF_DIR ?= build/signoff
+VIEWS_DIR ?= build/views
+LAYOUT_DIR ?= build/pnr
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EARLY_DEF ?= $(LAYOUT_DIR)/2_place.def
+LAYOUT_NETLISTS ?= $(addprefix $(LAYOUT_DIR)/,1_floorplan.v 2_place.v 3_cts.v 4_route.v 5_final.v)
+
+# Netlist that equivalence proves: the latest that the flow has written
+EQ_NETLIST ?= $(lastword $(SYNTH_NETLIST) $(wildcard $(LAYOUT_NETLISTS)))
+EQ_WALL_S ?= 3000
+
+# Four-state run: the bench's own top unless another is named
+XCHECK_TOP ?= $(BENCH_TOP)
+XCHECK_FILES ?=
+XCHECK_PLUSARGS ?= +test=xcheck
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: synth eq bench xcheck ci ci-function ci-early signoff signoff-run views clean FORCE
+FORCE:
+
+# Replace a stamp only when the hash of its files and settings changed, so dates alone redo nothing
+# Arguments: the files, then a command whose output joins the hash (settings and tool versions).
+define refresh_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@{ $(2); } >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS = design.json $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call refresh_stamp,$(SYNTH_INPUTS),echo TOP=$(TOP) LEAVES=$(LEAVES); $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: $(TOP) at LEAVES=$(LEAVES) into $(SYNTH_DIR)"
+	$(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+
+# Equivalence of the latest netlist against the RTL
+EQ_INPUTS = design.json $(RTL_FILES) $(EQ_NETLIST) $(TOOL_FILES)
+
+$(EQ_DIR)/inputs.sha256: FORCE | $(EQ_NETLIST)
+	$(call refresh_stamp,$(EQ_INPUTS),echo NETLIST=$(EQ_NETLIST) LEAVES=$(LEAVES); $(EQUIV_VERSION))
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "eq: $(EQ_NETLIST) against the RTL"
+	$(EQUIV_COMMAND)
+	@touch $@
+
+eq: $(EQ_DIR)/passed
+
+# Testbench runs of the design description
+BENCH_INPUTS = design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) $(TOOL_FILES) \
+	$(if $(BENCH_DATA),$(shell find $(BENCH_DATA) -type f | sort))
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	$(call refresh_stamp,$(BENCH_INPUTS),$(SIM_VERSION))
+
+$(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
+	@rm -f $@
+	$(SIM_BENCH_COMMAND)
+	@touch $@
+
+bench: $(BENCH_DIR)/passed
+
+# Four-state run, in which no control output may stay unknown after reset
+XCHECK_INPUTS = $(BENCH_INPUTS) $(XCHECK_FILES)
+
+$(XCHECK_DIR)/inputs.sha256: FORCE
+	$(call refresh_stamp,$(XCHECK_INPUTS),echo TOP=$(XCHECK_TOP) RUN=$(XCHECK_PLUSARGS); $(SIM_VERSION))
+
+$(XCHECK_DIR)/passed: $(XCHECK_DIR)/inputs.sha256
+	@rm -f $@
+	$(SIM_XCHECK_COMMAND)
+	@touch $@
+
+xcheck: $(XCHECK_DIR)/passed
+
+# Steps of one CI landing, each run to the end, counted and summed up
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-function -j $(THREADS)
+
+ci-early:
+	@test -f $(EARLY_DEF) || { echo "ci-early: $(EARLY_DEF) is missing, so the early check cannot run"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/ci-early -j $(THREADS)
+
+CI_STEPS := ci-function synth pnr ci-early check-floorplan eq
+
+# Run every step even after a failure, then fail if any did
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(1); do \
+		echo "$@: $$step"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); result=passed; \
+		else \
+			failed=$$((failed + 1)); result=FAILED; \
+		fi; \
+		echo "$@: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+# Full sign-off from a clean build, with the project's own checks
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+SIGNOFF_STEPS := synth pnr signoff-run eq xcheck
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+# Hand-off views of the routed block
+views:
+	@test -f $(LAYOUT_DIR)/5_final.def || { echo "views: no routed layout in $(LAYOUT_DIR) (5_final.def), so there is nothing to hand off yet"; exit 1; }
+	@test -f flow/views.tcl || { echo "views: flow/views.tcl, which writes LEF, Liberty and SPEF, is not written yet"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	env LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) flow/views.tcl
+	cp $(LAYOUT_DIR)/5_final.gds $(LAYOUT_DIR)/5_final.v $(VIEWS_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) $(XCHECK_DIR) $(SIGNOFF_DIR) $(VIEWS_DIR) $(LAYOUT_DIR)
