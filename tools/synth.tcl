@@ -69,7 +69,7 @@ report_checks -path_count 10 > $out_dir/paths.txt
 
 write_netlist -flat -paths $out_dir/$top.v
 
-# Count cells by unit, the first part of each instance path of the netlist
+# Count cells by unit, the first part of each instance path of the netlist, and by the part below it
 # The count reads the written netlist, because the queries see no paths once modules are grouped.
 set macro_masters {fakeregfile_128x64 fakeram_256x64}
 set master_area [dict create]
@@ -83,25 +83,35 @@ while {[gets $netlist line] >= 0} {
     if {![dict exists $master_area $master]} {
         dict set master_area $master [get_property [get_lib_cells */$master] area]
     }
-    set unit [expr {[string first . $name] < 0 ? "(top)" : [lindex [split $name .] 0]}]
-    if {![dict exists $units $unit]} {
-        dict set units $unit {cells 0 registers 0 area 0.0 macros 0 macro_area 0.0}
-    }
-    set figures [dict get $units $unit]
-    set area [dict get $master_area $master]
-    if {$master in $macro_masters} {
-        dict incr figures macros
-        dict set figures macro_area [expr {[dict get $figures macro_area] + $area}]
+    set parts [split $name .]
+    if {[llength $parts] == 1} {
+        set unit_keys [list "(top)"]
+    } elseif {[llength $parts] == 2} {
+        set unit_keys [list [lindex $parts 0] "[lindex $parts 0].(own)"]
     } else {
-        dict incr figures cells
-        dict set figures area [expr {[dict get $figures area] + $area}]
-        if {[regexp {^(DFF|SDF)} $master]} {
-            dict incr figures registers
+        set unit_keys [list [lindex $parts 0] [regsub -all {\[[0-9]+\]} [join [lrange $parts 0 1] .] {[*]}]]
+    }
+    set area [dict get $master_area $master]
+    foreach unit $unit_keys {
+        if {![dict exists $units $unit]} {
+            dict set units $unit {cells 0 registers 0 area 0.0 macros 0 macro_area 0.0}
         }
-        regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavor
+        set figures [dict get $units $unit]
+        if {$master in $macro_masters} {
+            dict incr figures macros
+            dict set figures macro_area [expr {[dict get $figures macro_area] + $area}]
+        } else {
+            dict incr figures cells
+            dict set figures area [expr {[dict get $figures area] + $area}]
+            if {[regexp {^(DFF|SDF)} $master]} {
+                dict incr figures registers
+            }
+        }
+        dict set units $unit $figures
+    }
+    if {$master ni $macro_masters && [regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavor]} {
         dict incr flavors $flavor
     }
-    dict set units $unit $figures
 }
 close $netlist
 
@@ -114,9 +124,12 @@ puts $report [format "%-24s %8s %9s %12s %6s %12s" unit cells registers area_um2
 set total {cells 0 registers 0 area 0.0 macros 0 macro_area 0.0}
 foreach unit [lsort [dict keys $units]] {
     set figures [dict get $units $unit]
-    puts $report [format $row_format $unit {*}[lmap key $keys {dict get $figures $key}]]
-    foreach key $keys {
-        dict set total $key [expr {[dict get $total $key] + [dict get $figures $key]}]
+    set label [expr {[string first . $unit] < 0 ? $unit : "  [lindex [split $unit .] end]"}]
+    puts $report [format $row_format $label {*}[lmap key $keys {dict get $figures $key}]]
+    if {[string first . $unit] < 0} {
+        foreach key $keys {
+            dict set total $key [expr {[dict get $total $key] + [dict get $figures $key]}]
+        }
     }
 }
 puts $report [format $row_format total {*}[lmap key $keys {dict get $total $key}]]
