@@ -33,6 +33,7 @@ module sch_bank_arbiter #(
   logic [SWEEP_BANKS-1:0]      sweep_forced;
   logic [BANKS-1:0]            forced_bank;
   logic [BANKS-1:0]            access_bank_onehot;
+  logic                        displaced;
 
   assign access_bank_onehot = BANKS'(1) << access_bank;
 
@@ -49,10 +50,11 @@ module sch_bank_arbiter #(
     end
   end
 
-  // Estimator first, unless a forced access displaces it
-  assign withhold        = candidate_valid && (candidate_need & forced_bank) != '0;
-  assign issue           = candidate_valid & ~withhold;
-  assign estimator_grant = issue ? candidate_need : '0;
+  // Estimator first on every bank that is not forced. A displaced candidate still claims its other banks, so that
+  // the address multiplexers need not wait for the issue decision.
+  assign displaced       = candidate_valid && (candidate_need & forced_bank) != '0;
+  assign issue           = candidate_valid & ~displaced;
+  assign estimator_grant = candidate_valid ? candidate_need & ~forced_bank : '0;
 
   // Core access ahead of the sweep
   assign access_grant = access_request && (estimator_grant & access_bank_onehot) == '0;
@@ -64,12 +66,14 @@ module sch_bank_arbiter #(
     end
   end
 
-  // Count waiting cycles up to 16
+  // Count waiting cycles up to 16, and withhold one grant for each displaced report
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       access_wait <= '0;
       sweep_wait  <= '0;
+      withhold    <= 1'b0;
     end else begin
+      withhold <= displaced;
       if (!access_request || access_grant) begin
         access_wait <= '0;
       end else if (!access_wait[4]) begin

@@ -110,9 +110,16 @@ module sch_datapath #(
   logic [1:0]                  tenant_write_busy;
   logic [15:0][63:15]          leaf_sweep_data;
   logic [1:0][63:15]           tenant_sweep_data;
-  logic [8:0]                  sweep_stage_valid;
-  logic [8:0][10:0]            sweep_stage_leaf;
-  logic [8:0][7:0]             sweep_stage_tenant;
+  logic [9:0]                  sweep_stage_valid;
+  logic [9:0][10:0]            sweep_stage_leaf;
+  logic [9:0][7:0]             sweep_stage_tenant;
+  logic [23:0]                 sweep_now;
+  logic [63:0]                 leaf_write_word;
+  logic [63:0]                 tenant_write_word;
+  logic [15:0]                 leaf_access_waiting;
+  logic [1:0]                  tenant_access_waiting;
+  logic                        head_valid;
+  logic [10:0]                 head_leaf;
 
   logic [8:1]              stage_valid;
   logic [8:1][10:0]        stage_leaf;
@@ -194,6 +201,8 @@ module sch_datapath #(
     .candidate_length (candidate_length),
     .candidate_time   (candidate_time),
     .issue            (issue),
+    .head_valid       (head_valid),
+    .head_leaf        (head_leaf),
     .level            (queue_level),
     .has_free_entry   (queue_free)
   );
@@ -266,7 +275,7 @@ module sch_datapath #(
     .init_address      (init_address[6:0]),
     .write_valid       (stage_valid[7]),
     .write_leaf        (stage_leaf[7]),
-    .write_word        ({1'b0, leaf_e7_undertime, stage_time[7], leaf_e7_avgidle}),
+    .write_word        (leaf_write_word),
     .mark_enable       (leaf_mark_enable),
     .mark_address      (leaf_mark_address),
     .write_busy        (leaf_write_busy),
@@ -311,7 +320,7 @@ module sch_datapath #(
     .init_address      (init_address[6:0]),
     .write_valid       (stage_valid[7]),
     .write_tenant      (stage_leaf[7][TENANT_SHIFT +: 8]),
-    .write_word        ({1'b0, tenant_e7_undertime, stage_time[7], tenant_e7_avgidle}),
+    .write_word        (tenant_write_word),
     .mark_enable       (tenant_mark_enable),
     .mark_address      (tenant_mark_address),
     .write_busy        (tenant_write_busy),
@@ -389,25 +398,25 @@ module sch_datapath #(
   );
 
   sch_estimator_port u_estimator_port (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .weight        (weight_port),
-    .stage_valid   (stage_valid),
-    .stage_time    (stage_time),
-    .e3_length     (e3_length),
-    .memory_port   (tenant_memory_port),
-    .e2_tenant     (stage_leaf[2][TENANT_SHIFT +: 8]),
-    .e3_tenant     (stage_leaf[3][TENANT_SHIFT +: 8]),
-    .port_avgidle  (port_avgidle),
-    .port_last     (port_last),
-    .port_aged     (port_aged),
-    .port_invrate  (port_invrate),
-    .port_minidle  (port_minidle),
-    .port_maxidle  (port_maxidle),
-    .stage_port    (stage_port),
-    .e7_avgidle    (port_e7_avgidle),
-    .e7_undertime  (port_e7_undertime),
-    .e8_under      (upd_port_under)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .weight       (weight_port),
+    .stage_valid  (stage_valid),
+    .stage_time   (stage_time),
+    .e3_length    (e3_length),
+    .memory_port  (tenant_memory_port),
+    .e2_tenant    (stage_leaf[2][TENANT_SHIFT +: 8]),
+    .e3_tenant    (stage_leaf[3][TENANT_SHIFT +: 8]),
+    .port_avgidle (port_avgidle),
+    .port_last    (port_last),
+    .port_aged    (port_aged),
+    .port_invrate (port_invrate),
+    .port_minidle (port_minidle),
+    .port_maxidle (port_maxidle),
+    .stage_port   (stage_port),
+    .e7_avgidle   (port_e7_avgidle),
+    .e7_undertime (port_e7_undertime),
+    .e8_under     (upd_port_under)
   );
 
   // Port words, port reactivation and aging
@@ -415,7 +424,7 @@ module sch_datapath #(
     .clk                 (clk),
     .rst_sync_n          (rst_sync_n),
     .enable              (init_done),
-    .now                 (now),
+    .now                 (sweep_now),
     .write_valid         (stage_valid[7]),
     .write_port          (stage_port[7]),
     .write_avgidle       (port_e7_avgidle),
@@ -439,11 +448,30 @@ module sch_datapath #(
     .react_port          (react_port)
   );
 
+  // Write-back words at E7
+  assign leaf_write_word   = {1'b0, leaf_e7_undertime, stage_time[7], leaf_e7_avgidle};
+  assign tenant_write_word = {1'b0, tenant_e7_undertime, stage_time[7], tenant_e7_avgidle};
+
+  // Bus reads waiting for a state bank, which hold off an aging mark of the same word
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      leaf_access_waiting[b] = access_request && access_bank == 5'(b);
+    end
+    for (int b = 0; b < 2; b++) begin
+      tenant_access_waiting[b] = access_request && access_bank == 5'(24 + b);
+    end
+  end
+
+  // Register the time base for the sweep compares, which can act a cycle late
+  always_ff @(posedge clk) begin
+    sweep_now <= now;
+  end
+
   // Sweeps of the leaf and tenant state banks
   always_comb begin
-    sweep_stage_valid     = {stage_valid, candidate_valid};
-    sweep_stage_leaf      = {stage_leaf, candidate_leaf};
-    for (int k = 0; k <= 8; k++) begin
+    sweep_stage_valid = {stage_valid, head_valid, report_valid};
+    sweep_stage_leaf  = {stage_leaf, head_leaf, report_leaf};
+    for (int k = 0; k <= 9; k++) begin
       sweep_stage_tenant[k] = sweep_stage_leaf[k][TENANT_SHIFT +: 8];
     end
     for (int b = 0; b < 16; b++) begin
@@ -455,41 +483,45 @@ module sch_datapath #(
   end
 
   sch_sweep #(.BANKS(16), .ENTRIES(LEAF_ENTRIES), .ID_BITS(11)) u_sweep_leaf (
-    .clk          (clk),
-    .rst_sync_n   (rst_sync_n),
-    .enable       (init_done),
-    .now          (now),
-    .under        (leaf_under),
-    .stage_valid  (sweep_stage_valid),
-    .stage_id     (sweep_stage_leaf),
-    .read_request (sweep_request[15:0]),
-    .read_address (leaf_sweep_address),
-    .read_grant   (sweep_grant[15:0]),
-    .read_data    (leaf_sweep_data),
-    .write_busy   (leaf_write_busy),
-    .mark_enable  (leaf_mark_enable),
-    .mark_address (leaf_mark_address),
-    .react_valid  (react_leaf_valid),
-    .react_id     (react_leaf)
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .enable         (init_done),
+    .now            (sweep_now),
+    .under          (leaf_under),
+    .stage_valid    (sweep_stage_valid),
+    .stage_id       (sweep_stage_leaf),
+    .read_request   (sweep_request[15:0]),
+    .read_address   (leaf_sweep_address),
+    .read_grant     (sweep_grant[15:0]),
+    .read_data      (leaf_sweep_data),
+    .write_busy     (leaf_write_busy),
+    .access_waiting (leaf_access_waiting),
+    .access_entry   (access_address[6:0]),
+    .mark_enable    (leaf_mark_enable),
+    .mark_address   (leaf_mark_address),
+    .react_valid    (react_leaf_valid),
+    .react_id       (react_leaf)
   );
 
   sch_sweep #(.BANKS(2), .ENTRIES(128), .ID_BITS(8)) u_sweep_tenant (
-    .clk          (clk),
-    .rst_sync_n   (rst_sync_n),
-    .enable       (init_done),
-    .now          (now),
-    .under        (tenant_under),
-    .stage_valid  (sweep_stage_valid),
-    .stage_id     (sweep_stage_tenant),
-    .read_request (sweep_request[17:16]),
-    .read_address (tenant_sweep_address),
-    .read_grant   (sweep_grant[17:16]),
-    .read_data    (tenant_sweep_data),
-    .write_busy   (tenant_write_busy),
-    .mark_enable  (tenant_mark_enable),
-    .mark_address (tenant_mark_address),
-    .react_valid  (react_tenant_valid),
-    .react_id     (react_tenant)
+    .clk            (clk),
+    .rst_sync_n     (rst_sync_n),
+    .enable         (init_done),
+    .now            (sweep_now),
+    .under          (tenant_under),
+    .stage_valid    (sweep_stage_valid),
+    .stage_id       (sweep_stage_tenant),
+    .read_request   (sweep_request[17:16]),
+    .read_address   (tenant_sweep_address),
+    .read_grant     (sweep_grant[17:16]),
+    .read_data      (tenant_sweep_data),
+    .write_busy     (tenant_write_busy),
+    .access_waiting (tenant_access_waiting),
+    .access_entry   (access_address[6:0]),
+    .mark_enable    (tenant_mark_enable),
+    .mark_address   (tenant_mark_address),
+    .react_valid    (react_tenant_valid),
+    .react_id       (react_tenant)
   );
 
   // Core side of bus accesses
@@ -512,6 +544,11 @@ module sch_datapath #(
     .leaf_config_data   (leaf_config_data),
     .tenant_state_data  (tenant_state_data),
     .tenant_config_data (tenant_config_data),
+    .write_valid        (stage_valid[7]),
+    .write_leaf         (stage_leaf[7]),
+    .write_tenant       (stage_leaf[7][TENANT_SHIFT +: 8]),
+    .leaf_write_word    (leaf_write_word),
+    .tenant_write_word  (tenant_write_word),
     .port_config_data   (port_config_data),
     .port_state_data    (port_state_data),
     .port_config_write  (port_config_write),

@@ -47,8 +47,9 @@ module sch_estimator_math #(
   logic [14:0]         e4_maxidle;
 
   logic [23:0]         e5_idle;
-  logic [SUM_BITS-1:0] e5_bound_high;
-  logic [SUM_BITS-1:0] e5_bound_low;
+  logic [SUM_BITS-1:0] e5_offset_high;
+  logic [SUM_BITS-1:0] e5_offset_low;
+  logic                e5_forward;
   logic [14:0]         e5_clamp_high;
   logic [14:0]         e5_minidle;
   logic [2:0]          e5_weight;
@@ -60,14 +61,17 @@ module sch_estimator_math #(
   logic [27:0]         e4_difference;
   logic [23:0]         e4_idle_saturated;
   logic [23:0]         e4_idle;
-  logic [15:0]         e4_maxidle_plus;
-  logic [SUM_BITS-1:0] e4_bound_high;
-  logic [SUM_BITS-1:0] e4_bound_low;
+  logic [SUM_BITS-1:0] e4_offset_high;
+  logic [SUM_BITS-1:0] e4_offset_low;
   logic [14:0]         e4_clamp_high;
 
   logic [14:0]         e5_previous;
   logic [SUM_BITS-1:0] e5_previous_wide;
+  logic [SUM_BITS-1:0] e5_previous_shifted;
+  logic [SUM_BITS-1:0] e5_idle_wide;
   logic [SUM_BITS-1:0] e5_sum;
+  logic [SUM_BITS-1:0] e5_above_high;
+  logic [SUM_BITS-1:0] e5_above_low;
   logic [14:0]         e5_quotient;
   logic                e5_over;
   logic                e5_below;
@@ -114,34 +118,40 @@ module sch_estimator_math #(
 
   assign e4_idle = e4_aged ? {{9{e4_maxidle[14]}}, e4_maxidle} : e4_idle_saturated;
 
-  // Clamp bounds scaled by the weight
-  assign e4_maxidle_plus = {e4_maxidle[14], e4_maxidle} + 16'd1;
-  assign e4_bound_high   = {{(SUM_BITS-16){e4_maxidle_plus[15]}}, e4_maxidle_plus} << weight;
-  assign e4_bound_low    = {{(SUM_BITS-15){e4_minidle[14]}}, e4_minidle} << weight;
+  // Scaled clamp bounds in a form that needs no carry: ~maxidle is -(maxidle + 1), and ~(minidle << w) is the
+  // negated low bound less one
+  assign e4_offset_high = {{(SUM_BITS-15){~e4_maxidle[14]}}, ~e4_maxidle} << weight;
+  assign e4_offset_low  = ~({{(SUM_BITS-15){e4_minidle[14]}}, e4_minidle} << weight);
   assign e4_clamp_high   = ($signed(e4_maxidle) < $signed(e4_minidle)) ? e4_minidle : e4_maxidle;
   assign e4_avgidle_fwd  = (e6_valid && e6_id == e4_id) ? e6_avgidle : e4_avgidle;
 
   always_ff @(posedge gated_clk) begin
     e5_idle       <= e4_idle;
-    e5_bound_high <= e4_bound_high;
-    e5_bound_low  <= e4_bound_low;
+    e5_offset_high <= e4_offset_high;
+    e5_offset_low  <= e4_offset_low;
+    e5_forward     <= e5_valid && e5_id == e4_id;
     e5_clamp_high <= e4_clamp_high;
     e5_minidle    <= e4_minidle;
     e5_weight     <= weight;
     e5_avgidle    <= e4_avgidle_fwd;
   end
 
-  // Recursion, with the result of the cycle before for the same class
-  assign e5_previous      = (e6_valid && e6_id == e5_id) ? e6_avgidle : e5_avgidle;
-  assign e5_previous_wide = {{(SUM_BITS-15){e5_previous[14]}}, e5_previous};
+  // Recursion, with the result of the cycle before for the same class. The match is decided a stage early to keep it
+  // out of the loop.
+  assign e5_previous         = e5_forward ? e6_avgidle : e5_avgidle;
+  assign e5_previous_wide    = {{(SUM_BITS-15){e5_previous[14]}}, e5_previous};
+  assign e5_previous_shifted = e5_previous_wide << e5_weight;
+  assign e5_idle_wide        = {{(SUM_BITS-24){e5_idle[23]}}, e5_idle};
 
   // Compute avgidle * (2^w - 1) + idle, then divide by 2^w
-  assign e5_sum      = (e5_previous_wide << e5_weight) - e5_previous_wide + {{(SUM_BITS-24){e5_idle[23]}}, e5_idle};
+  assign e5_sum      = e5_previous_shifted + ~e5_previous_wide + e5_idle_wide + SUM_BITS'(1);
   assign e5_quotient = 15'($signed(e5_sum) >>> e5_weight);
 
-  // Compare before the shift to keep the loop short
-  assign e5_over  = $signed(e5_sum) >= $signed(e5_bound_high);
-  assign e5_below = $signed(e5_sum) < $signed(e5_bound_low);
+  // Compare with the scaled bounds in parallel with the sum
+  assign e5_above_high = e5_previous_shifted + ~e5_previous_wide + e5_idle_wide + e5_offset_high + SUM_BITS'(1);
+  assign e5_above_low  = e5_previous_shifted + ~e5_previous_wide + e5_idle_wide + e5_offset_low + SUM_BITS'(2);
+  assign e5_over       = !e5_above_high[SUM_BITS-1];
+  assign e5_below      = e5_above_low[SUM_BITS-1];
 
   always_comb begin
     if (e5_over) begin

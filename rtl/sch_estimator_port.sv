@@ -32,9 +32,14 @@ module sch_estimator_port (
   output logic             e8_under
 );
 
+  logic        gated_clk;
   logic [7:4]  e3_match;
   logic        e2_config_hit;
+  logic [1:0]  e2_port;
   logic        e7_under;
+  logic [23:0] e3_invrate;
+  logic [14:0] e3_minidle;
+  logic [14:0] e3_maxidle;
   logic [1:0]  e3_port;
   logic [14:0] e3_avgidle;
   logic [14:0] e6_avgidle;
@@ -43,12 +48,22 @@ module sch_estimator_port (
 
   // Port of the departure, or of the same tenant one stage ahead
   assign e2_config_hit = stage_valid[3] && e3_tenant == e2_tenant;
+  assign e2_port       = e2_config_hit ? stage_port[3] : memory_port;
 
-  always_ff @(posedge clk) begin
-    if (!e2_config_hit) begin
-      stage_port[3] <= memory_port;
-    end
+  sch_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (|stage_valid[7:2]),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Select the port configuration a stage ahead of the multiplier
+  always_ff @(posedge gated_clk) begin
+    stage_port[3]   <= e2_port;
     stage_port[8:4] <= stage_port[7:3];
+    e3_invrate      <= port_invrate[e2_port];
+    e3_minidle      <= port_minidle[e2_port];
+    e3_maxidle      <= port_maxidle[e2_port];
   end
 
   assign e3_port = stage_port[3];
@@ -101,9 +116,9 @@ module sch_estimator_port (
     .e3_avgidle   (e3_avgidle),
     .e3_last      (e3_last),
     .e3_aged      (e3_aged),
-    .e3_invrate   (port_invrate[e3_port]),
-    .e3_minidle   (port_minidle[e3_port]),
-    .e3_maxidle   (port_maxidle[e3_port]),
+    .e3_invrate   (e3_invrate),
+    .e3_minidle   (e3_minidle),
+    .e3_maxidle   (e3_maxidle),
     .e6_avgidle   (e6_avgidle),
     .e7_avgidle   (e7_avgidle),
     .e7_undertime (e7_undertime),

@@ -17,6 +17,10 @@ module sch_intake_queue (
   output logic [23:0] candidate_time,
   input  logic        issue,
 
+  // Oldest queued report, for the sweep's check of departures in flight
+  output logic        head_valid,
+  output logic [10:0] head_leaf,
+
   output logic [2:0]  level,
   output logic        has_free_entry
 );
@@ -41,6 +45,9 @@ module sch_intake_queue (
       {candidate_leaf, candidate_length, candidate_time} = entry[head];
     end
   end
+
+  assign head_valid = !empty;
+  assign head_leaf  = entry[head][48:38];
 
   // Queue the new report unless it issues at once
   assign pop  = !empty & issue;

@@ -26,6 +26,13 @@ module sch_mem_access (
   input  logic [1:0][63:0] tenant_state_data,
   input  logic [63:0]      tenant_config_data,
 
+  // Estimator write-back at E7
+  input  logic             write_valid,
+  input  logic [10:0]      write_leaf,
+  input  logic [7:0]       write_tenant,
+  input  logic [63:0]      leaf_write_word,
+  input  logic [63:0]      tenant_write_word,
+
   // Port words
   input  logic [3:0][63:0] port_config_data,
   input  logic [3:0][63:0] port_state_data,
@@ -69,6 +76,10 @@ module sch_mem_access (
   logic        is_leaf_state;
   logic [63:0] bank_word;
   logic [63:0] port_word;
+  logic        collides;
+  logic [63:0] collide_word;
+  logic        bypass;
+  logic [31:0] bypass_half;
 
   // Decode the latched address
   assign high_half        = address[2];
@@ -122,6 +133,11 @@ module sch_mem_access (
 
   assign port_word = is_port_state ? port_state_data[port] : port_config_data[port];
 
+  // A state read at the edge that writes the same word takes the written word instead
+  assign collides     = write_valid && ((is_leaf_state && write_leaf == leaf) ||
+                                        (is_tenant_state && write_tenant == tenant));
+  assign collide_word = is_leaf_state ? leaf_write_word : tenant_write_word;
+
   assign mem_ack = state == ACK;
 
   always_ff @(posedge clk) begin
@@ -132,6 +148,8 @@ module sch_mem_access (
       wdata             <= '0;
       holding           <= '0;
       mem_rdata         <= '0;
+      bypass            <= 1'b0;
+      bypass_half       <= '0;
       cfg_leaf_valid    <= 1'b0;
       cfg_leaf          <= '0;
       cfg_leaf_band     <= '0;
@@ -185,7 +203,9 @@ module sch_mem_access (
               cfg_tenant_borrow <= holding[26];
               state             <= ACK;
             end else begin
-              state <= WAIT;
+              bypass      <= collides;
+              bypass_half <= high_half ? collide_word[63:32] : collide_word[31:0];
+              state       <= WAIT;
             end
           end
         end
@@ -195,7 +215,11 @@ module sch_mem_access (
         end
 
         CAPTURE: begin
-          mem_rdata <= high_half ? bank_word[63:32] : bank_word[31:0];
+          if (bypass) begin
+            mem_rdata <= bypass_half;
+          end else begin
+            mem_rdata <= high_half ? bank_word[63:32] : bank_word[31:0];
+          end
           state     <= ACK;
         end
 

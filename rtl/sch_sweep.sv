@@ -11,9 +11,9 @@ module sch_sweep #(
   input  logic [23:0]                  now,
   input  logic [BANKS*ENTRIES-1:0]     under,
 
-  // Departures in flight, E0 to E8
-  input  logic [8:0]                   stage_valid,
-  input  logic [8:0][ID_BITS-1:0]      stage_id,
+  // Departures in flight: the input register, the queue head and E1 to E8
+  input  logic [9:0]                   stage_valid,
+  input  logic [9:0][ID_BITS-1:0]      stage_id,
 
   // Bank ports
   output logic [BANKS-1:0]             read_request,
@@ -21,6 +21,8 @@ module sch_sweep #(
   input  logic [BANKS-1:0]             read_grant,
   input  logic [BANKS-1:0][63:15]      read_data,
   input  logic [BANKS-1:0]             write_busy,
+  input  logic [BANKS-1:0]             access_waiting,
+  input  logic [6:0]                   access_entry,
   output logic [BANKS-1:0]             mark_enable,
   output logic [BANKS-1:0][6:0]        mark_address,
 
@@ -39,8 +41,8 @@ module sch_sweep #(
   logic [BANK_BITS-1:0]        pointer;
   logic [BANK_BITS-1:0]        pick;
   logic                        pick_valid;
-  logic [8:0][BANK_BITS-1:0]   stage_bank;
-  logic [8:0][6:0]             stage_entry;
+  logic [9:0][BANK_BITS-1:0]   stage_bank;
+  logic [9:0][6:0]             stage_entry;
 
   // Visit one entry of every bank each 8192 cycles, so each word within 2^20 cycles
   always_ff @(posedge clk) begin
@@ -55,7 +57,7 @@ module sch_sweep #(
 
   // Split the class of each stage into bank and entry
   always_comb begin
-    for (int k = 0; k <= 8; k++) begin
+    for (int k = 0; k <= 9; k++) begin
       stage_bank[k]  = stage_id[k][BANK_BITS-1:0];
       stage_entry[k] = stage_id[k][BANK_BITS +: 7];
     end
@@ -63,37 +65,39 @@ module sch_sweep #(
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [ENTRIES-1:0] overlimit;
-    logic [8:0]         stage_match;
+    logic [9:0]         stage_match;
 
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
         overlimit[e] = !under[e * BANKS + b];
       end
-      for (int k = 0; k <= 8; k++) begin
+      for (int k = 0; k <= 9; k++) begin
         stage_match[k] = stage_valid[k] && stage_bank[k] == BANK_BITS'(b);
       end
     end
 
     sch_sweep_bank #(.ENTRIES(ENTRIES)) u_bank (
-      .clk          (clk),
-      .rst_sync_n   (rst_sync_n),
-      .enable       (enable),
-      .now          (now),
-      .overlimit    (overlimit),
-      .age_strobe   (age_strobe),
-      .age_entry    (age_count[19:13]),
-      .read_request (read_request[b]),
-      .read_address (read_address[b]),
-      .read_grant   (read_grant[b]),
-      .read_data    (read_data[b]),
-      .stage_match  (stage_match),
-      .stage_entry  (stage_entry),
-      .write_busy   (write_busy[b]),
-      .mark_enable  (mark_enable[b]),
-      .mark_address (mark_address[b]),
-      .react_valid  (pending[b]),
-      .react_entry  (pending_entry[b]),
-      .react_taken  (taken[b])
+      .clk            (clk),
+      .rst_sync_n     (rst_sync_n),
+      .enable         (enable),
+      .now            (now),
+      .overlimit      (overlimit),
+      .age_strobe     (age_strobe),
+      .age_entry      (age_count[19:13]),
+      .read_request   (read_request[b]),
+      .read_address   (read_address[b]),
+      .read_grant     (read_grant[b]),
+      .read_data      (read_data[b]),
+      .stage_match    (stage_match),
+      .stage_entry    (stage_entry),
+      .write_busy     (write_busy[b]),
+      .access_waiting (access_waiting[b]),
+      .access_entry   (access_entry),
+      .mark_enable    (mark_enable[b]),
+      .mark_address   (mark_address[b]),
+      .react_valid    (pending[b]),
+      .react_entry    (pending_entry[b]),
+      .react_taken    (taken[b])
     );
   end
 

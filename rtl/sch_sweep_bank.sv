@@ -19,12 +19,14 @@ module sch_sweep_bank #(
   input  logic               read_grant,
   input  logic [63:15]       read_data,
 
-  // Departures in flight on this bank, E0 to E8
-  input  logic [8:0]         stage_match,
-  input  logic [8:0][6:0]    stage_entry,
+  // Departures in flight on this bank
+  input  logic [9:0]         stage_match,
+  input  logic [9:0][6:0]    stage_entry,
 
-  // Aging mark through the idle write port
+  // Aging mark through the idle write port, held off while a bus read waits for the same word
   input  logic               write_busy,
+  input  logic               access_waiting,
+  input  logic [6:0]         access_entry,
   output logic               mark_enable,
   output logic [6:0]         mark_address,
 
@@ -51,7 +53,6 @@ module sch_sweep_bank #(
   logic        age_due;
   logic        dropped;
   logic        hit;
-  logic        drop;
   logic [15:0] group_flags;
   logic        group_any;
   logic [3:0]  group_first;
@@ -59,17 +60,17 @@ module sch_sweep_bank #(
   logic        passed;
   logic        old;
 
-  // Drop the visit once its entry has a departure in flight
+  // Drop the visit once its entry has had a departure in flight. The state follows the registered flag, and only
+  // the aging mark also looks at this cycle, so that no departure reads the word at the edge that writes it.
   always_comb begin
     hit = 1'b0;
-    for (int k = 0; k <= 8; k++) begin
+    for (int k = 0; k <= 9; k++) begin
       if (stage_match[k] && stage_entry[k] == entry) begin
         hit = 1'b1;
       end
     end
   end
 
-  assign drop = dropped | hit;
 
   // Find the next overlimit entry in the current group of 16
   always_comb begin
@@ -97,8 +98,9 @@ module sch_sweep_bank #(
   assign read_request = state == REQUEST;
   assign read_address = entry;
   assign mark_address = entry;
-  assign mark_enable  = state == COMPARE && old && !read_data[63] && !drop && !write_busy;
-  assign react_valid  = state == PENDING && !drop;
+  assign mark_enable  = state == COMPARE && old && !read_data[63] && !dropped && !hit && !write_busy &&
+                        !(access_waiting && access_entry == entry);
+  assign react_valid  = state == PENDING && !dropped;
   assign react_entry  = entry;
 
   always_ff @(posedge clk) begin
@@ -129,26 +131,26 @@ module sch_sweep_bank #(
           end
         end
         REQUEST: begin
-          dropped <= drop;
+          dropped <= dropped | hit;
           if (read_grant) begin
             state <= DATA;
           end
         end
         DATA: begin
-          dropped <= drop;
+          dropped <= dropped | hit;
           state   <= COMPARE;
         end
         COMPARE: begin
-          dropped <= drop;
-          if (passed && overlimit[entry[ENTRY_BITS-1:0]] && !drop) begin
+          dropped <= dropped | hit;
+          if (passed && overlimit[entry[ENTRY_BITS-1:0]] && !dropped) begin
             state <= PENDING;
           end else begin
             state <= IDLE;
           end
         end
         default: begin
-          dropped <= drop;
-          if (drop || react_taken) begin
+          dropped <= dropped | hit;
+          if (dropped || react_taken) begin
             state <= IDLE;
           end
         end
