@@ -66,13 +66,8 @@ foreach inst $all_macros {
         [expr {round($macro_halo_x * $dbu)}] [expr {round($macro_halo_y * $dbu)}]
 }
 
-# Fill the pin channels only partly, to leave room for their wires
-# The blockage stops short of the end caps, which the placer would otherwise count as misplaced.
-set tap_width [expr {double([[[ord::get_db] findMaster $tap_master] getWidth]) / $dbu}]
-set channels [pin_channels [macro_columns $all_macros] [expr {2.0 * $pin_channel}]]
-foreach channel $channels {
+# Report the pin channels
+foreach channel [pin_channels [macro_columns $all_macros] [expr {2.0 * $pin_channel}]] {
     lassign $channel x0 y0 x1 y1
-    set inset [expr {$macro_halo_x + 2 * $tap_width}]
-    create_blockage -region [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] $y1] -max_density $channel_max_density
     puts [format "Macros: pin channel %.2f um wide from %.2f to %.2f" [expr {$x1 - $x0}] $x0 $x1]
 }

@@ -31,7 +31,6 @@ set core_margin 2.16
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 set pin_channel 8.0
-set channel_max_density 60
 set tap_distance 25
 
 # Pin edges, in order of matching
