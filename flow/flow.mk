@@ -1,7 +1,7 @@
 # Layout stages
 
 OPENROAD ?= openroad
-LAYOUT_STAGES := 1_floorplan 2_place
+LAYOUT_STAGES := 1_floorplan 2_place 3_cts
 LAYOUT_LAST := $(LAYOUT_DIR)/$(lastword $(LAYOUT_STAGES)).odb
 PICTURE := runs/corwen_sch_placed.png
 
@@ -13,6 +13,8 @@ LAYOUT_ENV = env NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) PNR_DIR=$(LAYOUT_
 	flow/scan_swap.tcl flow/power_grid.tcl
 2_place_INPUTS := $(LAYOUT_DIR)/1_floorplan.odb $(FUNC_SDC) flow/2_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 	flow/scan_enable_tree.tcl
+3_cts_INPUTS := $(LAYOUT_DIR)/2_place.odb $(FUNC_SDC) flow/3_cts.tcl
+4_route_INPUTS := $(LAYOUT_DIR)/3_cts.odb $(FUNC_SDC) flow/4_route.tcl
 
 # Stamp and run one stage
 define layout_stage
@@ -25,11 +27,15 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: floorplan place pnr picture check-floorplan
+.PHONY: floorplan place cts route pnr picture check-floorplan
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
 place: $(LAYOUT_DIR)/2_place.odb
+
+cts: $(LAYOUT_DIR)/3_cts.odb
+
+route: $(LAYOUT_DIR)/4_route.odb
 
 pnr: $(LAYOUT_LAST)
 

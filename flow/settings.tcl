@@ -77,7 +77,16 @@ set spare_tie TIELOx1
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set macro_clock_pins {rclk wclk clk}
+set hold_margin 5
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
+set routing_adjustment 0.3
+set route_threads $thread_count
