@@ -39,38 +39,48 @@ module sch_sweep_bank #(
   localparam int GROUPS     = ENTRIES / 16;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
 
-  typedef enum logic [2:0] {
-    IDLE,
-    REQUEST,
+  typedef enum logic [1:0] {
+    EMPTY,
     DATA,
     COMPARE,
     PENDING
-  } state_t;
+  } visit_t;
 
-  state_t      state;
-  logic [6:0]  entry;
+  // Next visit, waiting for the read port
+  logic        request_valid;
+  logic [6:0]  request_entry;
+
+  // Visit whose word is being read and compared
+  visit_t      visit;
+  logic [6:0]  visit_entry;
+  logic        dropped;
+
   logic [6:0]  search;
   logic        age_due;
-  logic        dropped;
   logic        hit;
   logic [15:0] group_flags;
   logic        group_any;
   logic [3:0]  group_first;
   logic [6:0]  next_group;
+  logic        select_valid;
+  logic        select_age;
+  logic [6:0]  select_entry;
   logic        passed;
   logic        old;
+  logic        to_pending;
+  logic        accept;
+  logic        refill;
 
-  // Drop the visit once its entry has had a departure in flight. The state follows the registered flag, and only
+  // Drop the visit once its entry has had a departure in flight. The visit follows the registered flag, and only
   // the aging mark also looks at this cycle, so that no departure reads the word at the edge that writes it.
   always_comb begin
     hit = 1'b0;
     for (int k = 0; k <= 9; k++) begin
-      if (stage_match[k] && stage_entry[k] == entry) begin
+      if (stage_match[k] && stage_entry[k] == visit_entry) begin
         hit = 1'b1;
       end
     end
   end
-
 
   // Find the next overlimit entry in the current group of 16
   always_comb begin
@@ -91,67 +101,88 @@ module sch_sweep_bank #(
 
   assign next_group = (32'(search[6:4]) + 1 < GROUPS) ? {search[6:4] + 3'd1, 4'd0} : 7'd0;
 
-  // Compare the word with the time base
-  assign passed = 24'(now - read_data[62:39]) < 24'h80_0000;
-  assign old    = 24'(now - read_data[38:15]) >= 24'h40_0000;
+  // Choose the next visit, an aging visit first
+  assign select_age   = age_due && !age_strobe;
+  assign select_valid = enable && (select_age || group_any);
+  assign select_entry = select_age ? age_entry : {search[6:4], group_first};
 
-  assign read_request = state == REQUEST;
-  assign read_address = entry;
-  assign mark_address = entry;
-  assign mark_enable  = state == COMPARE && old && !read_data[63] && !dropped && !hit && !write_busy &&
-                        !(access_waiting && access_entry == entry);
-  assign react_valid  = state == PENDING && !dropped;
-  assign react_entry  = entry;
+  // Compare the word with the time base
+  assign passed     = 24'(now - read_data[62:39]) < 24'h80_0000;
+  assign old        = 24'(now - read_data[38:15]) >= 24'h40_0000;
+  assign to_pending = visit == COMPARE && passed && overlimit[visit_entry[ENTRY_BITS-1:0]] && !dropped;
+
+  // Request the port while the compare stage can take the word. A grant in the cycle in which a result starts to
+  // wait is not taken, and the request stays.
+  assign read_request = request_valid && (visit == EMPTY || visit == COMPARE);
+  assign read_address = request_entry;
+  assign accept       = read_grant && read_request && !to_pending;
+  assign refill       = !request_valid || accept;
+
+  assign mark_address = visit_entry;
+  assign mark_enable  = visit == COMPARE && old && !read_data[63] && !dropped && !hit && !write_busy &&
+                        !(access_waiting && access_entry == visit_entry);
+  assign react_valid  = visit == PENDING && !dropped;
+  assign react_entry  = visit_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      state   <= IDLE;
-      entry   <= '0;
-      search  <= '0;
-      age_due <= 1'b0;
-      dropped <= 1'b0;
+      request_valid <= 1'b0;
+      request_entry <= '0;
+      visit         <= EMPTY;
+      visit_entry   <= '0;
+      dropped       <= 1'b0;
+      search        <= '0;
+      age_due       <= 1'b0;
     end else begin
+      // Aging visits fall due for every bank at once
       if (age_strobe && 32'(age_entry) < ENTRIES) begin
         age_due <= 1'b1;
       end
 
-      case (state)
-        IDLE: begin
-          dropped <= 1'b0;
-          if (enable && age_due && !age_strobe) begin
-            entry   <= age_entry;
-            age_due <= 1'b0;
-            state   <= REQUEST;
-          end else if (enable && group_any) begin
-            entry  <= {search[6:4], group_first};
-            search <= (32'({search[6:4], group_first}) + 1 < ENTRIES) ? {search[6:4], group_first} + 7'd1 : 7'd0;
-            state  <= REQUEST;
-          end else if (enable && overlimit != '0) begin
-            search <= next_group;
-          end
+      // Refill the request from the search
+      if (refill) begin
+        request_valid <= select_valid;
+        if (select_valid) begin
+          request_entry <= select_entry;
         end
-        REQUEST: begin
-          dropped <= dropped | hit;
-          if (read_grant) begin
-            state <= DATA;
+        if (select_age) begin
+          age_due <= 1'b0;
+        end else if (enable && group_any) begin
+          search <= (32'(select_entry) + 1 < ENTRIES) ? select_entry + 7'd1 : 7'd0;
+        end else if (enable && overlimit != '0) begin
+          search <= next_group;
+        end
+      end
+
+      // Move the visit through data, compare and a waiting result
+      case (visit)
+        EMPTY: begin
+          if (accept) begin
+            visit       <= DATA;
+            visit_entry <= request_entry;
+            dropped     <= 1'b0;
           end
         end
         DATA: begin
           dropped <= dropped | hit;
-          state   <= COMPARE;
+          visit   <= COMPARE;
         end
         COMPARE: begin
-          dropped <= dropped | hit;
-          if (passed && overlimit[entry[ENTRY_BITS-1:0]] && !dropped) begin
-            state <= PENDING;
+          if (to_pending) begin
+            dropped <= dropped | hit;
+            visit   <= PENDING;
+          end else if (accept) begin
+            visit       <= DATA;
+            visit_entry <= request_entry;
+            dropped     <= 1'b0;
           end else begin
-            state <= IDLE;
+            visit <= EMPTY;
           end
         end
         default: begin
           dropped <= dropped | hit;
           if (dropped || react_taken) begin
-            state <= IDLE;
+            visit <= EMPTY;
           end
         end
       endcase

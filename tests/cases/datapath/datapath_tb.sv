@@ -464,10 +464,60 @@ module datapath_tb;
       errors++;
       $error("leaf %0d not aged, word %h", leaf, word);
     end
-    leaves[leaf].aged = word[63];
+    // The time jump also let other words age: take their aged bits from the stored words
+    for (int l = 0; l < 128; l++) begin
+      read_word(16'h8000 + 16'(l * 8), word);
+      leaves[l].aged = word[63];
+    end
+    for (int t = 0; t < 16; t++) begin
+      read_word(16'h2800 + 16'(t * 8), word);
+      tenants[t].aged = word[63];
+    end
+    for (int p = 0; p < 4; p++) begin
+      read_word(16'h0200 + 16'(p * 8), word);
+      ports[p].aged = word[63];
+    end
     report(leaf, 100, 1'b1);
     step();
     depart_valid = 1'b0;
+    repeat (20) step();
+
+    // Reactivation bound on a bank that the estimator reads in every cycle
+    $display("datapath_tb: reactivation on a busy bank");
+    configure(0, 64, 24'h10_0000, 0, -16000, 1000);
+    report(64, 2000, 1'b1);
+    step();
+    report(64, 2000, 1'b1);
+    step();
+    depart_valid = 1'b0;
+    repeat (12) step();
+    if (leaf_under[64]) begin
+      errors++;
+      $error("leaf 64 did not go overlimit");
+    end else begin
+      longint passes;
+      longint reactivated;
+      int     overlimit_in_bank;
+      passes = -1;
+      reactivated = -1;
+      overlimit_in_bank = 0;
+      for (int n = 0; n < 40000 && reactivated < 0; n++) begin
+        report(16 * (n % 4), 64, 1'b1);
+        step();
+        if (passes < 0 && 24'(now - 24'(applied_undertime[64])) < 24'h80_0000) begin
+          passes = cycle;
+          for (int e = 0; e < 128; e++) overlimit_in_bank += !leaf_under[16 * e];
+        end
+        if (leaf_under[64]) reactivated = cycle;
+      end
+      depart_valid = 1'b0;
+      $display("datapath_tb: leaf 64 reactivated %0d cycles after its undertime, %0d overlimit in its bank, bound %0d",
+               reactivated - passes, overlimit_in_bank, 17 * (overlimit_in_bank + 2));
+      if (reactivated < 0 || reactivated - passes > 17 * (overlimit_in_bank + 2)) begin
+        errors++;
+        $error("leaf 64 reactivation missed its bound");
+      end
+    end
     repeat (20) step();
 
     if (expected.size() != 0) begin
