@@ -39,10 +39,13 @@ route: $(LAYOUT_DIR)/4_route.odb
 
 pnr: $(LAYOUT_LAST)
 
-# Picture of the placed design, drawn by OpenROAD without a display
+# Picture of the placed design, drawn by OpenROAD without a display and reduced to 32 colours
 picture: $(LAYOUT_DIR)/2_place.odb
-	env QT_QPA_PLATFORM=offscreen PNR_DIR=$(LAYOUT_DIR) PICTURE_FILE=$(PICTURE) \
+	env QT_QPA_PLATFORM=offscreen PNR_DIR=$(LAYOUT_DIR) PICTURE_FILE=$(LAYOUT_DIR)/2_place.png \
 		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+	magick $(LAYOUT_DIR)/2_place.png -colors 32 PNG8:$(PICTURE)
+	@test $$(stat -c %s $(PICTURE)) -lt 300000 || { echo "picture: $(PICTURE) is over 300 KB"; exit 1; }
+	@echo "picture: $(PICTURE), $$(stat -c %s $(PICTURE)) bytes"
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

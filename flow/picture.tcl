@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set def_file [setting_from_env PICTURE_DEF $pnr_dir/2_place.def]
-set image_file [file normalize [setting_from_env PICTURE_FILE $repo_dir/runs/corwen_sch_placed.png]]
+set image_file [file normalize [setting_from_env PICTURE_FILE $pnr_dir/2_place.png]]
 
 # Read the placed design
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -15,6 +15,7 @@ foreach master $macro_masters {
 read_def $def_file
 
 # Draw cells and macros without the power grid
+# Narrower pictures leave out the standard cells, so the picture is drawn wide and reduced later.
 set hidden {}
 foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins} {
     lappend hidden -display_option [list $control false]
