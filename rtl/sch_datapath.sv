@@ -192,6 +192,7 @@ module sch_datapath #(
   sch_intake_queue u_intake_queue (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
+    .scan_en          (scan_en),
     .report_valid     (report_valid),
     .report_leaf      (report_leaf),
     .report_length    (report_length),
@@ -423,6 +424,7 @@ module sch_datapath #(
   sch_port_state u_port_state (
     .clk                 (clk),
     .rst_sync_n          (rst_sync_n),
+    .scan_en             (scan_en),
     .enable              (init_done),
     .now                 (sweep_now),
     .write_valid         (stage_valid[7]),

@@ -3,6 +3,7 @@
 module sch_intake_queue (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
 
   // Report from the input register
   input  logic        report_valid,
@@ -31,6 +32,7 @@ module sch_intake_queue (
   logic             empty;
   logic             push;
   logic             pop;
+  logic             entry_clk;
 
   assign empty          = level == 3'd0;
   assign has_free_entry = level != 3'd4;
@@ -69,10 +71,15 @@ module sch_intake_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[tail] <= {report_leaf, report_length, report_time};
-    end
+  sch_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry[tail] <= {report_leaf, report_length, report_time};
   end
 
 endmodule

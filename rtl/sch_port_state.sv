@@ -3,6 +3,7 @@
 module sch_port_state (
   input  logic             clk,
   input  logic             rst_sync_n,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic [23:0]      now,
 
@@ -45,6 +46,9 @@ module sch_port_state (
   logic [3:0]       in_flight;
   logic [3:0]       passed;
   logic [3:0]       old;
+  logic [3:0]       mark;
+  logic             config_clk;
+  logic             state_clk;
 
   // Check every port in every cycle
   always_comb begin
@@ -57,41 +61,69 @@ module sch_port_state (
       end
       passed[p] = 24'(now - undertime[p]) < 24'h80_0000;
       old[p]    = 24'(now - port_last[p]) >= 24'h40_0000;
+      mark[p]   = enable && old[p] && !in_flight[p] && !port_aged[p];
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the words only when they change, and during reset
+  sch_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_write | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  sch_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (write_valid | (|mark) | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  // Store a configuration word whole
+  always_ff @(posedge config_clk) begin
     if (!rst_sync_n) begin
       config_low     <= '0;
       config_minidle <= '0;
       config_maxidle <= '0;
-      port_avgidle   <= '0;
-      port_last      <= '0;
-      undertime      <= '0;
-      port_aged      <= '1;
-      react_port     <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        // Store a configuration word whole
         if (config_write && config_port == 2'(p)) begin
           config_low[p]     <= config_low_word;
           config_minidle[p] <= config_minidle_word;
           config_maxidle[p] <= config_maxidle_word;
         end
+      end
+    end
+  end
 
-        // Write back a departure, else mark an old entry
+  // Write back a departure, else mark an old entry
+  always_ff @(posedge state_clk) begin
+    if (!rst_sync_n) begin
+      port_avgidle <= '0;
+      port_last    <= '0;
+      undertime    <= '0;
+      port_aged    <= '1;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
         if (write_valid && write_port == 2'(p)) begin
           port_avgidle[p] <= write_avgidle;
           port_last[p]    <= write_last;
           undertime[p]    <= write_undertime;
           port_aged[p]    <= 1'b0;
-        end else if (enable && old[p] && !in_flight[p]) begin
+        end else if (mark[p]) begin
           port_aged[p] <= 1'b1;
         end
-
-        // Drop the result while the port has a departure in flight
-        react_port[p] <= enable & passed[p] & ~in_flight[p];
       end
+    end
+  end
+
+  // Drop the result while the port has a departure in flight
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      react_port <= '0;
+    end else begin
+      react_port <= {4{enable}} & passed & ~in_flight;
     end
   end
 
