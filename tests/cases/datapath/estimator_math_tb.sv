@@ -50,6 +50,7 @@ module estimator_math_tb;
   int          checked;
   int          forwarded;
   int          clamped;
+  int          unclamped;
   longint      now;
 
   sch_estimator_math #(.ID_BITS(4)) dut (
@@ -127,6 +128,7 @@ module estimator_math_tb;
     if (avg > model_maxidle[id]) avg = model_maxidle[id];
     if (avg < model_minidle[id]) avg = model_minidle[id];
     if (avg == model_maxidle[id] || avg == model_minidle[id]) clamped++;
+    else unclamped++;
     under = avg >= 0;
     undertime = under ? time_value : (time_value - avg) & 64'hff_ffff;
     model_avgidle[id] = avg;
@@ -147,6 +149,7 @@ module estimator_math_tb;
     checked = 0;
     forwarded = 0;
     clamped = 0;
+    unclamped = 0;
     now = 1000;
     weight = 3'd4;
     e3_valid = 1'b0;
@@ -206,6 +209,7 @@ module estimator_math_tb;
       e3_valid = (n < DEPARTURES) && ($urandom_range(0, 3) != 0);
       id = ($urandom_range(0, 2) == 0) ? $urandom_range(0, CLASSES - 1) : $urandom_range(0, 1);
       length = ($urandom_range(0, 9) == 0) ? 16383 : longint'($urandom_range(1, 2000));
+      if (id == 1) length = longint'($urandom_range(1, 8));
       e3_id = 4'(id);
       e3_time = 24'(now);
       e3_length = 14'(length);
@@ -283,9 +287,9 @@ module estimator_math_tb;
       if (n % 50000 == 0) $display("estimator_math_tb: %0d cycles, %0d checked, %0d errors", n, checked, errors);
     end
 
-    $display("estimator_math_tb: %0d results checked, %0d with a forwarded last time, %0d clamped, %0d errors",
-             checked, forwarded, clamped, errors);
-    if (errors == 0 && checked > DEPARTURES / 2) begin
+    $display("estimator_math_tb: %0d results checked, %0d with a forwarded last time, %0d clamped, %0d within bounds, %0d errors",
+             checked, forwarded, clamped, unclamped, errors);
+    if (errors == 0 && checked > DEPARTURES / 2 && unclamped > DEPARTURES / 10) begin
       $display("TEST PASS");
     end else begin
       $error("TEST FAIL");
