@@ -10,11 +10,24 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "corwen_sch_tb",
-    "files": [],
-    "inc": [],
+    "files": ["tb/sch_ref_model.sv", "tb/corwen_sch_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=estimator",
+      "+test=latency",
+      "+test=rotation",
+      "+test=borrow",
+      "+test=ahb",
+      "+test=sweep",
+      "+test=aging",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=backlog_race",
+      "+test=idle"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/sch_ref_model.sv",

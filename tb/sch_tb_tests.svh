@@ -1,0 +1,925 @@
+// Scheduler bench runs
+
+  localparam int MANY = 1 << 30;
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "estimator":    test_estimator();
+      "latency":      test_latency();
+      "rotation":     test_rotation();
+      "borrow":       test_borrow();
+      "ahb":          test_ahb();
+      "sweep":        test_sweep();
+      "aging":        test_aging();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "backlog_race": test_backlog_race();
+      "idle":         test_idle();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Wait for a condition on the grant stream, with a limit
+  task automatic wait_grants_to(int leaf, int count, int limit);
+    int start;
+    start = cycle;
+    while (grants_to[leaf] < count && cycle - start < limit) wait_cycles(1);
+    if (grants_to[leaf] < count)
+      fail($sformatf("leaf %0d has %0d grants, expected %0d within %0d cycles", leaf, grants_to[leaf], count, limit));
+  endtask
+
+  task automatic clear_grant_counts();
+    for (int l = 0; l < LEAVES; l++) grants_to[l] = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sustained workload: one grant per cycle over 512 leaves
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    int cycles;
+    real ratio;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 20000;
+    limit_cycles = cycles + 30000;
+    start_up();
+
+    // Configure rate-limited leaves and tenants
+    for (int tn = 0; tn < 64; tn++) begin
+      bit limited;
+      limited = tn % 4 == 1;
+      write_config(TENANT_BASE + tn, config_value(limited ? 8192 : 0, tn % 4, 1'b1, -3000, limited ? 1500 : 0));
+    end
+    for (int l = 3; l < 512; l += 16)
+      write_config(l, config_value(65536, 0, l % 64 != 3, -4000, 2000));
+    write_config(PORT_BASE + 3, config_value(128, 0, 1'b0, -2000, 1000));
+    enable_block(3, 2, 1);
+
+    for (int l = 0; l < 512; l++) add_frames(l, MANY, 64);
+    report_delay = 6;
+    credit_delay = 8;
+    wait_cycles(600);
+    if (grants_seen == 0) fail("no grants in the first 600 cycles");
+
+    // Measured window
+    note($sformatf("workload window of %0d cycles opens", cycles));
+    strict_work = 1'b1;
+    window_open = 1'b1;
+    window_start = cycle;
+    window_grants = 0;
+    wait_cycles(cycles);
+    window_open = 1'b0;
+    strict_work = 1'b0;
+    ratio = real'(window_grants) / real'(cycles);
+    note($sformatf("workload window: %0d grants in %0d cycles", window_grants, cycles));
+    $display("FIGURE grants_per_cycle %0.4f", ratio);
+    if (ratio < 1.0) fail($sformatf("sustained workload gives %0.4f grants per cycle", ratio));
+
+    // Counters once quiet
+    drain(200);
+    check_counters();
+    check_credit();
+    for (int l = 3; l < 64; l += 16) check_state(l, 1'b1);
+    check_state(TENANT_BASE + 1, 1'b1);
+    check_state(PORT_BASE + 0, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Back-to-back departures of one leaf and of one tenant's leaves (R2)
+  // ------------------------------------------------------------------
+
+  task automatic test_estimator();
+    limit_cycles = 60000;
+    start_up();
+    write_config(TENANT_BASE + 3, config_value(14336, 1, 1'b1, -3000, 1500));
+    for (int i = 0; i < 8; i++)
+      write_config(24 + i, config_value(3072 * (i + 1), 0, i % 2, -2000 - 100 * i, 800 + 50 * i));
+
+    // Crossed bounds, and the widest product
+    write_config(27, config_value(2048, 0, 1'b0, 100, -100));
+    write_config(30, config_value(24'hFF_FFFF, 0, 1'b1, -16384, 16383));
+    write_config(PORT_BASE + 1, config_value(1638, 0, 1'b0, -5000, 3000));
+    enable_block(2, 3, 1);
+    model.queue_slack = 0;
+    strict_work = 1'b1;
+    report_delay = 6;
+
+    // One leaf back to back
+    note("leaf 24 alone");
+    add_frames(24, 40, 0);
+    wait_cycles(200);
+    check_state(24, 1'b1);
+    check_state(TENANT_BASE + 3, 1'b1);
+    check_state(PORT_BASE + 1, 1'b1);
+
+    // The tenant's eight leaves in rotation
+    note("leaves 24 to 31 of tenant 3");
+    for (int i = 0; i < 8; i++) add_frames(24 + i, 12, 0);
+    wait_cycles(400);
+    for (int i = 0; i < 8; i++) check_state(24 + i, 1'b1);
+    check_state(TENANT_BASE + 3, 1'b1);
+    check_state(PORT_BASE + 1, 1'b1);
+
+    // Long frames on the widest rate, and a long rest
+    note("long frames");
+    for (int i = 0; i < 8; i++) add_frames(24 + i, 6, 16383);
+    wait_cycles(300);
+    wait_cycles(3000);
+    for (int i = 0; i < 8; i++) add_frames(24 + i, 3, 0);
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) check_state(24 + i, 1'b1);
+    check_state(TENANT_BASE + 3, 1'b1);
+    check_state(PORT_BASE + 1, 1'b1);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Report to grant latency, and the event and pause latencies
+  // ------------------------------------------------------------------
+
+  task automatic test_latency();
+    int event_edge;
+    int first;
+    int overlimit_report;
+    int switched;
+    int pause_edge;
+    int last_port0;
+    limit_cycles = 20000;
+    start_up();
+    write_config(10, config_value(409600, 0, 1'b0, -10000, 100));
+    write_config(20, config_value(0, 1, 1'b0, 0, 0));
+    enable_block(0, 0, 0);
+    model.queue_slack = 0;
+    strict_work = 1'b1;
+    report_delay = 3;
+    log_grants = 1'b1;
+
+    // Leaf 20 in band 1 takes every grant
+    add_frames(20, MANY, 64);
+    wait_cycles(50);
+
+    // Event latency: leaf 10 in band 0 is first granted three edges after its event
+    queue_frames[10] = MANY;
+    event_edge = cycle + 3;
+    forced_event[event_edge] = make_event(10, 1'b1);
+    wait_cycles(20);
+    first = -1;
+    foreach (grant_log_leaf[i])
+      if (grant_log_leaf[i] == 10 && first < 0) first = grant_log_cycle[i];
+    note($sformatf("event at edge %0d, first grant to leaf 10 after edge %0d", event_edge, first));
+    if (first - event_edge != 3) fail($sformatf("event to grant latency %0d, expected 3", first - event_edge));
+
+    // Report latency: the second report of leaf 10 makes it overlimit
+    overlimit_report = first + 1 + report_delay;
+    switched = -1;
+    wait_cycles(30);
+    foreach (grant_log_leaf[i])
+      if (grant_log_cycle[i] > overlimit_report && grant_log_leaf[i] == 20 && switched < 0)
+        switched = grant_log_cycle[i];
+    note($sformatf("overlimit report at edge %0d, first grant decided with it after edge %0d", overlimit_report,
+                   switched));
+    if (switched - overlimit_report > 12)
+      fail($sformatf("report to grant latency %0d cycles, beyond the limit of 12", switched - overlimit_report));
+    if (switched - overlimit_report != 11)
+      fail($sformatf("report to grant latency %0d cycles, expected 11", switched - overlimit_report));
+
+    // Pause latency on port 0
+    drop_frames(10);
+    wait_cycles(40);
+    grant_log_leaf.delete();
+    grant_log_cycle.delete();
+    pause_value = 4'b0001;
+    pause_edge = cycle + 2;
+    wait_cycles(20);
+    last_port0 = -1;
+    foreach (grant_log_leaf[i]) last_port0 = grant_log_cycle[i];
+    note($sformatf("pause sampled at edge %0d, last grant to port 0 after edge %0d", pause_edge, last_port0));
+    if (last_port0 > pause_edge + 1) fail("grant to a paused port after two edges");
+    pause_value = 4'b0000;
+    wait_cycles(20);
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Band priority, exact rotation, pause and uneven groups (R1)
+  // ------------------------------------------------------------------
+
+  task automatic test_rotation();
+    int start;
+    limit_cycles = 30000;
+    start_up();
+    write_config(TENANT_BASE + 1, config_value(0, 1, 1'b0, 0, 0));
+    write_config(TENANT_BASE + 8, config_value(0, 2, 1'b0, 0, 0));
+    write_config(TENANT_BASE + 25, config_value(0, 3, 1'b0, 0, 0));
+    write_config(70, config_value(0, 1, 1'b0, 0, 0));
+    write_config(200, config_value(0, 2, 1'b0, 0, 0));
+    write_config(300, config_value(0, 3, 1'b0, 0, 0));
+    enable_block(4, 4, 4);
+    model.queue_slack = 0;
+    strict_work = 1'b1;
+
+    // Three band-0 leaves in one group, lower bands behind them
+    note("leaves 3, 5 and 12 in band 0");
+    add_frames(3, MANY, 64);
+    add_frames(5, MANY, 64);
+    add_frames(12, MANY, 64);
+    add_frames(70, MANY, 64);
+    add_frames(200, MANY, 64);
+    add_frames(300, MANY, 64);
+    wait_cycles(200);
+    if (grants_to[70] + grants_to[200] + grants_to[300] != 0) fail("lower bands granted while band 0 is eligible");
+
+    // Port 1 pauses: leaves 3 and 5 must alternate
+    note("port 1 paused");
+    pause_value = 4'b0010;
+    wait_cycles(100);
+    pause_value = 4'b0000;
+    wait_cycles(50);
+
+    // Walk the bands down with pauses, then by emptying queues
+    note("bands walked down");
+    pause_value = 4'b0001;
+    wait_cycles(60);
+    pause_value = 4'b0011;
+    wait_cycles(60);
+    pause_value = 4'b0111;
+    wait_cycles(60);
+    pause_value = 4'b1111;
+    wait_cycles(30);
+    pause_value = 4'b0000;
+    wait_cycles(30);
+    if (grants_to[70] == 0 || grants_to[200] == 0) fail("bands 1 and 2 were not granted while the higher ones were paused");
+    drop_frames(3);
+    drop_frames(5);
+    drop_frames(12);
+    wait_cycles(60);
+    drop_frames(70);
+    wait_cycles(60);
+    drop_frames(200);
+    wait_cycles(60);
+    if (grants_to[300] == 0) fail("band 3 was not granted alone");
+    add_frames(3, MANY, 64);
+    add_frames(5, MANY, 64);
+    add_frames(12, MANY, 64);
+    add_frames(70, MANY, 64);
+    add_frames(200, MANY, 64);
+    wait_cycles(60);
+
+    // Eligibility changes inside the one-group band
+    note("port 1 toggled");
+    for (int i = 0; i < 40; i++) begin
+      pause_value = 4'(i % 2 == 0 ? 2 : 0);
+      wait_cycles(1 + i % 7);
+    end
+    pause_value = 4'b0000;
+    wait_cycles(50);
+
+    // One eligible leaf in group 0, 64 in group 1
+    note("leaf 0 against leaves 64 to 127");
+    drop_frames(3);
+    drop_frames(5);
+    drop_frames(12);
+    drop_frames(70);
+    drop_frames(200);
+    drop_frames(300);
+    wait_cycles(60);
+    add_frames(0, MANY, 64);
+    for (int l = 64; l < 128; l++) add_frames(l, MANY, 64);
+    wait_cycles(200);
+    clear_grant_counts();
+    start = grants_seen;
+    while (grants_seen - start < 65 * 20) wait_cycles(1);
+    for (int l = 0; l < 128; l++) begin
+      int expected;
+      expected = (l == 0 || l >= 64) ? 20 : 0;
+      if (grants_to[l] != expected)
+        fail($sformatf("leaf %0d has %0d of 1300 grants, expected %0d", l, grants_to[l], expected));
+    end
+    note($sformatf("leaf 0 has %0d of 1300 grants, leaf 64 has %0d", grants_to[0], grants_to[64]));
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Credits at zero, then borrowing from the tenant and from the port
+  // ------------------------------------------------------------------
+
+  task automatic test_borrow();
+    int own;
+    int from_tenant;
+    int from_port;
+    int stopped;
+    int earlier;
+    limit_cycles = 40000;
+    start_up();
+    write_credit_init(3);
+    enable_block(0, 5, 7);
+    model.queue_slack = 0;
+    strict_work = 1'b1;
+
+    // Three credits, then none
+    note("credits at zero");
+    credit_return = 1'b0;
+    add_frames(50, MANY, 64);
+    wait_cycles(40);
+    if (grants_to[50] != 3) fail($sformatf("%0d grants on 3 credits", grants_to[50]));
+    check_credit();
+    forced_credit[cycle + 2] = 1'b1;
+    wait_cycles(20);
+    if (grants_to[50] != 4) fail($sformatf("%0d grants after one credit, expected 4", grants_to[50]));
+
+    // A credit in every cycle keeps one grant per cycle
+    for (int i = 0; i < 40; i++) forced_credit[cycle + 2 + i] = 1'b1;
+    wait_cycles(60);
+    check_credit();
+    drop_frames(50);
+    wait_cycles(40);
+
+    // Saturation at 255
+    for (int i = 0; i < 300; i++) forced_credit[cycle + 2 + i] = 1'b1;
+    wait_cycles(320);
+    check_credit();
+    if (model.credit != 255) fail($sformatf("model credit %0d after 300 returns", model.credit));
+    credit_return = 1'b1;
+
+    // Leaf 40 borrows from tenant 5, then through it from port 2
+    note("borrowing");
+    write_config(TENANT_BASE + 5, config_value(16384, 2, 1'b1, -1000, 5000));
+    write_config(40, config_value(32768, 0, 1'b1, -1000, 0));
+    write_config(PORT_BASE + 2, config_value(8192, 0, 1'b0, -600, 10000));
+    wait_cycles(100);
+    own = 0;
+    from_tenant = 0;
+    from_port = 0;
+    add_frames(40, MANY, 64);
+    stopped = 0;
+    for (int i = 0; i < 6000; i++) begin
+      wait_cycles(1);
+      if (grant_valid && grant_data[10:0] == 11'd40) begin
+        if (!model.under[40].possible_zero) own++;
+        else if (!model.under[40].possible_one && !model.under[TENANT_BASE + 5].possible_zero) from_tenant++;
+        else if (!model.under[40].possible_one && !model.under[TENANT_BASE + 5].possible_one &&
+                 !model.under[PORT_BASE + 2].possible_zero) from_port++;
+      end
+      if (!model.leaf_possible[40]) stopped++;
+    end
+    note($sformatf("leaf 40 grants: %0d underlimit, %0d through tenant 5, %0d through port 2, %0d cycles ineligible",
+                   own, from_tenant, from_port, stopped));
+    if (own == 0 || from_tenant == 0 || from_port == 0) fail("not every borrowing path was taken");
+    if (stopped == 0) fail("leaf 40 never had to wait for an undertime");
+    earlier = grants_to[40];
+    wait_cycles(2000);
+    if (grants_to[40] == earlier) fail("leaf 40 was not granted again after its undertime");
+    drain(200);
+    check_state(40, 1'b1);
+    check_state(TENANT_BASE + 5, 1'b1);
+    check_state(PORT_BASE + 2, 1'b1);
+    check_credit();
+  endtask
+
+  // ------------------------------------------------------------------
+  // AHB accesses of every region during full departure load (R3)
+  // ------------------------------------------------------------------
+
+  function automatic int unsigned counter_value(int kind, int port);
+    if (kind == 0) return model.grant_count[port];
+    if (kind == 1) return model.depart_count[port];
+    return model.byte_count[port];
+  endfunction
+
+  task automatic ranged_counter(int kind, int port);
+    int unsigned low;
+    int unsigned high;
+    logic [31:0] value;
+    logic [15:0] address;
+    address = 16'h0300 + 16'(16 * port) + 16'(4 * kind);
+    low = counter_ring[(cycle - 40) % 64][kind][port];
+    reg_read(address, value);
+    high = counter_value(kind, port);
+    if (value < low || value > high)
+      fail($sformatf("counter at %h reads %0d during traffic, outside %0d to %0d", address, value, low, high));
+  endtask
+
+  task automatic test_ahb();
+    logic [63:0] word;
+    logic [31:0] value;
+    limit_cycles = 120000;
+    start_up();
+    write_config(TENANT_BASE + 63, config_value(0, 1, 1'b1, 0, 0));
+    enable_block(2, 2, 2);
+    model.queue_slack = QUEUE_DEPTH;
+    report_delay = 20;
+    credit_delay = 24;
+
+    // Calibrate the time base on one quiet departure
+    add_frames(0, 1, 64);
+    wait_cycles(100);
+    check_state(0, 1'b1);
+
+    // One leaf per tenant keeps every configuration bank busy
+    note("traffic on 64 tenants");
+    for (int tn = 0; tn < 64; tn++) add_frames(8 * tn, MANY, 64);
+    wait_cycles(300);
+
+    // Bus-side registers and errors
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_AHB_STATUS, 32'd1, "AHB_STATUS");
+    reg_expect(ADDR_CTRL, 32'h0000_2221, "CTRL");
+    reg_read(ADDR_STATUS, value);
+    if (value[1:0] != 2'b11 || value[4:2] > 4 || value[31:5] != 0) fail($sformatf("STATUS %h during traffic", value));
+    reg_expect(ADDR_CREDIT_INIT, 32'd32, "CREDIT_INIT");
+    reg_expect(ADDR_COUNT_CLEAR, 32'd0, "COUNT_CLEAR");
+    reg_read(ADDR_CREDIT, value);
+    if (value > 32) fail($sformatf("CREDIT %0d above its start value", value));
+    expect_error(1'b0, 16'h0008, 3'd2, "unmapped read");
+    expect_error(1'b0, 16'h0028, 3'd2, "unmapped read");
+    expect_error(1'b0, 16'h0120, 3'd2, "unmapped read");
+    expect_error(1'b0, 16'h0400, 3'd2, "unmapped read");
+    expect_error(1'b1, 16'h1000, 3'd2, "unmapped write");
+    expect_error(1'b0, 16'h3000, 3'd2, "unmapped read");
+    expect_error(1'b0, 16'hC000, 3'd2, "unmapped read");
+    expect_error(1'b1, 16'hFFFC, 3'd2, "unmapped write");
+    expect_error(1'b1, ADDR_ID, 3'd2, "write to ID");
+    expect_error(1'b1, ADDR_AHB_STATUS, 3'd2, "write to AHB_STATUS");
+    expect_error(1'b1, ADDR_STATUS, 3'd2, "write to STATUS");
+    expect_error(1'b1, ADDR_CREDIT, 3'd2, "write to CREDIT");
+    expect_error(1'b1, 16'h0200, 3'd2, "write to PORT_STATE");
+    expect_error(1'b1, 16'h0300, 3'd2, "write to GRANTS");
+    expect_error(1'b1, 16'h2800, 3'd2, "write to TENANT_STATE");
+    expect_error(1'b1, 16'h8000, 3'd2, "write to LEAF_STATE");
+    expect_error(1'b0, ADDR_CTRL, 3'd1, "halfword read");
+    expect_error(1'b1, ADDR_CTRL, 3'd0, "byte write");
+    expect_error(1'b0, 16'h0012, 3'd2, "misaligned read");
+    reg_expect(ADDR_CTRL, 32'h0000_2221, "CTRL after the errors");
+
+    // Read-modify-write of configuration words in every region while the banks are busy
+    for (int round = 0; round < 6; round++) begin
+      int tenant;
+      int leaf;
+      int port;
+      logic [63:0] fresh;
+      tenant = 128 + 16 * round;
+      leaf = 1024 + 64 * round;
+      port = 3;
+      note($sformatf("round %0d: tenant %0d, leaf %0d, port %0d", round, tenant, leaf, port));
+      check_config(TENANT_BASE + tenant);
+      fresh = config_value(1000 + round, 3, 1'b1, -100 - round, 200 + round);
+      write_config(TENANT_BASE + tenant, fresh);
+      check_config(TENANT_BASE + tenant);
+      check_config(leaf);
+      fresh = config_value(2000 + round, round % 4, round % 2, -300 - round, 300 + round);
+      write_config(leaf, fresh);
+      check_config(leaf);
+      check_config(PORT_BASE + port);
+      write_config(PORT_BASE + port, config_value(500 + round, 0, 1'b0, -50, 50));
+      check_config(PORT_BASE + port);
+      check_config(8 * round);
+      check_config(TENANT_BASE + round);
+      check_state(8 * round, 1'b0);
+      check_state(TENANT_BASE + round, 1'b0);
+      check_state(PORT_BASE + 0, 1'b0);
+      ranged_counter(0, 0);
+      ranged_counter(1, 0);
+      ranged_counter(2, 0);
+      ranged_counter(0, 1);
+      write_credit_init(33 + round);
+      reg_expect(ADDR_CREDIT_INIT, 32'(33 + round), "CREDIT_INIT");
+      reg_read(ADDR_TIME, value);
+    end
+
+    // Quiet: counters, clear, credit
+    note("quiet checks");
+    drain(300);
+    check_counters();
+    check_credit();
+    reg_read(ADDR_STATUS, value);
+    if (value[4:2] != 0) fail($sformatf("STATUS shows %0d intake entries when quiet", value[4:2]));
+    reg_write(ADDR_COUNT_CLEAR, 32'h1234_5678);
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      model.grant_count[p] = 0;
+      model.depart_count[p] = 0;
+      model.byte_count[p] = 0;
+    end
+    check_counters();
+
+    // A leaf whose word was rewritten under load departs on the new word
+    add_frames(1024 + 64 * 5, 3, 100);
+    wait_cycles(200);
+    check_state(1024 + 64 * 5, 1'b1);
+    note($sformatf("longest AHB wait %0d cycles of hclk", longest_wait));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sweep under a busy bank (R4) and a departure racing a due visit (R5)
+  // ------------------------------------------------------------------
+
+  int reactivation_worst;
+
+  task automatic test_sweep();
+    int race_report;
+    int pass;
+    limit_cycles = 60000;
+    start_up();
+
+    // Twelve leaves of leaf bank 0 in band 1 across the four ports
+    for (int k = 0; k < 12; k++) begin
+      write_config(TENANT_BASE + 2 * k, config_value(0, k % 4, 1'b0, 0, 0));
+      write_config(16 * k, config_value(0, 1, 1'b0, 0, 0));
+    end
+    write_config(64, config_value(81920, 1, 1'b0, -800, 0));
+    write_config(100, config_value(40960, 0, 1'b1, -600, 400));
+    enable_block(0, 4, 4);
+    model.queue_slack = QUEUE_DEPTH;
+    report_delay = 6;
+
+    note("bank 0 busy, leaf 64 overlimit");
+    for (int k = 0; k < 12; k++) add_frames(16 * k, MANY, 64);
+    add_frames(64, MANY, 64);
+    wait_cycles(4000);
+    if (grants_to[64] < 4) fail($sformatf("leaf 64 has %0d grants, it is not reactivated", grants_to[64]));
+
+    // Leaf 100 rests past its undertime, then departs near the sweep's visit
+    note("departures of leaf 100 against its due sweep visit");
+    add_frames(100, 1, 64);
+    wait_cycles(100);
+    for (int offset = -6; offset <= 18; offset++) begin
+      int at_edge;
+      pass = model.last_cycle[100] + int'(-model.state[100].avgidle);
+      if (model.state[100].avgidle >= 0) pass = cycle + 700;
+      at_edge = pass + offset - 3 - report_delay;
+      while (cycle > at_edge - 4) at_edge += 700;
+      wait_until(at_edge - 2);
+      queue_frames[100] = 24;
+      queue_length[100] = 64;
+      forced_event[at_edge] = make_event(100, 1'b1);
+      wait_cycles(120);
+      if (queue_frames[100] != 0) fail("leaf 100 did not take its frames");
+    end
+    drain(200);
+    check_state(64, 1'b1);
+    check_state(100, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Time base near the wrap, and a leaf resting past it (R11)
+  // ------------------------------------------------------------------
+
+  task automatic test_aging();
+    int aging_limit;
+    int start;
+    logic [31:0] value;
+    logic [23:0] last_true;
+    int classes [4];
+    bit seen [4];
+    limit_cycles = 40000;
+    if (!$value$plusargs("aging_cycles=%d", aging_limit)) aging_limit = AGING_BOUND + 8192;
+    limit_cycles += aging_limit;
+    start_up();
+    write_config(TENANT_BASE + 37, config_value(0, 3, 1'b0, 0, 0));
+    write_config(300, config_value(8192, 0, 1'b0, -3000, 1000));
+    write_config(PORT_BASE + 3, config_value(2048, 0, 1'b0, -2000, 1500));
+    enable_block(2, 2, 2);
+    model.queue_slack = 0;
+    strict_work = 1'b1;
+
+    // Load the time base 3,000 cycles before the wrap
+    reg_write(ADDR_TIME, 32'(24'hFF_FFFF - 24'd3000));
+    model.new_epoch();
+    wait_cycles(100);
+
+    note("leaves 300 and 301 across the wrap");
+    add_frames(300, MANY, 64);
+    add_frames(301, MANY, 64);
+    wait_cycles(7000);
+    drain(200);
+    check_state(300, 1'b1);
+    check_state(301, 1'b1);
+    check_state(TENANT_BASE + 37, 1'b1);
+    check_state(PORT_BASE + 3, 1'b1);
+
+    // Rest: move the time base 2^22 + 2^20 cycles on, beyond the aging age
+    last_true = model.state[300].last + 24'(model.delta[model.state_epoch[300]]);
+    classes = '{300, 301, TENANT_BASE + 37, PORT_BASE + 3};
+    reg_write(ADDR_TIME, 32'(last_true + 24'(1 << 22) + 24'(1 << 20)));
+    model.new_epoch();
+    foreach (classes[i]) begin
+      model.mark_possibly_aged(classes[i], cycle - 64, classes[i] >= PORT_BASE ? cycle + 64 : cycle + AGING_BOUND + 64);
+      seen[i] = 1'b0;
+    end
+
+    // Wait for the sweep to age every word
+    note("waiting for the words to age");
+    start = cycle;
+    while (!(seen[0] && seen[1] && seen[2] && seen[3]) && cycle - start < aging_limit) begin
+      foreach (classes[i]) begin
+        if (!seen[i]) begin
+          reg_read(state_address(classes[i]) + 16'd4, value);
+          if (value[31]) begin
+            seen[i] = 1'b1;
+            model.observed_aged(classes[i]);
+            note($sformatf("class %0d aged after %0d cycles", classes[i], cycle - start));
+          end
+        end
+      end
+      wait_cycles(1000);
+    end
+    foreach (classes[i]) if (!seen[i]) fail($sformatf("class %0d not aged within %0d cycles", classes[i], aging_limit));
+
+    // Wrap the time base to 100 cycles after the leaf's last departure
+    reg_write(ADDR_TIME, 32'(last_true + 24'd100));
+    model.new_epoch();
+    wait_cycles(100);
+    note("leaf 300 departs after resting past the wrap");
+    add_frames(300, 4, 64);
+    wait_cycles(200);
+    check_state(300, 1'b1);
+    check_state(TENANT_BASE + 37, 1'b1);
+    check_state(PORT_BASE + 3, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // rst_n alone in mid-traffic (R10, R12)
+  // ------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    int earlier5;
+    int earlier9;
+    int release_cycle;
+    limit_cycles = 30000;
+    start_up();
+    write_config(5, config_value(4096, 0, 1'b1, -500, 500));
+    write_config(9, config_value(4096, 0, 1'b0, -500, 500));
+    enable_block(4, 4, 4);
+    credit_delay = 30;
+    report_delay = 12;
+    model.queue_slack = 0;
+
+    note("traffic before the reset");
+    add_frames(5, MANY, 64);
+    add_frames(9, MANY, 64);
+    for (int l = 100; l < 108; l++) add_frames(l, MANY, 64);
+    wait_cycles(300);
+
+    // A write and a read in flight when rst_n falls; the read ends with ERROR
+    fork
+      begin
+        ahb_transfer(1'b1, ADDR_CREDIT_INIT, 32'd77, 3'd2, value, error, waits, aborted);
+        note($sformatf("write before rst_n ended %s", error ? "with ERROR" : "OKAY"));
+        ahb_transfer(1'b0, config_address(5) + 16'd4, 32'd0, 3'd2, value, error, waits, aborted);
+        if (!error) fail("read in flight across rst_n did not end with ERROR");
+      end
+      begin
+        wait_cycles(8);
+        rst_request = 1'b1;
+        note("rst_n asserted");
+      end
+    join
+
+    // A write just before the reset must not be done after it
+    ahb_transfer(1'b1, ADDR_CREDIT_INIT, 32'd77, 3'd2, value, error, waits, aborted);
+    if (!error) fail("write during rst_n did not end with ERROR");
+    reg_expect(ADDR_ID, ID_VALUE, "ID during rst_n");
+    reg_expect(ADDR_AHB_STATUS, 32'd0, "AHB_STATUS during rst_n");
+    wait_cycles(20);
+    if (event_ready) fail("event_ready high during rst_n");
+
+    // Release with an event, a credit and an access in the first cycles after
+    release_cycle = cycle + 1;
+    for (int i = 1; i <= 4; i++) begin
+      forced_event[release_cycle + i] = make_event(5, 1'b1);
+      forced_credit[release_cycle + i] = 1'b1;
+    end
+    fork
+      begin
+        rst_request = 1'b0;
+        wait_cycles(3);
+        ahb_transfer(1'b1, ADDR_CREDIT_INIT, 32'd88, 3'd2, value, error, waits, aborted);
+        if (!error) fail("write in the first cycle after rst_n did not end with ERROR");
+      end
+    join
+    note("rst_n released");
+    wait_core_ready();
+    reg_expect(ADDR_CREDIT_INIT, 32'd32, "CREDIT_INIT after rst_n");
+    reg_expect(ADDR_CTRL, 32'h0000_4440, "CTRL after rst_n");
+    reg_read(ADDR_STATUS, value);
+    if (value[1:0] != 2'b01) fail($sformatf("STATUS %h after rst_n", value));
+    check_config(5);
+    check_state(5, 1'b1);
+    check_state(TENANT_BASE + 0, 1'b1);
+    reg_read(ADDR_TIME, value);
+    if (event_ready) fail("event_ready high before CTRL.enable after rst_n");
+
+    // Restart: the source reports every queue again, and no credit is owed
+    write_config(5, config_value(4096, 0, 1'b1, -500, 500));
+    write_config(9, config_value(4096, 0, 1'b0, -500, 500));
+    earlier5 = grants_to[5];
+    earlier9 = grants_to[9];
+    enable_block(4, 4, 4);
+    strict_work = 1'b1;
+    wait_cycles(600);
+    if (grants_to[5] == earlier5 || grants_to[9] == earlier9) fail("leaves 5 and 9 were not granted after rst_n");
+    drain(200);
+    check_credit();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // hresetn alone with an access in flight and one just after (R12)
+  // ------------------------------------------------------------------
+
+  task automatic fabric_reset_pulse(int cycles);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (cycles) @(negedge hclk);
+    hresetn = 1'b1;
+    hrdata_expected = 32'd0;
+    hrdata_known = 1'b1;
+  endtask
+
+  // A transfer whose address phase ends at the first rising at_edge after hresetn rises is ignored
+  task automatic ignored_write(logic [15:0] address, logic [31:0] data);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    bus_busy = 1'b1;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = data;
+    if (!hreadyout || hresp) fail("transfer just after hresetn was not ignored with hreadyout high");
+    @(negedge hclk);
+    if (!hreadyout || hresp) fail("hreadyout low after an ignored transfer");
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] value;
+    bit second_started;
+    bit second_aborted;
+    bit error;
+    int waits;
+    bit aborted;
+    limit_cycles = 30000;
+    second_started = 1'b0;
+    second_aborted = 1'b0;
+    start_up();
+    enable_block(4, 4, 4);
+    model.queue_slack = 0;
+    strict_work = 1'b1;
+    for (int l = 0; l < 16; l++) add_frames(l, MANY, 64);
+    wait_cycles(200);
+
+    // Write in flight behind another write, then a write in the first cycle after
+    note("write in flight across hresetn");
+    fork
+      begin
+        reg_write(ADDR_CREDIT_INIT, 32'h44);
+        second_started = 1'b1;
+        ahb_transfer(1'b1, ADDR_CREDIT_INIT, 32'h55, 3'd2, value, error, waits, aborted);
+        second_aborted = aborted;
+      end
+      begin
+        wait (second_started);
+        repeat (2) @(negedge hclk);
+        fabric_reset_pulse(4);
+        ignored_write(ADDR_CREDIT_INIT, 32'h99);
+      end
+    join
+    @(negedge hclk);
+    reg_read(ADDR_CREDIT_INIT, value);
+    note($sformatf("CREDIT_INIT %h after hresetn, in-flight write %s", value, second_aborted ? "aborted" : "ended"));
+    if (second_aborted ? value != 32'h44 && value != 32'h55 : value != 32'h55)
+      fail($sformatf("CREDIT_INIT %h after hresetn", value));
+    reg_expect(ADDR_CREDIT_INIT, value, "CREDIT_INIT read again");
+    model.credit_init = 8'(value);
+
+    // A write that ended on the bus before hresetn is done
+    note("write ended before hresetn");
+    reg_write(ADDR_CREDIT_INIT, 32'h66);
+    fabric_reset_pulse(3);
+    repeat (3) @(negedge hclk);
+    reg_expect(ADDR_CREDIT_INIT, 32'h66, "CREDIT_INIT written before hresetn");
+    model.credit_init = 8'h66;
+
+    // Read in flight, then a read of a register with other contents
+    note("read in flight across hresetn");
+    fork
+      begin
+        ahb_transfer(1'b0, 16'h8004, 32'd0, 3'd2, value, error, waits, aborted);
+      end
+      begin
+        @(negedge hclk);
+        fabric_reset_pulse(2);
+      end
+    join
+    repeat (3) @(negedge hclk);
+    reg_expect(ADDR_CTRL, 32'h0000_4441, "CTRL after hresetn");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after hresetn");
+    reg_expect(ADDR_CREDIT_INIT, 32'h66, "CREDIT_INIT after hresetn");
+    wait_cycles(100);
+    drain(200);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Backlog events and report backlogged bits meeting on one leaf (S1)
+  // ------------------------------------------------------------------
+
+  function automatic logic [31:0] raw_report(int leaf, int length, bit backlog);
+    logic [31:0] data;
+    data = '0;
+    data[10:0] = 11'(leaf);
+    data[24:11] = 14'(length);
+    data[25] = backlog;
+    return data;
+  endfunction
+
+  task automatic test_backlog_race();
+    int at_edge;
+    limit_cycles = 20000;
+    start_up();
+    enable_block(4, 4, 4);
+    model.queue_slack = 0;
+    strict_work = 1'b1;
+    report_delay = 10;
+
+    // Same at_edge: a set wins over a clear, either way round
+    for (int round = 0; round < 6; round++) begin
+      at_edge = cycle + 4;
+      case (round)
+        0: begin
+          forced_event[at_edge] = make_event(33, 1'b1);
+          forced_report[at_edge] = raw_report(33, 0, 1'b0);
+        end
+        1: begin
+          forced_event[at_edge] = make_event(33, 1'b0);
+          forced_report[at_edge] = raw_report(33, 0, 1'b1);
+        end
+        2: begin
+          forced_report[at_edge] = raw_report(33, 0, 1'b0);
+          forced_event[at_edge + 1] = make_event(33, 1'b1);
+        end
+        3: begin
+          forced_event[at_edge] = make_event(33, 1'b1);
+          forced_report[at_edge + 1] = raw_report(33, 64, 1'b0);
+        end
+        4: begin
+          forced_event[at_edge] = make_event(33, 1'b0);
+          forced_report[at_edge + 1] = raw_report(33, 0, 1'b1);
+        end
+        5: begin
+          forced_event[at_edge] = make_event(33, 1'b1);
+          forced_event[at_edge + 1] = make_event(34, 1'b1);
+          forced_report[at_edge + 2] = raw_report(33, 64, 1'b0);
+          forced_report[at_edge + 3] = raw_report(34, 0, 1'b1);
+        end
+      endcase
+      note($sformatf("round %0d at edge %0d", round, at_edge));
+      wait_cycles(60);
+      forced_event[cycle + 2] = make_event(33, 1'b0);
+      forced_event[cycle + 3] = make_event(34, 1'b0);
+      wait_cycles(40);
+    end
+
+    // A late report of an emptied queue against a newer event
+    note("late report against a newer event");
+    queue_length[33] = 64;
+    for (int round = 0; round < 8; round++) begin
+      add_frames(33, 1, 64);
+      wait_cycles(4 + round);
+      add_frames(33, 1, 64);
+      wait_cycles(60);
+    end
+    if (queue_frames[33] != 0) fail("leaf 33 kept frames after the late reports");
+    drain(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Idle: configured and running, no traffic
+  // ------------------------------------------------------------------
+
+  task automatic test_idle();
+    int earlier;
+    int cycles;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 6000;
+    limit_cycles = cycles + 20000;
+    start_up();
+    for (int tn = 0; tn < 16; tn++) write_config(TENANT_BASE + tn, config_value(4096, tn % 4, 1'b1, -2000, 1000));
+    for (int l = 0; l < 128; l += 9) write_config(l, config_value(16384, l % 4, 1'b1, -2000, 1000));
+    enable_block(3, 3, 3);
+    for (int l = 0; l < 128; l++) add_frames(l, 20, 64);
+    wait_cycles(3000);
+    drain(400);
+    earlier = grants_seen;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    wait_cycles(cycles);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (grants_seen != earlier) fail("grants while idle");
+    check_counters();
+  endtask
