@@ -9,7 +9,7 @@ module sch_estimator #(
   input  logic [2:0]       weight,
 
   // Candidate at E0
-  input  logic             issue,
+  input  logic             candidate_valid,
   input  logic [ID_BITS-1:0] issue_id,
   output logic             state_hit,
   output logic             config_hit,
@@ -102,7 +102,7 @@ module sch_estimator #(
   // Carry forwarded values through E1 and E2
   sch_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (issue | stage_valid[1] | stage_valid[2]),
+    .enable      (candidate_valid | stage_valid[1] | stage_valid[2]),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

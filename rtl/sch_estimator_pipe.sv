@@ -5,8 +5,9 @@ module sch_estimator_pipe (
   input  logic             rst_sync_n,
   input  logic             scan_en,
 
-  // Departure issued at E0
+  // Departure issued at E0, and the candidate that may issue
   input  logic             issue,
+  input  logic             candidate_valid,
   input  logic [10:0]      issue_leaf,
   input  logic [13:0]      issue_length,
   input  logic [23:0]      issue_time,
@@ -30,10 +31,11 @@ module sch_estimator_pipe (
     end
   end
 
-  // Gate the stage contents while the pipeline is empty
+  // Gate the stage contents while the pipeline is empty. The candidate's flag is early, and a candidate that does
+  // not issue loads contents that stay invalid.
   sch_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (issue | (|stage_valid[7:1])),
+    .enable      (candidate_valid | (|stage_valid[7:1])),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
