@@ -72,6 +72,10 @@ module sch_datapath #(
   logic [10:0]             report_leaf;
   logic [13:0]             report_length;
   logic [23:0]             report_time;
+  logic [7:1]              report_leaf_match;
+  logic [7:1]              report_tenant_match;
+  logic [7:1]              candidate_leaf_match;
+  logic [7:1]              candidate_tenant_match;
 
   logic                    candidate_valid;
   logic [10:0]             candidate_leaf;
@@ -173,39 +177,49 @@ module sch_datapath #(
 
   // Report input register and intake queue
   sch_depart_intake #(.LEAVES(LEAVES)) u_depart_intake (
-    .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
-    .scan_en       (scan_en),
-    .running       (running),
-    .now           (now),
-    .depart_valid  (depart_valid),
-    .depart_data   (depart_data[25:0]),
-    .backlog_valid (backlog_valid),
-    .backlog_leaf  (backlog_leaf),
-    .backlog_set   (backlog_set),
-    .report_valid  (report_valid),
-    .report_leaf   (report_leaf),
-    .report_length (report_length),
-    .report_time   (report_time)
+    .clk                 (clk),
+    .rst_sync_n          (rst_sync_n),
+    .scan_en             (scan_en),
+    .running             (running),
+    .now                 (now),
+    .depart_valid        (depart_valid),
+    .depart_data         (depart_data[25:0]),
+    .stage_valid         (stage_valid[6:1]),
+    .stage_leaf          (stage_leaf[6:1]),
+    .issue               (issue),
+    .candidate_leaf      (candidate_leaf),
+    .backlog_valid       (backlog_valid),
+    .backlog_leaf        (backlog_leaf),
+    .backlog_set         (backlog_set),
+    .report_valid        (report_valid),
+    .report_leaf         (report_leaf),
+    .report_length       (report_length),
+    .report_time         (report_time),
+    .report_leaf_match   (report_leaf_match),
+    .report_tenant_match (report_tenant_match)
   );
 
-  sch_intake_queue u_intake_queue (
-    .clk              (clk),
-    .rst_sync_n       (rst_sync_n),
-    .scan_en          (scan_en),
-    .report_valid     (report_valid),
-    .report_leaf      (report_leaf),
-    .report_length    (report_length),
-    .report_time      (report_time),
-    .candidate_valid  (candidate_valid),
-    .candidate_leaf   (candidate_leaf),
-    .candidate_length (candidate_length),
-    .candidate_time   (candidate_time),
-    .issue            (issue),
-    .head_valid       (head_valid),
-    .head_leaf        (head_leaf),
-    .level            (queue_level),
-    .has_free_entry   (queue_free)
+  sch_intake_queue #(.LEAVES(LEAVES)) u_intake_queue (
+    .clk                    (clk),
+    .rst_sync_n             (rst_sync_n),
+    .scan_en                (scan_en),
+    .report_valid           (report_valid),
+    .report_leaf            (report_leaf),
+    .report_length          (report_length),
+    .report_time            (report_time),
+    .report_leaf_match      (report_leaf_match),
+    .report_tenant_match    (report_tenant_match),
+    .candidate_valid        (candidate_valid),
+    .candidate_leaf         (candidate_leaf),
+    .candidate_length       (candidate_length),
+    .candidate_time         (candidate_time),
+    .issue                  (issue),
+    .candidate_leaf_match   (candidate_leaf_match),
+    .candidate_tenant_match (candidate_tenant_match),
+    .head_valid             (head_valid),
+    .head_leaf              (head_leaf),
+    .level                  (queue_level),
+    .has_free_entry         (queue_free)
   );
 
   assign candidate_tenant = candidate_leaf[TENANT_SHIFT +: 8];
@@ -358,11 +372,11 @@ module sch_datapath #(
     .scan_en         (scan_en),
     .weight          (weight_leaf),
     .candidate_valid (candidate_valid),
-    .issue_id        (candidate_leaf),
+    .issue_match     (candidate_leaf_match),
     .state_hit       (leaf_state_hit),
     .config_hit      (leaf_config_hit),
-    .stage_valid     (stage_valid),
-    .stage_leaf      (stage_leaf),
+    .stage_valid     (stage_valid[6:1]),
+    .stage_leaf      (stage_leaf[6:1]),
     .stage_time      (stage_time),
     .e3_length       (e3_length),
     .memory_avgidle  (leaf_memory_avgidle),
@@ -381,11 +395,11 @@ module sch_datapath #(
     .scan_en         (scan_en),
     .weight          (weight_tenant),
     .candidate_valid (candidate_valid),
-    .issue_id        (candidate_tenant),
+    .issue_match     (candidate_tenant_match),
     .state_hit       (tenant_state_hit),
     .config_hit      (tenant_config_hit),
-    .stage_valid     (stage_valid),
-    .stage_leaf      (stage_leaf),
+    .stage_valid     (stage_valid[6:1]),
+    .stage_leaf      (stage_leaf[6:1]),
     .stage_time      (stage_time),
     .e3_length       (e3_length),
     .memory_avgidle  (tenant_memory_avgidle),

@@ -10,13 +10,13 @@ module sch_estimator #(
 
   // Candidate at E0
   input  logic             candidate_valid,
-  input  logic [ID_BITS-1:0] issue_id,
+  input  logic [7:1]       issue_match,
   output logic             state_hit,
   output logic             config_hit,
 
   // Shared stage registers
-  input  logic [8:1]       stage_valid,
-  input  logic [8:1][10:0] stage_leaf,
+  input  logic [6:1]       stage_valid,
+  input  logic [6:1][10:0] stage_leaf,
   input  logic [7:1][23:0] stage_time,
   input  logic [13:0]      e3_length,
 
@@ -36,8 +36,7 @@ module sch_estimator #(
 
   logic gated_clk;
 
-  logic [7:0][ID_BITS-1:0] stage_id;
-  logic [7:1]              issue_match;
+  logic [6:1][ID_BITS-1:0] stage_id;
   logic [23:0]             issue_last;
   logic                    issue_capture;
   logic [14:0]             issue_avgidle;
@@ -68,16 +67,8 @@ module sch_estimator #(
 
   // Class of each stage
   always_comb begin
-    stage_id[0] = issue_id;
-    for (int k = 1; k <= 7; k++) begin
+    for (int k = 1; k <= 6; k++) begin
       stage_id[k] = stage_leaf[k][ID_LSB +: ID_BITS];
-    end
-  end
-
-  // Match the candidate against departures in flight
-  always_comb begin
-    for (int k = 1; k <= 7; k++) begin
-      issue_match[k] = stage_valid[k] && stage_id[k] == issue_id;
     end
   end
 

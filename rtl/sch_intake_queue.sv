@@ -1,6 +1,8 @@
 // Intake queue for displaced reports
 
-module sch_intake_queue (
+module sch_intake_queue #(
+  parameter int LEAVES = 2048
+) (
   input  logic        clk,
   input  logic        rst_sync_n,
   input  logic        scan_en,
@@ -10,6 +12,8 @@ module sch_intake_queue (
   input  logic [10:0] report_leaf,
   input  logic [13:0] report_length,
   input  logic [23:0] report_time,
+  input  logic [7:1]  report_leaf_match,
+  input  logic [7:1]  report_tenant_match,
 
   // Candidate for E0, oldest first
   output logic        candidate_valid,
@@ -17,6 +21,10 @@ module sch_intake_queue (
   output logic [13:0] candidate_length,
   output logic [23:0] candidate_time,
   input  logic        issue,
+
+  // Stages E1 to E7 that hold the candidate's leaf or tenant
+  output logic [7:1]  candidate_leaf_match,
+  output logic [7:1]  candidate_tenant_match,
 
   // Oldest queued report, for the sweep's check of departures in flight
   output logic        head_valid,
@@ -26,7 +34,16 @@ module sch_intake_queue (
   output logic        has_free_entry
 );
 
+  localparam int TENANT_SHIFT = $clog2(LEAVES / 256);
+
   logic [3:0][48:0] entry;
+  logic [3:0][7:1]  entry_leaf_match;
+  logic [3:0][7:1]  entry_tenant_match;
+  logic             match_clk;
+  logic [3:0]       leaf_issued;
+  logic [3:0]       tenant_issued;
+  logic             report_leaf_issued;
+  logic             report_tenant_issued;
   logic [1:0]       head;
   logic [1:0]       tail;
   logic             empty;
@@ -43,8 +60,12 @@ module sch_intake_queue (
   always_comb begin
     if (empty) begin
       {candidate_leaf, candidate_length, candidate_time} = {report_leaf, report_length, report_time};
+      candidate_leaf_match   = report_leaf_match;
+      candidate_tenant_match = report_tenant_match;
     end else begin
       {candidate_leaf, candidate_length, candidate_time} = entry[head];
+      candidate_leaf_match   = entry_leaf_match[head];
+      candidate_tenant_match = entry_tenant_match[head];
     end
   end
 
@@ -80,6 +101,35 @@ module sch_intake_queue (
 
   always_ff @(posedge entry_clk) begin
     entry[tail] <= {report_leaf, report_length, report_time};
+  end
+
+  // Follow the stages that hold each waiting report's leaf and tenant as the pipeline moves on
+  always_comb begin
+    report_leaf_issued   = issue && candidate_leaf == report_leaf;
+    report_tenant_issued = issue && candidate_leaf[TENANT_SHIFT +: 8] == report_leaf[TENANT_SHIFT +: 8];
+    for (int i = 0; i < 4; i++) begin
+      leaf_issued[i]   = issue && candidate_leaf == entry[i][48:38];
+      tenant_issued[i] = issue && candidate_leaf[TENANT_SHIFT +: 8] == entry[i][38 + TENANT_SHIFT +: 8];
+    end
+  end
+
+  sch_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (push | !empty),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (push && tail == 2'(i)) begin
+        entry_leaf_match[i]   <= {report_leaf_match[6:1], report_leaf_issued};
+        entry_tenant_match[i] <= {report_tenant_match[6:1], report_tenant_issued};
+      end else begin
+        entry_leaf_match[i]   <= {entry_leaf_match[i][6:1], leaf_issued[i]};
+        entry_tenant_match[i] <= {entry_tenant_match[i][6:1], tenant_issued[i]};
+      end
+    end
   end
 
 endmodule
