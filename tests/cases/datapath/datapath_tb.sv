@@ -415,6 +415,28 @@ module datapath_tb;
       $error("no forced access under full load");
     end
 
+    // Bus reads of busy banks alongside back-to-back traffic over four tenants
+    $display("datapath_tb: queue and forwarding stress");
+    withheld = 0;
+    fork
+      begin
+        for (int n = 0; n < 3000; n++) begin
+          report(8 * (n % 4) + ((n / 4) % 2) * 3, $urandom_range(1, 400), 1'b1);
+          step();
+        end
+        depart_valid = 1'b0;
+      end
+      begin
+        for (int n = 0; n < 60; n++) begin
+          logic [31:0] value;
+          access(1'b0, (n % 3 == 0) ? 16'h2000 + 16'((n % 4) * 8) :
+                       (n % 3 == 1) ? 16'h4000 + 16'((n % 16) * 8 + 4) : 16'h8000 + 16'(8 * (n % 4) * 8), 32'd0, value);
+          repeat ($urandom_range(0, 20)) step();
+        end
+      end
+    join
+    $display("datapath_tb: %0d grants withheld in the stress phase", withheld);
+
     // Drain, then check the stored words against the model
     repeat (40) step();
     for (int l = 0; l < 128; l += 7) begin
