@@ -103,4 +103,4 @@ source $repo_dir/flow/power_grid.tcl
 file mkdir $pnr_dir
 write_db $pnr_dir/1_floorplan.odb
 write_def $pnr_dir/1_floorplan.def
-write_verilog $pnr_dir/1_floorplan.v
+write_verilog -remove_cells [list $tap_master] $pnr_dir/1_floorplan.v

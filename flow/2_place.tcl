@@ -52,11 +52,11 @@ estimate_parasitics -placement
 set report $pnr_dir/2_place.timing.rpt
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $report
 report_design_area
 
 # Save the stage
 write_db $pnr_dir/2_place.odb
 write_def $pnr_dir/2_place.def
-write_verilog $pnr_dir/2_place.v
+write_verilog -remove_cells [list $tap_master] $pnr_dir/2_place.v

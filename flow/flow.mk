@@ -1,7 +1,7 @@
 # Layout stages
 
 OPENROAD ?= openroad
-LAYOUT_STAGES := 1_floorplan 2_place 3_cts
+LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_final
 LAYOUT_LAST := $(LAYOUT_DIR)/$(lastword $(LAYOUT_STAGES)).odb
 PICTURE := runs/corwen_sch_placed.png
 
@@ -15,6 +15,7 @@ LAYOUT_ENV = env NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) PNR_DIR=$(LAYOUT_
 	flow/scan_enable_tree.tcl
 3_cts_INPUTS := $(LAYOUT_DIR)/2_place.odb $(FUNC_SDC) flow/3_cts.tcl
 4_route_INPUTS := $(LAYOUT_DIR)/3_cts.odb $(FUNC_SDC) flow/4_route.tcl
+5_final_INPUTS := $(LAYOUT_DIR)/4_route.odb $(FUNC_SDC) flow/5_final.tcl
 
 # Stamp and run one stage
 define layout_stage
@@ -27,7 +28,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: floorplan place cts route pnr picture check-floorplan
+.PHONY: floorplan place cts route final pnr picture check-floorplan
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
@@ -36,6 +37,8 @@ place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 
 route: $(LAYOUT_DIR)/4_route.odb
+
+final: $(LAYOUT_DIR)/5_final.odb
 
 pnr: $(LAYOUT_LAST)
 

@@ -9,18 +9,21 @@ foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
 }
 
-# Read slow-corner timing views
+# Read timing views, slow for setup and fast for hold
+# The macros have one view, which serves both corners.
+define_corners {*}[dict keys $timing_corners]
 set lib_dir $platform_dir/lib/NLDM
-foreach flavor $threshold_flavors {
-    set vt ${flavor}VT
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        foreach file [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
-            read_liberty $file
+dict for {corner process} $timing_corners {
+    foreach flavor $threshold_flavors {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            foreach file [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${process}_nldm_*.lib*] {
+                read_liberty -corner $corner $file
+            }
         }
     }
-}
-foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner $lib_dir/$master.lib
+    }
 }
 
 set_thread_count $thread_count

@@ -18,6 +18,7 @@ set thread_count [setting_from_env THREADS 4]
 # Libraries
 set threshold_flavors {R L SL}
 set macro_masters {fakeregfile_128x64 fakeram_256x64}
+set timing_corners {ss SS ff FF}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* HB*}
@@ -82,6 +83,9 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set macro_clock_pins {rclk wclk clk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_R
+# Two levels above the leaf bring the macros some 30 ps ahead of their registers, towards their 50 ps input hold
+set macro_clock_levels 2
 set hold_margin 5
 
 # Routing
@@ -90,3 +94,7 @@ set max_routing_layer M7
 set min_clock_routing_layer M4
 set routing_adjustment 0.3
 set route_threads $thread_count
+
+# Final
+# Decaps after routing can break spacing to the wires, so only plain fillers are used
+set filler_cells {FILLER FILLERxp5}
