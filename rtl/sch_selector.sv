@@ -1,0 +1,241 @@
+// Grant selector
+
+module sch_selector #(
+  parameter int LEAVES = 2048
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic [LEAVES-1:0]     eligible,
+  input  logic [LEAVES-1:0]     borrowed,
+  input  logic [2*LEAVES-1:0]   band,
+  input  logic [511:0]          tenant_port,
+  input  logic [LEAVES/64-1:0]  group_backlogged,
+
+  input  logic                  grant_allowed,
+  output logic                  grant_fire,
+
+  output logic                  grant_valid,
+  output logic [13:0]           grant_data
+);
+
+  localparam int GROUPS     = LEAVES / 64;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int TENANTS    = 256 / GROUPS;
+  localparam int LEAF_BITS  = GROUP_BITS + 6;
+
+  // Per-band pointers to the last granted leaf, and the values the picks were made with
+  logic [LEAF_BITS-1:0]    pointer [4];
+  logic [LEAF_BITS-1:0]    pointer_before [4];
+  logic [3:0]              pointer_same;
+  logic [4*6-1:0]          pointer_offset;
+  logic [4*GROUP_BITS-1:0] pointer_group;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pointer_offset[b*6 +: 6]                  = pointer[b][5:0];
+      pointer_group[b*GROUP_BITS +: GROUP_BITS] = pointer[b][LEAF_BITS-1:6];
+      pointer_same[b]                           = pointer[b] == pointer_before[b];
+    end
+  end
+
+  // Group picks
+  logic [3:0] band_hot      [GROUPS];
+  logic       first_wrapped [GROUPS];
+  logic [5:0] first_offset  [GROUPS];
+  logic [2:0] first_data    [GROUPS];
+  logic       second_valid  [GROUPS];
+  logic [5:0] second_offset [GROUPS];
+  logic [2:0] second_data   [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    sch_group_pick #(
+      .GROUP      (g),
+      .GROUP_BITS (GROUP_BITS),
+      .TENANTS    (TENANTS)
+    ) u_pick (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .eligible       (eligible[64*g +: 64]),
+      .borrowed       (borrowed[64*g +: 64]),
+      .band           (band[128*g +: 128]),
+      .tenant_port    (tenant_port[2*TENANTS*g +: 2*TENANTS]),
+      .backlogged     (group_backlogged[g]),
+      .pointer_offset (pointer_offset),
+      .pointer_group  (pointer_group),
+      .band_hot       (band_hot[g]),
+      .first_wrapped  (first_wrapped[g]),
+      .first_offset   (first_offset[g]),
+      .first_data     (first_data[g]),
+      .second_valid   (second_valid[g]),
+      .second_offset  (second_offset[g]),
+      .second_data    (second_data[g])
+    );
+  end
+
+  // Place the band's pointer against each group's pick.
+  // A pick was made one grant earlier, from the pointer before the last grant. The pointer
+  // now sits at that reference, between it and the first leaf, or on the first leaf, and the
+  // next leaf is then known. Any other place follows a change of eligibility. The group then
+  // grants its second leaf again if the pointer sits on it, or gives the cycle up when it is
+  // alone in its band, so that the next pick starts from the pointer.
+  logic [GROUPS-1:0] is_current;
+  logic [GROUPS-1:0] stays;
+  logic [GROUPS-1:0] lost;
+  logic [GROUPS-1:0] idle;
+  logic [8:0]        group_choice [GROUPS];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [5:0] position;
+      logic [5:0] reference;
+      logic       same;
+      logic       early;
+      logic       on_first;
+      logic       on_second;
+      logic       first_above;
+      logic       second_above;
+
+      position      = '0;
+      reference     = '0;
+      same          = 1'b0;
+      is_current[g] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        logic [5:0] band_reference;
+        band_reference = (pointer_before[b][LEAF_BITS-1:6] == GROUP_BITS'(g)) ?
+                         pointer_before[b][5:0] : 6'd63;
+        position      = position | (pointer[b][5:0] & {6{band_hot[g][b]}});
+        reference     = reference | (band_reference & {6{band_hot[g][b]}});
+        same          = same | (pointer_same[b] & band_hot[g][b]);
+        is_current[g] = is_current[g] |
+                        (band_hot[g][b] & (pointer[b][LEAF_BITS-1:6] == GROUP_BITS'(g)));
+      end
+
+      if (first_wrapped[g]) begin
+        early = same | (position > reference) | (position < first_offset[g]);
+      end else begin
+        early = same | ((position > reference) & (position < first_offset[g]));
+      end
+      on_first     = position == first_offset[g];
+      on_second    = second_valid[g] & (position == second_offset[g]);
+      first_above  = first_offset[g] > position;
+      second_above = second_valid[g] & (second_offset[g] > position);
+
+      lost[g]  = is_current[g] & ~early & ~on_first;
+      idle[g]  = lost[g] & ~on_second;
+      stays[g] = is_current[g] & (early ? first_above : (on_first & second_above));
+
+      if (early || !second_valid[g]) begin
+        group_choice[g] = {first_data[g], first_offset[g]};
+      end else begin
+        group_choice[g] = {second_data[g], second_offset[g]};
+      end
+      if (!is_current[g]) begin
+        group_choice[g] = {first_data[g], first_offset[g]};
+      end
+    end
+  end
+
+  // Lowest-index one of a vector, through a log-depth prefix
+  function automatic logic [GROUPS-1:0] lowest(input logic [GROUPS-1:0] vector);
+    logic [GROUPS-1:0] below;
+    below = {vector[GROUPS-2:0], 1'b0};
+    for (int step = 1; step < GROUPS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return vector & ~below;
+  endfunction
+
+  // Pick a group for every band
+  logic [3:0]        band_any;
+  logic [3:0]        band_idle;
+  logic [GROUPS-1:0] band_select [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [GROUPS-1:0] member;
+      logic [GROUPS-1:0] current_hot;
+      logic [GROUPS-1:0] others;
+      logic [GROUPS-1:0] higher;
+      logic [GROUPS-1:0] next_hot;
+
+      for (int g = 0; g < GROUPS; g++) begin
+        member[g]      = band_hot[g][b];
+        current_hot[g] = pointer[b][LEAF_BITS-1:6] == GROUP_BITS'(g);
+        higher[g]      = GROUP_BITS'(g) > pointer[b][LEAF_BITS-1:6];
+      end
+      others   = member & ~current_hot;
+      next_hot = (|(others & higher)) ? lowest(others & higher) : lowest(others);
+
+      band_any[b]  = |member;
+      band_idle[b] = ~(|others) & (|(member & current_hot & idle));
+      if ((|(member & current_hot & stays)) || !(|others)) begin
+        band_select[b] = member & current_hot;
+      end else begin
+        band_select[b] = next_hot;
+      end
+    end
+  end
+
+  // Serve the highest band
+  logic [3:0]            serve;
+  logic [GROUPS-1:0]     group_hot;
+  logic [8:0]            choice;
+  logic [GROUP_BITS-1:0] chosen_group;
+
+  assign serve[0] = band_any[0];
+  assign serve[1] = band_any[1] & ~band_any[0];
+  assign serve[2] = band_any[2] & ~band_any[1] & ~band_any[0];
+  assign serve[3] = band_any[3] & ~band_any[2] & ~band_any[1] & ~band_any[0];
+
+  always_comb begin
+    group_hot = '0;
+    for (int b = 0; b < 4; b++) begin
+      group_hot = group_hot | (band_select[b] & {GROUPS{serve[b]}});
+    end
+    choice       = '0;
+    chosen_group = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      choice       = choice | (group_choice[g] & {9{group_hot[g]}});
+      chosen_group = chosen_group | (GROUP_BITS'(g) & {GROUP_BITS{group_hot[g]}});
+    end
+  end
+
+  assign grant_fire = grant_allowed & (|band_any) & ~(|(band_idle & serve));
+
+  // Register the grant at the pins
+  logic [10:0] chosen_leaf;
+
+  assign chosen_leaf = 11'({chosen_group, choice[5:0]});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      grant_data  <= '0;
+    end else if (grant_fire) begin
+      grant_valid <= 1'b1;
+      grant_data  <= {choice[6], choice[8:7], chosen_leaf};
+    end else begin
+      grant_valid <= 1'b0;
+      grant_data  <= '0;
+    end
+  end
+
+  // Move the served band's pointer
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!rst_n) begin
+        pointer[b]        <= '1;
+        pointer_before[b] <= '1;
+      end else begin
+        pointer_before[b] <= pointer[b];
+        if (grant_fire && serve[b]) begin
+          pointer[b] <= {chosen_group, choice[5:0]};
+        end
+      end
+    end
+  end
+
+endmodule
