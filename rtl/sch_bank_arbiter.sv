@@ -2,7 +2,10 @@
 
 module sch_bank_arbiter #(
   parameter int BANKS       = 27,
-  parameter int SWEEP_BANKS = 18
+  parameter int SWEEP_BANKS = 18,
+
+  // Bank of each sweep requester
+  parameter logic [SWEEP_BANKS-1:0][4:0] SWEEP_BANK = '0
 ) (
   input  logic                         clk,
   input  logic                         rst_sync_n,
@@ -19,9 +22,8 @@ module sch_bank_arbiter #(
   input  logic [4:0]                   access_bank,
   output logic                         access_grant,
 
-  // Sweep visits, and the bank of each sweep requester
+  // Sweep visits
   input  logic [SWEEP_BANKS-1:0]       sweep_request,
-  input  logic [SWEEP_BANKS-1:0][4:0]  sweep_bank,
   output logic [SWEEP_BANKS-1:0]       sweep_grant,
 
   input  logic                         queue_free
@@ -45,7 +47,7 @@ module sch_bank_arbiter #(
     for (int s = 0; s < SWEEP_BANKS; s++) begin
       sweep_forced[s] = sweep_request[s] & sweep_wait[s][4] & queue_free;
       if (sweep_forced[s]) begin
-        forced_bank = forced_bank | (BANKS'(1) << sweep_bank[s]);
+        forced_bank = forced_bank | (BANKS'(1) << SWEEP_BANK[s]);
       end
     end
   end
@@ -61,8 +63,8 @@ module sch_bank_arbiter #(
 
   always_comb begin
     for (int s = 0; s < SWEEP_BANKS; s++) begin
-      sweep_grant[s] = sweep_request[s] && !estimator_grant[sweep_bank[s]] &&
-                       !(access_grant && access_bank == sweep_bank[s]);
+      sweep_grant[s] = sweep_request[s] && !estimator_grant[SWEEP_BANK[s]] &&
+                       !(access_grant && access_bank == SWEEP_BANK[s]);
     end
   end
 

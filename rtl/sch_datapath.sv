@@ -241,7 +241,7 @@ module sch_datapath #(
     end
   end
 
-  sch_bank_arbiter #(.BANKS(BANKS), .SWEEP_BANKS(SWEEP_BANKS)) u_bank_arbiter (
+  sch_bank_arbiter #(.BANKS(BANKS), .SWEEP_BANKS(SWEEP_BANKS), .SWEEP_BANK(SWEEP_BANK)) u_bank_arbiter (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
     .candidate_valid (candidate_valid),
@@ -253,7 +253,6 @@ module sch_datapath #(
     .access_bank     (access_bank),
     .access_grant    (access_grant),
     .sweep_request   (sweep_request),
-    .sweep_bank      (SWEEP_BANK),
     .sweep_grant     (sweep_grant),
     .queue_free      (queue_free)
   );

@@ -92,9 +92,11 @@ module sch_intake_queue #(
     end
   end
 
+  // Write every new report into the tail slot, which is free whenever the report does not stay. The enable then
+  // does not wait for the issue decision.
   sch_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (push),
+    .enable      (report_valid),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );
@@ -115,7 +117,7 @@ module sch_intake_queue #(
 
   sch_clock_gate u_match_gate (
     .clk         (clk),
-    .enable      (push | !empty),
+    .enable      (report_valid | !empty),
     .test_enable (scan_en),
     .gated_clk   (match_clk)
   );

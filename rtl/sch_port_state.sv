@@ -47,6 +47,7 @@ module sch_port_state (
   logic [3:0]       passed;
   logic [3:0]       old;
   logic [3:0]       mark;
+  logic [3:0]       mark_pending;
   logic             config_clk;
   logic             state_clk;
 
@@ -65,6 +66,15 @@ module sch_port_state (
     end
   end
 
+  // Mark an old port one cycle after the compare, which keeps the compare off the clock gate's enable
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      mark_pending <= '0;
+    end else begin
+      mark_pending <= mark;
+    end
+  end
+
   // Clock the words only when they change, and during reset
   sch_clock_gate u_config_gate (
     .clk         (clk),
@@ -75,7 +85,7 @@ module sch_port_state (
 
   sch_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (write_valid | (|mark) | ~rst_sync_n),
+    .enable      (write_valid | (|mark_pending) | ~rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
@@ -111,7 +121,7 @@ module sch_port_state (
           port_last[p]    <= write_last;
           undertime[p]    <= write_undertime;
           port_aged[p]    <= 1'b0;
-        end else if (mark[p]) begin
+        end else if (mark_pending[p] && !in_flight[p]) begin
           port_aged[p] <= 1'b1;
         end
       end

@@ -43,6 +43,8 @@ module sch_sweep #(
   logic                        pick_valid;
   logic [9:0][BANK_BITS-1:0]   stage_bank;
   logic [9:0][6:0]             stage_entry;
+  logic [9:0]                  stage_hit;
+  logic [BANKS-1:0]            bank_hit;
 
   // Visit one entry of every bank each 8192 cycles, so each word within 2^20 cycles
   always_ff @(posedge clk) begin
@@ -55,24 +57,25 @@ module sch_sweep #(
 
   assign age_strobe = enable && age_count[12:0] == 13'd0;
 
-  // Split the class of each stage into bank and entry
+  // Compare each stage with the entry that its bank visits
   always_comb begin
+    bank_hit = '0;
     for (int k = 0; k <= 9; k++) begin
       stage_bank[k]  = stage_id[k][BANK_BITS-1:0];
       stage_entry[k] = stage_id[k][BANK_BITS +: 7];
+      stage_hit[k]   = stage_valid[k] && stage_entry[k] == mark_address[stage_bank[k]];
+      if (stage_hit[k]) begin
+        bank_hit[stage_bank[k]] = 1'b1;
+      end
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [ENTRIES-1:0] overlimit;
-    logic [9:0]         stage_match;
 
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
         overlimit[e] = !under[e * BANKS + b];
-      end
-      for (int k = 0; k <= 9; k++) begin
-        stage_match[k] = stage_valid[k] && stage_bank[k] == BANK_BITS'(b);
       end
     end
 
@@ -88,8 +91,7 @@ module sch_sweep #(
       .read_address   (read_address[b]),
       .read_grant     (read_grant[b]),
       .read_data      (read_data[b]),
-      .stage_match    (stage_match),
-      .stage_entry    (stage_entry),
+      .hit            (bank_hit[b]),
       .write_busy     (write_busy[b]),
       .access_waiting (access_waiting[b]),
       .access_entry   (access_entry),

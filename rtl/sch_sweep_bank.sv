@@ -19,9 +19,8 @@ module sch_sweep_bank #(
   input  logic               read_grant,
   input  logic [63:15]       read_data,
 
-  // Departures in flight on this bank
-  input  logic [9:0]         stage_match,
-  input  logic [9:0][6:0]    stage_entry,
+  // A departure of the visited entry is in flight
+  input  logic               hit,
 
   // Aging mark through the idle write port, held off while a bus read waits for the same word
   input  logic               write_busy,
@@ -36,8 +35,7 @@ module sch_sweep_bank #(
   input  logic               react_taken
 );
 
-  localparam int GROUPS     = ENTRIES / 16;
-  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int GROUPS = ENTRIES / 16;
 
   typedef enum logic [1:0] {
     EMPTY,
@@ -57,7 +55,6 @@ module sch_sweep_bank #(
 
   logic [6:0]  search;
   logic        age_due;
-  logic        hit;
   logic [15:0] group_flags;
   logic        group_any;
   logic [3:0]  group_first;
@@ -70,17 +67,6 @@ module sch_sweep_bank #(
   logic        to_pending;
   logic        accept;
   logic        refill;
-
-  // Drop the visit once its entry has had a departure in flight. The visit follows the registered flag, and only
-  // the aging mark also looks at this cycle, so that no departure reads the word at the edge that writes it.
-  always_comb begin
-    hit = 1'b0;
-    for (int k = 0; k <= 9; k++) begin
-      if (stage_match[k] && stage_entry[k] == visit_entry) begin
-        hit = 1'b1;
-      end
-    end
-  end
 
   // Find the next overlimit entry in the current group of 16
   always_comb begin
@@ -106,10 +92,11 @@ module sch_sweep_bank #(
   assign select_valid = enable && (select_age || group_any);
   assign select_entry = select_age ? age_entry : {search[6:4], group_first};
 
-  // Compare the word with the time base
+  // Compare the word with the time base. A result for a class that is already underlimit sets nothing new, so the
+  // flag is not looked up again.
   assign passed     = 24'(now - read_data[62:39]) < 24'h80_0000;
   assign old        = 24'(now - read_data[38:15]) >= 24'h40_0000;
-  assign to_pending = visit == COMPARE && passed && overlimit[visit_entry[ENTRY_BITS-1:0]] && !dropped;
+  assign to_pending = visit == COMPARE && passed && !dropped;
 
   // Request the port while the compare stage can take the word. A grant in the cycle in which a result starts to
   // wait is not taken, and the request stays.
@@ -118,6 +105,8 @@ module sch_sweep_bank #(
   assign accept       = read_grant && read_request && !to_pending;
   assign refill       = !request_valid || accept;
 
+  // Drop the visit once its entry has had a departure in flight. The visit follows the registered flag, and only
+  // the aging mark also looks at this cycle, so that no departure reads the word at the edge that writes it.
   assign mark_address = visit_entry;
   assign mark_enable  = visit == COMPARE && old && !read_data[63] && !dropped && !hit && !write_busy &&
                         !(access_waiting && access_entry == visit_entry);
