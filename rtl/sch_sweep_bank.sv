@@ -55,6 +55,11 @@ module sch_sweep_bank #(
 
   logic [6:0]  search;
   logic        age_due;
+  logic        retry_due;
+  logic [6:0]  retry_entry;
+  logic        retry_turn;
+  logic        mark_blocked;
+  logic        select_retry;
   logic [15:0] group_flags;
   logic        group_any;
   logic [3:0]  group_first;
@@ -87,10 +92,21 @@ module sch_sweep_bank #(
 
   assign next_group = (32'(search[6:4]) + 1 < GROUPS) ? {search[6:4] + 3'd1, 4'd0} : 7'd0;
 
-  // Choose the next visit, an aging visit first
+  // Choose the next visit: an aging visit first, then a mark that found the write port busy, taking turns with the
+  // reactivation search so that neither starves
   assign select_age   = age_due && !age_strobe;
-  assign select_valid = enable && (select_age || group_any);
-  assign select_entry = select_age ? age_entry : {search[6:4], group_first};
+  assign select_retry = !select_age && retry_due && (retry_turn || !group_any);
+  assign select_valid = enable && (select_age || select_retry || group_any);
+
+  always_comb begin
+    if (select_age) begin
+      select_entry = age_entry;
+    end else if (select_retry) begin
+      select_entry = retry_entry;
+    end else begin
+      select_entry = {search[6:4], group_first};
+    end
+  end
 
   // Compare the word with the time base. A result for a class that is already underlimit sets nothing new, so the
   // flag is not looked up again.
@@ -108,8 +124,8 @@ module sch_sweep_bank #(
   // Drop the visit once its entry has had a departure in flight. The visit follows the registered flag, and only
   // the aging mark also looks at this cycle, so that no departure reads the word at the edge that writes it.
   assign mark_address = visit_entry;
-  assign mark_enable  = visit == COMPARE && old && !read_data[63] && !dropped && !hit && !write_busy &&
-                        !(access_waiting && access_entry == visit_entry);
+  assign mark_blocked = write_busy || (access_waiting && access_entry == visit_entry);
+  assign mark_enable  = visit == COMPARE && old && !read_data[63] && !dropped && !hit && !mark_blocked;
   assign react_valid  = visit == PENDING && !dropped;
   assign react_entry  = visit_entry;
 
@@ -122,6 +138,9 @@ module sch_sweep_bank #(
       dropped       <= 1'b0;
       search        <= '0;
       age_due       <= 1'b0;
+      retry_due     <= 1'b0;
+      retry_entry   <= '0;
+      retry_turn    <= 1'b0;
     end else begin
       // Aging visits fall due for every bank at once
       if (age_strobe && 32'(age_entry) < ENTRIES) begin
@@ -136,11 +155,21 @@ module sch_sweep_bank #(
         end
         if (select_age) begin
           age_due <= 1'b0;
+        end else if (select_retry) begin
+          retry_due  <= 1'b0;
+          retry_turn <= 1'b0;
         end else if (enable && group_any) begin
+          retry_turn <= 1'b1;
           search <= (32'(select_entry) + 1 < ENTRIES) ? select_entry + 7'd1 : 7'd0;
         end else if (enable && overlimit != '0) begin
           search <= next_group;
         end
+      end
+
+      // Visit the entry again when its mark could not be written
+      if (visit == COMPARE && old && !read_data[63] && !dropped && !hit && mark_blocked) begin
+        retry_due   <= 1'b1;
+        retry_entry <= visit_entry;
       end
 
       // Move the visit through data, compare and a waiting result

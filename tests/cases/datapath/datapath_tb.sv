@@ -479,7 +479,20 @@ module datapath_tb;
     depart_valid = 1'b0;
     repeat (20) step();
     now = now + 24'h40_0000;
-    while (cycle < 256 + start * 8192 + 100) step();
+
+    // Keep the bank's write port busy through the visit, so that the mark must be retried
+    repeat (8) step();
+    for (int p = 0; p < 4; p++) begin
+      read_word(16'h0200 + 16'(p * 8), word);
+      ports[p].aged = word[63];
+    end
+    while (cycle < 256 + start * 8192 - 40) step();
+    while (cycle < 256 + start * 8192 + 200) begin
+      report((cycle % 2) ? 5 : 21, 64, 1'b1);
+      step();
+    end
+    depart_valid = 1'b0;
+    repeat (100) step();
     read_word(16'h8000 + 16'(leaf * 8), word);
     $display("datapath_tb: leaf %0d after its aging visit: %h", leaf, word);
     if (!word[63]) begin
