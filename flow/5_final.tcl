@@ -25,8 +25,10 @@ write_db $pnr_dir/5_final.odb
 write_def $pnr_dir/5_final.def
 write_verilog -remove_cells [concat $tap_master $fillers] $pnr_dir/5_final.v
 
-# Report timing on extracted wires
+# Report timing on extracted wires, read back from their SPEF
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/5_final.spef
+read_spef $pnr_dir/5_final.spef
 set report $pnr_dir/5_final.timing.rpt
 report_worst_slack -max
 report_worst_slack -min
