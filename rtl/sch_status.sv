@@ -1,0 +1,258 @@
+// Leaf, tenant and port status flags
+
+module sch_status #(
+  parameter int LEAVES = 2048
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  start,
+  input  logic [3:0]            pause,
+
+  input  logic                  event_valid,
+  input  logic [10:0]           event_leaf,
+  input  logic                  event_set,
+  input  logic                  backlog_valid,
+  input  logic [10:0]           backlog_leaf,
+  input  logic                  backlog_set,
+
+  input  logic                  upd_valid,
+  input  logic [10:0]           upd_leaf,
+  input  logic                  upd_leaf_under,
+  input  logic [7:0]            upd_tenant,
+  input  logic                  upd_tenant_under,
+  input  logic [1:0]            upd_port,
+  input  logic                  upd_port_under,
+
+  input  logic                  react_leaf_valid,
+  input  logic [10:0]           react_leaf,
+  input  logic                  react_tenant_valid,
+  input  logic [7:0]            react_tenant,
+  input  logic [3:0]            react_port,
+
+  input  logic                  cfg_leaf_valid,
+  input  logic [10:0]           cfg_leaf,
+  input  logic [1:0]            cfg_leaf_band,
+  input  logic                  cfg_leaf_borrow,
+  input  logic                  cfg_tenant_valid,
+  input  logic [7:0]            cfg_tenant,
+  input  logic [1:0]            cfg_tenant_port,
+  input  logic                  cfg_tenant_borrow,
+
+  output logic [LEAVES-1:0]     leaf_under,
+  output logic [255:0]          tenant_under,
+  output logic [LEAVES-1:0]     eligible,
+  output logic [LEAVES-1:0]     borrowed,
+  output logic [2*LEAVES-1:0]   band,
+  output logic [511:0]          tenant_port,
+  output logic [LEAVES/64-1:0]  group_backlogged
+);
+
+  localparam int GROUPS            = LEAVES / 64;
+  localparam int GROUP_BITS        = $clog2(GROUPS);
+  localparam int TENANTS_PER_GROUP = 256 / GROUPS;
+  localparam int LEAVES_PER_TENANT = LEAVES / 256;
+
+  // Port flags
+  logic [3:0] port_under;
+  logic [3:0] paused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_under <= '1;
+      paused     <= '0;
+    end else begin
+      paused <= pause;
+      for (int p = 0; p < 4; p++) begin
+        if (upd_valid && upd_port == 2'(p)) begin
+          port_under[p] <= upd_port_under;
+        end else if (react_port[p]) begin
+          port_under[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Ignore events for leaves beyond the configured count
+  logic event_hit;
+
+  assign event_hit = event_valid & (32'(event_leaf) < LEAVES);
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [GROUP_BITS-1:0] group_index;
+
+    assign group_index = GROUP_BITS'(g);
+
+    // Decode the writers that touch this group
+    logic event_here;
+    logic backlog_here;
+    logic upd_here;
+    logic react_here;
+    logic cfg_here;
+    logic upd_tenant_here;
+    logic react_tenant_here;
+    logic cfg_tenant_here;
+
+    assign event_here        = event_hit & (event_leaf[GROUP_BITS+5:6] == group_index);
+    assign backlog_here      = backlog_valid & (backlog_leaf[GROUP_BITS+5:6] == group_index);
+    assign upd_here          = upd_valid & (upd_leaf[GROUP_BITS+5:6] == group_index);
+    assign react_here        = react_leaf_valid & (react_leaf[GROUP_BITS+5:6] == group_index);
+    assign cfg_here          = cfg_leaf_valid & (cfg_leaf[GROUP_BITS+5:6] == group_index);
+    assign upd_tenant_here   = upd_valid &
+                               (upd_tenant[7:8-GROUP_BITS] == group_index);
+    assign react_tenant_here = react_tenant_valid &
+                               (react_tenant[7:8-GROUP_BITS] == group_index);
+    assign cfg_tenant_here   = cfg_tenant_valid &
+                               (cfg_tenant[7:8-GROUP_BITS] == group_index);
+
+    logic [63:0]                  backlogged_q;
+    logic [63:0]                  under_q;
+    logic [127:0]                 band_q;
+    logic [63:0]                  borrow_q;
+    logic [TENANTS_PER_GROUP-1:0] tenant_under_q;
+    logic [2*TENANTS_PER_GROUP-1:0] tenant_port_q;
+    logic [TENANTS_PER_GROUP-1:0] tenant_borrow_q;
+
+    assign leaf_under[64*g +: 64]                                  = under_q;
+    assign band[128*g +: 128]                                      = band_q;
+    assign tenant_under[TENANTS_PER_GROUP*g +: TENANTS_PER_GROUP]  = tenant_under_q;
+    assign tenant_port[2*TENANTS_PER_GROUP*g +: 2*TENANTS_PER_GROUP] = tenant_port_q;
+
+    // Gate each flag group while nothing writes it
+    logic backlog_clk;
+    logic under_clk;
+    logic cfg_clk;
+    logic tenant_under_clk;
+    logic tenant_cfg_clk;
+
+    sch_clock_gate u_gate_backlog (
+      .clk         (clk),
+      .enable      (event_here | backlog_here | start | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (backlog_clk)
+    );
+
+    sch_clock_gate u_gate_under (
+      .clk         (clk),
+      .enable      (upd_here | react_here | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (under_clk)
+    );
+
+    sch_clock_gate u_gate_cfg (
+      .clk         (clk),
+      .enable      (cfg_here | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (cfg_clk)
+    );
+
+    sch_clock_gate u_gate_tenant_under (
+      .clk         (clk),
+      .enable      (upd_tenant_here | react_tenant_here | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tenant_under_clk)
+    );
+
+    sch_clock_gate u_gate_tenant_cfg (
+      .clk         (clk),
+      .enable      (cfg_tenant_here | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tenant_cfg_clk)
+    );
+
+    // Backlogged flags, a set wins over a clear
+    always_ff @(posedge backlog_clk) begin
+      for (int i = 0; i < 64; i++) begin
+        logic sets;
+        logic clears;
+        sets   = (event_here & (event_leaf[5:0] == 6'(i)) & event_set) |
+                 (backlog_here & (backlog_leaf[5:0] == 6'(i)) & backlog_set);
+        clears = (event_here & (event_leaf[5:0] == 6'(i)) & ~event_set) |
+                 (backlog_here & (backlog_leaf[5:0] == 6'(i)) & ~backlog_set);
+        if (!rst_n || start) begin
+          backlogged_q[i] <= 1'b0;
+        end else if (sets) begin
+          backlogged_q[i] <= 1'b1;
+        end else if (clears) begin
+          backlogged_q[i] <= 1'b0;
+        end
+      end
+    end
+
+    // Underlimit flags, the estimator wins over the sweep
+    always_ff @(posedge under_clk) begin
+      for (int i = 0; i < 64; i++) begin
+        if (!rst_n) begin
+          under_q[i] <= 1'b1;
+        end else if (upd_here && upd_leaf[5:0] == 6'(i)) begin
+          under_q[i] <= upd_leaf_under;
+        end else if (react_here && react_leaf[5:0] == 6'(i)) begin
+          under_q[i] <= 1'b1;
+        end
+      end
+    end
+
+    // Band and may-borrow copies
+    always_ff @(posedge cfg_clk) begin
+      for (int i = 0; i < 64; i++) begin
+        if (!rst_n) begin
+          band_q[2*i +: 2] <= '0;
+          borrow_q[i]   <= 1'b0;
+        end else if (cfg_here && cfg_leaf[5:0] == 6'(i)) begin
+          band_q[2*i +: 2] <= cfg_leaf_band;
+          borrow_q[i]   <= cfg_leaf_borrow;
+        end
+      end
+    end
+
+    // Tenant flags of this group
+    localparam int LOCAL_BITS = 8 - GROUP_BITS;
+
+    always_ff @(posedge tenant_under_clk) begin
+      for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
+        if (!rst_n) begin
+          tenant_under_q[j] <= 1'b1;
+        end else if (upd_tenant_here && upd_tenant[LOCAL_BITS-1:0] == LOCAL_BITS'(j)) begin
+          tenant_under_q[j] <= upd_tenant_under;
+        end else if (react_tenant_here && react_tenant[LOCAL_BITS-1:0] == LOCAL_BITS'(j)) begin
+          tenant_under_q[j] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge tenant_cfg_clk) begin
+      for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
+        if (!rst_n) begin
+          tenant_port_q[2*j +: 2] <= '0;
+          tenant_borrow_q[j]        <= 1'b0;
+        end else if (cfg_tenant_here && cfg_tenant[LOCAL_BITS-1:0] == LOCAL_BITS'(j)) begin
+          tenant_port_q[2*j +: 2] <= cfg_tenant_port;
+          tenant_borrow_q[j]        <= cfg_tenant_borrow;
+        end
+      end
+    end
+
+    // Eligibility through the tenant and its port
+    logic [TENANTS_PER_GROUP-1:0] tenant_open;
+    logic [TENANTS_PER_GROUP-1:0] tenant_lends;
+
+    always_comb begin
+      for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
+        logic [1:0] port;
+        port            = tenant_port_q[2*j +: 2];
+        tenant_open[j]  = ~paused[port];
+        tenant_lends[j] = tenant_under_q[j] |
+                          (tenant_borrow_q[j] & port_under[port]);
+      end
+      for (int i = 0; i < 64; i++) begin
+        eligible[64*g+i] = backlogged_q[i] & tenant_open[i / LEAVES_PER_TENANT] &
+                           (under_q[i] | (borrow_q[i] & tenant_lends[i / LEAVES_PER_TENANT]));
+        borrowed[64*g+i] = ~under_q[i];
+      end
+    end
+
+    assign group_backlogged[g] = |backlogged_q;
+  end
+
+endmodule
