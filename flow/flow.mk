@@ -1,6 +1,8 @@
 # Layout stages
 
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_final
 LAYOUT_LAST := $(LAYOUT_DIR)/$(lastword $(LAYOUT_STAGES)).odb
 PICTURE := runs/corwen_sch_placed.png
@@ -40,7 +42,22 @@ route: $(LAYOUT_DIR)/4_route.odb
 
 final: $(LAYOUT_DIR)/5_final.odb
 
-pnr: $(LAYOUT_LAST)
+pnr: $(LAYOUT_LAST) $(LAYOUT_DIR)/5_final.gds
+
+# Stream the final layout with the cells' own layouts
+# The SRAM macros have no layout in the kit, so their cells are left empty by name.
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+LAYOUT_CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(LAYOUT_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(LAYOUT_DIR)
+	env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(LAYOUT_DIR)/5_final.def \
+		-rd in_files="$(LAYOUT_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(LAYOUT_DIR)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LAYOUT_DIR)/5_final.gds.log
+	@! grep -q ERROR $(LAYOUT_DIR)/5_final.gds.log
 
 # Picture of the placed design, drawn by OpenROAD without a display and reduced to 32 colours
 picture: $(LAYOUT_DIR)/2_place.odb
