@@ -54,23 +54,33 @@ module sch_status #(
   localparam int TENANTS_PER_GROUP = 256 / GROUPS;
   localparam int LEAVES_PER_TENANT = LEAVES / 256;
 
-  // Port flags
+  // Port flags, and their next values for the tenant terms below
   logic [3:0] port_under;
+  logic [3:0] port_under_next;
   logic [3:0] paused;
+  logic       port_change;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      if (upd_valid && upd_port == 2'(p)) begin
+        port_under_next[p] = upd_port_under;
+      end else if (react_port[p]) begin
+        port_under_next[p] = 1'b1;
+      end else begin
+        port_under_next[p] = port_under[p];
+      end
+    end
+  end
+
+  assign port_change = (pause != paused) | (port_under_next != port_under);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_under <= '1;
       paused     <= '0;
     end else begin
-      paused <= pause;
-      for (int p = 0; p < 4; p++) begin
-        if (upd_valid && upd_port == 2'(p)) begin
-          port_under[p] <= upd_port_under;
-        end else if (react_port[p]) begin
-          port_under[p] <= 1'b1;
-        end
-      end
+      paused     <= pause;
+      port_under <= port_under_next;
     end
   end
 
@@ -209,42 +219,75 @@ module sch_status #(
     // Tenant flags of this group
     localparam int LOCAL_BITS = 8 - GROUP_BITS;
 
-    always_ff @(posedge tenant_under_clk) begin
+    logic [TENANTS_PER_GROUP-1:0]   tenant_under_next;
+    logic [TENANTS_PER_GROUP-1:0]   tenant_borrow_next;
+    logic [2*TENANTS_PER_GROUP-1:0] tenant_port_next;
+
+    always_comb begin
       for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
-        if (!rst_n) begin
-          tenant_under_q[j] <= 1'b1;
-        end else if (upd_tenant_here && upd_tenant[LOCAL_BITS-1:0] == LOCAL_BITS'(j)) begin
-          tenant_under_q[j] <= upd_tenant_under;
+        tenant_under_next[j]        = tenant_under_q[j];
+        tenant_borrow_next[j]       = tenant_borrow_q[j];
+        tenant_port_next[2*j +: 2]  = tenant_port_q[2*j +: 2];
+        if (upd_tenant_here && upd_tenant[LOCAL_BITS-1:0] == LOCAL_BITS'(j)) begin
+          tenant_under_next[j] = upd_tenant_under;
         end else if (react_tenant_here && react_tenant[LOCAL_BITS-1:0] == LOCAL_BITS'(j)) begin
-          tenant_under_q[j] <= 1'b1;
+          tenant_under_next[j] = 1'b1;
         end
+        if (cfg_tenant_here && cfg_tenant[LOCAL_BITS-1:0] == LOCAL_BITS'(j)) begin
+          tenant_borrow_next[j]      = cfg_tenant_borrow;
+          tenant_port_next[2*j +: 2] = cfg_tenant_port;
+        end
+      end
+    end
+
+    always_ff @(posedge tenant_under_clk) begin
+      if (!rst_n) begin
+        tenant_under_q <= '1;
+      end else begin
+        tenant_under_q <= tenant_under_next;
       end
     end
 
     always_ff @(posedge tenant_cfg_clk) begin
+      if (!rst_n) begin
+        tenant_port_q   <= '0;
+        tenant_borrow_q <= '0;
+      end else begin
+        tenant_port_q   <= tenant_port_next;
+        tenant_borrow_q <= tenant_borrow_next;
+      end
+    end
+
+    // Register what each tenant gives its leaves.
+    // The terms come from the next flag values and straight from the pause pins, so they
+    // change at the same edge as the flags and the grant path sees no port broadcast.
+    logic                         terms_clk;
+    logic [TENANTS_PER_GROUP-1:0] tenant_open;
+    logic [TENANTS_PER_GROUP-1:0] tenant_lends;
+
+    sch_clock_gate u_gate_terms (
+      .clk         (clk),
+      .enable      (port_change | upd_tenant_here | react_tenant_here | cfg_tenant_here | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (terms_clk)
+    );
+
+    always_ff @(posedge terms_clk) begin
       for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
+        logic [1:0] port;
+        port = tenant_port_next[2*j +: 2];
         if (!rst_n) begin
-          tenant_port_q[2*j +: 2] <= '0;
-          tenant_borrow_q[j]        <= 1'b0;
-        end else if (cfg_tenant_here && cfg_tenant[LOCAL_BITS-1:0] == LOCAL_BITS'(j)) begin
-          tenant_port_q[2*j +: 2] <= cfg_tenant_port;
-          tenant_borrow_q[j]        <= cfg_tenant_borrow;
+          tenant_open[j]  <= 1'b1;
+          tenant_lends[j] <= 1'b1;
+        end else begin
+          tenant_open[j]  <= ~pause[port];
+          tenant_lends[j] <= tenant_under_next[j] | (tenant_borrow_next[j] & port_under_next[port]);
         end
       end
     end
 
-    // Eligibility through the tenant and its port
-    logic [TENANTS_PER_GROUP-1:0] tenant_open;
-    logic [TENANTS_PER_GROUP-1:0] tenant_lends;
-
+    // Eligibility
     always_comb begin
-      for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
-        logic [1:0] port;
-        port            = tenant_port_q[2*j +: 2];
-        tenant_open[j]  = ~paused[port];
-        tenant_lends[j] = tenant_under_q[j] |
-                          (tenant_borrow_q[j] & port_under[port]);
-      end
       for (int i = 0; i < 64; i++) begin
         eligible[64*g+i] = backlogged_q[i] & tenant_open[i / LEAVES_PER_TENANT] &
                            (under_q[i] | (borrow_q[i] & tenant_lends[i / LEAVES_PER_TENANT]));
