@@ -85,7 +85,7 @@ module sch_group_pick #(
     end
   end
 
-  // Attach port and borrowed bits to every leaf
+  // Port and borrowed bits of every leaf, selected by the found index
   logic [2:0] leaf_data [64];
 
   always_comb begin
@@ -101,8 +101,6 @@ module sch_group_pick #(
   logic       node_two [1:2*WIDTH-1];
   logic [6:0] node_first [1:2*WIDTH-1];
   logic [6:0] node_second [1:2*WIDTH-1];
-  logic [2:0] node_first_data [1:2*WIDTH-1];
-  logic [2:0] node_second_data [1:2*WIDTH-1];
 
   for (genvar p = 0; p < WIDTH; p++) begin : g_leaf
     if (p < 64) begin : g_after
@@ -113,8 +111,6 @@ module sch_group_pick #(
     assign node_two[WIDTH + p]         = 1'b0;
     assign node_first[WIDTH + p]       = 7'(p);
     assign node_second[WIDTH + p]      = 7'(p);
-    assign node_first_data[WIDTH + p]  = leaf_data[p % 64];
-    assign node_second_data[WIDTH + p] = leaf_data[p % 64];
   end
 
   for (genvar k = 1; k < WIDTH; k++) begin : g_node
@@ -131,13 +127,9 @@ module sch_group_pick #(
     assign node_one[k] = left_one | right_one;
     assign node_two[k] = left_two | right_two | (left_one & right_one);
 
-    assign node_first[k]      = left_one ? node_first[2*k] : node_first[2*k+1];
-    assign node_first_data[k] = left_one ? node_first_data[2*k] : node_first_data[2*k+1];
-
-    assign node_second[k]      = left_two ? node_second[2*k] :
-                                 left_one ? node_first[2*k+1] : node_second[2*k+1];
-    assign node_second_data[k] = left_two ? node_second_data[2*k] :
-                                 left_one ? node_first_data[2*k+1] : node_second_data[2*k+1];
+    assign node_first[k]  = left_one ? node_first[2*k] : node_first[2*k+1];
+    assign node_second[k] = left_two ? node_second[2*k] :
+                            left_one ? node_first[2*k+1] : node_second[2*k+1];
   end
 
   // Register the pick while the group has backlog.
@@ -168,10 +160,10 @@ module sch_group_pick #(
       band_hot       <= top_hot;
       first_wrapped  <= node_first[1][6];
       first_offset   <= node_first[1][5:0];
-      first_data     <= node_first_data[1];
+      first_data     <= leaf_data[node_first[1][5:0]];
       second_valid   <= node_two[1];
       second_offset  <= node_second[1][5:0];
-      second_data    <= node_second_data[1];
+      second_data    <= leaf_data[node_second[1][5:0]];
     end
   end
 
