@@ -1,9 +1,7 @@
 // Selector group pick
 
 module sch_group_pick #(
-  parameter int GROUP        = 0,
-  parameter int GROUP_BITS   = 5,
-  parameter int TENANTS      = 8
+  parameter int TENANTS = 8
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -16,7 +14,7 @@ module sch_group_pick #(
   input  logic                       backlogged,
 
   input  logic [4*6-1:0]             pointer_offset,
-  input  logic [4*GROUP_BITS-1:0]    pointer_group,
+  input  logic [3:0]                 holds_pointer,
 
   output logic [3:0]                 band_hot,
   output logic                       first_wrapped,
@@ -59,7 +57,7 @@ module sch_group_pick #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      if (pointer_group[b*GROUP_BITS +: GROUP_BITS] == GROUP_BITS'(GROUP)) begin
+      if (holds_pointer[b]) begin
         reference[b] = pointer_offset[b*6 +: 6];
       end else begin
         reference[b] = 6'd63;

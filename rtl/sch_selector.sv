@@ -28,15 +28,15 @@ module sch_selector #(
   // Per-band pointers to the last granted leaf, and the values the picks were made with
   logic [LEAF_BITS-1:0]    pointer [4];
   logic [LEAF_BITS-1:0]    pointer_before [4];
+  logic [GROUPS-1:0]       pointer_hot [4];
+  logic [GROUPS-1:0]       pointer_before_hot [4];
   logic [3:0]              pointer_same;
   logic [4*6-1:0]          pointer_offset;
-  logic [4*GROUP_BITS-1:0] pointer_group;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      pointer_offset[b*6 +: 6]                  = pointer[b][5:0];
-      pointer_group[b*GROUP_BITS +: GROUP_BITS] = pointer[b][LEAF_BITS-1:6];
-      pointer_same[b]                           = pointer[b] == pointer_before[b];
+      pointer_offset[b*6 +: 6] = pointer[b][5:0];
+      pointer_same[b]          = pointer[b] == pointer_before[b];
     end
   end
 
@@ -50,10 +50,14 @@ module sch_selector #(
   logic [2:0] second_data   [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [3:0] holds_pointer;
+
+    for (genvar b = 0; b < 4; b++) begin : g_band
+      assign holds_pointer[b] = pointer_hot[b][g];
+    end
+
     sch_group_pick #(
-      .GROUP      (g),
-      .GROUP_BITS (GROUP_BITS),
-      .TENANTS    (TENANTS)
+      .TENANTS (TENANTS)
     ) u_pick (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -64,7 +68,7 @@ module sch_selector #(
       .tenant_port    (tenant_port[2*TENANTS*g +: 2*TENANTS]),
       .backlogged     (group_backlogged[g]),
       .pointer_offset (pointer_offset),
-      .pointer_group  (pointer_group),
+      .holds_pointer  (holds_pointer),
       .band_hot       (band_hot[g]),
       .first_wrapped  (first_wrapped[g]),
       .first_offset   (first_offset[g]),
@@ -104,13 +108,11 @@ module sch_selector #(
       is_current[g] = 1'b0;
       for (int b = 0; b < 4; b++) begin
         logic [5:0] band_reference;
-        band_reference = (pointer_before[b][LEAF_BITS-1:6] == GROUP_BITS'(g)) ?
-                         pointer_before[b][5:0] : 6'd63;
+        band_reference = pointer_before_hot[b][g] ? pointer_before[b][5:0] : 6'd63;
         position      = position | (pointer[b][5:0] & {6{band_hot[g][b]}});
         reference     = reference | (band_reference & {6{band_hot[g][b]}});
         same          = same | (pointer_same[b] & band_hot[g][b]);
-        is_current[g] = is_current[g] |
-                        (band_hot[g][b] & (pointer[b][LEAF_BITS-1:6] == GROUP_BITS'(g)));
+        is_current[g] = is_current[g] | (band_hot[g][b] & pointer_hot[b][g]);
       end
 
       if (first_wrapped[g]) begin
@@ -163,7 +165,7 @@ module sch_selector #(
 
       for (int g = 0; g < GROUPS; g++) begin
         member[g]      = band_hot[g][b];
-        current_hot[g] = pointer[b][LEAF_BITS-1:6] == GROUP_BITS'(g);
+        current_hot[g] = pointer_hot[b][g];
         higher[g]      = GROUP_BITS'(g) > pointer[b][LEAF_BITS-1:6];
       end
       others   = member & ~current_hot;
@@ -223,16 +225,22 @@ module sch_selector #(
     end
   end
 
-  // Move the served band's pointer
+  // Move the served band's pointer.
+  // A one-hot copy of each pointer's group, and of the one before it, spares the group
+  // compares in the grant cycle.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (!rst_n) begin
-        pointer[b]        <= '1;
-        pointer_before[b] <= '1;
+        pointer[b]            <= '1;
+        pointer_before[b]     <= '1;
+        pointer_hot[b]        <= {1'b1, {(GROUPS-1){1'b0}}};
+        pointer_before_hot[b] <= {1'b1, {(GROUPS-1){1'b0}}};
       end else begin
-        pointer_before[b] <= pointer[b];
+        pointer_before[b]     <= pointer[b];
+        pointer_before_hot[b] <= pointer_hot[b];
         if (grant_fire && serve[b]) begin
-          pointer[b] <= {chosen_group, choice[5:0]};
+          pointer[b]     <= {chosen_group, choice[5:0]};
+          pointer_hot[b] <= group_hot;
         end
       end
     end
