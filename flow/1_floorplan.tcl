@@ -7,7 +7,7 @@ source $repo_dir/flow/libraries.tcl
 read_verilog $netlist_file
 link_design $design
 
-# Measure cell area as it will be after the scan swap and with the spare groups
+# Measure cell area as it will be after the scan swap, with the spare groups and the buffers of placement
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $width * $height}]
     incr cell_count
 }
-set planned_area [expr {$cell_area * (1.0 + $spare_fraction)}]
+set planned_area [expr {$cell_area * (1.0 + $spare_fraction + $placement_growth)}]
 
 # Size a 3:2 outline so that cells fill the target share of the area that macros and halos leave free
 # Taps are left out of the cell area, like fill.
@@ -43,7 +43,7 @@ set die_height [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * 
 set die_height [expr {round($die_height / $die_grid) * $die_grid}]
 set die_width [expr {$aspect_ratio * $die_height}]
 set core_free [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $keepout_area}]
-puts [format "Floorplan: %d cells of %.1f um2 after the scan swap, %.1f um2 with spares" \
+puts [format "Floorplan: %d cells of %.1f um2 after the scan swap, %.1f um2 with spares and placement buffers" \
     $cell_count $cell_area $planned_area]
 puts [format "Floorplan: macros with halos take %.1f um2, so the core needs %.1f um2" $keepout_area $core_area]
 puts [format "Floorplan: die %.3f x %.3f um, core margin %.2f um, utilization %.1f%% of %.1f um2 free" \

@@ -25,7 +25,7 @@ foreach inst $spare_insts {
 # Keep the timing-driven placer's buffering off scan_en, which gets a tree of its own
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 $scan_enable_net setDoNotTouch 1
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 $scan_enable_net setDoNotTouch 0
 
 # Build the scan_en tree, and keep repair off it

@@ -135,7 +135,8 @@ foreach keepout $keepouts {
 }
 verdict [expr {$intruders == 0}] "$intruders cells or macros inside the macro halos of $macro_halo_x x $macro_halo_y um"
 
-# Pin edges
+# Pin edges, with the scan ports at the south-west corner or just west of the east macro columns
+set east_block [expr {[lindex $east_columns 0 0] - $macro_halo_x}]
 set misplaced {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -161,7 +162,8 @@ foreach bterm [$block getBTerms] {
     if {$name eq "clk" && abs($x - $die_width / 2.0) > 0.05 * $die_width} {
         set on_edge 0
     }
-    if {[string match scan_* $name] && $x > 0.25 * $die_width && $x < 0.75 * $die_width} {
+    if {[string match scan_* $name] && $x > $scan_port_span * $die_width + 1.0
+            && $x < $east_block - $scan_port_span * $die_width - 1.0} {
         set on_edge 0
     }
     if {!$on_edge} {

@@ -63,7 +63,7 @@ $(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final.odb
 picture: $(LAYOUT_DIR)/2_place.odb
 	env QT_QPA_PLATFORM=offscreen PNR_DIR=$(LAYOUT_DIR) PICTURE_FILE=$(LAYOUT_DIR)/2_place.png \
 		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
-	magick $(LAYOUT_DIR)/2_place.png -colors 32 PNG8:$(PICTURE)
+	magick $(LAYOUT_DIR)/2_place.png -resize 1000x -colors 32 PNG8:$(PICTURE)
 	@test $$(stat -c %s $(PICTURE)) -lt 300000 || { echo "picture: $(PICTURE) is over 300 KB"; exit 1; }
 	@echo "picture: $(PICTURE), $$(stat -c %s $(PICTURE)) bytes"
 

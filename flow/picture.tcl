@@ -15,10 +15,10 @@ foreach master $macro_masters {
 read_def $def_file
 
 # Draw cells and macros without the power grid
-# Narrower pictures leave out the standard cells, so the picture is drawn wide and reduced later.
+# At more than 0.25 um a pixel the standard cells are left out, so the picture is drawn large and reduced later.
 set hidden {}
 foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins} {
     lappend hidden -display_option [list $control false]
 }
 puts "Picture: writing $image_file"
-save_image -width 1000 {*}$hidden $image_file
+save_image -resolution 0.2 {*}$hidden $image_file

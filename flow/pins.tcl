@@ -69,8 +69,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         lappend south_east "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
 }
-set_io_pin_constraint -pin_names $south_west -region bottom:2-[expr {0.2 * $die_width}]
+set_io_pin_constraint -pin_names $south_west -region bottom:2-[expr {$scan_port_span * $die_width}]
+
+# Keep the east group clear of the macro columns, which stand on the south edge there
+set east_block [expr {$east_x0 - $macro_halo_x}]
 set_io_pin_constraint -pin_names $south_east \
-    -region bottom:[expr {0.8 * $die_width}]-[expr {$die_width - 2.0}]
+    -region bottom:[expr {$east_block - $scan_port_span * $die_width}]-[expr {$east_block - 2.0}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2

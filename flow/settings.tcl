@@ -26,6 +26,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* 
 # Floorplan
 set utilization_target 0.56
 set utilization_tolerance 0.02
+# Placement adds slew and tie buffers and the scan_en tree, 4.6 % of cell area on the first synthesized netlist
+set placement_growth 0.04
 set aspect_ratio 1.5
 set die_grid 0.54
 set core_margin 2.16
@@ -47,6 +49,8 @@ set pin_edges {
     h*           west
     scan_*       south
 }
+# Scan ports span this share of the width at the south-west corner and west of the east macro columns
+set scan_port_span 0.15
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
