@@ -37,11 +37,17 @@ gatesyn ref --top "$top" -G "LEAVES=$leaves" "${lib_args[@]}" --remove-port scan
     --findings "$run_dir/in/ref.findings" --threads "$threads" -o "$run_dir/in/ref.v" "${rtl_files[@]}"
 
 # Copy the netlist with scan_out turned into an inner wire
-sed -E -e '/^module /,/\);/ s/,[[:space:]]*scan_out([,)])/\1/' \
-    -e 's/^([[:space:]]*)output[[:space:]]+(\[[0-9]+:[0-9]+\][[:space:]]+)?scan_out;/\1wire \2scan_out;/' \
-    "$netlist" > "$run_dir/in/net.v"
-if grep -Eq '^[[:space:]]*output[^;]*scan_out' "$run_dir/in/net.v"; then
-    echo "equiv: scan_out is still a port of the netlist copy" >&2
+python3 - "$netlist" "$run_dir/in/net.v" <<'EDIT'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");", text.index("module ")) + 2
+header = re.sub(r",\s*scan_out\b", "", text[:header_end])
+body = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;", r"\1wire\2 scan_out;", text[header_end:],
+              count=1, flags=re.M)
+open(sys.argv[2], "w").write(header + body)
+EDIT
+if grep -Eq '^[[:space:]]*output[^;]*scan_out' "$run_dir/in/net.v" || ! grep -Eq '^[[:space:]]*wire[^;]*scan_out;' "$run_dir/in/net.v"; then
+    echo "equiv: scan_out could not be turned into a wire in the netlist copy" >&2
     exit 1
 fi
 
