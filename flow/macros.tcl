@@ -18,12 +18,44 @@ proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
 
+# Find the M3 tracks, which reach the macros' M4 pins from above
+set pin_track_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M3]]
+set pin_track_xs [$pin_track_grid getGridX]
+set pin_track_origin [expr {double([lindex $pin_track_xs 0]) / $dbu}]
+set pin_track_step [expr {double([lindex $pin_track_xs 1] - [lindex $pin_track_xs 0]) / $dbu}]
+
+# Move a macro by one site where an M3 track would run through its pin column
+# A track over the pins draws vias whose M4 ends crowd the macro's supply rails, which the router cannot clear.
+proc clear_of_tracks {inst orient x} {
+    global dbu site_step pin_track_origin pin_track_step
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set box [$mterm getBBox]
+            break
+        }
+    }
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set pin_x0 [expr {double([$box xMin]) / $dbu}]
+    set pin_x1 [expr {double([$box xMax]) / $dbu}]
+    foreach shift [list 0.0 $site_step [expr {-$site_step}]] {
+        set left [expr {$orient eq "MY" ? $x + $shift + $width - $pin_x1 : $x + $shift + $pin_x0}]
+        set right [expr {$left + $pin_x1 - $pin_x0}]
+        set track [expr {$pin_track_origin + ceil(($left - $pin_track_origin) / $pin_track_step - 1e-6) * $pin_track_step}]
+        if {$track > $right + 1e-6} {
+            return [expr {$x + $shift}]
+        }
+    }
+    return $x
+}
+
 # Stack one column from its first macro's corner, upward or downward
 proc place_column {insts orient x y direction} {
     global dbu macro_halo_y track_step
     foreach inst $insts {
         set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
         set y_low [expr {$direction eq "down" ? $y - $height : $y}]
+        set x [clear_of_tracks $inst $orient $x]
         $inst setOrient $orient
         $inst setLocation [expr {round($x * $dbu)}] [expr {round([snap $y_low $track_step] * $dbu)}]
         $inst setPlacementStatus FIRM
