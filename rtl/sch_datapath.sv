@@ -259,7 +259,7 @@ module sch_datapath #(
 
   assign access_bank_grant = access_grant ? BANKS'(1) << access_bank : '0;
 
-  // Stage registers shared by the three levels
+  // Stage registers common to the three levels
   sch_estimator_pipe u_estimator_pipe (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),

@@ -14,7 +14,7 @@ module sch_estimator #(
   output logic             state_hit,
   output logic             config_hit,
 
-  // Shared stage registers
+  // Stage registers of all levels
   input  logic [6:1]       stage_valid,
   input  logic [6:1][10:0] stage_leaf,
   input  logic [7:1][23:0] stage_time,

@@ -1,4 +1,4 @@
-// Departure stage registers shared by the estimators
+// Departure stage registers common to the estimators
 
 module sch_estimator_pipe (
   input  logic             clk,

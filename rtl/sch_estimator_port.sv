@@ -5,7 +5,7 @@ module sch_estimator_port (
   input  logic             scan_en,
   input  logic [2:0]       weight,
 
-  // Shared stage registers
+  // Stage registers of all levels
   input  logic [8:1]       stage_valid,
   input  logic [7:1][23:0] stage_time,
   input  logic [13:0]      e3_length,
