@@ -501,6 +501,7 @@ module sch_datapath #(
   sch_sweep #(.BANKS(16), .ENTRIES(LEAF_ENTRIES), .ID_BITS(11)) u_sweep_leaf (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
     .enable         (init_done),
     .now            (sweep_now),
     .under          (leaf_under),
@@ -522,6 +523,7 @@ module sch_datapath #(
   sch_sweep #(.BANKS(2), .ENTRIES(128), .ID_BITS(8)) u_sweep_tenant (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
     .enable         (init_done),
     .now            (sweep_now),
     .under          (tenant_under),

@@ -7,6 +7,7 @@ module sch_sweep #(
 ) (
   input  logic                         clk,
   input  logic                         rst_sync_n,
+  input  logic                         scan_en,
   input  logic                         enable,
   input  logic [23:0]                  now,
   input  logic [BANKS*ENTRIES-1:0]     under,
@@ -82,6 +83,7 @@ module sch_sweep #(
     sch_sweep_bank #(.ENTRIES(ENTRIES)) u_bank (
       .clk            (clk),
       .rst_sync_n     (rst_sync_n),
+      .scan_en        (scan_en),
       .enable         (enable),
       .now            (now),
       .overlimit      (overlimit),

@@ -5,6 +5,7 @@ module sch_sweep_bank #(
 ) (
   input  logic               clk,
   input  logic               rst_sync_n,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic [23:0]        now,
   input  logic [ENTRIES-1:0] overlimit,
@@ -72,6 +73,8 @@ module sch_sweep_bank #(
   logic        to_pending;
   logic        accept;
   logic        refill;
+  logic        busy;
+  logic        bank_clk;
 
   // Find the next overlimit entry in the current group of 16
   always_comb begin
@@ -129,7 +132,17 @@ module sch_sweep_bank #(
   assign react_valid  = visit == PENDING && !dropped;
   assign react_entry  = visit_entry;
 
-  always_ff @(posedge clk) begin
+  // Stop the bank's clock while it has no overlimit entry and no visit to make
+  assign busy = age_strobe || age_due || retry_due || request_valid || visit != EMPTY || overlimit != '0;
+
+  sch_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     if (!rst_sync_n) begin
       request_valid <= 1'b0;
       request_entry <= '0;
