@@ -77,6 +77,7 @@ set synchronizer_pattern {u_sync}
 # Placement
 set place_density 0.62
 set spare_fraction 0.015
+# The kit has no two-input mux, so an AO22 serves as one with the group's inverter on its select
 set spare_cells {NAND2x1 NOR2x1 XOR2x1 INVx1 AO22x1 SDFHx1}
 set spare_tie TIELOx1
 set scan_enable_fanout 24
