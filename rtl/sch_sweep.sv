@@ -46,6 +46,7 @@ module sch_sweep #(
   logic [9:0][6:0]             stage_entry;
   logic [9:0]                  stage_hit;
   logic [BANKS-1:0]            bank_hit;
+  logic [BANKS-1:0]            bank_hit_issue;
 
   // Visit one entry of every bank each 8192 cycles, so each word within 2^20 cycles
   always_ff @(posedge clk) begin
@@ -58,7 +59,18 @@ module sch_sweep #(
 
   assign age_strobe = enable && age_count[12:0] == 13'd0;
 
-  // Compare each stage with the entry that its bank visits
+  // Compare each stage with the entry that its bank visits, and the reports that may issue with every bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_hit_issue[b] = 1'b0;
+      for (int k = 0; k <= 1; k++) begin
+        if (stage_valid[k] && stage_bank[k] == BANK_BITS'(b) && stage_entry[k] == mark_address[b]) begin
+          bank_hit_issue[b] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     bank_hit = '0;
     for (int k = 0; k <= 9; k++) begin
@@ -94,6 +106,7 @@ module sch_sweep #(
       .read_grant     (read_grant[b]),
       .read_data      (read_data[b]),
       .hit            (bank_hit[b]),
+      .hit_issue      (bank_hit_issue[b]),
       .write_busy     (write_busy[b]),
       .access_waiting (access_waiting[b]),
       .access_entry   (access_entry),

@@ -20,8 +20,9 @@ module sch_sweep_bank #(
   input  logic               read_grant,
   input  logic [63:15]       read_data,
 
-  // A departure of the visited entry is in flight
+  // A departure of the visited entry is in flight, or about to read it
   input  logic               hit,
+  input  logic               hit_issue,
 
   // Aging mark through the idle write port, held off while a bus read waits for the same word
   input  logic               write_busy,
@@ -125,10 +126,11 @@ module sch_sweep_bank #(
   assign refill       = !request_valid || accept;
 
   // Drop the visit once its entry has had a departure in flight. The visit follows the registered flag, and only
-  // the aging mark also looks at this cycle, so that no departure reads the word at the edge that writes it.
+  // the aging mark also looks at the reports that may issue in this cycle, so that no departure reads the word at
+  // the edge that writes it.
   assign mark_address = visit_entry;
   assign mark_blocked = write_busy || (access_waiting && access_entry == visit_entry);
-  assign mark_enable  = visit == COMPARE && old && !read_data[63] && !dropped && !hit && !mark_blocked;
+  assign mark_enable  = visit == COMPARE && old && !read_data[63] && !dropped && !hit_issue && !mark_blocked;
   assign react_valid  = visit == PENDING && !dropped;
   assign react_entry  = visit_entry;
 
@@ -173,14 +175,14 @@ module sch_sweep_bank #(
           retry_turn <= 1'b0;
         end else if (enable && group_any) begin
           retry_turn <= 1'b1;
-          search <= (32'(select_entry) + 1 < ENTRIES) ? select_entry + 7'd1 : 7'd0;
+          search <= select_entry + 7'd1;
         end else if (enable && overlimit != '0) begin
           search <= next_group;
         end
       end
 
       // Visit the entry again when its mark could not be written
-      if (visit == COMPARE && old && !read_data[63] && !dropped && !hit && mark_blocked) begin
+      if (visit == COMPARE && old && !read_data[63] && !dropped && !hit_issue && mark_blocked) begin
         retry_due   <= 1'b1;
         retry_entry <= visit_entry;
       end
