@@ -85,10 +85,10 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree
 set clock_wire_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_pins {rclk wclk clk}
-set macro_clock_buffer BUFx16f_ASAP7_75t_R
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
 # Two levels above the leaf bring the macros some 30 ps ahead of their registers, towards their 50 ps input hold
 set macro_clock_levels 2
 set hold_margin 5

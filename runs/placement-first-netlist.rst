@@ -84,8 +84,21 @@ tenant's lending flag in u_status to a group pick in u_selector. Hold at FF met 
 Clock tree and congestion
 -------------------------
 
-The core clock tree came out at 375 to 421 ps of insertion at SS with 46 ps of skew, so the insertion exceeds the
-380 ps limit. Global routing found 9,122 gcell edges over the adjusted capacity (30 % of each layer held back), all
+The core clock tree first came out at 375 to 421 ps of insertion at SS with 46 ps of skew, beyond the 380 ps limit.
+Built of LVT buffers in place of RVT, on the same placement, it came out at 309 to 343 ps with 35 ps of skew, and the
+stage needed fewer hold buffers. The routed figures below are from the RVT tree.
+
+=====================================  ==============  ==============
+clock tree stage                       RVT buffers     LVT buffers
+=====================================  ==============  ==============
+insertion at SS                        375 to 421 ps   309 to 343 ps
+skew in the tree                       46 ps           35 ps
+hold buffers                           7,036           4,005
+worst setup slack at SS                -187 ps         -175 ps
+total negative slack at SS             -97 ns          -93 ns
+=====================================  ==============  ==============
+
+Global routing found 9,122 gcell edges over the adjusted capacity (30 % of each layer held back), all
 within the full capacity.
 
 Routed result
@@ -111,5 +124,5 @@ The macros are now moved by one site where that would happen.
 Not done
 --------
 
-No sign-off run was made. The TT corner was not loaded. The insertion delay and the setup miss stand against the
-specification's limits, and the layout will not meet timing before the selector and status logic are shortened.
+No sign-off run was made. The TT corner was not loaded. The routed design still has the RVT tree, whose insertion exceeds
+the specification's limit, and the setup miss stands. The layout will not meet timing before the selector and status logic are shortened.
