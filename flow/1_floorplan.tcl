@@ -49,6 +49,7 @@ puts [format "Floorplan: macros with halos take %.1f um2, so the core needs %.1f
 puts [format "Floorplan: die %.3f x %.3f um, core margin %.2f um, utilization %.1f%% of %.1f um2 free" \
     $die_width $die_height $core_margin [expr {100.0 * $planned_area / $core_free}] $core_free]
 
+# Lay out the die, the rows and the tracks, then read the constraints
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] \

@@ -124,5 +124,6 @@ The macros are now moved by one site where that would happen.
 Not done
 --------
 
-No sign-off run was made. The TT corner was not loaded. The routed design still has the RVT tree, whose insertion exceeds
-the specification's limit, and the setup miss stands. The layout will not meet timing before the selector and status logic are shortened.
+No whole sign-off run was made. The TT corner was not loaded. The routed design still has the RVT tree, whose insertion
+exceeds the specification's limit, and the setup miss stands. The layout will not meet timing before the selector and
+status logic are shortened.
