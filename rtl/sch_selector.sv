@@ -83,8 +83,11 @@ module sch_selector #(
   // A pick was made one grant earlier, from the pointer before the last grant. The pointer
   // now sits at that reference, between it and the first leaf, or on the first leaf, and the
   // next leaf is then known. Any other place follows a change of eligibility. The group then
-  // grants its second leaf again if the pointer sits on it, or gives the cycle up when it is
-  // alone in its band, so that the next pick starts from the pointer.
+  // grants its second leaf again if the pointer sits on it. Otherwise the band moves on to
+  // another group, or gives the cycle up, so that the next pick starts from the pointer.
+  // A band moves on only to a group whose first registered leaf is its lowest one, which always
+  // holds while eligibility is steady. Moving on to any other group can lock two groups into
+  // alternating grants, so the current group wraps round once more instead.
   logic [GROUPS-1:0] is_current;
   logic [GROUPS-1:0] stays;
   logic [GROUPS-1:0] lost;
@@ -162,8 +165,14 @@ module sch_selector #(
       logic [GROUPS-1:0] others;
       logic [GROUPS-1:0] higher;
       logic [GROUPS-1:0] next_hot;
+      logic [GROUPS-1:0] wrapped;
+      logic              current_stays;
+      logic              current_idle;
+      logic              can_move;
+      logic              use_current;
 
       for (int g = 0; g < GROUPS; g++) begin
+        wrapped[g]     = first_wrapped[g];
         member[g]      = band_hot[g][b];
         current_hot[g] = pointer_hot[b][g];
         higher[g]      = GROUP_BITS'(g) > pointer[b][LEAF_BITS-1:6];
@@ -171,9 +180,15 @@ module sch_selector #(
       others   = member & ~current_hot;
       next_hot = (|(others & higher)) ? lowest(others & higher) : lowest(others);
 
+      // Move on only to a group whose first registered leaf is its lowest
+      current_stays = |(member & current_hot & (stays | (lost & ~idle)));
+      current_idle  = |(member & current_hot & idle);
+      can_move      = (|others) & ~(|(next_hot & pointer_before_hot[b] & ~wrapped));
+      use_current   = current_stays | (~can_move & (|(member & current_hot)) & ~current_idle);
+
       band_any[b]  = |member;
-      band_idle[b] = ~(|others) & (|(member & current_hot & idle));
-      if ((|(member & current_hot & stays)) || !(|others)) begin
+      band_idle[b] = ~use_current & ~can_move;
+      if (use_current) begin
         band_select[b] = member & current_hot;
       end else begin
         band_select[b] = next_hot;

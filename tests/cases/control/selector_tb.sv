@@ -41,7 +41,8 @@ module selector_tb;
     end
   end
 
-  // Flags as they stood after the last three edges
+  // Flags as they stood after the last edges, newest first. A value driven at a falling edge
+  // stands for the flag registers after the rising edge before it.
   logic [LEAVES-1:0]   eligible_history [6];
   logic [2*LEAVES-1:0] band_history [6];
   logic                allowed_history [6];
@@ -82,16 +83,15 @@ module selector_tb;
     return -1;
   endfunction
 
-  // Check each grant against the flags of two edges before
-  always @(posedge clk) begin
-    #1;
-    if (rst_n && checking) begin
+  // Check the grant after the last edge against the flags of two edges before
+  task automatic check_grant();
+    begin
       int served;
       int expected;
       int leaf;
-      expected = expected_leaf(eligible_history[2], band_history[2], served);
+      expected = expected_leaf(eligible_history[1], band_history[1], served);
       leaf     = int'(grant_data[10:0]);
-      if (!allowed_history[1] || expected < 0) begin
+      if (!allowed_history[0] || expected < 0) begin
         if (grant_valid || grant_data != 14'd0) begin
           $error("grant %0d presented with nothing to grant", leaf);
           errors++;
@@ -102,7 +102,7 @@ module selector_tb;
           errors++;
         end
       end else begin
-        if (!eligible_history[2][leaf] || band_of(band_history[2], leaf) != served) begin
+        if (!eligible_history[1][leaf] || band_of(band_history[1], leaf) != served) begin
           $error("grant to leaf %0d, not eligible in band %0d", leaf, served);
           errors++;
         end else if (stable_cycles >= 3 && leaf != expected) begin
@@ -122,12 +122,15 @@ module selector_tb;
         grants++;
       end
     end
-  end
+  endtask
 
-  // Keep the history and the count of stable cycles
+  // Check, keep the history and drive the next flags, all at the falling edge
   task automatic step(input logic [LEAVES-1:0] next_eligible, input logic [2*LEAVES-1:0] next_band,
                       input logic next_allowed);
-    @(posedge clk);
+    @(negedge clk);
+    if (rst_n && checking) begin
+      check_grant();
+    end
     for (int i = 5; i > 0; i--) begin
       eligible_history[i] = eligible_history[i-1];
       band_history[i]     = band_history[i-1];
@@ -136,15 +139,15 @@ module selector_tb;
     eligible_history[0] = next_eligible;
     band_history[0]     = next_band;
     allowed_history[0]  = next_allowed;
-    // Count the stable edges behind the flags that the next grant is decided from
-    if (eligible_history[2] != eligible_history[3] || band_history[2] != band_history[3]) begin
+    // Count the stable edges behind the flags that the next check uses
+    if (eligible_history[1] != eligible_history[2] || band_history[1] != band_history[2]) begin
       stable_cycles = 0;
     end else begin
       stable_cycles++;
     end
-    eligible      <= next_eligible;
-    band          <= next_band;
-    grant_allowed <= next_allowed;
+    eligible      = next_eligible;
+    band          = next_band;
+    grant_allowed = next_allowed;
   endtask
 
   task automatic hold(input int cycles);
@@ -183,9 +186,9 @@ module selector_tb;
     for (int i = 0; i < LEAVES; i++) begin
       borrowed[i] = (i % 3) == 0;
     end
-    repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
-    @(posedge clk);
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
     checking = 1'b1;
 
     // Stable rotation over groups
@@ -218,6 +221,26 @@ module selector_tb;
     for (int i = 0; i < LEAVES; i++) begin
       if (grant_count[i] != (pattern[i] ? 2 : 0)) begin
         $error("leaf %0d got %0d grants in two rounds", i, grant_count[i]);
+        errors++;
+      end
+    end
+
+    // Group 1 fills one leaf a cycle while leaf 0 waits alone in group 0
+    $display("selector: uneven groups, filled one leaf a cycle");
+    pattern    = '0;
+    pattern[0] = 1'b1;
+    step(pattern, bands, 1'b1);
+    hold(6);
+    for (int i = 64; i < 128; i++) begin
+      pattern[i] = 1'b1;
+      step(pattern, bands, 1'b1);
+    end
+    hold(4);
+    clear_counts();
+    hold(3 * 65);
+    for (int i = 0; i < 128; i++) begin
+      if (grant_count[i] != (pattern[i] ? 3 : 0)) begin
+        $error("leaf %0d got %0d grants in three rounds", i, grant_count[i]);
         errors++;
       end
     end
