@@ -225,23 +225,29 @@ module selector_tb;
       end
     end
 
-    // Group 1 fills one leaf a cycle while leaf 0 waits alone in group 0
+    // Group 1 fills one leaf a cycle, at several phases, beside leaf 0 alone in group 0
     $display("selector: uneven groups, filled one leaf a cycle");
-    pattern    = '0;
-    pattern[0] = 1'b1;
-    step(pattern, bands, 1'b1);
-    hold(6);
-    for (int i = 64; i < 128; i++) begin
-      pattern[i] = 1'b1;
-      step(pattern, bands, 1'b1);
-    end
-    hold(4);
-    clear_counts();
-    hold(3 * 65);
-    for (int i = 0; i < 128; i++) begin
-      if (grant_count[i] != (pattern[i] ? 3 : 0)) begin
-        $error("leaf %0d got %0d grants in three rounds", i, grant_count[i]);
-        errors++;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int every = 1; every <= 2; every++) begin
+        pattern = '0;
+        step(pattern, bands, 1'b1);
+        hold(4 + phase);
+        pattern[0] = 1'b1;
+        step(pattern, bands, 1'b1);
+        for (int i = 64; i < 128; i++) begin
+          pattern[i] = i != 70;
+          step(pattern, bands, 1'b1);
+          hold(every - 1);
+        end
+        hold(4);
+        clear_counts();
+        hold(3 * 64);
+        for (int i = 0; i < 128; i++) begin
+          if (grant_count[i] != (pattern[i] ? 3 : 0)) begin
+            $error("leaf %0d got %0d grants in three rounds", i, grant_count[i]);
+            errors++;
+          end
+        end
       end
     end
 
