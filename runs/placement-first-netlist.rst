@@ -124,6 +124,15 @@ The macros are now moved by one site where that would happen.
 Not done
 --------
 
+An early sign-off run on the placed DEF passed its lock, tap and constrained checks. It failed the sdc check, on port
+delays that the limits give no budget for (the scan ports in the functional mode, every port in the shift mode):
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 49 s
+   PASS  constrained  19 of 19 items passed, 685 s
+   FAIL  sdc          17 of 21 items passed, 686 s
+
 No whole sign-off run was made. The TT corner was not loaded. The routed design still has the RVT tree, whose insertion
 exceeds the specification's limit, and the setup miss stands. The layout will not meet timing before the selector and
 status logic are shortened.
