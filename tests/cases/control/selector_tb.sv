@@ -332,7 +332,6 @@ module selector_tb;
 
     // Leaves that only leave never cost a grant
     $display("selector: leaves leave, no grant lost");
-    strict = 1'b1;
     for (int round = 0; round < 20; round++) begin
       int base;
       base    = int'($urandom % GROUPS) * 64;
@@ -340,16 +339,21 @@ module selector_tb;
       for (int i = base; i < base + 128 && i < LEAVES; i++) begin
         pattern[i] = ($urandom % 3) == 0;
       end
+      strict = 1'b0;
       step(pattern, bands, 1'b1);
       hold(6);
+      strict = 1'b1;
       for (int change = 0; change < 30; change++) begin
+        logic [LEAVES-1:0] earlier;
+        earlier = pattern;
         for (int i = base; i < base + 128 && i < LEAVES; i++) begin
           if (($urandom % 8) == 0) begin
             pattern[i] = 1'b0;
           end
         end
+        // Keep the lowest leaf when all would go, so that no leaf joins
         if (pattern == '0) begin
-          pattern[base] = 1'b1;
+          pattern = earlier & (~earlier + 1'b1);
         end
         step(pattern, bands, 1'b1);
         hold(int'($urandom % 3));
