@@ -86,7 +86,7 @@ Clock tree and congestion
 
 The core clock tree first came out at 375 to 421 ps of insertion at SS with 46 ps of skew, beyond the 380 ps limit.
 Built of LVT buffers in place of RVT, on the same placement, it came out at 309 to 343 ps with 35 ps of skew, and the
-stage needed fewer hold buffers. The routed figures below are from the RVT tree.
+stage needed fewer hold buffers.
 
 =====================================  ==============  ==============
 clock tree stage                       RVT buffers     LVT buffers
@@ -104,18 +104,25 @@ within the full capacity.
 Routed result
 -------------
 
-Detailed routing took 313 s and left no violations from the router's checker. On extracted wires, read back from SPEF
-in a fresh session, setup misses by 184 ps at SS (total -86 ns), from a group's underlimit flags in u_status to its
-pick in u_selector. Hold misses by 4.9 ps at FF on one path inside u_status, between the underlimit flags of two
+With the RVT tree, detailed routing took 313 s and left no violations from the router's checker. On extracted wires,
+read back from SPEF in a fresh session, setup misses by 184 ps at SS (total -86 ns), from a group's underlimit flags
+in u_status to its pick in u_selector. Hold misses by 4.9 ps at FF on one path inside u_status, between the underlimit flags of two
 groups. The next path meets by 0.8 ps.
 
-==============================  ========  ===========  ========
-stage                           WNS, SS   TNS, SS      hold, FF
-==============================  ========  ===========  ========
-placement, ideal clocks         -467 ps   -561 ns      not run
-clock tree, estimated wires     -187 ps   -97 ns       +0.7 ps
-routed, extracted wires         -184 ps   -86 ns       -4.9 ps
-==============================  ========  ===========  ========
+=====================================  ========  ===========  ========
+stage                                  WNS, SS   TNS, SS      hold, FF
+=====================================  ========  ===========  ========
+placement, ideal clocks                -467 ps   -561 ns      not run
+clock tree of RVT, estimated wires     -187 ps   -97 ns       +0.7 ps
+routed with RVT tree, extracted wires  -184 ps   -86 ns       -4.9 ps
+clock tree of LVT, estimated wires     -175 ps   -93 ns       +0.9 ps
+routed with LVT tree, extracted wires  -180 ps   -69 ns       -27.9 ps
+=====================================  ========  ===========  ========
+
+Both routings left no violations from the router's checker. With the LVT tree, hold misses on one path, into
+wdata_in[26] of the first tenant-state register file, whose clock arrives 77 ps after that of its register at FF. The
+next path meets by 2.2 ps. The routing estimates had shown this path met, so the macro's clock buffer, which hangs two
+levels above the nearest register's leaf, needs placing by the extracted arrival rather than by levels.
 
 An earlier routing of the 157,941-cell netlist ended with 329 violations, 317 of them on M4 at the pin edge of one
 tenant-state register file. An M3 track ran through that macro's pin column and through no other register file's.
@@ -133,6 +140,5 @@ delays that the limits give no budget for (the scan ports in the functional mode
    PASS  constrained  19 of 19 items passed, 685 s
    FAIL  sdc          17 of 21 items passed, 686 s
 
-No whole sign-off run was made. The TT corner was not loaded. The routed design still has the RVT tree, whose insertion
-exceeds the specification's limit, and the setup miss stands. The layout will not meet timing before the selector and
-status logic are shortened.
+No whole sign-off run was made. The TT corner was not loaded. The setup miss and the hold miss into the tenant-state
+register file stand. The layout will not meet timing before the selector and status logic are shortened.
