@@ -77,6 +77,8 @@ $(EQ_DIR)/inputs.sha256: FORCE | $(EQ_NETLIST)
 $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	@rm -f $@
 	@echo "eq: $(EQ_NETLIST) against the RTL"
+	@grep ' rtl/' $(SYNTH_DIR)/inputs.sha256 | sha256sum --check --quiet --status - \
+		|| echo "eq: warning, the RTL changed after the last synthesis, so a layout netlist may be older than the RTL"
 	$(EQUIV_COMMAND)
 	@touch $@
 
