@@ -87,7 +87,8 @@ module sch_selector #(
   // another group, or gives the cycle up, so that the next pick starts from the pointer.
   // A band moves on only to a group whose first registered leaf is its lowest one, which always
   // holds while eligibility is steady. Moving on to any other group can lock two groups into
-  // alternating grants, so the current group wraps round once more instead.
+  // alternating grants, so such a group is passed over, and the current group wraps round
+  // once more when no other group is left.
   logic [GROUPS-1:0] is_current;
   logic [GROUPS-1:0] stays;
   logic [GROUPS-1:0] lost;
@@ -177,13 +178,14 @@ module sch_selector #(
         current_hot[g] = pointer_hot[b][g];
         higher[g]      = GROUP_BITS'(g) > pointer[b][LEAF_BITS-1:6];
       end
-      others   = member & ~current_hot;
-      next_hot = (|(others & higher)) ? lowest(others & higher) : lowest(others);
 
       // Move on only to a group whose first registered leaf is its lowest
+      others   = member & ~current_hot & ~(pointer_before_hot[b] & ~wrapped);
+      next_hot = (|(others & higher)) ? lowest(others & higher) : lowest(others);
+
       current_stays = |(member & current_hot & (stays | (lost & ~idle)));
       current_idle  = |(member & current_hot & idle);
-      can_move      = (|others) & ~(|(next_hot & pointer_before_hot[b] & ~wrapped));
+      can_move      = |others;
       use_current   = current_stays | (~can_move & (|(member & current_hot)) & ~current_idle);
 
       band_any[b]  = |member;
