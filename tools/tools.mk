@@ -7,8 +7,7 @@ PNR_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
 SIM := poppy
 EQUIV := eqcheck
 
-# Versions, one a line, for stamps and records
-TOOL_VERSIONS = { $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version; } 2>&1 | grep -v '^$$'
+# Versions, for the stamps
 SYNTH_VERSION = $(SYNTH) --version
 EQUIV_VERSION = { $(SYNTH) --version; $(EQUIV) --version; }
 SIM_VERSION = $(SIM) --version
