@@ -39,3 +39,21 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
+
+# Scan ports in functional mode, where the chains are idle, get half a core period
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.42]
+
+# Scan shift at 100 MHz: every port gets 40% of the 10 ns period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
