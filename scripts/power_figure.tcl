@@ -1,0 +1,62 @@
+# Standard-cell power of one activity trace
+
+source [file join [file dirname [info script]] read_layout.tcl]
+set check "idle power"
+required_env $check {CHECK_DB CHECK_SDC CHECK_VCD VCD_SCOPE CHECK_FIGURE FLOW_HOME}
+set vcd_file $::env(CHECK_VCD)
+set figure_file $::env(CHECK_FIGURE)
+set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+foreach file [concat $::env(CHECK_SDC) $vcd_file $spef_file] {
+    if {![file readable $file]} {
+        fail_check $check "cannot read $file"
+    }
+}
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+
+# Read the layout at the slow corner, with the tree's constraints
+read_layout $check $::env(CHECK_DB)
+read_slow_liberty $check
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+if {$spef_file ne ""} {
+    read_spef $spef_file
+} else {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+}
+
+# Annotate the activity and report power by group
+puts "idle power: reading $vcd_file under $::env(VCD_SCOPE)"
+read_vcd -scope $::env(VCD_SCOPE) $vcd_file
+report_activity_annotation
+set report [file rootname $figure_file].rpt
+report_power -digits 6 > $report
+puts "idle power: power report in $report"
+
+# Take the total less the macros and pads, in mW
+set groups [dict create]
+set channel [open $report]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
+        if {![string is double -strict $total]} {
+            close $channel
+            fail_check $check "cannot read the $group line of $report: $line"
+        }
+        dict set groups $group $total
+    }
+}
+close $channel
+foreach group {Sequential Combinational Clock Macro Pad Total} {
+    if {![dict exists $groups $group]} {
+        fail_check $check "$report has no $group line"
+    }
+}
+set cells_mw [expr {1000.0 * ([dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad])}]
+puts [format "idle power: %s gives %.4f mW of standard cells, %.4f mW of macros" \
+    [file tail $vcd_file] $cells_mw [expr {1000.0 * [dict get $groups Macro]}]]
+set out [open $figure_file w]
+puts $out [format "%.6f" $cells_mw]
+close $out
+puts "IDLE POWER FIGURE WRITTEN"
