@@ -5,7 +5,7 @@ SHELL := bash
 .DEFAULT_GOAL := synth
 
 THREADS ?= 4
-LEAVES ?= 2048
+LEAVES ?= 1024
 
 # Design description
 design_value = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(" ".join(v) if isinstance(v, list) else v)')

@@ -1,7 +1,7 @@
 // Corwen-SCH egress scheduler
 
 module corwen_sch #(
-  parameter int LEAVES = 2048
+  parameter int LEAVES = 1024
 ) (
   input  logic        clk,
   input  logic        rst_n,
