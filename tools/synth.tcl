@@ -7,7 +7,7 @@ proc setting {name default} {
     return $default
 }
 set top [setting TOP corwen_sch]
-set leaves [setting LEAVES 2048]
+set leaves [setting LEAVES 1024]
 set rtl_files [setting RTL_FILES ""]
 set sdc_file [setting SDC_FILE constraints/corwen_sch_func.sdc]
 set out_dir [setting SYNTH_DIR build/synth]
