@@ -13,7 +13,7 @@ module sch_group_pick #(
   input  logic [2*TENANTS-1:0]       tenant_port,
   input  logic                       backlogged,
 
-  input  logic [4*6-1:0]             pointer_offset,
+  input  logic [4*64-1:0]            pointer_above,
   input  logic [3:0]                 holds_pointer,
 
   output logic [3:0]                 band_hot,
@@ -28,14 +28,16 @@ module sch_group_pick #(
   localparam int LEAVES_PER_TENANT = 64 / TENANTS;
   localparam int WIDTH = 128;
 
-  // Split band masks
+  // Split band masks, and mask each band behind its own pointer
   logic [63:0] band_mask [4];
+  logic [63:0] band_after [4];
   logic [3:0]  band_any;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 64; i++) begin
-        band_mask[b][i] = eligible[i] & (band[2*i +: 2] == 2'(b));
+        band_mask[b][i]  = eligible[i] & (band[2*i +: 2] == 2'(b));
+        band_after[b][i] = band_mask[b][i] & holds_pointer[b] & pointer_above[b*64 + i];
       end
       band_any[b] = |band_mask[b];
     end
@@ -49,68 +51,47 @@ module sch_group_pick #(
   assign top_hot[2] = band_any[2] & ~band_any[1] & ~band_any[0];
   assign top_hot[3] = band_any[3] & ~band_any[2] & ~band_any[1] & ~band_any[0];
 
-  // Select the pointer of that band.
-  // A group that does not hold the band's pointer counts from offset 63, which puts its
+  // Keep that band, whole and after its pointer.
+  // A group that does not hold the band's pointer has nothing after it, which puts its
   // lowest leaf first, as it would come after the previous group.
-  logic [5:0] reference [4];
-  logic [5:0] offset;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      if (holds_pointer[b]) begin
-        reference[b] = pointer_offset[b*6 +: 6];
-      end else begin
-        reference[b] = 6'd63;
-      end
-    end
-    offset = '0;
-    for (int b = 0; b < 4; b++) begin
-      offset = offset | (reference[b] & {6{top_hot[b]}});
-    end
-  end
-
-  // Mask the band and the leaves after the pointer
   logic [63:0] chosen;
   logic [63:0] after;
 
   always_comb begin
     chosen = '0;
+    after  = '0;
     for (int b = 0; b < 4; b++) begin
       chosen = chosen | (band_mask[b] & {64{top_hot[b]}});
-    end
-    for (int i = 0; i < 64; i++) begin
-      after[i] = chosen[i] & (6'(i) > offset);
-    end
-  end
-
-  // Port and borrowed bits of every leaf, selected by the found index
-  logic [2:0] leaf_data [64];
-
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      leaf_data[i] = {tenant_port[2*(i / LEAVES_PER_TENANT) +: 2], borrowed[i]};
+      after  = after | (band_after[b] & {64{top_hot[b]}});
     end
   end
 
   // Find the first two leaves in circular order from the pointer.
   // The leaves after the pointer come first and the whole band follows, so the tree
-  // returns the wrapped leaves when fewer than two lie after the pointer.
-  logic       node_one [1:2*WIDTH-1];
-  logic       node_two [1:2*WIDTH-1];
-  logic [6:0] node_first [1:2*WIDTH-1];
-  logic [6:0] node_second [1:2*WIDTH-1];
+  // returns the wrapped leaves when fewer than two lie after the pointer. Each node
+  // carries the port and borrowed bits of its leaves along with their index, so that
+  // no lookup by the found index follows the tree.
+  logic        node_one [1:2*WIDTH-1];
+  logic        node_two [1:2*WIDTH-1];
+  logic [9:0]  node_first [1:2*WIDTH-1];
+  logic [9:0]  node_second [1:2*WIDTH-1];
 
   for (genvar p = 0; p < WIDTH; p++) begin : g_leaf
+    localparam int LEAF = p % 64;
+
+    logic [9:0] entry;
+
+    assign entry = {tenant_port[2*(LEAF / LEAVES_PER_TENANT) +: 2], borrowed[LEAF], 7'(p)};
+
     if (p < 64) begin : g_after
       assign node_one[WIDTH + p] = after[p];
     end else begin : g_whole
       assign node_one[WIDTH + p] = chosen[p - 64];
     end
-    assign node_two[WIDTH + p]         = 1'b0;
-    assign node_first[WIDTH + p]       = 7'(p);
-    assign node_second[WIDTH + p]      = 7'(p);
+    assign node_two[WIDTH + p]    = 1'b0;
+    assign node_first[WIDTH + p]  = entry;
+    assign node_second[WIDTH + p] = entry;
   end
-
   for (genvar k = 1; k < WIDTH; k++) begin : g_node
     logic left_one;
     logic left_two;
@@ -158,10 +139,10 @@ module sch_group_pick #(
       band_hot       <= top_hot;
       first_wrapped  <= node_first[1][6];
       first_offset   <= node_first[1][5:0];
-      first_data     <= leaf_data[node_first[1][5:0]];
+      first_data     <= node_first[1][9:7];
       second_valid   <= node_two[1];
       second_offset  <= node_second[1][5:0];
-      second_data    <= leaf_data[node_second[1][5:0]];
+      second_data    <= node_second[1][9:7];
     end
   end
 

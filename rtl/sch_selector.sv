@@ -31,11 +31,13 @@ module sch_selector #(
   logic [GROUPS-1:0]       pointer_hot [4];
   logic [GROUPS-1:0]       pointer_before_hot [4];
   logic [3:0]              pointer_same;
-  logic [4*6-1:0]          pointer_offset;
+  logic [4*64-1:0]         pointer_above;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      pointer_offset[b*6 +: 6] = pointer[b][5:0];
+      for (int i = 0; i < 64; i++) begin
+        pointer_above[b*64 + i] = 6'(i) > pointer[b][5:0];
+      end
       pointer_same[b]          = pointer[b] == pointer_before[b];
     end
   end
@@ -67,7 +69,7 @@ module sch_selector #(
       .band           (band[128*g +: 128]),
       .tenant_port    (tenant_port[2*TENANTS*g +: 2*TENANTS]),
       .backlogged     (group_backlogged[g]),
-      .pointer_offset (pointer_offset),
+      .pointer_above  (pointer_above),
       .holds_pointer  (holds_pointer),
       .band_hot       (band_hot[g]),
       .first_wrapped  (first_wrapped[g]),
@@ -89,57 +91,62 @@ module sch_selector #(
   // holds while eligibility is steady. Moving on to any other group can lock two groups into
   // alternating grants, so such a group is passed over, and the current group wraps round
   // once more when no other group is left.
-  logic [GROUPS-1:0] is_current;
-  logic [GROUPS-1:0] stays;
-  logic [GROUPS-1:0] lost;
-  logic [GROUPS-1:0] idle;
-  logic [8:0]        group_choice [GROUPS];
+  // Every band's pointer is placed against every group's pick, so that no pointer is
+  // selected by the group's band before the compares. Only the group's own band is used.
+  logic [3:0]        pointer_ahead;
+  logic [GROUPS-1:0] stays [4];
+  logic [GROUPS-1:0] lost [4];
+  logic [GROUPS-1:0] idle [4];
+  logic [GROUPS-1:0] early [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pointer_ahead[b] = pointer[b][5:0] > pointer_before[b][5:0];
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [5:0] position;
+        logic       past_reference;
+        logic       below_first;
+        logic       on_first;
+        logic       on_second;
+        logic       below_second;
+
+        position       = pointer[b][5:0];
+        past_reference = pointer_before_hot[b][g] & pointer_ahead[b];
+        below_first    = position < first_offset[g];
+        on_first       = position == first_offset[g];
+        on_second      = second_valid[g] & (position == second_offset[g]);
+        below_second   = second_valid[g] & (position < second_offset[g]);
+
+        if (first_wrapped[g]) begin
+          early[b][g] = pointer_same[b] | past_reference | below_first;
+        end else begin
+          early[b][g] = pointer_same[b] | (past_reference & below_first);
+        end
+        lost[b][g]  = pointer_hot[b][g] & ~early[b][g] & ~on_first;
+        idle[b][g]  = lost[b][g] & ~on_second;
+        stays[b][g] = pointer_hot[b][g] & (early[b][g] ? below_first : (on_first & below_second));
+      end
+    end
+  end
+
+  // Choose the leaf that each group would grant
+  logic [8:0] group_choice [GROUPS];
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      logic [5:0] position;
-      logic [5:0] reference;
-      logic       same;
-      logic       early;
-      logic       on_first;
-      logic       on_second;
-      logic       first_above;
-      logic       second_above;
+      logic is_current;
+      logic early_here;
 
-      position      = '0;
-      reference     = '0;
-      same          = 1'b0;
-      is_current[g] = 1'b0;
+      is_current = 1'b0;
+      early_here = 1'b0;
       for (int b = 0; b < 4; b++) begin
-        logic [5:0] band_reference;
-        band_reference = pointer_before_hot[b][g] ? pointer_before[b][5:0] : 6'd63;
-        position      = position | (pointer[b][5:0] & {6{band_hot[g][b]}});
-        reference     = reference | (band_reference & {6{band_hot[g][b]}});
-        same          = same | (pointer_same[b] & band_hot[g][b]);
-        is_current[g] = is_current[g] | (band_hot[g][b] & pointer_hot[b][g]);
+        is_current = is_current | (band_hot[g][b] & pointer_hot[b][g]);
+        early_here = early_here | (band_hot[g][b] & early[b][g]);
       end
-
-      if (first_wrapped[g]) begin
-        early = same | (position > reference) | (position < first_offset[g]);
-      end else begin
-        early = same | ((position > reference) & (position < first_offset[g]));
-      end
-      on_first     = position == first_offset[g];
-      on_second    = second_valid[g] & (position == second_offset[g]);
-      first_above  = first_offset[g] > position;
-      second_above = second_valid[g] & (second_offset[g] > position);
-
-      lost[g]  = is_current[g] & ~early & ~on_first;
-      idle[g]  = lost[g] & ~on_second;
-      stays[g] = is_current[g] & (early ? first_above : (on_first & second_above));
-
-      if (early || !second_valid[g]) begin
+      if (!is_current || early_here || !second_valid[g]) begin
         group_choice[g] = {first_data[g], first_offset[g]};
       end else begin
         group_choice[g] = {second_data[g], second_offset[g]};
-      end
-      if (!is_current[g]) begin
-        group_choice[g] = {first_data[g], first_offset[g]};
       end
     end
   end
@@ -154,23 +161,29 @@ module sch_selector #(
     return vector & ~below;
   endfunction
 
-  // Pick a group for every band
-  logic [3:0]        band_any;
-  logic [3:0]        band_idle;
-  logic [GROUPS-1:0] band_select [4];
+  // Pick a group and a leaf for every band.
+  // The leaves of the current group and of the next group are selected while the compares
+  // run, and whether the band stays in its current group only picks between the two.
+  logic [3:0]           band_any;
+  logic [3:0]           band_idle;
+  logic [GROUPS-1:0]    band_select [4];
+  logic [LEAF_BITS+2:0] band_choice [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [GROUPS-1:0] member;
-      logic [GROUPS-1:0] current_hot;
-      logic [GROUPS-1:0] others;
-      logic [GROUPS-1:0] higher;
-      logic [GROUPS-1:0] next_hot;
-      logic [GROUPS-1:0] wrapped;
-      logic              current_stays;
-      logic              current_idle;
-      logic              can_move;
-      logic              use_current;
+      logic [GROUPS-1:0]     member;
+      logic [GROUPS-1:0]     current_hot;
+      logic [GROUPS-1:0]     others;
+      logic [GROUPS-1:0]     higher;
+      logic [GROUPS-1:0]     next_hot;
+      logic [GROUPS-1:0]     wrapped;
+      logic [8:0]            current_choice;
+      logic [8:0]            next_choice;
+      logic [GROUP_BITS-1:0] next_group;
+      logic                  current_stays;
+      logic                  current_idle;
+      logic                  can_move;
+      logic                  use_current;
 
       for (int g = 0; g < GROUPS; g++) begin
         wrapped[g]     = first_wrapped[g];
@@ -183,26 +196,35 @@ module sch_selector #(
       others   = member & ~current_hot & ~(pointer_before_hot[b] & ~wrapped);
       next_hot = (|(others & higher)) ? lowest(others & higher) : lowest(others);
 
-      current_stays = |(member & current_hot & (stays | (lost & ~idle)));
-      current_idle  = |(member & current_hot & idle);
+      current_choice = '0;
+      next_choice    = '0;
+      next_group     = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        current_choice = current_choice | (group_choice[g] & {9{current_hot[g]}});
+        next_choice    = next_choice | ({first_data[g], first_offset[g]} & {9{next_hot[g]}});
+        next_group     = next_group | (GROUP_BITS'(g) & {GROUP_BITS{next_hot[g]}});
+      end
+
+      current_stays = |(member & (stays[b] | (lost[b] & ~idle[b])));
+      current_idle  = |(member & idle[b]);
       can_move      = |others;
       use_current   = current_stays | (~can_move & (|(member & current_hot)) & ~current_idle);
 
       band_any[b]  = |member;
       band_idle[b] = ~use_current & ~can_move;
       if (use_current) begin
-        band_select[b] = member & current_hot;
+        band_select[b] = current_hot;
+        band_choice[b] = {current_choice[8:6], pointer[b][LEAF_BITS-1:6], current_choice[5:0]};
       end else begin
         band_select[b] = next_hot;
+        band_choice[b] = {next_choice[8:6], next_group, next_choice[5:0]};
       end
     end
   end
 
   // Serve the highest band
-  logic [3:0]            serve;
-  logic [GROUPS-1:0]     group_hot;
-  logic [8:0]            choice;
-  logic [GROUP_BITS-1:0] chosen_group;
+  logic [3:0]           serve;
+  logic [LEAF_BITS+2:0] choice;
 
   assign serve[0] = band_any[0];
   assign serve[1] = band_any[1] & ~band_any[0];
@@ -210,32 +232,22 @@ module sch_selector #(
   assign serve[3] = band_any[3] & ~band_any[2] & ~band_any[1] & ~band_any[0];
 
   always_comb begin
-    group_hot = '0;
+    choice = '0;
     for (int b = 0; b < 4; b++) begin
-      group_hot = group_hot | (band_select[b] & {GROUPS{serve[b]}});
-    end
-    choice       = '0;
-    chosen_group = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      choice       = choice | (group_choice[g] & {9{group_hot[g]}});
-      chosen_group = chosen_group | (GROUP_BITS'(g) & {GROUP_BITS{group_hot[g]}});
+      choice = choice | (band_choice[b] & {(LEAF_BITS+3){serve[b]}});
     end
   end
 
   assign grant_fire = grant_allowed & (|band_any) & ~(|(band_idle & serve));
 
   // Register the grant at the pins
-  logic [10:0] chosen_leaf;
-
-  assign chosen_leaf = 11'({chosen_group, choice[5:0]});
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
       grant_data  <= '0;
     end else if (grant_fire) begin
       grant_valid <= 1'b1;
-      grant_data  <= {choice[6], choice[8:7], chosen_leaf};
+      grant_data  <= {choice[LEAF_BITS], choice[LEAF_BITS+2:LEAF_BITS+1], 11'(choice[LEAF_BITS-1:0])};
     end else begin
       grant_valid <= 1'b0;
       grant_data  <= '0;
@@ -256,8 +268,8 @@ module sch_selector #(
         pointer_before[b]     <= pointer[b];
         pointer_before_hot[b] <= pointer_hot[b];
         if (grant_fire && serve[b]) begin
-          pointer[b]     <= {chosen_group, choice[5:0]};
-          pointer_hot[b] <= group_hot;
+          pointer[b]     <= band_choice[b][LEAF_BITS-1:0];
+          pointer_hot[b] <= band_select[b];
         end
       end
     end

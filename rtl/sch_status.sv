@@ -58,7 +58,8 @@ module sch_status #(
   logic [3:0] port_under;
   logic [3:0] port_under_next;
   logic [3:0] paused;
-  logic       port_change;
+  logic       pause_change;
+  logic       port_under_change;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -72,7 +73,8 @@ module sch_status #(
     end
   end
 
-  assign port_change = (pause != paused) | (port_under_next != port_under);
+  assign pause_change      = pause != paused;
+  assign port_under_change = port_under_next != port_under;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,8 +173,14 @@ module sch_status #(
       .gated_clk   (tenant_cfg_clk)
     );
 
-    // Backlogged flags, a set wins over a clear
-    always_ff @(posedge backlog_clk) begin
+    // Next values of the leaf flags, a set of backlog winning over a clear and the estimator
+    // over the sweep
+    logic [63:0]  backlogged_next;
+    logic [63:0]  under_next;
+    logic [127:0] band_next;
+    logic [63:0]  borrow_next;
+
+    always_comb begin
       for (int i = 0; i < 64; i++) begin
         logic sets;
         logic clears;
@@ -180,39 +188,60 @@ module sch_status #(
                  (backlog_here & (backlog_leaf[5:0] == 6'(i)) & backlog_set);
         clears = (event_here & (event_leaf[5:0] == 6'(i)) & ~event_set) |
                  (backlog_here & (backlog_leaf[5:0] == 6'(i)) & ~backlog_set);
-        if (!rst_n || start) begin
-          backlogged_q[i] <= 1'b0;
+        if (start) begin
+          backlogged_next[i] = 1'b0;
         end else if (sets) begin
-          backlogged_q[i] <= 1'b1;
+          backlogged_next[i] = 1'b1;
         end else if (clears) begin
-          backlogged_q[i] <= 1'b0;
+          backlogged_next[i] = 1'b0;
+        end else begin
+          backlogged_next[i] = backlogged_q[i];
+        end
+
+        if (upd_here && upd_leaf[5:0] == 6'(i)) begin
+          under_next[i] = upd_leaf_under;
+        end else if (react_here && react_leaf[5:0] == 6'(i)) begin
+          under_next[i] = 1'b1;
+        end else begin
+          under_next[i] = under_q[i];
+        end
+
+        if (cfg_here && cfg_leaf[5:0] == 6'(i)) begin
+          band_next[2*i +: 2] = cfg_leaf_band;
+          borrow_next[i]      = cfg_leaf_borrow;
+        end else begin
+          band_next[2*i +: 2] = band_q[2*i +: 2];
+          borrow_next[i]      = borrow_q[i];
         end
       end
     end
 
-    // Underlimit flags, the estimator wins over the sweep
+    // Backlogged flags
+    always_ff @(posedge backlog_clk) begin
+      if (!rst_n) begin
+        backlogged_q <= '0;
+      end else begin
+        backlogged_q <= backlogged_next;
+      end
+    end
+
+    // Underlimit flags
     always_ff @(posedge under_clk) begin
-      for (int i = 0; i < 64; i++) begin
-        if (!rst_n) begin
-          under_q[i] <= 1'b1;
-        end else if (upd_here && upd_leaf[5:0] == 6'(i)) begin
-          under_q[i] <= upd_leaf_under;
-        end else if (react_here && react_leaf[5:0] == 6'(i)) begin
-          under_q[i] <= 1'b1;
-        end
+      if (!rst_n) begin
+        under_q <= '1;
+      end else begin
+        under_q <= under_next;
       end
     end
 
     // Band and may-borrow copies
     always_ff @(posedge cfg_clk) begin
-      for (int i = 0; i < 64; i++) begin
-        if (!rst_n) begin
-          band_q[2*i +: 2] <= '0;
-          borrow_q[i]   <= 1'b0;
-        end else if (cfg_here && cfg_leaf[5:0] == 6'(i)) begin
-          band_q[2*i +: 2] <= cfg_leaf_band;
-          borrow_q[i]   <= cfg_leaf_borrow;
-        end
+      if (!rst_n) begin
+        band_q   <= '0;
+        borrow_q <= '0;
+      end else begin
+        band_q   <= band_next;
+        borrow_q <= borrow_next;
       end
     end
 
@@ -258,30 +287,59 @@ module sch_status #(
       end
     end
 
-    // Register what each tenant gives its leaves.
-    // The terms come from the next flag values and straight from the pause pins, so they
-    // change at the same edge as the flags and the grant path sees no port broadcast.
-    logic                         terms_clk;
-    logic [TENANTS_PER_GROUP-1:0] tenant_open;
-    logic [TENANTS_PER_GROUP-1:0] tenant_lends;
+    // Lending terms of the tenants, from the next flag values
+    logic [TENANTS_PER_GROUP-1:0] tenant_lends_next;
 
-    sch_clock_gate u_gate_terms (
+    always_comb begin
+      for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
+        tenant_lends_next[j] = tenant_under_next[j] |
+                               (tenant_borrow_next[j] & port_under_next[tenant_port_next[2*j +: 2]]);
+      end
+    end
+
+    // Register each tenant's pause term straight from the pause pins.
+    // It changes at the same edge as the paused flags, and the leaves take it with one gate,
+    // so that no port broadcast reaches the pick.
+    logic                         open_clk;
+    logic [TENANTS_PER_GROUP-1:0] tenant_open;
+
+    sch_clock_gate u_gate_open (
       .clk         (clk),
-      .enable      (port_change | upd_tenant_here | react_tenant_here | cfg_tenant_here | ~rst_n),
+      .enable      (pause_change | cfg_tenant_here | ~rst_n),
       .test_enable (scan_en),
-      .gated_clk   (terms_clk)
+      .gated_clk   (open_clk)
     );
 
-    always_ff @(posedge terms_clk) begin
+    always_ff @(posedge open_clk) begin
       for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
-        logic [1:0] port;
-        port = tenant_port_next[2*j +: 2];
         if (!rst_n) begin
-          tenant_open[j]  <= 1'b1;
-          tenant_lends[j] <= 1'b1;
+          tenant_open[j] <= 1'b1;
         end else begin
-          tenant_open[j]  <= ~pause[port];
-          tenant_lends[j] <= tenant_under_next[j] | (tenant_borrow_next[j] & port_under_next[port]);
+          tenant_open[j] <= ~pause[tenant_port_next[2*j +: 2]];
+        end
+      end
+    end
+
+    // Register the eligibility of every leaf, apart from pause, from the next flag values.
+    // The pick then starts from a register, as it did when it combined the flags itself.
+    logic        ready_clk;
+    logic [63:0] ready_q;
+
+    sch_clock_gate u_gate_ready (
+      .clk         (clk),
+      .enable      (event_here | backlog_here | start | upd_here | react_here | cfg_here |
+                    upd_tenant_here | react_tenant_here | cfg_tenant_here | port_under_change | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (ready_clk)
+    );
+
+    always_ff @(posedge ready_clk) begin
+      for (int i = 0; i < 64; i++) begin
+        if (!rst_n) begin
+          ready_q[i] <= 1'b0;
+        end else begin
+          ready_q[i] <= backlogged_next[i] &
+                        (under_next[i] | (borrow_next[i] & tenant_lends_next[i / LEAVES_PER_TENANT]));
         end
       end
     end
@@ -289,8 +347,7 @@ module sch_status #(
     // Eligibility
     always_comb begin
       for (int i = 0; i < 64; i++) begin
-        eligible[64*g+i] = backlogged_q[i] & tenant_open[i / LEAVES_PER_TENANT] &
-                           (under_q[i] | (borrow_q[i] & tenant_lends[i / LEAVES_PER_TENANT]));
+        eligible[64*g+i] = ready_q[i] & tenant_open[i / LEAVES_PER_TENANT];
         borrowed[64*g+i] = ~under_q[i];
       end
     end
