@@ -39,7 +39,8 @@ if {$spef_file ne ""} {
 }
 report_clock_latency -digits 1 > $out_dir/clock_latency.rpt
 
-# Collect the clock pins of registers and macros, leaving out the clock gates
+# Collect the late rising arrival, with the SDC's derates, at each clock pin of a register or macro
+# Clock gates are left out, because only the pins that they feed are sinks.
 set sinks [dict create]
 set unclocked 0
 set macro_sinks [dict create]
