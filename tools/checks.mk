@@ -63,11 +63,6 @@ endef
 check-spare-cells:
 	$(call spare_check,$(CHECK_DB),$(CHECKS_DIR)/spare_cells)
 
-# Netlist for the cell models, which are RVT alone
-$(CHECKS_DIR)/sim/netlist.v: $(CHECK_NETLIST) scripts/sim_netlist.py
-	@mkdir -p $(@D)
-	python3 scripts/sim_netlist.py $< $@
-
 # Scan shift through every chain traced in the netlist
 # Arguments: netlist, output folder
 define scan_check
@@ -94,19 +89,26 @@ define power_figure
 endef
 
 # Trace the bench's full-load window, find the idle run's window, trace it, and compare the power of the two
-POWER_DIR := $(CHECKS_DIR)/power
-POWER_SIM = $(CHECK_NETLIST_SIM) --top power_trace $(CHECKS_DIR)/sim/netlist.v $(BENCH_FILES) scripts/power_trace.sv \
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_SIM = $(CHECK_NETLIST_SIM) --top power_trace $(POWER_DIR)/netlist.v $(BENCH_FILES) scripts/power_trace.sv \
 	$(addprefix +incdir+,$(BENCH_INC)) +period_ns=$(CHECK_PERIOD_NS) +cycles=$(POWER_CYCLES)
 
-check-idle-power: $(CHECKS_DIR)/sim/netlist.v
+BENCH_RUNS = $(call design_value,["bench"]["plusargs"])
+
+check-idle-power:
 	@mkdir -p $(POWER_DIR)
+	@for run in $(POWER_LOAD_RUN) $(POWER_IDLE_RUN); do \
+		case " $(BENCH_RUNS) " in *" $$run "*) ;; \
+		*) echo "idle power: the design description lists no bench run $$run"; echo "IDLE POWER FAIL"; exit 1;; esac; \
+	done
+	python3 scripts/sim_netlist.py $(CHECK_NETLIST) $(POWER_DIR)/netlist.v
 	@echo "idle power: full-load trace, $(POWER_LOAD_RUN)"
 	$(POWER_SIM) $(POWER_LOAD_RUN) +trace_vcd=$(POWER_DIR)/load.vcd > $(POWER_DIR)/load_trace.log 2>&1 \
 		|| { echo "idle power: the full-load run failed, see $(POWER_DIR)/load_trace.log"; echo "IDLE POWER FAIL"; exit 1; }
 	@! grep 'BENCH ERROR' $(POWER_DIR)/load_trace.log || { echo "IDLE POWER FAIL"; exit 1; }
 	@grep -q 'POWER TRACE DONE' $(POWER_DIR)/load_trace.log || { echo "idle power: no full-load window"; echo "IDLE POWER FAIL"; exit 1; }
 	@echo "idle power: idle window, $(POWER_IDLE_RUN)"
-	$(CHECK_NETLIST_SIM) --top $(BENCH_TOP) $(CHECKS_DIR)/sim/netlist.v $(BENCH_FILES) $(addprefix +incdir+,$(BENCH_INC)) \
+	$(CHECK_NETLIST_SIM) --top $(BENCH_TOP) $(POWER_DIR)/netlist.v $(BENCH_FILES) $(addprefix +incdir+,$(BENCH_INC)) \
 		+period_ns=$(CHECK_PERIOD_NS) +cycles=$(POWER_CYCLES) $(POWER_IDLE_RUN) > $(POWER_DIR)/idle_run.log 2>&1 \
 		|| { echo "idle power: the idle run failed, see $(POWER_DIR)/idle_run.log"; echo "IDLE POWER FAIL"; exit 1; }
 	@grep -qx 'BENCH PASS' $(POWER_DIR)/idle_run.log || { echo "idle power: the idle run did not pass"; echo "IDLE POWER FAIL"; exit 1; }
