@@ -42,6 +42,7 @@ XCHECK_PLUSARGS ?= +test=xcheck
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 .PHONY: synth eq bench xcheck ci ci-function ci-early signoff signoff-run views clean FORCE
 FORCE:
