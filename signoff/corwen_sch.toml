@@ -3,10 +3,15 @@ include = "signoff/corwen_sch.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folders, so that a run can judge another build: -D layout=build/other/pnr
+[vars]
+synth = "build/synth"
+layout = "build/pnr"
+
 [files]
-synth = "build/synth/corwen_sch.v"
-def = "build/pnr/5_final.def"
-gds = "build/pnr/5_final.gds"
+synth = "$synth/corwen_sch.v"
+def = "$layout/5_final.def"
+gds = "$layout/5_final.gds"
 
 # Functional and scan-shift modes
 [[mode]]
