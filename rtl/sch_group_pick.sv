@@ -13,7 +13,7 @@ module sch_group_pick #(
   input  logic [2*TENANTS-1:0]       tenant_port,
   input  logic                       backlogged,
 
-  input  logic [4*64-1:0]            pointer_above,
+  input  logic [4*6-1:0]             pointer_offset,
   input  logic [3:0]                 holds_pointer,
 
   output logic [3:0]                 band_hot,
@@ -37,7 +37,7 @@ module sch_group_pick #(
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 64; i++) begin
         band_mask[b][i]  = eligible[i] & (band[2*i +: 2] == 2'(b));
-        band_after[b][i] = band_mask[b][i] & holds_pointer[b] & pointer_above[b*64 + i];
+        band_after[b][i] = band_mask[b][i] & holds_pointer[b] & (6'(i) > pointer_offset[b*6 +: 6]);
       end
       band_any[b] = |band_mask[b];
     end

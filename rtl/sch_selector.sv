@@ -31,13 +31,9 @@ module sch_selector #(
   logic [GROUPS-1:0]       pointer_hot [4];
   logic [GROUPS-1:0]       pointer_before_hot [4];
   logic [3:0]              pointer_same;
-  logic [4*64-1:0]         pointer_above;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 64; i++) begin
-        pointer_above[b*64 + i] = 6'(i) > pointer[b][5:0];
-      end
       pointer_same[b]          = pointer[b] == pointer_before[b];
     end
   end
@@ -50,6 +46,11 @@ module sch_selector #(
   logic       second_valid  [GROUPS];
   logic [5:0] second_offset [GROUPS];
   logic [2:0] second_data   [GROUPS];
+
+  // Keep a copy of the pointers' leaf offsets in every group.
+  // Each group decodes its own copy, because one decoder for all groups loads every pointer
+  // bit with the whole selector and was the longest part of the pick cycle.
+  logic [4*6-1:0] pointer_offset [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [3:0] holds_pointer;
@@ -69,7 +70,7 @@ module sch_selector #(
       .band           (band[128*g +: 128]),
       .tenant_port    (tenant_port[2*TENANTS*g +: 2*TENANTS]),
       .backlogged     (group_backlogged[g]),
-      .pointer_above  (pointer_above),
+      .pointer_offset (pointer_offset[g]),
       .holds_pointer  (holds_pointer),
       .band_hot       (band_hot[g]),
       .first_wrapped  (first_wrapped[g]),
@@ -91,8 +92,9 @@ module sch_selector #(
   // holds while eligibility is steady. Moving on to any other group can lock two groups into
   // alternating grants, so such a group is passed over, and the current group wraps round
   // once more when no other group is left.
-  // Every band's pointer is placed against every group's pick, so that no pointer is
-  // selected by the group's band before the compares. Only the group's own band is used.
+  // Every band's pointer is placed against every group's pick, from the group's own copy, so
+  // that no pointer is selected by the group's band before the compares. Only the group's own
+  // band is used.
   logic [3:0]        pointer_ahead;
   logic [GROUPS-1:0] stays [4];
   logic [GROUPS-1:0] lost [4];
@@ -110,7 +112,7 @@ module sch_selector #(
         logic       on_second;
         logic       below_second;
 
-        position       = pointer[b][5:0];
+        position       = pointer_offset[g][b*6 +: 6];
         past_reference = pointer_before_hot[b][g] & pointer_ahead[b];
         below_first    = position < first_offset[g];
         on_first       = position == first_offset[g];
@@ -264,12 +266,18 @@ module sch_selector #(
         pointer_before[b]     <= '1;
         pointer_hot[b]        <= {1'b1, {(GROUPS-1){1'b0}}};
         pointer_before_hot[b] <= {1'b1, {(GROUPS-1){1'b0}}};
+        for (int g = 0; g < GROUPS; g++) begin
+          pointer_offset[g][b*6 +: 6] <= '1;
+        end
       end else begin
         pointer_before[b]     <= pointer[b];
         pointer_before_hot[b] <= pointer_hot[b];
         if (grant_fire && serve[b]) begin
           pointer[b]     <= band_choice[b][LEAF_BITS-1:0];
           pointer_hot[b] <= band_select[b];
+          for (int g = 0; g < GROUPS; g++) begin
+            pointer_offset[g][b*6 +: 6] <= band_choice[b][5:0];
+          end
         end
       end
     end

@@ -1,9 +1,11 @@
 // Selector unit test
 
-module selector_tb;
+module selector_tb #(
+  parameter int LEAVES = 1024
+);
 
-  localparam int LEAVES = 2048;
-  localparam int GROUPS = LEAVES / 64;
+  localparam int GROUPS            = LEAVES / 64;
+  localparam int LEAVES_PER_TENANT = LEAVES / 256;
 
   logic                 clk = 1'b0;
   logic                 rst_n = 1'b0;
@@ -50,6 +52,7 @@ module selector_tb;
   int                  stable_cycles;
   int                  errors;
   int                  grants;
+  int                  skipped;
   int                  grant_count [LEAVES];
   logic                checking;
   logic                strict;
@@ -97,6 +100,7 @@ module selector_tb;
           errors++;
         end
       end else if (!grant_valid) begin
+        skipped++;
         if (stable_cycles >= 3 || strict) begin
           $error("no grant while leaf %0d was eligible", expected);
           errors++;
@@ -109,7 +113,7 @@ module selector_tb;
           $error("grant to leaf %0d, expected %0d after %0d", leaf, expected, last_leaf[served]);
           errors++;
         end
-        if (grant_data[12:11] != tenant_port[2*(leaf/8) +: 2]) begin
+        if (grant_data[12:11] != tenant_port[2*(leaf/LEAVES_PER_TENANT) +: 2]) begin
           $error("grant to leaf %0d carries port %0d", leaf, grant_data[12:11]);
           errors++;
         end
@@ -160,7 +164,8 @@ module selector_tb;
     for (int i = 0; i < LEAVES; i++) begin
       grant_count[i] = 0;
     end
-    grants = 0;
+    grants  = 0;
+    skipped = 0;
   endtask
 
   logic [LEAVES-1:0]   pattern;
@@ -201,7 +206,7 @@ module selector_tb;
     step(pattern, bands, 1'b1);
     hold(4);
     clear_counts();
-    hold(3 * 56);
+    hold(3 * ((LEAVES + 36) / 37));
     for (int i = 0; i < LEAVES; i++) begin
       if (pattern[i] && grant_count[i] != 3) begin
         $error("leaf %0d got %0d grants in three rounds", i, grant_count[i]);
@@ -384,7 +389,8 @@ module selector_tb;
       step(pattern, bands, ($urandom % 8) != 0);
       hold(int'($urandom % 10));
     end
-    $display("selector: %0d grants in the random changes", grants);
+    $display("selector: %0d grants in the random changes, %0d cycles without a grant while a leaf was eligible",
+             grants, skipped);
 
     checking = 1'b0;
     if (errors == 0) begin
