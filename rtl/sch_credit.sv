@@ -27,16 +27,33 @@ module sch_credit (
     end
   end
 
-  // Count credits, saturating at 255
+  // Count credits, saturating at 255.
+  // Both outcomes are formed ahead of the grant decision, which arrives late and only selects.
+  logic [7:0] credit_granted;
+  logic [7:0] credit_kept;
+
+  always_comb begin
+    if (credit_returned) begin
+      credit_granted = credit;
+    end else begin
+      credit_granted = credit - 8'd1;
+    end
+    if (credit_returned && credit != 8'hFF) begin
+      credit_kept = credit + 8'd1;
+    end else begin
+      credit_kept = credit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
     end else if (start) begin
       credit <= credit_init;
-    end else if (credit_returned && !grant_fire && credit != 8'hFF) begin
-      credit <= credit + 8'd1;
-    end else if (!credit_returned && grant_fire) begin
-      credit <= credit - 8'd1;
+    end else if (grant_fire) begin
+      credit <= credit_granted;
+    end else begin
+      credit <= credit_kept;
     end
   end
 

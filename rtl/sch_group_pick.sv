@@ -13,7 +13,7 @@ module sch_group_pick #(
   input  logic [2*TENANTS-1:0]       tenant_port,
   input  logic                       backlogged,
 
-  input  logic [4*6-1:0]             pointer_offset,
+  input  logic [4*64-1:0]            pointer_above,
   input  logic [3:0]                 holds_pointer,
 
   output logic [3:0]                 band_hot,
@@ -28,7 +28,9 @@ module sch_group_pick #(
   localparam int LEAVES_PER_TENANT = 64 / TENANTS;
   localparam int WIDTH = 128;
 
-  // Split band masks, and mask each band behind its own pointer
+  // Split band masks, and mask each band behind its own pointer.
+  // The leaves above a pointer count only in the group that holds it, which the tree applies
+  // at its root, so that the one-hot pointer does not load every leaf.
   logic [63:0] band_mask [4];
   logic [63:0] band_after [4];
   logic [3:0]  band_any;
@@ -37,7 +39,7 @@ module sch_group_pick #(
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < 64; i++) begin
         band_mask[b][i]  = eligible[i] & (band[2*i +: 2] == 2'(b));
-        band_after[b][i] = band_mask[b][i] & holds_pointer[b] & (6'(i) > pointer_offset[b*6 +: 6]);
+        band_after[b][i] = band_mask[b][i] & pointer_above[b*64 + i];
       end
       band_any[b] = |band_mask[b];
     end
@@ -56,6 +58,9 @@ module sch_group_pick #(
   // lowest leaf first, as it would come after the previous group.
   logic [63:0] chosen;
   logic [63:0] after;
+  logic        holds_top;
+
+  assign holds_top = |(top_hot & holds_pointer);
 
   always_comb begin
     chosen = '0;
@@ -98,8 +103,13 @@ module sch_group_pick #(
     logic right_one;
     logic right_two;
 
-    assign left_one  = node_one[2*k];
-    assign left_two  = node_two[2*k];
+    if (k == 1) begin : g_root
+      assign left_one = node_one[2] & holds_top;
+      assign left_two = node_two[2] & holds_top;
+    end else begin : g_inner
+      assign left_one = node_one[2*k];
+      assign left_two = node_two[2*k];
+    end
     assign right_one = node_one[2*k+1];
     assign right_two = node_two[2*k+1];
 
