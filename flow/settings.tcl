@@ -89,8 +89,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_pins {rclk wclk clk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
-# Two levels above the leaf bring the macros some 30 ps ahead of their registers, towards their 50 ps input hold
+# Each macro's buffer starts two levels above its nearest register's leaf, and moves along that branch while its
+# fast-corner clock comes closer to leading the registers that feed the macro by 30 ps, for the macros' 50 ps input hold
 set macro_clock_levels 2
+set macro_clock_lead 30
+set macro_clock_tolerance 10
+set macro_clock_rounds 6
 set hold_margin 5
 
 # Routing
@@ -101,5 +105,10 @@ set routing_adjustment 0.3
 set route_threads $thread_count
 
 # Final
+set last_stage [setting_from_env LAYOUT_STAGE 6_eco]
 # Decaps after routing can break spacing to the wires, so only plain fillers are used
 set filler_cells {FILLER FILLERxp5}
+
+# Hand-off views
+set views_dir [setting_from_env VIEWS_DIR $repo_dir/build/views]
+set view_corners {ss SS tt TT ff FF}
