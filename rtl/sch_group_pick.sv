@@ -28,34 +28,38 @@ module sch_group_pick #(
   localparam int LEAVES_PER_TENANT = 64 / TENANTS;
   localparam int WIDTH = 128;
 
-  // Split band masks, and mask each band behind its own pointer.
-  // The leaves above a pointer count only in the group that holds it, which the tree applies
-  // at its root, so that the one-hot pointer does not load every leaf.
-  logic [63:0] band_mask [4];
-  logic [63:0] band_after [4];
-  logic [3:0]  band_any;
+  // Mark the leaves whose band is at most each value.
+  // The highest band holding an eligible leaf is the lowest value reached, and an eligible
+  // leaf is in that band exactly when its band is at most that value. The marks need only the
+  // inverted band bits, which the kit's flops give without an inverter.
+  logic [63:0] at_most [4];
+  logic [2:0]  any_at_most;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 64; i++) begin
-        band_mask[b][i]  = eligible[i] & (band[2*i +: 2] == 2'(b));
-        band_after[b][i] = band_mask[b][i] & pointer_above[b*64 + i];
-      end
-      band_any[b] = |band_mask[b];
+    for (int i = 0; i < 64; i++) begin
+      at_most[0][i] = ~band[2*i+1] & ~band[2*i];
+      at_most[1][i] = ~band[2*i+1];
+      at_most[2][i] = ~band[2*i+1] | ~band[2*i];
+      at_most[3][i] = 1'b1;
+    end
+    for (int b = 0; b < 3; b++) begin
+      any_at_most[b] = |(eligible & at_most[b]);
     end
   end
 
   // Take the highest band
   logic [3:0] top_hot;
 
-  assign top_hot[0] = band_any[0];
-  assign top_hot[1] = band_any[1] & ~band_any[0];
-  assign top_hot[2] = band_any[2] & ~band_any[1] & ~band_any[0];
-  assign top_hot[3] = band_any[3] & ~band_any[2] & ~band_any[1] & ~band_any[0];
+  assign top_hot[0] = any_at_most[0];
+  assign top_hot[1] = any_at_most[1] & ~any_at_most[0];
+  assign top_hot[2] = any_at_most[2] & ~any_at_most[1];
+  assign top_hot[3] = (|eligible) & ~any_at_most[2];
 
   // Keep that band, whole and after its pointer.
-  // A group that does not hold the band's pointer has nothing after it, which puts its
-  // lowest leaf first, as it would come after the previous group.
+  // The leaves above a pointer count only in the group that holds it, which the tree applies
+  // at its root, so that the one-hot pointer does not load every leaf. A group that does not
+  // hold the band's pointer has nothing after it, which puts its lowest leaf first, as it
+  // would come after the previous group.
   logic [63:0] chosen;
   logic [63:0] after;
   logic        holds_top;
@@ -63,12 +67,16 @@ module sch_group_pick #(
   assign holds_top = |(top_hot & holds_pointer);
 
   always_comb begin
-    chosen = '0;
-    after  = '0;
+    logic [63:0] in_band;
+    logic [63:0] above;
+    in_band = '0;
+    above   = '0;
     for (int b = 0; b < 4; b++) begin
-      chosen = chosen | (band_mask[b] & {64{top_hot[b]}});
-      after  = after | (band_after[b] & {64{top_hot[b]}});
+      in_band = in_band | (at_most[b] & {64{top_hot[b]}});
+      above   = above | (at_most[b] & pointer_above[b*64 +: 64] & {64{top_hot[b]}});
     end
+    chosen = eligible & in_band;
+    after  = eligible & above;
   end
 
   // Find the first two leaves in circular order from the pointer.

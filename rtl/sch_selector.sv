@@ -93,10 +93,11 @@ module sch_selector #(
 
   // Pick a group and a leaf for every band.
   // A pick was made one grant earlier, from the pointer before the last grant. The pointer
-  // now sits at that reference, between it and the first leaf, or on the first leaf, and the
-  // next leaf is then known. Any other place follows a change of eligibility. The group then
-  // grants its second leaf again if the pointer sits on it. Otherwise the band moves on to
-  // another group, or gives the cycle up, so that the next pick starts from the pointer.
+  // now sits at that reference, between it and the first leaf, on the first leaf, or between
+  // the first and the second leaf, and the next leaf is then known. Any other place follows a
+  // change of eligibility. The group then grants its second leaf again if the pointer sits on
+  // it. Otherwise the band moves on to another group, or gives the cycle up, so that the next
+  // pick starts from the pointer.
   // A band moves on only to a group whose first registered leaf is its lowest one, which always
   // holds while eligibility is steady. Moving on to any other group can lock two groups into
   // alternating grants, so such a group is passed over, and the current group wraps round
@@ -180,7 +181,7 @@ module sch_selector #(
       end
       lost  = ~early & ~on_first;
       idle  = lost & ~on_second;
-      stays = early ? below_first : (on_first & below_second);
+      stays = early ? below_first : (~below_first & below_second);
 
       if (early || !current_second_valid) begin
         current_choice = current_first;

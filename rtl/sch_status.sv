@@ -299,9 +299,10 @@ module sch_status #(
 
     // Register each tenant's pause term straight from the pause pins.
     // It changes at the same edge as the paused flags, and the leaves take it with one gate,
-    // so that no port broadcast reaches the pick.
+    // so that no port broadcast reaches the pick. It and the eligibility below are kept
+    // inverted, so that the kit's inverting flop outputs feed that gate directly.
     logic                         open_clk;
-    logic [TENANTS_PER_GROUP-1:0] tenant_open;
+    logic [TENANTS_PER_GROUP-1:0] tenant_closed;
 
     sch_clock_gate u_gate_open (
       .clk         (clk),
@@ -313,33 +314,33 @@ module sch_status #(
     always_ff @(posedge open_clk) begin
       for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
         if (!rst_n) begin
-          tenant_open[j] <= 1'b1;
+          tenant_closed[j] <= 1'b0;
         end else begin
-          tenant_open[j] <= ~pause[tenant_port_next[2*j +: 2]];
+          tenant_closed[j] <= pause[tenant_port_next[2*j +: 2]];
         end
       end
     end
 
-    // Register the eligibility of every leaf, apart from pause, from the next flag values.
-    // The pick then starts from a register, as it did when it combined the flags itself.
-    logic        ready_clk;
-    logic [63:0] ready_q;
+    // Register, from the next flag values, which leaves are blocked apart from pause.
+    // The pick then starts from a register instead of combining the flags itself.
+    logic        blocked_clk;
+    logic [63:0] blocked_q;
 
-    sch_clock_gate u_gate_ready (
+    sch_clock_gate u_gate_blocked (
       .clk         (clk),
       .enable      (event_here | backlog_here | start | upd_here | react_here | cfg_here |
                     upd_tenant_here | react_tenant_here | cfg_tenant_here | port_under_change | ~rst_n),
       .test_enable (scan_en),
-      .gated_clk   (ready_clk)
+      .gated_clk   (blocked_clk)
     );
 
-    always_ff @(posedge ready_clk) begin
+    always_ff @(posedge blocked_clk) begin
       for (int i = 0; i < 64; i++) begin
         if (!rst_n) begin
-          ready_q[i] <= 1'b0;
+          blocked_q[i] <= 1'b1;
         end else begin
-          ready_q[i] <= backlogged_next[i] &
-                        (under_next[i] | (borrow_next[i] & tenant_lends_next[i / LEAVES_PER_TENANT]));
+          blocked_q[i] <= ~(backlogged_next[i] &
+                            (under_next[i] | (borrow_next[i] & tenant_lends_next[i / LEAVES_PER_TENANT])));
         end
       end
     end
@@ -347,7 +348,7 @@ module sch_status #(
     // Eligibility
     always_comb begin
       for (int i = 0; i < 64; i++) begin
-        eligible[64*g+i] = ready_q[i] & tenant_open[i / LEAVES_PER_TENANT];
+        eligible[64*g+i] = ~blocked_q[i] & ~tenant_closed[i / LEAVES_PER_TENANT];
         borrowed[64*g+i] = ~under_q[i];
       end
     end
