@@ -3,8 +3,10 @@
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_final
-LAYOUT_LAST := $(LAYOUT_DIR)/$(lastword $(LAYOUT_STAGES)).odb
+LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_final 6_eco
+LAYOUT_LAST_STAGE := $(lastword $(LAYOUT_STAGES))
+LAYOUT_LAST := $(LAYOUT_DIR)/$(LAYOUT_LAST_STAGE).odb
+LAYOUT_GDS := $(LAYOUT_DIR)/$(LAYOUT_LAST_STAGE).gds
 PICTURE := runs/corwen_sch_placed.png
 
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl flow/timing.tcl flow/floorplan_query.tcl flow/clock_query.tcl
@@ -18,6 +20,7 @@ LAYOUT_ENV = env NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) PNR_DIR=$(LAYOUT_
 3_cts_INPUTS := $(LAYOUT_DIR)/2_place.odb $(FUNC_SDC) flow/3_cts.tcl
 4_route_INPUTS := $(LAYOUT_DIR)/3_cts.odb $(FUNC_SDC) flow/4_route.tcl
 5_final_INPUTS := $(LAYOUT_DIR)/4_route.odb $(FUNC_SDC) flow/5_final.tcl
+6_eco_INPUTS := $(LAYOUT_DIR)/5_final.odb $(FUNC_SDC) flow/6_eco.tcl
 
 # Stamp and run one stage
 define layout_stage
@@ -30,7 +33,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: floorplan place cts route final pnr picture check-floorplan
+.PHONY: floorplan place cts route final eco pnr picture check-floorplan layout-views
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
@@ -42,7 +45,9 @@ route: $(LAYOUT_DIR)/4_route.odb
 
 final: $(LAYOUT_DIR)/5_final.odb
 
-pnr: $(LAYOUT_LAST) $(LAYOUT_DIR)/5_final.gds
+eco: $(LAYOUT_DIR)/6_eco.odb
+
+pnr: $(LAYOUT_LAST) $(LAYOUT_GDS)
 
 # Stream the final layout with the cells' own layouts
 # The SRAM macros have no layout in the kit, so their cells are left empty by name.
@@ -51,13 +56,13 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 LAYOUT_CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(LAYOUT_DIR)/5_final.gds: $(LAYOUT_DIR)/5_final.odb
+$(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(LAYOUT_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(LAYOUT_DIR)
-	env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(LAYOUT_DIR)/5_final.def \
+	env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(LAYOUT_DIR)/$*.def \
 		-rd in_files="$(LAYOUT_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(LAYOUT_DIR)/klayout.lyt \
-		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LAYOUT_DIR)/5_final.gds.log
-	@! grep -q ERROR $(LAYOUT_DIR)/5_final.gds.log
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LAYOUT_DIR)/$*.gds.log
+	@! grep -q ERROR $(LAYOUT_DIR)/$*.gds.log
 
 # Picture of the placed design, drawn by OpenROAD without a display and reduced to 32 colours
 picture: $(LAYOUT_DIR)/2_place.odb
@@ -71,3 +76,13 @@ picture: $(LAYOUT_DIR)/2_place.odb
 check-floorplan:
 	@test -f $(EARLY_DEF) || { echo "check-floorplan: $(EARLY_DEF) is missing, so the check cannot run"; exit 1; }
 	env PNR_DIR=$(LAYOUT_DIR) CHECK_DEF=$(EARLY_DEF) $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+
+# Hand-off views of the last stage: LEF, netlist, and Liberty and SPEF from one session a corner
+$(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_LAST) $(LAYOUT_GDS) $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(VIEWS_DIR)
+	env PNR_DIR=$(LAYOUT_DIR) LAYOUT_STAGE=$(LAYOUT_LAST_STAGE) VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(FUNC_SDC) \
+		THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.log
+	cp $(LAYOUT_GDS) $(VIEWS_DIR)/$(TOP).gds
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+
+layout-views: $(VIEWS_DIR)/$(TOP).lef

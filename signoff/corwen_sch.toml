@@ -10,8 +10,8 @@ layout = "build/pnr"
 
 [files]
 synth = "$synth/corwen_sch.v"
-def = "$layout/5_final.def"
-gds = "$layout/5_final.gds"
+def = "$layout/6_eco.def"
+gds = "$layout/6_eco.gds"
 
 # Functional and scan-shift modes
 [[mode]]

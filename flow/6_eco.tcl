@@ -1,0 +1,119 @@
+# Timing ECO stage
+
+source [file join [file dirname [info script]] settings.tcl]
+source $repo_dir/flow/libraries.tcl
+read_db $pnr_dir/5_final.odb
+set block [ord::get_db_block]
+
+# Count port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+source $repo_dir/flow/timing.tcl
+set_propagated_clock [all_clocks]
+
+# Time the routed design on extracted wires, read for each corner
+# One SPEF read for all corners at once left fast-corner hold a few ps off sign-off's.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/6_eco.start.spef
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $pnr_dir/6_eco.start.spef
+}
+puts "ECO: routed timing before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set report $pnr_dir/6_eco.start.timing.rpt
+report_checks -corner ss -path_delay max -group_path_count 10 -digits 1 > $report
+report_checks -corner ss -path_delay min -group_path_count 5 -digits 1 >> $report
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $report
+
+# Note each cell's master and place, and each net's pins, to find later what the repair touched
+proc net_pins {net} {
+    return [lsort [lmap pin [$net getITerms] {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]]
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set start_nets [$net getName] [net_pins $net]
+    }
+}
+
+# Repair setup, then hold, on the routed database
+remove_fillers
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Take the wires off every net whose pins changed, or whose cells were added, resized or moved
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]
+        || [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        dict set changed_cells $name 1
+    }
+}
+set touched_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+    foreach pin [$net getITerms] {
+        if {!$touched && [dict exists $changed_cells [[$pin getInst] getName]]} {
+            set touched 1
+        }
+    }
+    if {!$touched} {
+        continue
+    }
+    incr touched_nets
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $changed_cells] cells added, resized or moved, $touched_nets nets to route again"
+
+# Route the touched nets again
+global_route -end_incremental
+set_thread_count $route_threads
+detailed_route -output_drc $pnr_dir/6_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+
+# Fill the rows again and connect the new cells' supplies
+set fillers {}
+foreach flavor $threshold_flavors {
+    foreach cell $filler_cells {
+        lappend fillers ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Save the stage, with a netlist that leaves out the physical cells
+write_db $pnr_dir/6_eco.odb
+write_def $pnr_dir/6_eco.def
+write_verilog -remove_cells [concat $tap_master $fillers] $pnr_dir/6_eco.v
+
+# Report timing on extracted wires, read back for each corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/6_eco.spef
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $pnr_dir/6_eco.spef
+}
+puts "ECO: routed timing after repair"
+set report $pnr_dir/6_eco.timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -corner ss -path_delay max -group_path_count 10 -digits 1 > $report
+report_checks -corner ss -path_delay min -group_path_count 5 -digits 1 >> $report
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $report
+report_design_area
