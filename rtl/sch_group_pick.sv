@@ -30,8 +30,8 @@ module sch_group_pick #(
 
   // Mark the leaves whose band is at most each value.
   // The highest band holding an eligible leaf is the lowest value reached, and an eligible
-  // leaf is in that band exactly when its band is at most that value. The marks need only the
-  // inverted band bits, which the kit's flops give without an inverter.
+  // leaf is in that band exactly when its band is at most that value, so no band is decoded
+  // in full.
   logic [63:0] at_most [4];
   logic [2:0]  any_at_most;
 
