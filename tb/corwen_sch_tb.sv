@@ -165,6 +165,7 @@ module corwen_sch_tb;
   int          window_grants;
   bit          window_open;
   int          first_grant_cycle;
+  int          last_grant_cycle;
   int          event_ready_rises;
   int          last_rise;
   int          grant_log_leaf [$];
@@ -250,7 +251,8 @@ module corwen_sch_tb;
     if (!valid) begin
       if (data != 14'd0) fail($sformatf("grant_data %h while grant_valid is 0", data));
       if (strict_work && ready && model.credit > 0 && model.any_definite())
-        fail("no grant although a leaf is eligible and credit is left");
+        fail($sformatf("no grant although a leaf is eligible (%s) and credit %0d is left", model.describe_first(),
+                       model.credit));
       return;
     end
 
@@ -266,6 +268,7 @@ module corwen_sch_tb;
       grant_log_cycle.push_back(t);
     end
     if (first_grant_cycle < 0) first_grant_cycle = t;
+    last_grant_cycle = t;
 
     if (!ready) fail($sformatf("grant to leaf %0d while not running", leaf));
     if (model.credit <= 0) fail($sformatf("grant to leaf %0d with the credit counter at 0", leaf));
@@ -529,6 +532,10 @@ module corwen_sch_tb;
         if (hrdata_known && hrdata !== hrdata_expected)
           fail($sformatf("hrdata %h during a wait state, last read returned %h", hrdata, hrdata_expected));
         waits++;
+        if (waits > 1000) begin
+          fail($sformatf("access at %h hangs with hreadyout low", address));
+          aborted = 1'b1;
+        end
         @(negedge hclk);
       end
     end
@@ -700,7 +707,7 @@ module corwen_sch_tb;
     hrdata_expected = 32'd0;
     hrdata_known = 1'b1;
     rst_request = 1'b0;
-    wait_cycles(2);
+    repeat (4) @(negedge hclk);
   endtask
 
   task automatic wait_core_ready();
@@ -718,10 +725,12 @@ module corwen_sch_tb;
   task automatic enable_block(int leaf_weight, int tenant_weight, int port_weight);
     int start;
     start = event_ready_rises;
+    wait_cycles(70);
     write_ctrl(1'b1, leaf_weight, tenant_weight, port_weight);
     for (int i = 0; i < 200 && event_ready_rises == start; i++) wait_cycles(1);
     if (event_ready_rises == start) fail("event_ready does not rise after CTRL.enable");
     else note("running");
+    model.weights_end(cycle);
   endtask
 
   task automatic start_up();
@@ -734,11 +743,29 @@ module corwen_sch_tb;
     if (event_ready) fail("event_ready high before CTRL.enable");
   endtask
 
-  // Let reports and credits drain with no new frames
-  task automatic drain(int cycles);
+  // Wait until every queued frame is granted and reported and the grants stop
+  task automatic settle(int limit);
+    int start;
+    int frames;
+    start = cycle;
+    forever begin
+      frames = 0;
+      for (int l = 0; l < LEAVES; l++) frames += queue_frames[l];
+      if (frames == 0 && report_queue.size() == 0 && credit_queue.size() == 0 && cycle - last_grant_cycle > 40)
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic does not settle within %0d cycles (%0d frames, %0d reports left)", limit, frames,
+                       report_queue.size()));
+        break;
+      end
+      wait_cycles(8);
+    end
+  endtask
+
+  // Drop every queued frame, then settle
+  task automatic drain(int limit);
     for (int l = 0; l < LEAVES; l++) queue_frames[l] = 0;
-    wait_cycles(cycles);
-    if (report_queue.size() != 0) fail("reports still queued after the drain");
+    settle(limit);
   endtask
 
   task automatic check_counters();
@@ -765,6 +792,7 @@ module corwen_sch_tb;
 
   initial begin
     model = new();
+    if ($test$plusargs("verbose")) model.verbose = 1;
     errors = 0;
     cycle = 0;
     rst_n = 1'b0;

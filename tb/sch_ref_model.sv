@@ -1,5 +1,7 @@
 // Scheduler reference model
 
+`timescale 1ns/1ps
+
 package sch_ref_model;
 
   localparam int LEAVES = 2048;
@@ -49,7 +51,7 @@ package sch_ref_model;
     int     cycle;
   } history_t;
 
-  typedef struct {
+  typedef struct packed {
     bit possible_one;
     bit possible_zero;
   } flag_t;
@@ -145,14 +147,14 @@ package sch_ref_model;
     int      last_cycle [CLASSES];
     int      aged_possible_from [CLASSES];
     int      aged_certain_from [CLASSES];
-    history_t history [CLASSES][$];
+    history_t history [int][$];
 
     // Underlimit flags as sets of possible values
     bit       base_value [CLASSES];
     int       base_pass [CLASSES];
     int       base_landed [CLASSES];
     int       base_deadline [CLASSES];
-    landing_t pending [CLASSES][$];
+    landing_t pending [int][$];
     flag_t    under [CLASSES];
     bit       active [CLASSES];
     int       active_list [$];
@@ -230,17 +232,17 @@ package sch_ref_model;
         last_cycle[c] = 0;
         aged_possible_from[c] = -1;
         aged_certain_from[c] = -1;
-        history[c].delete();
         base_value[c] = 1'b1;
         base_pass[c] = 0;
         base_landed[c] = cycle;
         base_deadline[c] = 0;
-        pending[c].delete();
         under[c].possible_one = 1'b1;
         under[c].possible_zero = 1'b0;
         active[c] = 1'b0;
       end
       active_list.delete();
+      history.delete();
+      pending.delete();
       foreach (overlimit_in_bank[b]) overlimit_in_bank[b] = 0;
       for (int l = 0; l < LEAVES; l++) begin
         backlogged[l] = 1'b0;
@@ -704,6 +706,25 @@ package sch_ref_model;
         end
       end
       return -1;
+    endfunction
+
+    function string describe_first();
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < WORDS; w++)
+          if (definite_word[b][w] != 0)
+            for (int i = 0; i < 64; i++)
+              if (definite_word[b][w][i]) return describe(w * 64 + i);
+      return "none";
+    endfunction
+
+    function string describe(int leaf);
+      int tenant;
+      int port;
+      tenant = tenant_of(leaf);
+      port = port_of_tenant(tenant);
+      return $sformatf("leaf %0d band %0d backlogged %0d under %b, tenant %0d under %b, port %0d under %b paused %0d",
+                       leaf, leaf_band_low[leaf], backlogged[leaf], under[leaf], tenant, under[TENANT_BASE + tenant],
+                       port, under[PORT_BASE + port], paused[port]);
     endfunction
 
     function int definite_count(int band);

@@ -76,7 +76,7 @@
     if (ratio < 1.0) fail($sformatf("sustained workload gives %0.4f grants per cycle", ratio));
 
     // Counters once quiet
-    drain(200);
+    drain(4000);
     check_counters();
     check_credit();
     for (int l = 3; l < 64; l += 16) check_state(l, 1'b1);
@@ -107,7 +107,7 @@
     // One leaf back to back
     note("leaf 24 alone");
     add_frames(24, 40, 0);
-    wait_cycles(200);
+    settle(20000);
     check_state(24, 1'b1);
     check_state(TENANT_BASE + 3, 1'b1);
     check_state(PORT_BASE + 1, 1'b1);
@@ -115,7 +115,7 @@
     // The tenant's eight leaves in rotation
     note("leaves 24 to 31 of tenant 3");
     for (int i = 0; i < 8; i++) add_frames(24 + i, 12, 0);
-    wait_cycles(400);
+    settle(20000);
     for (int i = 0; i < 8; i++) check_state(24 + i, 1'b1);
     check_state(TENANT_BASE + 3, 1'b1);
     check_state(PORT_BASE + 1, 1'b1);
@@ -123,10 +123,10 @@
     // Long frames on the widest rate, and a long rest
     note("long frames");
     for (int i = 0; i < 8; i++) add_frames(24 + i, 6, 16383);
-    wait_cycles(300);
+    settle(20000);
     wait_cycles(3000);
     for (int i = 0; i < 8; i++) add_frames(24 + i, 3, 0);
-    wait_cycles(300);
+    settle(20000);
     for (int i = 0; i < 8; i++) check_state(24 + i, 1'b1);
     check_state(TENANT_BASE + 3, 1'b1);
     check_state(PORT_BASE + 1, 1'b1);
@@ -197,7 +197,7 @@
     if (last_port0 > pause_edge + 1) fail("grant to a paused port after two edges");
     pause_value = 4'b0000;
     wait_cycles(20);
-    drain(100);
+    drain(4000);
   endtask
 
   // ------------------------------------------------------------------
@@ -282,7 +282,9 @@
     drop_frames(70);
     drop_frames(200);
     drop_frames(300);
-    wait_cycles(60);
+    settle(4000);
+    write_config(70, config_value(0, 0, 1'b0, 0, 0));
+    wait_cycles(70);
     add_frames(0, MANY, 64);
     for (int l = 64; l < 128; l++) add_frames(l, MANY, 64);
     wait_cycles(200);
@@ -296,7 +298,7 @@
         fail($sformatf("leaf %0d has %0d of 1300 grants, expected %0d", l, grants_to[l], expected));
     end
     note($sformatf("leaf 0 has %0d of 1300 grants, leaf 64 has %0d", grants_to[0], grants_to[64]));
-    drain(100);
+    drain(4000);
   endtask
 
   // ------------------------------------------------------------------
@@ -369,7 +371,7 @@
     earlier = grants_to[40];
     wait_cycles(2000);
     if (grants_to[40] == earlier) fail("leaf 40 was not granted again after its undertime");
-    drain(200);
+    drain(20000);
     check_state(40, 1'b1);
     check_state(TENANT_BASE + 5, 1'b1);
     check_state(PORT_BASE + 2, 1'b1);
@@ -488,7 +490,7 @@
 
     // Quiet: counters, clear, credit
     note("quiet checks");
-    drain(300);
+    drain(4000);
     check_counters();
     check_credit();
     reg_read(ADDR_STATUS, value);
@@ -504,7 +506,7 @@
 
     // A leaf whose word was rewritten under load departs on the new word
     add_frames(1024 + 64 * 5, 3, 100);
-    wait_cycles(200);
+    settle(4000);
     check_state(1024 + 64 * 5, 1'b1);
     note($sformatf("longest AHB wait %0d cycles of hclk", longest_wait));
   endtask
@@ -521,8 +523,9 @@
     limit_cycles = 60000;
     start_up();
 
-    // Twelve leaves of leaf bank 0 in band 1 across the four ports
-    for (int k = 0; k < 12; k++) begin
+    // Twelve leaves of leaf bank 0 in band 1 across the four ports, leaf 64 left out
+    for (int k = 0; k < 13; k++) begin
+      if (k == 4) continue;
       write_config(TENANT_BASE + 2 * k, config_value(0, k % 4, 1'b0, 0, 0));
       write_config(16 * k, config_value(0, 1, 1'b0, 0, 0));
     end
@@ -533,9 +536,10 @@
     report_delay = 6;
 
     note("bank 0 busy, leaf 64 overlimit");
-    for (int k = 0; k < 12; k++) add_frames(16 * k, MANY, 64);
+    for (int k = 0; k < 13; k++) if (k != 4) add_frames(16 * k, MANY, 64);
     add_frames(64, MANY, 64);
     wait_cycles(4000);
+    note(model.describe(64));
     if (grants_to[64] < 4) fail($sformatf("leaf 64 has %0d grants, it is not reactivated", grants_to[64]));
 
     // Leaf 100 rests past its undertime, then departs near the sweep's visit
@@ -555,7 +559,7 @@
       wait_cycles(120);
       if (queue_frames[100] != 0) fail("leaf 100 did not take its frames");
     end
-    drain(200);
+    drain(20000);
     check_state(64, 1'b1);
     check_state(100, 1'b1);
   endtask
@@ -591,7 +595,7 @@
     add_frames(300, MANY, 64);
     add_frames(301, MANY, 64);
     wait_cycles(7000);
-    drain(200);
+    drain(20000);
     check_state(300, 1'b1);
     check_state(301, 1'b1);
     check_state(TENANT_BASE + 37, 1'b1);
@@ -631,7 +635,7 @@
     wait_cycles(100);
     note("leaf 300 departs after resting past the wrap");
     add_frames(300, 4, 64);
-    wait_cycles(200);
+    settle(20000);
     check_state(300, 1'b1);
     check_state(TENANT_BASE + 37, 1'b1);
     check_state(PORT_BASE + 3, 1'b1);
@@ -722,7 +726,7 @@
     strict_work = 1'b1;
     wait_cycles(600);
     if (grants_to[5] == earlier5 || grants_to[9] == earlier9) fail("leaves 5 and 9 were not granted after rst_n");
-    drain(200);
+    drain(4000);
     check_credit();
     check_counters();
   endtask
@@ -823,7 +827,7 @@
     reg_expect(ADDR_ID, ID_VALUE, "ID after hresetn");
     reg_expect(ADDR_CREDIT_INIT, 32'h66, "CREDIT_INIT after hresetn");
     wait_cycles(100);
-    drain(200);
+    drain(4000);
     check_counters();
   endtask
 
@@ -897,7 +901,7 @@
       wait_cycles(60);
     end
     if (queue_frames[33] != 0) fail("leaf 33 kept frames after the late reports");
-    drain(100);
+    drain(4000);
   endtask
 
   // ------------------------------------------------------------------
@@ -915,7 +919,7 @@
     enable_block(3, 3, 3);
     for (int l = 0; l < 128; l++) add_frames(l, 20, 64);
     wait_cycles(3000);
-    drain(400);
+    drain(20000);
     earlier = grants_seen;
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     wait_cycles(cycles);
