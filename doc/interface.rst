@@ -172,7 +172,8 @@ over the band's leaves in ascending index order, wrapping from the highest index
 eligible leaf after the band's last granted leaf. While the set of eligible leaves of the band being served is
 unchanged for four cycles, that rotation is exact, whichever groups the leaves lie in, and a single eligible leaf
 receives every grant. Right after a change of eligibility a grant may go to any leaf of the band that was eligible
-after edge ``t - 2``.
+after edge ``t - 2``, a leaf may receive two grants in a row, and a cycle may pass without a grant although an
+eligible leaf exists. The last happens only within three edges of a change of eligibility in the band being served.
 
 A grant is presented only while the block is running, the credit counter is above zero and no withheld grant is due.
 
