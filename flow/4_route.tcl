@@ -13,15 +13,17 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -guide_file $pnr_dir/4_route.guide -congestion_report_file $pnr_dir/4_route.congestion.rpt
 
-# Repair timing on the global routes
+# Repair timing on the global routes, then route again only the nets that the repair changed
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 # Report timing on the global routes
-# The routed timing comes from the final stage, in a fresh session on extracted wires.
+# The routed timing comes from the ECO stage, on extracted wires.
 estimate_parasitics -global_routing
 set report $pnr_dir/4_route.timing.rpt
 report_worst_slack -max
@@ -29,9 +31,6 @@ report_worst_slack -min
 report_tns
 report_checks -corner ss -path_delay max -group_path_count 10 -digits 1 > $report
 report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $report
-
-# Route the repaired netlist globally again
-global_route -guide_file $pnr_dir/4_route.guide -congestion_report_file $pnr_dir/4_route.congestion.rpt
 
 # Route in detail
 set_thread_count $route_threads
