@@ -1,0 +1,76 @@
+First full sign-off
+===================
+
+This run took the netlist synthesized at ``LEAVES`` = 1,024 through every layout stage, the new timing ECO stage
+included, and then through a timing sign-off and the first whole sign-off run, in both modes. The netlist holds
+108,582 cells (13,936 registers) and the 27 macros. Synthesis estimated it 67 ps short of the 840 ps clock. Every
+layout stage ran on four threads.
+
+Macro clocks
+------------
+
+The routed layout of the first netlist missed hold by 27.9 ps at FF into a tenant-state register file, whose clock
+arrived 77 ps after that of the register feeding it. Each macro's clock buffer was hung a fixed two levels above the
+leaf of its nearest register, and the levels were never timed.
+
+The clock tree stage now times them. It takes the median fast-corner clock arrival of the registers that feed each
+macro's inputs and moves the macro's buffer along the tree branch above that leaf, one level a round, for as long as
+the macro's clock comes closer to leading those registers by 30 ps. A first version kept climbing while the macro was
+late, and made most macros later still, because a level higher up lies further from the macro and its longer wire
+costs more than the level saves. The present version keeps the best level it has timed.
+
+=============================================  ==============  ===============
+clock tree stage, this netlist                 climb if late   best level kept
+=============================================  ==============  ===============
+hold buffers                                   8,189           3,757
+worst setup slack at SS, estimated wires       -130 ps         -106 ps
+total negative slack at SS                     -39 ns          -18 ns
+=============================================  ==============  ===============
+
+On estimated wires the leaf-configuration, tenant-state and tenant-configuration macros ended within 10 ps of their
+aim, and the leaf-state register files on the west edge 12 to 25 ps later than theirs. On the extracted wires of the
+routed layout every macro's clock leads, at FF, the median of the registers that feed it by 21 to 66 ps, and the
+earliest of them by 9 to 55 ps. The tenant-state register files lead by 40 ps, where the first routing had them 77 ps
+late.
+
+Timing ECO
+----------
+
+The ECO stage reads the routed and filled layout, extracts it and reads the SPEF for each corner, then repairs setup
+and hold with the global routes open for changes. It takes the wires off every net whose pins changed or whose cells
+were added, resized or moved, routes those nets again in detail and fills the rows again.
+
+=========================================  ===============  ===============
+routed layout, extracted wires             before the ECO   after the ECO
+=========================================  ===============  ===============
+worst setup slack, SS                      -106.1 ps        -106.3 ps
+total negative slack, SS                   -22.5 ns         -22.6 ns
+worst hold slack, SS                       -5.7 ps          +2.6 ps
+worst hold slack, FF                       -1.9 ps          +1.5 ps
+router violations                          0                0
+=========================================  ===============  ===============
+
+The ECO added 1,363 hold buffers and resized 368 cells, and routed 3,300 nets again in 21 s of detailed routing.
+Setup repair found 655 failing endpoints and changed no cell, because every move it tried cost more than it gained. The worst
+setup path runs from ``pause[0]`` to the enable of a status group's clock gate
+(``u_status.g_group[11].u_gate_open.u_icg``). The gate's clock pin sits near the root of the tree, some 300 ps before
+the registers' mean arrival from which the port budget counts, so the port's 462 ps leave too little for the logic.
+
+Layout time
+-----------
+
+The routing stage routed the whole design globally a second time after repair. It now routes again only the nets that
+the repair changed, which took the stage from 376 to 249 s, with no router violations. The final stage no longer
+extracts the layout and reports its timing, because the ECO stage does that on the same routed wires. ``make pnr`` then
+took 12 min 42 s from the floorplan to the ECO's GDS on a shared machine.
+
+=========================  =======
+stage                      time
+=========================  =======
+floorplan                  7 s
+placement                  2 min 10 s
+clock tree                 3 min 30 s
+routing                    4 min 17 s
+final                      5 s
+timing ECO and GDS         2 min 22 s
+=========================  =======
