@@ -57,8 +57,6 @@ module sch_status #(
   // Port flags, and their next values for the tenant terms below
   logic [3:0] port_under;
   logic [3:0] port_under_next;
-  logic [3:0] paused;
-  logic       pause_change;
   logic       port_under_change;
 
   always_comb begin
@@ -73,15 +71,12 @@ module sch_status #(
     end
   end
 
-  assign pause_change      = pause != paused;
   assign port_under_change = port_under_next != port_under;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_under <= '1;
-      paused     <= '0;
     end else begin
-      paused     <= pause;
       port_under <= port_under_next;
     end
   end
@@ -298,20 +293,14 @@ module sch_status #(
     end
 
     // Register each tenant's pause term straight from the pause pins.
-    // It changes at the same edge as the paused flags, and the leaves take it with one gate,
+    // It changes at the edge that samples the pins, and the leaves take it with one gate,
     // so that no port broadcast reaches the pick. It and the eligibility below are kept
     // inverted, so that the kit's inverting flop outputs feed that gate directly.
-    logic                         open_clk;
+    // These flops run on the free clock, because a clock-gate enable formed from the pause
+    // pins missed the pins' budget by 118 ps in placement.
     logic [TENANTS_PER_GROUP-1:0] tenant_closed;
 
-    sch_clock_gate u_gate_open (
-      .clk         (clk),
-      .enable      (pause_change | cfg_tenant_here | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (open_clk)
-    );
-
-    always_ff @(posedge open_clk) begin
+    always_ff @(posedge clk) begin
       for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
         if (!rst_n) begin
           tenant_closed[j] <= 1'b0;
