@@ -5,7 +5,7 @@ Corwen-SCH is the egress link-sharing scheduler of the DPU. It keeps a class tre
 ``LEAVES`` leaf classes, takes backlog events and departure reports, and issues at most one grant per cycle of
 ``clk`` (1.19 GHz). Configuration, state and counters are reached over an AHB-Lite slave on ``hclk`` (400 MHz,
 asynchronous to ``clk``). This page gives what is seen at the ports and registers, fully enough to verify the block
-from. ``LEAVES`` is 2,048 unless the plan says otherwise, and tenant ``t`` owns leaves ``t * LEAVES/256`` to
+from. ``LEAVES`` is 1,024 in this implementation (the design plan gives the reason), and tenant ``t`` owns leaves ``t * LEAVES/256`` to
 ``(t + 1) * LEAVES/256 - 1``.
 
 Ports

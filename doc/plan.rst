@@ -27,6 +27,16 @@ configuration and counters           AHB-Lite slave on ``hclk``, crossing to ``c
                                      the time base
 =================================== ==========================================================================
 
+Size
+----
+
+The leaf count ``LEAVES`` is 1,024, the low end of the range that the requirements accept. Trial synthesis gave about
+156,000 cells at 2,048 leaves and about 99,800 at 1,024 (the synthesis sizing record in runs/). The selector and the
+status flags grow with ``LEAVES`` and hold 70% of the cells at 2,048, while the datapath keeps its state in the
+memories and stays near 29,000 cells. At 2,048 the block would exceed the 110,000 synthesized cells that a one-level
+sign-off fits on the build machine. The memories keep their full size at 1,024, so half of each leaf bank is unused,
+and the floorplan was drawn at both ends of the range. Each tenant owns 4 leaves, and the leaves form 16 groups of 64.
+
 Pipeline
 --------
 
