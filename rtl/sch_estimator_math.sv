@@ -34,13 +34,23 @@ module sch_estimator_math #(
   output logic               e7_under
 );
 
-  localparam int SUM_BITS = 26;
+  localparam int SUM_BITS     = 26;
+  localparam int PRODUCT_BITS = 38;
 
   logic gated_clk;
 
+  // Add three words into a sum word and a carry word
+  function automatic logic [1:0][PRODUCT_BITS-1:0] add3(input logic [PRODUCT_BITS-1:0] a,
+                                                         input logic [PRODUCT_BITS-1:0] b,
+                                                         input logic [PRODUCT_BITS-1:0] c);
+    add3[0] = a ^ b ^ c;
+    add3[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
   logic [23:0]         e4_elapsed;
-  logic [13:0]         e4_product_low;
-  logic [25:0]         e4_product_high;
+  logic [25:0]         e4_tx_sum;
+  logic [25:0]         e4_tx_carry;
+  logic                e4_tx_round;
   logic                e4_aged;
   logic [14:0]         e4_avgidle;
   logic [14:0]         e4_minidle;
@@ -52,12 +62,19 @@ module sch_estimator_math #(
   logic                e5_forward;
   logic [14:0]         e5_clamp_high;
   logic [14:0]         e5_minidle;
-  logic [2:0]          e5_weight;
+  logic [7:0]          e5_scale_previous;
+  logic [7:0]          e5_scale_quotient;
   logic [14:0]         e5_avgidle;
 
-  logic [13:0]         e3_product_low;
+  logic [13:0][PRODUCT_BITS-1:0] e3_rows;
+  logic [9:0][PRODUCT_BITS-1:0]  e3_level1;
+  logic [6:0][PRODUCT_BITS-1:0]  e3_level2;
+  logic [4:0][PRODUCT_BITS-1:0]  e3_level3;
+  logic [3:0][PRODUCT_BITS-1:0]  e3_level4;
+  logic [2:0][PRODUCT_BITS-1:0]  e3_level5;
+  logic [1:0][PRODUCT_BITS-1:0]  e3_product;
+  logic                          e3_tx_round;
   logic [14:0]         e4_avgidle_fwd;
-  logic [26:0]         e4_tx;
   logic [27:0]         e4_difference;
   logic [23:0]         e4_idle_saturated;
   logic [23:0]         e4_idle;
@@ -88,22 +105,57 @@ module sch_estimator_math #(
     .gated_clk   (gated_clk)
   );
 
-  // Elapsed time and partial products
-  assign e3_product_low = 14'((26'(e3_length) * 26'(e3_invrate[11:0])) >> 12);
+  // Form one row of the product for each bit of the length
+  always_comb begin
+    for (int i = 0; i < 14; i++) begin
+      e3_rows[i] = e3_length[i] ? (PRODUCT_BITS'(e3_invrate) << i) : '0;
+    end
+  end
+
+  // Reduce the rows to a sum and a carry word, six adder levels without carry propagation. The rows are
+  // unsigned and their total stays below 2^38, so no carry leaves the top bit.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      e3_level1[2*g +: 2] = add3(e3_rows[3*g], e3_rows[3*g+1], e3_rows[3*g+2]);
+    end
+    e3_level1[9:8] = e3_rows[13:12];
+
+    for (int g = 0; g < 3; g++) begin
+      e3_level2[2*g +: 2] = add3(e3_level1[3*g], e3_level1[3*g+1], e3_level1[3*g+2]);
+    end
+    e3_level2[6] = e3_level1[9];
+
+    for (int g = 0; g < 2; g++) begin
+      e3_level3[2*g +: 2] = add3(e3_level2[3*g], e3_level2[3*g+1], e3_level2[3*g+2]);
+    end
+    e3_level3[4] = e3_level2[6];
+
+    e3_level4[1:0] = add3(e3_level3[0], e3_level3[1], e3_level3[2]);
+    e3_level4[3:2] = e3_level3[4:3];
+
+    e3_level5[1:0] = add3(e3_level4[0], e3_level4[1], e3_level4[2]);
+    e3_level5[2]   = e3_level4[3];
+
+    e3_product = add3(e3_level5[0], e3_level5[1], e3_level5[2]);
+  end
+
+  // Keep only the carry out of the twelve fraction bits, so that the high words add up to the truncated product.
+  // The two fraction words carry out exactly when one exceeds the complement of the other.
+  assign e3_tx_round = e3_product[0][11:0] > ~e3_product[1][11:0];
 
   always_ff @(posedge gated_clk) begin
     e4_elapsed      <= e3_time - e3_last;
-    e4_product_low  <= e3_product_low;
-    e4_product_high <= e3_length * e3_invrate[23:12];
+    e4_tx_sum       <= e3_product[0][PRODUCT_BITS-1:12];
+    e4_tx_carry     <= e3_product[1][PRODUCT_BITS-1:12];
+    e4_tx_round     <= e3_tx_round;
     e4_aged         <= e3_aged;
     e4_avgidle      <= e3_avgidle;
     e4_minidle      <= e3_minidle;
     e4_maxidle      <= e3_maxidle;
   end
 
-  // Transmit time and idle time
-  assign e4_tx         = {1'b0, e4_product_high} + {13'd0, e4_product_low};
-  assign e4_difference = {4'd0, e4_elapsed} - {1'b0, e4_tx};
+  // Idle time, less the transmit time held as sum, carry and rounding carry
+  assign e4_difference = {4'd0, e4_elapsed} - {2'd0, e4_tx_sum} - {2'd0, e4_tx_carry} - {27'd0, e4_tx_round};
 
   // Saturate idle to 24 bits. Any idle beyond that range clamps to the same bound, so the result is unchanged.
   always_comb begin
@@ -132,7 +184,8 @@ module sch_estimator_math #(
     e5_forward     <= e5_valid && e5_id == e4_id;
     e5_clamp_high <= e4_clamp_high;
     e5_minidle    <= e4_minidle;
-    e5_weight     <= weight;
+    e5_scale_previous <= 8'd1 << weight;
+    e5_scale_quotient <= 8'd1 << weight;
     e5_avgidle    <= e4_avgidle_fwd;
   end
 
@@ -140,12 +193,23 @@ module sch_estimator_math #(
   // out of the loop.
   assign e5_previous         = e5_forward ? e6_avgidle : e5_avgidle;
   assign e5_previous_wide    = {{(SUM_BITS-15){e5_previous[14]}}, e5_previous};
-  assign e5_previous_shifted = e5_previous_wide << e5_weight;
+  always_comb begin
+    e5_previous_shifted = '0;
+    for (int k = 0; k < 8; k++) begin
+      e5_previous_shifted |= e5_scale_previous[k] ? (e5_previous_wide << k) : '0;
+    end
+  end
+
   assign e5_idle_wide        = {{(SUM_BITS-24){e5_idle[23]}}, e5_idle};
 
   // Compute avgidle * (2^w - 1) + idle, then divide by 2^w
   assign e5_sum      = e5_previous_shifted + ~e5_previous_wide + e5_idle_wide + SUM_BITS'(1);
-  assign e5_quotient = 15'($signed(e5_sum) >>> e5_weight);
+  always_comb begin
+    e5_quotient = '0;
+    for (int k = 0; k < 8; k++) begin
+      e5_quotient |= e5_scale_quotient[k] ? e5_sum[k +: 15] : '0;
+    end
+  end
 
   // Compare with the scaled bounds in parallel with the sum
   assign e5_above_high = e5_previous_shifted + ~e5_previous_wide + e5_idle_wide + e5_offset_high + SUM_BITS'(1);
