@@ -56,15 +56,16 @@ module sch_estimator_math #(
   logic [14:0]         e4_minidle;
   logic [14:0]         e4_maxidle;
 
-  logic [23:0]         e5_idle;
+  logic [23:0]         e5_idle_raw;
+  logic                e5_idle_high;
+  logic                e5_idle_low;
   logic [SUM_BITS-1:0] e5_offset_high;
   logic [SUM_BITS-1:0] e5_offset_low;
-  logic                e5_forward;
   logic [14:0]         e5_clamp_high;
   logic [14:0]         e5_minidle;
   logic [7:0]          e5_scale_previous;
   logic [7:0]          e5_scale_quotient;
-  logic [14:0]         e5_avgidle;
+  logic [14:0]         e5_previous;
 
   logic [13:0][PRODUCT_BITS-1:0] e3_rows;
   logic [9:0][PRODUCT_BITS-1:0]  e3_level1;
@@ -76,13 +77,12 @@ module sch_estimator_math #(
   logic                          e3_tx_round;
   logic [14:0]         e4_avgidle_fwd;
   logic [27:0]         e4_difference;
-  logic [23:0]         e4_idle_saturated;
-  logic [23:0]         e4_idle;
+  logic                e4_forward;
   logic [SUM_BITS-1:0] e4_offset_high;
   logic [SUM_BITS-1:0] e4_offset_low;
   logic [14:0]         e4_clamp_high;
 
-  logic [14:0]         e5_previous;
+  logic [23:0]         e5_idle;
   logic [SUM_BITS-1:0] e5_previous_wide;
   logic [SUM_BITS-1:0] e5_previous_shifted;
   logic [SUM_BITS-1:0] e5_idle_wide;
@@ -157,18 +157,6 @@ module sch_estimator_math #(
   // Idle time, less the transmit time held as sum, carry and rounding carry
   assign e4_difference = {4'd0, e4_elapsed} - {2'd0, e4_tx_sum} - {2'd0, e4_tx_carry} - {27'd0, e4_tx_round};
 
-  // Saturate idle to 24 bits. Any idle beyond that range clamps to the same bound, so the result is unchanged.
-  always_comb begin
-    if (!e4_difference[27] && e4_difference[26:23] != 4'd0) begin
-      e4_idle_saturated = 24'h7f_ffff;
-    end else if (e4_difference[27] && e4_difference[26:23] != 4'hf) begin
-      e4_idle_saturated = 24'h80_0000;
-    end else begin
-      e4_idle_saturated = e4_difference[23:0];
-    end
-  end
-
-  assign e4_idle = e4_aged ? {{9{e4_maxidle[14]}}, e4_maxidle} : e4_idle_saturated;
 
   // Scaled clamp bounds in a form that needs no carry: ~maxidle is -(maxidle + 1), and ~(minidle << w) is the
   // negated low bound less one
@@ -176,22 +164,39 @@ module sch_estimator_math #(
   assign e4_offset_low  = ~({{(SUM_BITS-15){e4_minidle[14]}}, e4_minidle} << weight);
   assign e4_clamp_high   = ($signed(e4_maxidle) < $signed(e4_minidle)) ? e4_minidle : e4_maxidle;
   assign e4_avgidle_fwd  = (e6_valid && e6_id == e4_id) ? e6_avgidle : e4_avgidle;
+  assign e4_forward      = e5_valid && e5_id == e4_id;
 
   always_ff @(posedge gated_clk) begin
-    e5_idle       <= e4_idle;
+    e5_idle_raw   <= e4_aged ? {{9{e4_maxidle[14]}}, e4_maxidle} : e4_difference[23:0];
+    e5_idle_high  <= !e4_aged && !e4_difference[27] && e4_difference[26:23] != 4'd0;
+    e5_idle_low   <= !e4_aged && e4_difference[27] && e4_difference[26:23] != 4'hf;
     e5_offset_high <= e4_offset_high;
     e5_offset_low  <= e4_offset_low;
-    e5_forward     <= e5_valid && e5_id == e4_id;
     e5_clamp_high <= e4_clamp_high;
     e5_minidle    <= e4_minidle;
     e5_scale_previous <= 8'd1 << weight;
     e5_scale_quotient <= 8'd1 << weight;
-    e5_avgidle    <= e4_avgidle_fwd;
   end
 
-  // Recursion, with the result of the cycle before for the same class. The match is decided a stage early to keep it
-  // out of the loop.
-  assign e5_previous         = e5_forward ? e6_avgidle : e5_avgidle;
+  // Load the previous average idle from this cycle's result when the same class follows, so that the recursion
+  // starts from a register and the select sits at the end of the cycle with an early enable
+  always_ff @(posedge gated_clk) begin
+    e5_previous <= e4_forward ? e5_result : e4_avgidle_fwd;
+  end
+
+  // Saturate idle to 24 bits. Any idle beyond that range clamps to the same bound, so the result is unchanged. The
+  // flags are formed at E4 and applied here, where idle is not on the recursion's path.
+  always_comb begin
+    if (e5_idle_high) begin
+      e5_idle = 24'h7f_ffff;
+    end else if (e5_idle_low) begin
+      e5_idle = 24'h80_0000;
+    end else begin
+      e5_idle = e5_idle_raw;
+    end
+  end
+
+  // Recursion
   assign e5_previous_wide    = {{(SUM_BITS-15){e5_previous[14]}}, e5_previous};
   always_comb begin
     e5_previous_shifted = '0;
