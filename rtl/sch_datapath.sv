@@ -129,6 +129,9 @@ module sch_datapath #(
   logic [8:1][10:0]        stage_leaf;
   logic [7:1][23:0]        stage_time;
   logic [13:0]             e3_length;
+  logic [13:0]             e3_length_leaf;
+  logic [13:0]             e3_length_tenant;
+  logic [13:0]             e3_length_port;
   logic [8:3][1:0]         stage_port;
 
   logic [15:0][63:0]       leaf_state_data;
@@ -261,18 +264,21 @@ module sch_datapath #(
 
   // Stage registers common to the three levels
   sch_estimator_pipe u_estimator_pipe (
-    .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
-    .scan_en         (scan_en),
-    .issue           (issue),
-    .candidate_valid (candidate_valid),
-    .issue_leaf      (candidate_leaf),
-    .issue_length    (candidate_length),
-    .issue_time      (candidate_time),
-    .stage_valid     (stage_valid),
-    .stage_leaf      (stage_leaf),
-    .stage_time      (stage_time),
-    .e3_length       (e3_length)
+    .clk               (clk),
+    .rst_sync_n        (rst_sync_n),
+    .scan_en           (scan_en),
+    .issue             (issue),
+    .candidate_valid   (candidate_valid),
+    .issue_leaf        (candidate_leaf),
+    .issue_length      (candidate_length),
+    .issue_time        (candidate_time),
+    .stage_valid       (stage_valid),
+    .stage_leaf        (stage_leaf),
+    .stage_time        (stage_time),
+    .e3_length         (e3_length),
+    .e3_length_leaf    (e3_length_leaf),
+    .e3_length_tenant  (e3_length_tenant),
+    .e3_length_port    (e3_length_port)
   );
 
   // Leaf state and configuration
@@ -377,7 +383,7 @@ module sch_datapath #(
     .stage_valid     (stage_valid[6:1]),
     .stage_leaf      (stage_leaf[6:1]),
     .stage_time      (stage_time),
-    .e3_length       (e3_length),
+    .e3_length       (e3_length_leaf),
     .memory_avgidle  (leaf_memory_avgidle),
     .memory_last     (leaf_memory_last),
     .memory_aged     (leaf_memory_aged),
@@ -400,7 +406,7 @@ module sch_datapath #(
     .stage_valid     (stage_valid[6:1]),
     .stage_leaf      (stage_leaf[6:1]),
     .stage_time      (stage_time),
-    .e3_length       (e3_length),
+    .e3_length       (e3_length_tenant),
     .memory_avgidle  (tenant_memory_avgidle),
     .memory_last     (tenant_memory_last),
     .memory_aged     (tenant_memory_aged),
@@ -418,7 +424,7 @@ module sch_datapath #(
     .weight       (weight_port),
     .stage_valid  (stage_valid),
     .stage_time   (stage_time),
-    .e3_length    (e3_length),
+    .e3_length    (e3_length_port),
     .memory_port  (tenant_memory_port),
     .e2_tenant    (stage_leaf[2][TENANT_SHIFT +: 8]),
     .e3_tenant    (stage_leaf[3][TENANT_SHIFT +: 8]),

@@ -93,6 +93,10 @@ module sch_estimator_math #(
   logic                e5_over;
   logic                e5_below;
   logic [14:0]         e5_result;
+  logic [14:0]         e5_next_high;
+  logic [14:0]         e5_next_low;
+  logic [14:0]         e5_next_quotient;
+  logic                e5_within;
 
   logic                e6_under;
   logic [23:0]         e6_undertime;
@@ -179,9 +183,10 @@ module sch_estimator_math #(
   end
 
   // Load the previous average idle from this cycle's result when the same class follows, so that the recursion
-  // starts from a register and the select sits at the end of the cycle with an early enable
+  // starts from a register and the forwarding select sits at the end of the cycle
   always_ff @(posedge gated_clk) begin
-    e5_previous <= e4_forward ? e5_result : e4_avgidle_fwd;
+    e5_previous <= ({15{e5_over}} & e5_next_high) | ({15{e5_below}} & e5_next_low) |
+                   ({15{e5_within}} & e5_next_quotient);
   end
 
   // Saturate idle to 24 bits. Any idle beyond that range clamps to the same bound, so the result is unchanged. The
@@ -222,15 +227,15 @@ module sch_estimator_math #(
   assign e5_over       = !e5_above_high[SUM_BITS-1];
   assign e5_below      = e5_above_low[SUM_BITS-1];
 
-  always_comb begin
-    if (e5_over) begin
-      e5_result = e5_clamp_high;
-    end else if (e5_below) begin
-      e5_result = e5_minidle;
-    end else begin
-      e5_result = e5_quotient;
-    end
-  end
+  // Select the bound or the quotient in one level. Both flags are set only when the bounds cross, and then the high
+  // bound equals the minimum, so the two bound selects may overlap.
+  assign e5_within = !e5_over && !e5_below;
+  assign e5_result = ({15{e5_over}} & e5_clamp_high) | ({15{e5_below}} & e5_minidle) | ({15{e5_within}} & e5_quotient);
+
+  // Fold the early forwarding choice into the operands of the same select
+  assign e5_next_high     = e4_forward ? e5_clamp_high : e4_avgidle_fwd;
+  assign e5_next_low      = e4_forward ? e5_minidle : e4_avgidle_fwd;
+  assign e5_next_quotient = e4_forward ? e5_quotient : e4_avgidle_fwd;
 
   always_ff @(posedge gated_clk) begin
     e6_avgidle <= e5_result;

@@ -16,11 +16,14 @@ module sch_estimator_pipe (
   output logic [8:1]       stage_valid,
   output logic [8:1][10:0] stage_leaf,
   output logic [7:1][23:0] stage_time,
-  output logic [13:0]      e3_length
+  output logic [13:0]      e3_length,
+  output logic [13:0]      e3_length_leaf,
+  output logic [13:0]      e3_length_tenant,
+  output logic [13:0]      e3_length_port
 );
 
   logic             gated_clk;
-  logic [3:1][13:0] stage_length;
+  logic [2:1][13:0] stage_length;
 
   // Occupancy runs on the free clock so that it drains
   always_ff @(posedge clk) begin
@@ -43,9 +46,16 @@ module sch_estimator_pipe (
   always_ff @(posedge gated_clk) begin
     stage_leaf   <= {stage_leaf[7:1], issue_leaf};
     stage_time   <= {stage_time[6:1], issue_time};
-    stage_length <= {stage_length[2:1], issue_length};
+    stage_length <= {stage_length[1], issue_length};
   end
 
-  assign e3_length = stage_length[3];
+  // Keep a copy of the E3 length for each multiplier and for the counters, to split the fan-out of the partial
+  // products
+  always_ff @(posedge gated_clk) begin
+    e3_length        <= stage_length[2];
+    e3_length_leaf   <= stage_length[2];
+    e3_length_tenant <= stage_length[2];
+    e3_length_port   <= stage_length[2];
+  end
 
 endmodule
