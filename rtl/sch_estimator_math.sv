@@ -34,7 +34,7 @@ module sch_estimator_math #(
   output logic               e7_under
 );
 
-  localparam int SUM_BITS     = 26;
+  localparam int SUM_BITS     = 28;
   localparam int PRODUCT_BITS = 38;
 
   logic gated_clk;
@@ -47,6 +47,19 @@ module sch_estimator_math #(
     add3[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // Add two words with a parallel-prefix carry, for the sums inside the recursion
+  function automatic logic [SUM_BITS-1:0] add2(input logic [SUM_BITS-1:0] a, input logic [SUM_BITS-1:0] b);
+    logic [SUM_BITS-1:0] generate_bits;
+    logic [SUM_BITS-1:0] propagate_bits;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < SUM_BITS; span = span * 2) begin
+      generate_bits  = generate_bits | (propagate_bits & (generate_bits << span));
+      propagate_bits = propagate_bits & (propagate_bits << span);
+    end
+    add2 = a ^ b ^ (generate_bits << 1);
+  endfunction
+
   logic [23:0]         e4_elapsed;
   logic [25:0]         e4_tx_sum;
   logic [25:0]         e4_tx_carry;
@@ -56,9 +69,7 @@ module sch_estimator_math #(
   logic [14:0]         e4_minidle;
   logic [14:0]         e4_maxidle;
 
-  logic [23:0]         e5_idle_raw;
-  logic                e5_idle_high;
-  logic                e5_idle_low;
+  logic [27:0]         e5_idle;
   logic [SUM_BITS-1:0] e5_offset_high;
   logic [SUM_BITS-1:0] e5_offset_low;
   logic [14:0]         e5_clamp_high;
@@ -82,11 +93,14 @@ module sch_estimator_math #(
   logic [SUM_BITS-1:0] e4_offset_low;
   logic [14:0]         e4_clamp_high;
 
-  logic [23:0]         e5_idle;
   logic [SUM_BITS-1:0] e5_previous_wide;
   logic [SUM_BITS-1:0] e5_previous_shifted;
-  logic [SUM_BITS-1:0] e5_idle_wide;
   logic [SUM_BITS-1:0] e5_sum;
+  logic [SUM_BITS-1:0] e5_idle_high_sum;
+  logic [SUM_BITS-1:0] e5_idle_low_sum;
+  logic [1:0][PRODUCT_BITS-1:0] e5_sum_words;
+  logic [1:0][PRODUCT_BITS-1:0] e5_high_words;
+  logic [1:0][PRODUCT_BITS-1:0] e5_low_words;
   logic [SUM_BITS-1:0] e5_above_high;
   logic [SUM_BITS-1:0] e5_above_low;
   logic [14:0]         e5_quotient;
@@ -162,18 +176,18 @@ module sch_estimator_math #(
   assign e4_difference = {4'd0, e4_elapsed} - {2'd0, e4_tx_sum} - {2'd0, e4_tx_carry} - {27'd0, e4_tx_round};
 
 
-  // Scaled clamp bounds in a form that needs no carry: ~maxidle is -(maxidle + 1), and ~(minidle << w) is the
+  // Scaled clamp bounds with the constants of the compares: ~maxidle is -(maxidle + 1), and ~(minidle << w) is the
   // negated low bound less one
-  assign e4_offset_high = {{(SUM_BITS-15){~e4_maxidle[14]}}, ~e4_maxidle} << weight;
-  assign e4_offset_low  = ~({{(SUM_BITS-15){e4_minidle[14]}}, e4_minidle} << weight);
+  assign e4_offset_high = ({{(SUM_BITS-15){~e4_maxidle[14]}}, ~e4_maxidle} << weight) + SUM_BITS'(1);
+  assign e4_offset_low  = ~({{(SUM_BITS-15){e4_minidle[14]}}, e4_minidle} << weight) + SUM_BITS'(2);
   assign e4_clamp_high   = ($signed(e4_maxidle) < $signed(e4_minidle)) ? e4_minidle : e4_maxidle;
   assign e4_avgidle_fwd  = (e6_valid && e6_id == e4_id) ? e6_avgidle : e4_avgidle;
   assign e4_forward      = e5_valid && e5_id == e4_id;
 
+  // Keep idle at its full width rather than saturated to 24 bits. An idle beyond 2^23 in size puts the sum beyond
+  // either scaled bound, so the clamp gives the same result.
   always_ff @(posedge gated_clk) begin
-    e5_idle_raw   <= e4_aged ? {{9{e4_maxidle[14]}}, e4_maxidle} : e4_difference[23:0];
-    e5_idle_high  <= !e4_aged && !e4_difference[27] && e4_difference[26:23] != 4'd0;
-    e5_idle_low   <= !e4_aged && e4_difference[27] && e4_difference[26:23] != 4'hf;
+    e5_idle       <= e4_aged ? {{13{e4_maxidle[14]}}, e4_maxidle} : e4_difference;
     e5_offset_high <= e4_offset_high;
     e5_offset_low  <= e4_offset_low;
     e5_clamp_high <= e4_clamp_high;
@@ -189,18 +203,6 @@ module sch_estimator_math #(
                    ({15{e5_within}} & e5_next_quotient);
   end
 
-  // Saturate idle to 24 bits. Any idle beyond that range clamps to the same bound, so the result is unchanged. The
-  // flags are formed at E4 and applied here, where idle is not on the recursion's path.
-  always_comb begin
-    if (e5_idle_high) begin
-      e5_idle = 24'h7f_ffff;
-    end else if (e5_idle_low) begin
-      e5_idle = 24'h80_0000;
-    end else begin
-      e5_idle = e5_idle_raw;
-    end
-  end
-
   // Recursion
   assign e5_previous_wide    = {{(SUM_BITS-15){e5_previous[14]}}, e5_previous};
   always_comb begin
@@ -210,10 +212,20 @@ module sch_estimator_math #(
     end
   end
 
-  assign e5_idle_wide        = {{(SUM_BITS-24){e5_idle[23]}}, e5_idle};
 
-  // Compute avgidle * (2^w - 1) + idle, then divide by 2^w
-  assign e5_sum      = e5_previous_shifted + ~e5_previous_wide + e5_idle_wide + SUM_BITS'(1);
+  // Add idle to each bound ahead of the previous value, which comes late
+  assign e5_idle_high_sum = add2(e5_idle, e5_offset_high);
+  assign e5_idle_low_sum  = add2(e5_idle, e5_offset_low);
+
+  // Compute avgidle * (2^w - 1) + idle, then divide by 2^w. The free low bit of the carry word takes the +1 of
+  // the negation.
+  assign e5_sum_words  = add3(PRODUCT_BITS'(e5_previous_shifted), PRODUCT_BITS'(~e5_previous_wide),
+                              PRODUCT_BITS'(e5_idle));
+  assign e5_high_words = add3(PRODUCT_BITS'(e5_previous_shifted), PRODUCT_BITS'(~e5_previous_wide),
+                              PRODUCT_BITS'(e5_idle_high_sum));
+  assign e5_low_words  = add3(PRODUCT_BITS'(e5_previous_shifted), PRODUCT_BITS'(~e5_previous_wide),
+                              PRODUCT_BITS'(e5_idle_low_sum));
+  assign e5_sum        = add2(e5_sum_words[0][SUM_BITS-1:0], e5_sum_words[1][SUM_BITS-1:0] | SUM_BITS'(1));
   always_comb begin
     e5_quotient = '0;
     for (int k = 0; k < 8; k++) begin
@@ -222,8 +234,8 @@ module sch_estimator_math #(
   end
 
   // Compare with the scaled bounds in parallel with the sum
-  assign e5_above_high = e5_previous_shifted + ~e5_previous_wide + e5_idle_wide + e5_offset_high + SUM_BITS'(1);
-  assign e5_above_low  = e5_previous_shifted + ~e5_previous_wide + e5_idle_wide + e5_offset_low + SUM_BITS'(2);
+  assign e5_above_high = add2(e5_high_words[0][SUM_BITS-1:0], e5_high_words[1][SUM_BITS-1:0]);
+  assign e5_above_low  = add2(e5_low_words[0][SUM_BITS-1:0], e5_low_words[1][SUM_BITS-1:0]);
   assign e5_over       = !e5_above_high[SUM_BITS-1];
   assign e5_below      = e5_above_low[SUM_BITS-1];
 
