@@ -48,16 +48,18 @@ module sch_estimator_math #(
   endfunction
 
   // Add two words with a parallel-prefix carry, for the sums inside the recursion
-  function automatic logic [SUM_BITS-1:0] add2(input logic [SUM_BITS-1:0] a, input logic [SUM_BITS-1:0] b);
+  function automatic logic [SUM_BITS-1:0] add2(input logic [SUM_BITS-1:0] a, input logic [SUM_BITS-1:0] b,
+                                               input logic carry_in);
     logic [SUM_BITS-1:0] generate_bits;
     logic [SUM_BITS-1:0] propagate_bits;
-    generate_bits  = a & b;
-    propagate_bits = a ^ b;
+    generate_bits    = a & b;
+    propagate_bits   = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
     for (int span = 1; span < SUM_BITS; span = span * 2) begin
       generate_bits  = generate_bits | (propagate_bits & (generate_bits << span));
       propagate_bits = propagate_bits & (propagate_bits << span);
     end
-    add2 = a ^ b ^ (generate_bits << 1);
+    add2 = a ^ b ^ {generate_bits[SUM_BITS-2:0], carry_in};
   endfunction
 
   logic [23:0]         e4_elapsed;
@@ -65,6 +67,9 @@ module sch_estimator_math #(
   logic [25:0]         e4_tx_carry;
   logic                e4_tx_round;
   logic                e4_aged;
+  logic [7:0]          e4_scale_high;
+  logic [7:0]          e4_scale_low;
+  logic [7:0]          e4_scale;
   logic [14:0]         e4_avgidle;
   logic [14:0]         e4_minidle;
   logic [14:0]         e4_maxidle;
@@ -167,6 +172,13 @@ module sch_estimator_math #(
     e4_tx_carry     <= e3_product[1][PRODUCT_BITS-1:12];
     e4_tx_round     <= e3_tx_round;
     e4_aged         <= e3_aged;
+
+    // Decode the weight one stage ahead of its shifters, with a copy for each, because the control register
+    // reaches every estimator with a large fan-out
+    e4_scale_high   <= 8'd1 << weight;
+    e4_scale_low    <= 8'd1 << weight;
+    e4_scale        <= 8'd1 << weight;
+
     e4_avgidle      <= e3_avgidle;
     e4_minidle      <= e3_minidle;
     e4_maxidle      <= e3_maxidle;
@@ -176,10 +188,16 @@ module sch_estimator_math #(
   assign e4_difference = {4'd0, e4_elapsed} - {2'd0, e4_tx_sum} - {2'd0, e4_tx_carry} - {27'd0, e4_tx_round};
 
 
-  // Scaled clamp bounds with the constants of the compares: ~maxidle is -(maxidle + 1), and ~(minidle << w) is the
+  // Scaled clamp bounds in a form that needs no carry: ~maxidle is -(maxidle + 1), and ~(minidle << w) is the
   // negated low bound less one
-  assign e4_offset_high = ({{(SUM_BITS-15){~e4_maxidle[14]}}, ~e4_maxidle} << weight) + SUM_BITS'(1);
-  assign e4_offset_low  = ~({{(SUM_BITS-15){e4_minidle[14]}}, e4_minidle} << weight) + SUM_BITS'(2);
+  always_comb begin
+    e4_offset_high = '0;
+    e4_offset_low  = '1;
+    for (int k = 0; k < 8; k++) begin
+      e4_offset_high |= e4_scale_high[k] ? {{(SUM_BITS-15){~e4_maxidle[14]}}, ~e4_maxidle} << k : '0;
+      e4_offset_low  &= e4_scale_low[k] ? ~({{(SUM_BITS-15){e4_minidle[14]}}, e4_minidle} << k) : '1;
+    end
+  end
   assign e4_clamp_high   = ($signed(e4_maxidle) < $signed(e4_minidle)) ? e4_minidle : e4_maxidle;
   assign e4_avgidle_fwd  = (e6_valid && e6_id == e4_id) ? e6_avgidle : e4_avgidle;
   assign e4_forward      = e5_valid && e5_id == e4_id;
@@ -192,8 +210,8 @@ module sch_estimator_math #(
     e5_offset_low  <= e4_offset_low;
     e5_clamp_high <= e4_clamp_high;
     e5_minidle    <= e4_minidle;
-    e5_scale_previous <= 8'd1 << weight;
-    e5_scale_quotient <= 8'd1 << weight;
+    e5_scale_previous <= e4_scale;
+    e5_scale_quotient <= e4_scale;
   end
 
   // Load the previous average idle from this cycle's result when the same class follows, so that the recursion
@@ -213,19 +231,20 @@ module sch_estimator_math #(
   end
 
 
-  // Add idle to each bound ahead of the previous value, which comes late
-  assign e5_idle_high_sum = add2(e5_idle, e5_offset_high);
-  assign e5_idle_low_sum  = add2(e5_idle, e5_offset_low);
+  // Add idle to each bound ahead of the previous value, which comes late. The carry in completes the negated low
+  // bound.
+  assign e5_idle_high_sum = add2(e5_idle, e5_offset_high, 1'b0);
+  assign e5_idle_low_sum  = add2(e5_idle, e5_offset_low, 1'b1);
 
-  // Compute avgidle * (2^w - 1) + idle, then divide by 2^w. The free low bit of the carry word takes the +1 of
-  // the negation.
+  // Compute avgidle * (2^w - 1) + idle, then divide by 2^w. The free low bit of each carry word takes the +1 that
+  // completes -avgidle.
   assign e5_sum_words  = add3(PRODUCT_BITS'(e5_previous_shifted), PRODUCT_BITS'(~e5_previous_wide),
                               PRODUCT_BITS'(e5_idle));
   assign e5_high_words = add3(PRODUCT_BITS'(e5_previous_shifted), PRODUCT_BITS'(~e5_previous_wide),
                               PRODUCT_BITS'(e5_idle_high_sum));
   assign e5_low_words  = add3(PRODUCT_BITS'(e5_previous_shifted), PRODUCT_BITS'(~e5_previous_wide),
                               PRODUCT_BITS'(e5_idle_low_sum));
-  assign e5_sum        = add2(e5_sum_words[0][SUM_BITS-1:0], e5_sum_words[1][SUM_BITS-1:0] | SUM_BITS'(1));
+  assign e5_sum        = add2(e5_sum_words[0][SUM_BITS-1:0], e5_sum_words[1][SUM_BITS-1:0], 1'b1);
   always_comb begin
     e5_quotient = '0;
     for (int k = 0; k < 8; k++) begin
@@ -234,8 +253,8 @@ module sch_estimator_math #(
   end
 
   // Compare with the scaled bounds in parallel with the sum
-  assign e5_above_high = add2(e5_high_words[0][SUM_BITS-1:0], e5_high_words[1][SUM_BITS-1:0]);
-  assign e5_above_low  = add2(e5_low_words[0][SUM_BITS-1:0], e5_low_words[1][SUM_BITS-1:0]);
+  assign e5_above_high = add2(e5_high_words[0][SUM_BITS-1:0], e5_high_words[1][SUM_BITS-1:0], 1'b1);
+  assign e5_above_low  = add2(e5_low_words[0][SUM_BITS-1:0], e5_low_words[1][SUM_BITS-1:0], 1'b1);
   assign e5_over       = !e5_above_high[SUM_BITS-1];
   assign e5_below      = e5_above_low[SUM_BITS-1];
 

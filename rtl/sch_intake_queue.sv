@@ -44,18 +44,33 @@ module sch_intake_queue #(
   logic [3:0]       tenant_issued;
   logic             report_leaf_issued;
   logic             report_tenant_issued;
-  logic [1:0]       head;
+  logic [3:0]       head_word;
+  logic [3:0]       head_match;
+  logic [48:0]      head_entry;
+  logic [7:1]       head_leaf_match;
+  logic [7:1]       head_tenant_match;
   logic [1:0]       tail;
   logic             empty;
+  logic [2:0]       level_next;
   logic             push;
   logic             pop;
   logic             entry_clk;
 
-  assign empty          = level == 3'd0;
-  assign has_free_entry = level != 3'd4;
-
   // The queue head goes first, so reports stay in order
   assign candidate_valid = !empty | report_valid;
+
+  // Select the head entry by one-hot pointers, one copy for the words and one for the stage matches, to split the
+  // fan-out of the select
+  always_comb begin
+    head_entry        = '0;
+    head_leaf_match   = '0;
+    head_tenant_match = '0;
+    for (int i = 0; i < 4; i++) begin
+      head_entry        |= head_word[i] ? entry[i] : '0;
+      head_leaf_match   |= head_match[i] ? entry_leaf_match[i] : '0;
+      head_tenant_match |= head_match[i] ? entry_tenant_match[i] : '0;
+    end
+  end
 
   always_comb begin
     if (empty) begin
@@ -63,32 +78,41 @@ module sch_intake_queue #(
       candidate_leaf_match   = report_leaf_match;
       candidate_tenant_match = report_tenant_match;
     end else begin
-      {candidate_leaf, candidate_length, candidate_time} = entry[head];
-      candidate_leaf_match   = entry_leaf_match[head];
-      candidate_tenant_match = entry_tenant_match[head];
+      {candidate_leaf, candidate_length, candidate_time} = head_entry;
+      candidate_leaf_match   = head_leaf_match;
+      candidate_tenant_match = head_tenant_match;
     end
   end
 
   assign head_valid = !empty;
-  assign head_leaf  = entry[head][48:38];
+  assign head_leaf  = head_entry[48:38];
 
   // Queue the new report unless it issues at once
   assign pop  = !empty & issue;
   assign push = report_valid & (!empty | !issue);
 
+  assign level_next = level + {2'd0, push} - {2'd0, pop};
+
+  // Register the empty and free flags from the next level, so that the candidate select starts at a flop
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      head  <= '0;
-      tail  <= '0;
-      level <= '0;
+      head_word      <= 4'b0001;
+      head_match     <= 4'b0001;
+      tail           <= '0;
+      level          <= '0;
+      empty          <= 1'b1;
+      has_free_entry <= 1'b1;
     end else begin
       if (pop) begin
-        head <= head + 2'd1;
+        head_word  <= {head_word[2:0], head_word[3]};
+        head_match <= {head_match[2:0], head_match[3]};
       end
       if (push) begin
         tail <= tail + 2'd1;
       end
-      level <= level + {2'd0, push} - {2'd0, pop};
+      level          <= level_next;
+      empty          <= level_next == 3'd0;
+      has_free_entry <= level_next != 3'd4;
     end
   end
 
