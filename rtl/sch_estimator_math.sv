@@ -12,9 +12,9 @@ module sch_estimator_math #(
   input  logic               e4_valid,
   input  logic               e5_valid,
   input  logic               e6_valid,
+  input  logic [ID_BITS-1:0] e3_id,
   input  logic [ID_BITS-1:0] e4_id,
   input  logic [ID_BITS-1:0] e5_id,
-  input  logic [ID_BITS-1:0] e6_id,
   input  logic [23:0]        e3_time,
   input  logic [23:0]        e6_time,
 
@@ -67,6 +67,8 @@ module sch_estimator_math #(
   logic [25:0]         e4_tx_carry;
   logic                e4_tx_round;
   logic                e4_aged;
+  logic                e4_from_e5;
+  logic                e4_from_e6;
   logic [7:0]          e4_scale_high;
   logic [7:0]          e4_scale_low;
   logic [7:0]          e4_scale;
@@ -93,7 +95,6 @@ module sch_estimator_math #(
   logic                          e3_tx_round;
   logic [14:0]         e4_avgidle_fwd;
   logic [27:0]         e4_difference;
-  logic                e4_forward;
   logic [SUM_BITS-1:0] e4_offset_high;
   logic [SUM_BITS-1:0] e4_offset_low;
   logic [14:0]         e4_clamp_high;
@@ -173,6 +174,10 @@ module sch_estimator_math #(
     e4_tx_round     <= e3_tx_round;
     e4_aged         <= e3_aged;
 
+    // Match the class against the two stages ahead a cycle early, to keep the compares out of the recursion
+    e4_from_e5      <= e4_valid && e4_id == e3_id;
+    e4_from_e6      <= e5_valid && e5_id == e3_id;
+
     // Decode the weight one stage ahead of its shifters, with a copy for each, because the control register
     // reaches every estimator with a large fan-out
     e4_scale_high   <= 8'd1 << weight;
@@ -187,7 +192,6 @@ module sch_estimator_math #(
   // Idle time, less the transmit time held as sum, carry and rounding carry
   assign e4_difference = {4'd0, e4_elapsed} - {2'd0, e4_tx_sum} - {2'd0, e4_tx_carry} - {27'd0, e4_tx_round};
 
-
   // Scaled clamp bounds in a form that needs no carry: ~maxidle is -(maxidle + 1), and ~(minidle << w) is the
   // negated low bound less one
   always_comb begin
@@ -198,18 +202,18 @@ module sch_estimator_math #(
       e4_offset_low  &= e4_scale_low[k] ? ~({{(SUM_BITS-15){e4_minidle[14]}}, e4_minidle} << k) : '1;
     end
   end
+
   assign e4_clamp_high   = ($signed(e4_maxidle) < $signed(e4_minidle)) ? e4_minidle : e4_maxidle;
-  assign e4_avgidle_fwd  = (e6_valid && e6_id == e4_id) ? e6_avgidle : e4_avgidle;
-  assign e4_forward      = e5_valid && e5_id == e4_id;
+  assign e4_avgidle_fwd  = e4_from_e6 ? e6_avgidle : e4_avgidle;
 
   // Keep idle at its full width rather than saturated to 24 bits. An idle beyond 2^23 in size puts the sum beyond
   // either scaled bound, so the clamp gives the same result.
   always_ff @(posedge gated_clk) begin
-    e5_idle       <= e4_aged ? {{13{e4_maxidle[14]}}, e4_maxidle} : e4_difference;
-    e5_offset_high <= e4_offset_high;
-    e5_offset_low  <= e4_offset_low;
-    e5_clamp_high <= e4_clamp_high;
-    e5_minidle    <= e4_minidle;
+    e5_idle           <= e4_aged ? {{13{e4_maxidle[14]}}, e4_maxidle} : e4_difference;
+    e5_offset_high    <= e4_offset_high;
+    e5_offset_low     <= e4_offset_low;
+    e5_clamp_high     <= e4_clamp_high;
+    e5_minidle        <= e4_minidle;
     e5_scale_previous <= e4_scale;
     e5_scale_quotient <= e4_scale;
   end
@@ -221,15 +225,15 @@ module sch_estimator_math #(
                    ({15{e5_within}} & e5_next_quotient);
   end
 
-  // Recursion
-  assign e5_previous_wide    = {{(SUM_BITS-15){e5_previous[14]}}, e5_previous};
+  // Scale the previous value
+  assign e5_previous_wide = {{(SUM_BITS-15){e5_previous[14]}}, e5_previous};
+
   always_comb begin
     e5_previous_shifted = '0;
     for (int k = 0; k < 8; k++) begin
       e5_previous_shifted |= e5_scale_previous[k] ? (e5_previous_wide << k) : '0;
     end
   end
-
 
   // Add idle to each bound ahead of the previous value, which comes late. The carry in completes the negated low
   // bound.
@@ -245,6 +249,7 @@ module sch_estimator_math #(
   assign e5_low_words  = add3(PRODUCT_BITS'(e5_previous_shifted), PRODUCT_BITS'(~e5_previous_wide),
                               PRODUCT_BITS'(e5_idle_low_sum));
   assign e5_sum        = add2(e5_sum_words[0][SUM_BITS-1:0], e5_sum_words[1][SUM_BITS-1:0], 1'b1);
+
   always_comb begin
     e5_quotient = '0;
     for (int k = 0; k < 8; k++) begin
@@ -264,9 +269,9 @@ module sch_estimator_math #(
   assign e5_result = ({15{e5_over}} & e5_clamp_high) | ({15{e5_below}} & e5_minidle) | ({15{e5_within}} & e5_quotient);
 
   // Fold the early forwarding choice into the operands of the same select
-  assign e5_next_high     = e4_forward ? e5_clamp_high : e4_avgidle_fwd;
-  assign e5_next_low      = e4_forward ? e5_minidle : e4_avgidle_fwd;
-  assign e5_next_quotient = e4_forward ? e5_quotient : e4_avgidle_fwd;
+  assign e5_next_high     = e4_from_e5 ? e5_clamp_high : e4_avgidle_fwd;
+  assign e5_next_low      = e4_from_e5 ? e5_minidle : e4_avgidle_fwd;
+  assign e5_next_quotient = e4_from_e5 ? e5_quotient : e4_avgidle_fwd;
 
   always_ff @(posedge gated_clk) begin
     e6_avgidle <= e5_result;
