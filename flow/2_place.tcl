@@ -28,16 +28,22 @@ $scan_enable_net setDoNotTouch 1
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 $scan_enable_net setDoNotTouch 0
 
-# Build the scan_en tree, and keep repair off it
+# Build the scan_en tree, and keep repair off its leaf nets
 source $repo_dir/flow/scan_enable_tree.tcl
-foreach net $scan_enable_nets {
+foreach net $scan_enable_leaf_nets {
     $net setDoNotTouch 1
 }
 
-# Repair slew, capacitance and fanout
+# Put a buffer on every switching port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
+# Repair slew, capacitance and fanout, with scan_en free to switch
+# Under the functional case analysis scan_en is constant, so repair would leave the tree's long upper nets as they are.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
-foreach net $scan_enable_nets {
+set_case_analysis 0 [get_ports scan_en]
+foreach net $scan_enable_leaf_nets {
     $net setDoNotTouch 0
 }
 detailed_placement

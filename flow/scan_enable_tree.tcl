@@ -3,9 +3,11 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set buffer [$db findMaster $scan_enable_buffer]
+set leaf_buffer [$db findMaster $scan_enable_buffer]
+set upper_buffer [$db findMaster $scan_enable_upper_buffer]
 set root_net [[$block findBTerm scan_en] getNet]
 set scan_enable_nets [list $root_net]
+set scan_enable_leaf_nets {}
 
 # Split loads in half along their wider spread until each part fits one buffer
 proc split_loads {loads fanout} {
@@ -42,9 +44,12 @@ while {[llength $loads] > $scan_enable_fanout} {
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
         set name scan_enable_${level}_$index
-        set inst [odb::dbInst_create $block $buffer ${name}_buffer]
+        set inst [odb::dbInst_create $block [expr {$level == 0 ? $leaf_buffer : $upper_buffer}] ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         lappend scan_enable_nets $net
+        if {$level == 0} {
+            lappend scan_enable_leaf_nets $net
+        }
         foreach load $part {
             set pin [lindex $load 0]
             $pin disconnect
@@ -61,3 +66,22 @@ while {[llength $loads] > $scan_enable_fanout} {
     set loads $next_loads
     incr level
 }
+
+# Drive the top level from one buffer beside the port
+# The port's own driver would otherwise drive wires across the die to the top-level buffers.
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set inst [odb::dbInst_create $block $upper_buffer scan_enable_root_buffer]
+set net [odb::dbNet_create $block scan_enable_root]
+lappend scan_enable_nets $net
+foreach pin [$root_net getITerms] {
+    if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+[$inst findITerm Y] connect $net
+[$inst findITerm A] connect $root_net
+$inst setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {max([$port_box yMin], [[$block getCoreArea] yMin])}]
+$inst setPlacementStatus PLACED
+puts "Scan enable: root buffer beside the port"
+

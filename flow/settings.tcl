@@ -82,6 +82,8 @@ set spare_cells {NAND2x1 NOR2x1 XOR2x1 INVx1 AO22x1 SDFHx1}
 set spare_tie TIELOx1
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+# Upper levels span the die, so their buffers are strong enough to keep the slew limit over long wires
+set scan_enable_upper_buffer BUFx12f_ASAP7_75t_R
 
 # Clock tree
 set clock_wire_layer M5
