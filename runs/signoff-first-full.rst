@@ -74,3 +74,46 @@ routing                    4 min 17 s
 final                      5 s
 timing ECO and GDS         2 min 22 s
 =========================  =======
+
+Timing sign-off
+---------------
+
+A sign-off run of the slack, electrical and clocks checks came first, on a layout from the same netlist and scripts,
+routed before the routing stage took up incremental global routing. Its ECO had left setup at -103.6 ps and hold at
++1.0 ps (FF) on the flow's own extraction.
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 2427 s
+           fail setup/func/SS: -0.095568 ns (at least 0), pause[0] to u_status.g_group[11].u_gate_open.u_icg/ENA;
+                566 of 30327 endpoints miss, by 16.08 ns in all
+   FAIL  electrical   6 of 13 items passed, 2424 s
+           fail slew/func/SS: 21 pins over; worst scan_enable_2_3_buffer/A 0.6545 ns (at most 0.32),
+                scan_enable_2_2_buffer/A 0.5827 ns (at most 0.32)
+           fail port_buffers: 65 ports meet logic with no buffer or pad between: event_data[0], event_data[1],
+                event_data[2], event_data[3], event_data[4] and 60 more
+
+=====  ======  ==========  =========  ===================
+mode   corner  setup       hold       setup endpoints over
+=====  ======  ==========  =========  ===================
+func   SS      -95.6 ps    +3.6 ps    566
+func   TT      +23.0 ps    +4.4 ps    0
+func   FF      +87.4 ps    +0.9 ps    0
+shift  SS      +554.8 ps   +3.6 ps    0
+shift  TT      +655.8 ps   +4.4 ps    0
+shift  FF      +702.5 ps   +0.9 ps    0
+=====  ======  ==========  =========  ===================
+
+Hold now passes in both modes at every corner, and sign-off read setup 10 ps better than the flow's extraction. The
+clocks check of this run had not ended after 40 minutes, when the run was stopped to leave memory to the whole run.
+
+Setup misses only at SS in the functional mode. The worst paths run from ``pause[*]`` into the enables of the status
+groups' clock gates, which the gates' early clock pins leave too little time for, as the ECO section above shows. A
+later RTL change clocks those pause terms without the gate. The remaining misses lie in the selector and status logic,
+as in the first netlist's record.
+
+The slew misses are on the scan_en tree. Its top level hung from the port itself, so the port's boundary driver drove
+wires across the die to the top-level buffers, and the buffers of the upper levels were as small as the leaves'. The
+scan_en tree now has a buffer of its own beside the port and strong buffers on its upper levels. The port misses
+come from the flow, which put no buffer on the ports; placement now buffers every switching port before repair.
+Neither fix had run through a layout when the whole run started.
