@@ -113,7 +113,12 @@ later RTL change clocks those pause terms without the gate. The remaining misses
 as in the first netlist's record.
 
 The slew misses are on the scan_en tree. Its top level hung from the port itself, so the port's boundary driver drove
-wires across the die to the top-level buffers, and the buffers of the upper levels were as small as the leaves'. The
-scan_en tree now has a buffer of its own beside the port and strong buffers on its upper levels. The port misses
-come from the flow, which put no buffer on the ports; placement now buffers every switching port before repair.
-Neither fix had run through a layout when the whole run started.
+wires across the die to the top-level buffers, and the buffers of the upper levels were as small as the leaves'.
+Placement's repair could not mend them, because the functional case analysis holds scan_en constant and the tree's
+nets were kept from repair. The scan_en tree now has a buffer of its own beside the port and strong buffers on its
+upper levels, and placement repairs its upper nets with the case analysis lifted, keeping repair off the leaf nets
+alone. The port misses come from the flow, which put no buffer on the ports. Placement now buffers every switching
+port before repair, which added 117 input and 66 output buffers.
+
+Both fixes have run through placement only. On placement estimates at SS the worst input slew in the scan_en tree
+fell from 629 to 225 ps, against the limit of 320 ps. They have not been routed or signed off.
