@@ -120,5 +120,6 @@ upper levels, and placement repairs its upper nets with the case analysis lifted
 alone. The port misses come from the flow, which put no buffer on the ports. Placement now buffers every switching
 port before repair, which added 117 input and 66 output buffers.
 
-Both fixes have run through placement only. On placement estimates at SS the worst input slew in the scan_en tree
-fell from 629 to 225 ps, against the limit of 320 ps. They have not been routed or signed off.
+Both fixes have run through placement only. On placement estimates at SS, with the new buffers alone, the worst input
+slew in the scan_en tree was still 629 ps, and with its upper nets repaired it fell to 225 ps, against the limit of
+320 ps. They have not been routed or signed off.
