@@ -44,7 +44,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: synth eq bench xcheck ci ci-function ci-early signoff signoff-run views clean FORCE
+.PHONY: synth eq bench xcheck ci ci-function ci-early ci-layout signoff signoff-run views clean FORCE
 FORCE:
 
 # Replace a stamp only when the hash of its files and settings changed, so dates alone redo nothing
@@ -120,7 +120,11 @@ ci-early:
 	@test -f $(EARLY_DEF) || { echo "ci-early: $(EARLY_DEF) is missing, so the early check cannot run"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/ci-early -j $(THREADS)
 
-CI_STEPS := ci-function synth pnr ci-early check-floorplan eq
+# Slack, routing, supplies, macros and placement of the routed layout, judged by the sign-off command itself
+ci-layout:
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) --only placement,macros,grid,routing,slack --out $(SIGNOFF_DIR)/ci-layout -j $(THREADS)
+
+CI_STEPS := ci-function synth pnr ci-early check-floorplan ci-layout eq
 
 # Run every step even after a failure, then fail if any did
 define run_steps
