@@ -39,8 +39,13 @@ module sch_sweep #(
   logic [BANKS-1:0]            pending;
   logic [BANKS-1:0][6:0]       pending_entry;
   logic [BANKS-1:0]            taken;
-  logic [BANK_BITS-1:0]        pointer;
+  logic [BANKS-1:0]            pointer_mask;
+  logic [BANKS-1:0]            pending_after;
+  logic [BANKS-1:0]            pick_search;
+  logic [BANKS-1:0]            pick_onehot;
+  logic [BANKS-1:0]            pick_above;
   logic [BANK_BITS-1:0]        pick;
+  logic [6:0]                  pick_entry;
   logic                        pick_valid;
   logic [9:0][BANK_BITS-1:0]   stage_bank;
   logic [9:0][6:0]             stage_entry;
@@ -118,29 +123,41 @@ module sch_sweep #(
     );
   end
 
-  // Take one result per cycle, rotating over the banks
+  // Take one result per cycle, rotating over the banks: the first pending bank at or after the pointer, else the
+  // first pending bank. The pointer is held as the mask of the banks at or after it, so the search needs no adder.
+  assign pending_after = pending & pointer_mask;
+  assign pick_search   = (pending_after != '0) ? pending_after : pending;
+  assign pick_valid    = pending != '0;
+
   always_comb begin
-    pick_valid = 1'b0;
-    pick       = '0;
-    for (int i = BANKS - 1; i >= 0; i--) begin
-      if (pending[BANK_BITS'(32'(pointer) + i)]) begin
-        pick_valid = 1'b1;
-        pick       = BANK_BITS'(32'(pointer) + i);
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      pick_onehot[b] = pick_search[b] && (pick_search & ((BANKS'(1) << b) - BANKS'(1))) == '0;
+      pick_above[b]  = (pick_onehot & ((BANKS'(1) << b) - BANKS'(1))) != '0;
     end
-    taken = pick_valid ? BANKS'(1) << pick : '0;
+  end
+
+  assign taken = pick_onehot;
+
+  // Encode the pick and select its entry
+  always_comb begin
+    pick       = '0;
+    pick_entry = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      pick       |= pick_onehot[b] ? BANK_BITS'(b) : '0;
+      pick_entry |= pick_onehot[b] ? pending_entry[b] : '0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      pointer     <= '0;
-      react_valid <= 1'b0;
-      react_id    <= '0;
+      pointer_mask <= '1;
+      react_valid  <= 1'b0;
+      react_id     <= '0;
     end else begin
       react_valid <= pick_valid;
       if (pick_valid) begin
-        pointer  <= pick + BANK_BITS'(1);
-        react_id <= ID_BITS'({pending_entry[pick], pick});
+        pointer_mask <= pick_above;
+        react_id     <= ID_BITS'({pick_entry, pick});
       end
     end
   end
