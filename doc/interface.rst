@@ -312,6 +312,8 @@ AHB access or sweep visit on a busy bank      it takes the bank after waiting 16
 ``pause`` and grants in flight                grants up to edge ``t + 1`` may still go to the port (see Pause).
 COUNT_CLEAR and a counted event, one cycle    the clear wins, and the event is not counted.
 TIME write and departures                     reports taken after the core did the write carry the new time.
+CTRL weight write and departures              a departure in flight when the core does the write uses either weight.
+                                              Reports taken 16 or more cycles after it use the new one.
 CTRL.enable cleared while running             grants and event acceptance stop at once. Reports still update the
                                               estimators and flags.
 ============================================ =========================================================================
