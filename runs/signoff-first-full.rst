@@ -122,4 +122,59 @@ port before repair, which added 117 input and 66 output buffers.
 
 Both fixes have run through placement only. On placement estimates at SS, with the new buffers alone, the worst input
 slew in the scan_en tree was still 629 ps, and with its upper nets repaired it fell to 225 ps, against the limit of
-320 ps. They have not been routed or signed off.
+320 ps. The same netlist with both fixes then routed with no violations from the router's checker, and its ECO left
+setup at -88.7 ps (total -15.4 ns) at SS and hold at +8.3 ps (SS) and +0.9 ps (FF) on the flow's extraction, where
+the layout without them had -106.3 ps and -22.6 ns. That layout has not been through sign-off.
+
+Whole run
+---------
+
+The whole run (``signoff run`` with all groups and both modes, three jobs at a time) started on the layout of the
+Timing ECO section, while another whole sign-off run was still going on the machine. These checks had reported when
+this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 81 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  structure    7 of 7 items passed, 166 s
+           note: unread inputs that are listed: 12
+   PASS  placement    4 of 4 items passed, 272 s
+   PASS  crossings    8 of 8 items passed, 483 s
+   ERROR rtl          0 of 1 items passed, 532 s
+           error run: read_slang: yosys exited with -15: no output; ... read_verilog: yosys exited with 1:
+                rtl/sch_estimator_math.sv:43: ERROR: syntax error, unexpected '[', expecting TOK_ID
+
+The rtl check did not run. Its first reader grew to 19.7 GB while the other run held some 18 GB, and it was stopped by
+hand when the machine had 1 GB left. Its second reader does not take the RTL's syntax. Either way the check compares
+the layout with the RTL in the work tree, which had moved on from the synthesized netlist's by several selector,
+intake and estimator changes, so it would have failed as a layout older than its RTL.
+
+The structure check first failed on 12 unread inputs: the reserved bits of the backlog event (15 to 12) and of the
+departure report (31 to 26), ``htrans[0]``, which the slave does not need to tell NONSEQ from SEQ, and ``hwdata[31]``,
+which no writable word keeps. They are listed under ``[[allow]]``. The crossings check first found 83 crossings
+without an entry. They are now listed, each with its reason:
+
+==================================  ============  ===================================================
+from                                scheme        why it is safe
+==================================  ============  ===================================================
+``u_ahb.request``                   synchroniser  handshake request level, two flops in ``clk``
+``u_handshake.acknowledge``         synchroniser  handshake acknowledge level, two flops in ``hclk``
+``u_datapath.u_init.init_done``     synchroniser  core-ready level, two flops in ``hclk``
+``u_ahb.request_*`` (write,         qualified     held from before the request until the acknowledge
+address, data)                                    falls, taken when the synchronized request rises
+``u_handshake.read_data``           qualified     held from before the acknowledge until the next
+                                                  access, taken once the synchronized acknowledge is high
+``rst_n``, ``hresetn``              reset         two-flop reset synchronizers, functional mode
+==================================  ============  ===================================================
+
+The timing, layout, decks, function and equivalence checks were still running when this record was written, so
+their results and the verdict are not in it. Their output is in the run's report once it ends.
+
+Not run
+-------
+
+The TT corner is loaded only by sign-off, never by the flow. The clocks check of the timing run did not finish. The
+fixes for the scan_en slew and the port buffers have not been signed off.
