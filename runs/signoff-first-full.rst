@@ -152,10 +152,11 @@ hand when the machine had 1 GB left. Its second reader does not take the RTL's s
 the layout with the RTL in the work tree, which had moved on from the synthesized netlist's by several selector,
 intake and estimator changes, so it would have failed as a layout older than its RTL.
 
-The structure check first failed on 12 unread inputs: the reserved bits of the backlog event (15 to 12) and of the
+Both checks had first run alone, on an earlier 1,024-leaf layout of the same flow. The structure check failed there on
+12 unread inputs: the reserved bits of the backlog event (15 to 12) and of the
 departure report (31 to 26), ``htrans[0]``, which the slave does not need to tell NONSEQ from SEQ, and ``hwdata[31]``,
-which no writable word keeps. They are listed under ``[[allow]]``. The crossings check first found 83 crossings
-without an entry. They are now listed, each with its reason:
+which no writable word keeps. They are listed under ``[[allow]]``. The crossings check found 83 crossings without
+an entry. They are now listed, each with its reason:
 
 ==================================  ============  ===================================================
 from                                scheme        why it is safe
