@@ -146,6 +146,9 @@ this record was written:
    ERROR rtl          0 of 1 items passed, 532 s
            error run: read_slang: yosys exited with -15: no output; ... read_verilog: yosys exited with 1:
                 rtl/sch_estimator_math.sv:43: ERROR: syntax error, unexpected '[', expecting TOK_ID
+   PASS  equiv        6 of 6 items passed, 2237 s
+   PASS  lvs          7 of 7 items passed, 2399 s
+   PASS  grid         7 of 7 items passed, 2419 s
 
 The rtl check did not run. Its first reader grew to 19.7 GB while the other run held some 18 GB, and it was stopped by
 hand when the machine had 1 GB left. Its second reader does not take the RTL's syntax. Either way the check compares
@@ -171,8 +174,9 @@ address, data)                                    falls, taken when the synchron
 ``rst_n``, ``hresetn``              reset         two-flop reset synchronizers, functional mode
 ==================================  ============  ===================================================
 
-The timing, layout, decks, function and equivalence checks were still running when this record was written, so
-their results and the verdict are not in it. Their output is in the run's report once it ends.
+The ECO's netlist is proved equal to the synthesized one, and the GDS passed LVS. The timing, routing, power, drop,
+DRC and function checks were still running when this record was written, so their results and the verdict are not in
+it. Their output is in the run's report once it ends.
 
 Not run
 -------
