@@ -29,7 +29,7 @@ VIEWS_DIR ?= build/views
 LAYOUT_DIR ?= build/pnr
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 EARLY_DEF ?= $(LAYOUT_DIR)/2_place.def
-LAYOUT_NETLISTS ?= $(addprefix $(LAYOUT_DIR)/,1_floorplan.v 2_place.v 3_cts.v 4_route.v 5_final.v)
+LAYOUT_NETLISTS ?= $(addprefix $(LAYOUT_DIR)/,1_floorplan.v 2_place.v 3_cts.v 4_route.v 5_final.v 6_eco.v)
 
 # Netlist that equivalence proves: the latest that the flow has written
 EQ_NETLIST ?= $(lastword $(SYNTH_NETLIST) $(wildcard $(LAYOUT_NETLISTS)))
@@ -156,13 +156,7 @@ signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 # Hand-off views of the routed block
-views:
-	@test -f $(LAYOUT_DIR)/5_final.def || { echo "views: no routed layout in $(LAYOUT_DIR) (5_final.def), so there is nothing to hand off yet"; exit 1; }
-	@test -f flow/views.tcl || { echo "views: flow/views.tcl, which writes LEF, Liberty and SPEF, is not written yet"; exit 1; }
-	@mkdir -p $(VIEWS_DIR)
-	env LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) flow/views.tcl
-	cp $(LAYOUT_DIR)/5_final.gds $(LAYOUT_DIR)/5_final.v $(VIEWS_DIR)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+views: layout-views
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(BENCH_DIR) $(XCHECK_DIR) $(SIGNOFF_DIR) $(VIEWS_DIR) $(LAYOUT_DIR)
