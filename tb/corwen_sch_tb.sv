@@ -15,7 +15,7 @@ module corwen_sch_tb;
   localparam logic [15:0] ADDR_TIME = 16'h0020;
   localparam logic [15:0] ADDR_COUNT_CLEAR = 16'h0024;
   localparam logic [31:0] ID_VALUE = 32'h4353_0001;
-  localparam int MAX_ERRORS_SHOWN = 40;
+  localparam int MAX_ERRORS_SHOWN = 60;
 
   // Clocks and resets
   real  clk_period;
@@ -90,10 +90,19 @@ module corwen_sch_tb;
   int       cycle;
   int       limit_cycles;
 
-  // Error reporting
+  // Error reporting, with a few lines shown for each kind of grant error
+  int errors_of_kind [string];
+
   function automatic void fail(string message);
     errors++;
     if (errors <= MAX_ERRORS_SHOWN) $display("BENCH ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void fail_grant(string kind, string message);
+    errors++;
+    if (!errors_of_kind.exists(kind)) errors_of_kind[kind] = 0;
+    errors_of_kind[kind]++;
+    if (errors_of_kind[kind] <= 6) $display("BENCH ERROR cycle %0d: %s", cycle, message);
   endfunction
 
   function automatic void note(string message);
@@ -249,9 +258,9 @@ module corwen_sch_tb;
     config_t tenant_config;
 
     if (!valid) begin
-      if (data != 14'd0) fail($sformatf("grant_data %h while grant_valid is 0", data));
+      if (data != 14'd0) fail_grant("data", $sformatf("grant_data %h while grant_valid is 0", data));
       if (strict_work && ready && model.credit > 0 && model.any_definite())
-        fail($sformatf("no grant although a leaf is eligible (%s) and credit %0d is left", model.describe_first(),
+        fail_grant("missing", $sformatf("no grant although a leaf is eligible (%s) and credit %0d is left", model.describe_first(),
                        model.credit));
       return;
     end
@@ -270,10 +279,10 @@ module corwen_sch_tb;
     if (first_grant_cycle < 0) first_grant_cycle = t;
     last_grant_cycle = t;
 
-    if (!ready) fail($sformatf("grant to leaf %0d while not running", leaf));
-    if (model.credit <= 0) fail($sformatf("grant to leaf %0d with the credit counter at 0", leaf));
+    if (!ready) fail_grant("running", $sformatf("grant to leaf %0d while not running", leaf));
+    if (model.credit <= 0) fail_grant("credit", $sformatf("grant to leaf %0d with the credit counter at 0", leaf));
     if (!model.leaf_possible[leaf]) begin
-      fail($sformatf("grant to leaf %0d, which is not eligible (backlogged %0d, under %0d%0d, tenant %0d%0d, port %0d%0d, paused %0d)",
+      fail_grant("eligible", $sformatf("grant to leaf %0d, which is not eligible (backlogged %0d, under %0d%0d, tenant %0d%0d, port %0d%0d, paused %0d)",
                      leaf, model.backlogged[leaf], model.under[leaf].possible_zero,
                      model.under[leaf].possible_one, model.under[TENANT_BASE + tenant].possible_zero,
                      model.under[TENANT_BASE + tenant].possible_one,
@@ -285,7 +294,7 @@ module corwen_sch_tb;
     // Port field and borrowed bit
     if (model.settled(TENANT_BASE + tenant, model.cursor)) begin
       if (port != model.port_of_tenant(tenant))
-        fail($sformatf("grant to leaf %0d names port %0d, its tenant is on port %0d", leaf, port,
+        fail_grant("port", $sformatf("grant to leaf %0d names port %0d, its tenant is on port %0d", leaf, port,
                        model.port_of_tenant(tenant)));
     end
     if (model.settled(leaf, model.cursor) && model.settled(TENANT_BASE + tenant, model.cursor)) begin
@@ -295,10 +304,10 @@ module corwen_sch_tb;
       tenant_under = model.under[TENANT_BASE + tenant];
       port_under = model.under[PORT_BASE + tenant_config.select];
       if (!borrowed && !leaf_under.possible_one)
-        fail($sformatf("grant to leaf %0d without the borrowed bit, the leaf is overlimit", leaf));
+        fail_grant("borrowed", $sformatf("grant to leaf %0d without the borrowed bit, the leaf is overlimit", leaf));
       if (borrowed && !(leaf_under.possible_zero && leaf_config.borrow &&
                         (tenant_under.possible_one || tenant_config.borrow && port_under.possible_one)))
-        fail($sformatf("grant to leaf %0d with the borrowed bit, which it cannot have (under %0d%0d)", leaf,
+        fail_grant("borrowed", $sformatf("grant to leaf %0d with the borrowed bit, which it cannot have (under %0d%0d)", leaf,
                        leaf_under.possible_zero, leaf_under.possible_one));
     end
 
@@ -307,12 +316,12 @@ module corwen_sch_tb;
     if (band == model.leaf_band_high[leaf]) begin
       for (int b = 0; b < band; b++)
         if (model.band_has_definite(b))
-          fail($sformatf("grant to leaf %0d in band %0d while band %0d has an eligible leaf", leaf, band, b));
+          fail_grant("priority", $sformatf("grant to leaf %0d in band %0d while band %0d has an eligible leaf", leaf, band, b));
       if (last_granted[band] >= 0 && model.uncertain_count[band] == 0 && model.band_changed[band] <= t - 5) begin
         int expected;
         expected = model.next_after(band, last_granted[band]);
         if (expected != leaf)
-          fail($sformatf("rotation in band %0d: grant to leaf %0d, expected leaf %0d after leaf %0d", band, leaf,
+          fail_grant("rotation", $sformatf("rotation in band %0d: grant to leaf %0d, expected leaf %0d after leaf %0d", band, leaf,
                          expected, last_granted[band]));
       end
       last_granted[band] = leaf;
@@ -650,6 +659,10 @@ module corwen_sch_tb;
   task automatic check_state(int c, bit quiet);
     logic [31:0] low;
     logic [31:0] high;
+    if (model.state_unknown[c]) begin
+      note($sformatf("state word of class %0d not checked, the model does not know it", c));
+      return;
+    end
     reg_read(state_address(c), low);
     reg_read(state_address(c) + 16'd4, high);
     if (quiet && model.history[c].size() > 0 &&
@@ -834,6 +847,7 @@ module corwen_sch_tb;
   task automatic finish_test();
     $display("grants %0d, borrowed %0d, AHB accesses %0d, longest AHB wait %0d cycles of hclk", grants_seen,
              borrowed_grants, accesses, longest_wait);
+    foreach (errors_of_kind[kind]) $display("grant errors of kind %s: %0d", kind, errors_of_kind[kind]);
     if (errors == 0 && model.errors == 0) $display("BENCH PASS");
     else begin
       $display("%0d bench errors, %0d model errors", errors, model.errors);

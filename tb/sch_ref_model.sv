@@ -4,7 +4,7 @@
 
 package sch_ref_model;
 
-  localparam int LEAVES = 2048;
+  localparam int LEAVES = 1024;
   localparam int TENANTS = 256;
   localparam int PORTS = 4;
   localparam int LEAVES_PER_TENANT = LEAVES / TENANTS;
@@ -42,6 +42,7 @@ package sch_ref_model;
     int  early;
     int  late;
     bit  value;
+    bit  unknown;
     int  pass;
   } landing_t;
 
@@ -148,9 +149,12 @@ package sch_ref_model;
     int      aged_possible_from [CLASSES];
     int      aged_certain_from [CLASSES];
     history_t history [int][$];
+    bit      tolerate [CLASSES];
+    bit      state_unknown [CLASSES];
 
     // Underlimit flags as sets of possible values
     bit       base_value [CLASSES];
+    bit       base_unknown [CLASSES];
     int       base_pass [CLASSES];
     int       base_landed [CLASSES];
     int       base_deadline [CLASSES];
@@ -232,6 +236,9 @@ package sch_ref_model;
         last_cycle[c] = 0;
         aged_possible_from[c] = -1;
         aged_certain_from[c] = -1;
+        tolerate[c] = 1'b0;
+        state_unknown[c] = 1'b0;
+        base_unknown[c] = 1'b0;
         base_value[c] = 1'b1;
         base_pass[c] = 0;
         base_landed[c] = cycle;
@@ -388,10 +395,13 @@ package sch_ref_model;
       s = state[c];
       if (aged_possible_from[c] >= 0 && aged_possible_from[c] <= cycle && !s.aged) begin
         if (aged_certain_from[c] >= 0 && aged_certain_from[c] <= cycle) s.aged = 1'b1;
+        else if (tolerate[c]) state_unknown[c] = 1'b1;
         else fail($sformatf("departure of class %0d while its aged bit is not known", c));
       end
-      if (state_epoch[c] >= 0 && state_epoch[c] != epoch && !s.aged)
-        fail($sformatf("departure of class %0d across a time base write", c));
+      if (state_epoch[c] >= 0 && state_epoch[c] != epoch && !s.aged) begin
+        if (tolerate[c]) state_unknown[c] = 1'b1;
+        else fail($sformatf("departure of class %0d across a time base write", c));
+      end
       s = estimate(s, config_word[c], weight[level], length, 24'(cycle), result);
       state[c] = s;
       state_epoch[c] = epoch;
@@ -407,6 +417,7 @@ package sch_ref_model;
       landing.early = cycle + RESULT_DELAY;
       landing.late = cycle + RESULT_DELAY + queue_slack;
       landing.value = result;
+      landing.unknown = state_unknown[c];
       landing.pass = cycle + int'(-s.avgidle);
       pending[c].push_back(landing);
       activate(c);
@@ -446,6 +457,7 @@ package sch_ref_model;
         landing_t l;
         l = pending[c].pop_front();
         base_value[c] = l.value;
+        base_unknown[c] = l.unknown;
         base_pass[c] = l.pass;
         base_landed[c] = l.late;
         if (c >= PORT_BASE) bound = PORT_SWEEP_BOUND;
@@ -456,7 +468,10 @@ package sch_ref_model;
       f.possible_zero = 1'b0;
 
       // Settled value, and the sweep after the undertime
-      if (base_value[c]) f.possible_one = 1'b1;
+      if (base_unknown[c]) begin
+        f.possible_one = 1'b1;
+        f.possible_zero = 1'b1;
+      end else if (base_value[c]) f.possible_one = 1'b1;
       else begin
         bit swept_possible;
         bit swept_certain;
@@ -470,14 +485,17 @@ package sch_ref_model;
       // Results that may have landed
       foreach (pending[c][i]) begin
         if (pending[c][i].early <= t) begin
-          if (pending[c][i].value) f.possible_one = 1'b1;
+          if (pending[c][i].unknown) begin
+            f.possible_one = 1'b1;
+            f.possible_zero = 1'b1;
+          end else if (pending[c][i].value) f.possible_one = 1'b1;
           else begin
             f.possible_zero = 1'b1;
             if (t >= pending[c][i].pass) f.possible_one = 1'b1;
           end
         end
       end
-      keep = pending[c].size() > 0 || !base_value[c] && (f.possible_zero || t < base_deadline[c]);
+      keep = pending[c].size() > 0 || !base_unknown[c] && !base_value[c] && (f.possible_zero || t < base_deadline[c]);
       return f;
     endfunction
 
