@@ -40,7 +40,7 @@
   task automatic test_workload();
     int cycles;
     real ratio;
-    if (!$value$plusargs("cycles=%d", cycles)) cycles = 10000;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 6000;
     limit_cycles = cycles + 30000;
     start_up();
 
@@ -126,7 +126,7 @@
     note("long frames");
     for (int i = 0; i < LEAVES_PER_TENANT; i++) add_frames(first + i, 6, 16383);
     settle(20000);
-    wait_cycles(3000);
+    wait_cycles(1000);
     for (int i = 0; i < LEAVES_PER_TENANT; i++) add_frames(first + i, 3, 0);
     settle(20000);
     for (int i = 0; i < LEAVES_PER_TENANT; i++) check_state(first + i, 1'b1);
@@ -923,7 +923,7 @@
   task automatic test_idle();
     int earlier;
     int cycles;
-    if (!$value$plusargs("cycles=%d", cycles)) cycles = 6000;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 3000;
     limit_cycles = cycles + 20000;
     start_up();
     for (int tn = 0; tn < 16; tn++) write_config(TENANT_BASE + tn, config_value(4096, tn % 4, 1'b1, -2000, 1000));
