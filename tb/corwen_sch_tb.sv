@@ -162,7 +162,7 @@ module corwen_sch_tb;
   bit          credit_seen;
   bit          core_in_reset;
   bit          rst_request;
-  logic [3:0]  pause_taken;
+  bit [3:0]    pause_taken;
 
   // Checker state
   bit          strict_work;
