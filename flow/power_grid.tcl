@@ -24,7 +24,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the upper cuts wider than the generator does, to keep the kit's via spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
+# Keep the stack from M5 to M8 to a few rows of cuts, because a landing pad on M6 as tall as the M8 strap breaks
+# the kit's limit of 640 nm on M6 width across its direction.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch] \
+    -max_rows $upper_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
 
 # Strap the macros' M4 rails from M5

@@ -64,6 +64,7 @@ set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
 set macro_grid_halo 0.54
 set upper_cut_pitch 0.114
+set upper_stack_rows 4
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
