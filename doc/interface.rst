@@ -144,7 +144,8 @@ undertime has passed, and the sweep sets its underlimit flag. The sweep reads st
 estimators leave a bank's read port idle, unless a visit has waited 16 cycles (see Shared resources). A leaf or
 tenant whose undertime has passed is made underlimit within ``17 * (n + 2)`` cycles, where ``n`` is the number of
 overlimit classes in its state bank, unless it departs meanwhile. A sweep result for a class that has a departure in
-the estimator pipeline is dropped, and the class is visited again later. The four ports are checked in every cycle.
+the estimator pipeline is dropped, and the class is visited again later. The four ports are checked in every cycle,
+and a port whose undertime has passed is made underlimit within 8 cycles.
 
 Every state word is also visited for aging at least once every ``2^21`` cycles. A word whose ``(now - last) mod 2^24``
 is ``2^22`` or more gets ``aged = 1``, so that its next departure takes ``idle = maxidle``. A port is aged in the same
@@ -153,7 +154,8 @@ way, checked in every cycle.
 Eligibility and selection
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each leaf has a backlogged flag, an underlimit flag, a band (0 to 3) and a may-borrow flag. Each tenant has an
+Each leaf has a backlogged flag, an underlimit flag, a band (0 to 3) and a may-borrow flag. After ``rst_n`` every
+underlimit flag is 1 and every other flag is 0. Each tenant has an
 underlimit flag, a may-borrow flag and a port (0 to 3). Each port has an underlimit flag and a paused flag, which is
 ``pause[p]`` as sampled at the last edge. The band, may-borrow and port flags are copies of the configuration words.
 A leaf is eligible when::
@@ -314,8 +316,8 @@ COUNT_CLEAR and a counted event, one cycle    the clear wins, and the event is n
 TIME write and departures                     reports taken after the core did the write carry the new time.
 CTRL weight write and departures              a departure in flight when the core does the write uses either weight.
                                               Reports taken 16 or more cycles after it use the new one.
-CTRL.enable cleared while running             grants and event acceptance stop at once. Reports still update the
-                                              estimators and flags.
+CTRL.enable cleared while running             grants and event acceptance stop at once, and reports taken from then
+                                              on are dropped with their backlogged bit, as while not running.
 ============================================ =========================================================================
 
 Resets
