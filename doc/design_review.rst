@@ -11,7 +11,7 @@ First review
 ------------
 
 ===== ========================================== ======== ============================================== ============================
-Case   Failing case                               Severity Fix                                            Covered by
+Case   Failing case                              Severity Fix                                             Covered by
 ===== ========================================== ======== ============================================== ============================
 R1     Leaves 3, 5 and 12 of one group are the    high     A group that won the cycle before grants       ``rotation``
        only eligible band-0 leaves. Port 1                 whichever registered leaf comes first after
@@ -28,8 +28,8 @@ R3     At line rate with 64-byte frames the       high     A departure whose wor
 R4     Leaves 0, 16, 32 and 48 keep leaf bank 0   medium   A sweep visit that has waited 16 cycles takes  ``sweep``
        busy, and overlimit leaf 64 is never                the bank, as in R3.
        reactivated.
-R5     Leaf 100's sweep visit reads the word      medium   A sweep result for a class with a departure in ``sweep``
-       before a departure changes it, and sets             flight (E0 to E8) is dropped, and the
+R5     Leaf 100's sweep visit reads the word      medium   A sweep result for a class with a departure   ``sweep``
+       before a departure changes it, and sets             in flight (E0 to E8) is dropped, and the
        it underlimit after the estimator has               estimator's write wins a flag written by both
        made it overlimit.                                  in one cycle.
 R6     Nine facing pairs of register files need   high     Macros stand in vertical columns on the west   floorplan runs at both ends
@@ -37,9 +37,9 @@ R6     Nine facing pairs of register files need   high     Macros stand in verti
        ``LEAVES``.
 R7     Four-band pickers in 32 groups need about  high     Each group finds its highest band first and    first synthesis, cells by
        130,000 cells.                                      keeps one first-two finder.                    unit
-R8     With no traffic, the sweep reads every     high     The sweep runs only on banks with overlimit    idle and full-load power
-       bank and the pick registers load, 31 to             classes or due aging visits, and a group's     runs (not yet made)
-       43% of full-load clock power.                       pick registers are gated while it has no
+R8     With no traffic, the sweep reads every     high     The sweep runs only on banks with overlimit    ``idle`` and ``workload``
+       bank and the pick registers load, 31 to             classes or due aging visits, and a group's     with the idle-power check,
+       43% of full-load clock power.                       pick registers are gated while it has no       still missed (pending)
                                                            backlogged leaf.
 R9     The SRAM read stage is 27 to 39 ps short   medium   Read data is registered in the pin channel     placed timing at SS, and
        at SS.                                              and the bank multiplexer takes the next        ``latency``
@@ -60,7 +60,7 @@ Second set of cases
 -------------------
 
 ===== ========================================== ======== ============================================== ============================
-Case   Failing case                               Severity Outcome                                        Covered by
+Case   Failing case                              Severity Outcome                                         Covered by
 ===== ========================================== ======== ============================================== ============================
 S1     A report that still waits in the pipeline  high     Fixed. A report's backlogged bit goes from     ``backlog_race``
        clears the backlogged flag after a newer            the report's input register to the flag with

@@ -236,9 +236,9 @@ Register map
 
 All registers are 32 bits. Reserved bits read 0 and are not written.
 
-================ ============= ====== ================================================================
+================= ============= ====== ================================================================
 Address           Name          Access Contents
-================ ============= ====== ================================================================
+================= ============= ====== ================================================================
 0x0000            ID            RO     0x4353_0001, on the ``hclk`` side
 0x0004            AHB_STATUS    RO     [0] core ready (the core is out of reset and initialized), on the
                                        ``hclk`` side
@@ -259,7 +259,7 @@ Address           Name          Access Contents
 0x2800 + 8t       TENANT_STATE  RO     tenant t state word
 0x4000 + 8l       LEAF_CFG      RW     leaf l configuration word, l below ``LEAVES``
 0x8000 + 8l       LEAF_STATE    RO     leaf l state word
-================ ============= ====== ================================================================
+================= ============= ====== ================================================================
 
 Each 64-bit word is reached as two registers, the low half at the word's address and the high half 4 bytes above.
 Reads return the stored bits. A write of a low half of a leaf, tenant or port configuration word goes into one
