@@ -1,9 +1,9 @@
 # Project checks beyond sign-off: clock tree, Vt mix, spare cells, scan shift and idle power
 
 CHECKS_DIR ?= build/checks
-CHECK_DB ?= $(LAYOUT_DIR)/5_final.odb
-CHECK_SPEF ?= $(LAYOUT_DIR)/5_final.spef
-CHECK_NETLIST ?= $(LAYOUT_DIR)/5_final.v
+CHECK_DB ?= $(LAYOUT_DIR)/6_eco.odb
+CHECK_SPEF ?= $(LAYOUT_DIR)/6_eco.spef
+CHECK_NETLIST ?= $(LAYOUT_DIR)/6_eco.v
 CHECK_SDC ?= $(FUNC_SDC)
 CHECK_PERIOD_NS ?= $(call design_value,["clocks"][0]["period_ns"])
 POWER_LOAD_RUN ?= +test=workload
