@@ -44,7 +44,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: synth eq bench xcheck ci ci-function ci-early ci-layout signoff signoff-run views clean FORCE
+.PHONY: synth eq bench xcheck ci ci-steps ci-function ci-early ci-layout signoff signoff-run views clean FORCE
 FORCE:
 
 # Replace a stamp only when the hash of its files and settings changed, so dates alone redo nothing
@@ -114,7 +114,7 @@ xcheck: $(XCHECK_DIR)/passed
 
 # Steps of one CI landing, each run to the end, counted and summed up
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci-function -j $(THREADS)
 
 ci-early:
 	@test -f $(EARLY_DEF) || { echo "ci-early: $(EARLY_DEF) is missing, so the early check cannot run"; exit 1; }
@@ -124,7 +124,7 @@ ci-early:
 ci-layout:
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) --only placement,macros,grid,routing,slack --out $(SIGNOFF_DIR)/ci-layout -j $(THREADS)
 
-CI_STEPS := ci-function synth pnr ci-early check-floorplan ci-layout eq
+CI_STEPS := synth pnr ci-early check-floorplan ci-layout eq
 
 # Run every step even after a failure, then fail if any did
 define run_steps
@@ -140,10 +140,28 @@ define run_steps
 		echo "$@: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	echo $$passed > $(SIGNOFF_DIR)/$@.passed; echo $$failed > $(SIGNOFF_DIR)/$@.failed; \
 	test $$failed -eq 0
 endef
 
+# The function checks need only the sources, so they run beside the layout steps to keep CI near half an hour
 ci:
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "ci: ci-function, beside the other steps"
+	@( start=$$(date +%s); if $(MAKE) --no-print-directory ci-function > $(SIGNOFF_DIR)/ci-function.log 2>&1; \
+		then echo passed; else echo FAILED; fi > $(SIGNOFF_DIR)/ci-function.result; \
+		echo $$(( $$(date +%s) - start )) >> $(SIGNOFF_DIR)/ci-function.result ) & \
+	steps=0; $(MAKE) --no-print-directory ci-steps || steps=$$?; \
+	wait; \
+	cat $(SIGNOFF_DIR)/ci-function.log; \
+	result=$$(head -1 $(SIGNOFF_DIR)/ci-function.result); \
+	echo "ci: ci-function $$result in $$(tail -1 $(SIGNOFF_DIR)/ci-function.result) s"; \
+	passed=$$(cat $(SIGNOFF_DIR)/ci-steps.passed); failed=$$(cat $(SIGNOFF_DIR)/ci-steps.failed); \
+	if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-steps:
 	$(call run_steps,$(CI_STEPS))
 
 # Full sign-off from a clean build, with the project's own checks
