@@ -46,7 +46,7 @@ The test command of CI is
     make ci
 
 which runs, at full size, the bench through the sign-off command (`signoff run signoff/corwen_sch.toml --only
-lock,design,bench,mutants`), synthesis, the layout flow through the timing ECO, the early sign-off check on the placed DEF, the
+lock,design,bench`), synthesis, the layout flow through the timing ECO, the early sign-off check on the placed DEF, the
 floorplan and scan check, the sign-off command's slack, routing, grid, macro and placement checks on the routed
 layout, and equivalence of the last netlist with the RTL. It ends with a line `N passed, N failed`. `.ci/run` installs
 what it needs and calls it.
