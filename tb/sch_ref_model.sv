@@ -288,7 +288,7 @@ package sch_ref_model;
       epoch++;
     endfunction
 
-    // Class helpers
+    // Class lookups
     function int tenant_of(int leaf);
       return leaf / LEAVES_PER_TENANT;
     endfunction
