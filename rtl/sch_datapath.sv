@@ -182,7 +182,6 @@ module sch_datapath #(
   sch_depart_intake #(.LEAVES(LEAVES)) u_depart_intake (
     .clk                 (clk),
     .rst_sync_n          (rst_sync_n),
-    .scan_en             (scan_en),
     .running             (running),
     .now                 (now),
     .depart_valid        (depart_valid),

@@ -5,7 +5,6 @@ module sch_depart_intake #(
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
-  input  logic        scan_en,
   input  logic        running,
   input  logic [23:0] now,
   input  logic        depart_valid,
@@ -37,7 +36,6 @@ module sch_depart_intake #(
 
   logic        taken;
   logic [25:0] report;
-  logic        report_clk;
   logic        leaf_in_range;
   logic [10:0] pin_leaf;
   logic [7:1]  next_leaf_match;
@@ -52,13 +50,6 @@ module sch_depart_intake #(
     end
   end
 
-  sch_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (depart_valid & running),
-    .test_enable (scan_en),
-    .gated_clk   (report_clk)
-  );
-
   // Match the arriving report against the stages that it will find one edge later. This keeps the match out of
   // the issue cycle, which drives the read addresses across the die.
   assign pin_leaf = depart_data[10:0];
@@ -72,8 +63,11 @@ module sch_depart_intake #(
     end
   end
 
-  // Timestamp with the time base at the same edge
-  always_ff @(posedge report_clk) begin
+  // Timestamp with the time base at the same edge. These flops take the pins at every edge on the free clock:
+  // a clock-gate enable formed from depart_valid missed the pin's input budget by 45 ps at sign-off, since the
+  // gate's clock pin sits early in the tree. Every reader qualifies the words with taken, so a word that no
+  // report brought is never used.
+  always_ff @(posedge clk) begin
     report              <= depart_data;
     report_time         <= now;
     report_leaf_match   <= next_leaf_match;
