@@ -808,8 +808,17 @@ module corwen_sch_tb;
     if ($test$plusargs("verbose")) model.verbose = 1;
     errors = 0;
     cycle = 0;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    // Both resets start high and fall a quarter period later, before the first clock edge, so that the
+    // asynchronous reset pins see a falling edge after the registers' power-up values, as on the chip
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    fork
+      begin
+        #(clk_period / 4.0);
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+      end
+    join_none
     core_in_reset = 1'b1;
     rst_request = 1'b1;
     event_valid = 1'b0;

@@ -16,6 +16,7 @@
       "fabric_reset": test_fabric_reset();
       "backlog_race": test_backlog_race();
       "idle":         test_idle();
+      "xcheck":       test_xcheck();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -938,4 +939,29 @@
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     if (grants_seen != earlier) fail("grants while idle");
     check_counters();
+  endtask
+
+  // Four-state run: from the end of start-up on, with traffic, no control output of the block may be unknown
+  task automatic test_xcheck();
+    int unknown;
+    limit_cycles = 20000;
+    start_up();
+    unknown = 0;
+    fork
+      begin
+        for (int c = 0; c < 2000; c++) begin
+          @(negedge clk);
+          if ($isunknown({event_ready, grant_valid, grant_data, hreadyout, hresp})) unknown++;
+        end
+      end
+      begin
+        write_config(TENANT_BASE, config_value(4096, 0, 1'b1, -2000, 1000));
+        for (int l = 0; l < 8; l++) write_config(l, config_value(16384, l % 4, 1'b1, -2000, 1000));
+        enable_block(3, 3, 3);
+        for (int l = 0; l < 8; l++) add_frames(l, 4, 64);
+      end
+    join
+    $display("FIGURE xcheck_unknown_cycles %0d", unknown);
+    if (unknown != 0) fail($sformatf("a control output was unknown in %0d of 2000 cycles after start-up", unknown));
+    if (grants_seen == 0) fail("no grant in the four-state run");
   endtask
