@@ -139,11 +139,26 @@ proc port_cells {pattern direction} {
 set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
 set average [expr {[dict size $groups] / $free_area}]
 puts [format "spare cells: average %.3f groups per 100 um2" [expr {100.0 * $average}]]
+# The departure intake is found by its own cells, since after timing repair the loads of its ports are the input
+# buffers at the pins; the read multiplexer by the drivers of hrdata.
+proc unit_cells {prefix} {
+    set points {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "${prefix}*" [string map {\\ {}} [$inst getName]]]} {
+            lappend points [inst_centre $inst]
+        }
+    }
+    return $points
+}
 foreach {unit pattern direction} {
-    "departure intake" depart_* load
+    "departure intake" u_datapath.u_depart_intake. cells
     "read multiplexer" hrdata* driver
 } {
-    set points [port_cells $pattern $direction]
+    if {$direction eq "cells"} {
+        set points [unit_cells $pattern]
+    } else {
+        set points [port_cells $pattern $direction]
+    }
     if {[llength $points] == 0} {
         fail_check $check "no cells on the ports of the $unit ($pattern)"
     }
