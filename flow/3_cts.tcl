@@ -31,7 +31,8 @@ foreach macro $all_macros {
 }
 puts "Clock tree: [llength $macro_clocks] macro clock pins set aside"
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
 # Drive each macro's clock pins from a buffer of their own, beside the pins

@@ -36,6 +36,10 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 strap macros M5 $macro_m5_strap
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+# Take each macro strap straight up to the top mesh, since the core's M5 straps stop at the macro halo and its
+# stacks with them
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch] \
+    -max_rows $upper_stack_rows
 
 pdngen
 

@@ -58,9 +58,13 @@ set pin_layer_vertical M5
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-# At M8 offsets of 2.0 and 3.5 um the generator dropped every VDD stack from M5, so 10.0 is used
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 10.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+# At M8 offsets of 2.0 and 3.5 um the generator dropped every VDD stack from M5, because the M6 landing pads met the
+# M6 VSS straps; 4.6 um puts the VDD strap over the M6 VDD strap, as 10.0 did at a pitch of 21.6 um.
+# M8 and M9 carry no signals, so their pitch is set by the static drop: at 21.6 um the M5 strap between two M8
+# straps and the single stack at each crossing dropped about 15 mV of the 21 mV budget, and the macros, which had no
+# stack to M8 at all, dropped 113 mV (sign-off IR check, release run of f499af4).
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.6}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
 set macro_grid_halo 0.54
 set upper_cut_pitch 0.114
@@ -98,6 +102,9 @@ set macro_clock_levels 2
 set macro_clock_lead 30
 set macro_clock_tolerance 10
 set macro_clock_rounds 6
+# Skew limit of the tree builder over the registers, which otherwise spends skew on timing: a status register
+# launched 56 ps after its selector capture register in the release run of f499af4 and missed setup by 34 ps
+set clock_max_skew 30
 set hold_margin 5
 
 # Routing

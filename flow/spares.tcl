@@ -48,34 +48,54 @@ set intake [port_centroid depart_* load]
 set read_mux [port_centroid hrdata* driver]
 puts [format "Spares: departure intake near %.1f %.1f, read multiplexer near %.1f %.1f" {*}$intake {*}$read_mux]
 
-# Bound the centre by the macro columns
-set macro_column_list [macro_columns $all_macros]
-set west_edge 0.0
-set east_edge $core_x1
-foreach column $macro_column_list {
-    lassign $column x0 x1
-    if {$x1 < ($core_x0 + $core_x1) / 2.0} {
-        set west_edge [expr {max($west_edge, $x1)}]
-    } else {
-        set east_edge [expr {min($east_edge, $x0)}]
-    }
+# Keep every site off the macros and their halos, with a row of room
+set macro_boxes {}
+foreach macro $all_macros {
+    set box [$macro getBBox]
+    lappend macro_boxes [list [expr {double([$box xMin]) / $dbu - $macro_halo_x - 2.0}] \
+        [expr {double([$box yMin]) / $dbu - $macro_halo_y - 1.0}] \
+        [expr {double([$box xMax]) / $dbu + $macro_halo_x + 1.0}] \
+        [expr {double([$box yMax]) / $dbu + $macro_halo_y + 1.0}]]
 }
-set channels [pin_channels $macro_column_list [expr {2.0 * $pin_channel}]]
-set centre_x0 [expr {$west_edge + $macro_halo_x + 4.0}]
-set centre_x1 [expr {$east_edge - $macro_halo_x - 4.0}]
+proc free_site {x y} {
+    global macro_boxes core_x0 core_y0 core_x1 core_y1
+    if {$x < $core_x0 + 2.0 || $x > $core_x1 - 6.0 || $y < $core_y0 + 2.0 || $y > $core_y1 - 2.0} {
+        return 0
+    }
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 0
+        }
+    }
+    return 1
+}
 
-# Lay out the sites: a cluster at each of those two, some along the pin channels, the rest on a centre grid
+# A cluster takes the free sites nearest a unit, on a grid of the given pitch
+# The departure intake's cells sit at the east pins between macro columns, so the nearest free sites are wanted,
+# not a square around a centre that may fall on a macro.
 proc cluster_sites {centre count pitch} {
     lassign $centre x0 y0
-    set side [expr {int(ceil(sqrt($count)))}]
+    set candidates {}
+    set reach [expr {int(ceil(sqrt($count) * 3))}]
+    for {set column -$reach} {$column <= $reach} {incr column} {
+        for {set row -$reach} {$row <= $reach} {incr row} {
+            set x [expr {$x0 + $column * $pitch}]
+            set y [expr {$y0 + $row * $pitch}]
+            if {[free_site $x $y]} {
+                lappend candidates [list [expr {hypot($x - $x0, $y - $y0)}] $x $y]
+            }
+        }
+    }
     set sites {}
-    for {set index 0} {$index < $count} {incr index} {
-        set column [expr {$index % $side - ($side - 1) / 2.0}]
-        set row [expr {$index / $side - ($side - 1) / 2.0}]
-        lappend sites [list [expr {$x0 + $column * $pitch}] [expr {$y0 + $row * $pitch}]]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$count - 1}]] {
+        lappend sites [lrange $candidate 1 2]
     }
     return $sites
 }
+set channels [pin_channels [macro_columns $all_macros] [expr {2.0 * $pin_channel}]]
+
+# Lay out the sites: a cluster at each of those two, some along the pin channels, the rest on a grid over the core
 set cluster_count [expr {$group_count / 8}]
 set channel_count [expr {$group_count / 8 / [llength $channels]}]
 set sites [concat [cluster_sites $intake $cluster_count 4.0] [cluster_sites $read_mux $cluster_count 4.0]]
@@ -85,17 +105,35 @@ foreach channel $channels {
         lappend sites [list [expr {($x0 + $x1) / 2.0 - 1.0}] [expr {$y0 + ($index + 0.5) * ($y1 - $y0) / $channel_count}]]
     }
 }
+
+# The grid covers the whole core and drops the sites on macros, refining until enough sites are free, so that every
+# part of the core with cells gets groups, beyond the macro columns too
 set centre_count [expr {$group_count - [llength $sites]}]
-set centre_y0 [expr {$core_y0 + 4.0}]
-set centre_y1 [expr {$core_y1 - 4.0}]
-set columns [expr {max(1, int(round(sqrt($centre_count * ($centre_x1 - $centre_x0) / ($centre_y1 - $centre_y0)))))}]
-set rows [expr {int(ceil(double($centre_count) / $columns))}]
-for {set index 0} {$index < $centre_count} {incr index} {
-    set column [expr {$index % $columns}]
-    set row [expr {$index / $columns}]
-    lappend sites [list [expr {$centre_x0 + ($column + 0.5) * ($centre_x1 - $centre_x0) / $columns}] \
-        [expr {$centre_y0 + ($row + 0.5) * ($centre_y1 - $centre_y0) / $rows}]]
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
+set columns [expr {max(1, int(round(sqrt($centre_count * $width / $height))))}]
+while {1} {
+    set rows [expr {max(1, int(round($columns * $height / $width)))}]
+    set free {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {$core_x0 + ($column + 0.5) * $width / $columns}]
+            set y [expr {$core_y0 + ($row + 0.5) * $height / $rows}]
+            if {[free_site $x $y]} {
+                lappend free [list $x $y]
+            }
+        }
+    }
+    if {[llength $free] >= $centre_count} {
+        break
+    }
+    incr columns
 }
+for {set index 0} {$index < $centre_count} {incr index} {
+    lappend sites [lindex $free [expr {$index * [llength $free] / $centre_count}]]
+}
+puts [format "Spares: %d sites near the units, %d on channels, %d on a %d by %d grid" \
+    [expr {2 * $cluster_count}] [expr {$channel_count * [llength $channels]}] $centre_count $columns $rows]
 
 # Collect ungated clock leaves on the core clock for the spare flops
 set clock_leaves {}
