@@ -17,6 +17,8 @@ macro clock taps, ECO  1,024  53d6c25 eco   -106.3   -22.6    +1.5      0       
 pause enable, selector 1,024  095f7d5 route -118.9   -41.9    +0.9      0        623, ECO failed ..         timing-closure
 datapath split         1,024  b307adf eco   +1.3     0.0      +6.8      0        0               28,434     timing-closure
 M6 stack rows          1,024  b307adf eco   -37.0    -3.9     +2.9      0        0               28,270     timing-closure
+release f499af4       1,024  f499af4 eco   -38.4    ..       +5.3      0        0               28,510     signoff-release
+mesh 10.8             1,024  f499af4 eco   +0.5     0.0      +6.9      0        0               28,150     signoff-release
 ====================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full and timing-closure. The trial synthesis at

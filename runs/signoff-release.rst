@@ -1,0 +1,48 @@
+Release run and the 10.8 um mesh
+================================
+
+Release run of f499af4
+----------------------
+
+``make signoff THREADS=4`` from a clean clone of commit ``f499af4`` rebuilt synthesis (50 s) and the layout (724 s)
+and ran the whole sign-off command (8,553 s). Its verdict, from report.json:
+
+.. code-block:: text
+
+   SIGNOFF FAIL corwen_sch (not signed off): 22 passed; failed: mutants, gatesim, ir, record; open: rtl, slack
+   fail setup/func/SS: -0.034272 ns, u_status.g_group[2].band_q[39] to u_selector.g_group[2].u_pick.second_data[0];
+        335 of 31419 endpoints miss, by 3.342 ns in all
+   fail drop/VDD: 16.184 % (at most 3), 113 mV at u_datapath.u_leaf_state.g_bank[2].u_ram.u_macro (7.42, 78.048)
+   fail drop/VSS: 12.962 % (at most 3), 90.7 mV at u_datapath.u_tenant_state.g_bank[0].u_ram.u_macro (246.91, 19.824)
+   fail synth/test=workload: BENCH ERROR cycle 0: grant to leaf 2047, which is not eligible (and 23 more runs)
+   fail all: 63.333 % (at least 85), 19 of 30 caught; fail control: 40 % (at least 70), 8 of 20 caught
+   coverage: lines 98.382 % (1155 of 1174), branches 97.135 % (373 of 384)
+   power 196.6 mW on test=workload at TT, of which 183.7 mW are the macros
+   setup slack func SS -34.3 ps, TT +60.5 ps, FF +109.6 ps; hold SS +13.4 ps, TT +9.2 ps, FF +5.2 ps
+   shift mode: setup SS +555.6 ps; hold FF +5.2 ps; drc 0 beyond stock markers (89 of 442 windows); lvs 7 of 7
+
+Causes read from the reports: the worst setup path launched at 380 ps and captured at 324 ps, because the tree
+builder had spent skew; the macros had no stack from their M5 straps to the M8 mesh, and the 21.6 um mesh pitch left
+about 16 mV of average drop; the gate-level runs from registers at one saw no reset edge after power-up. The make
+steps after sign-off: equivalence of the ECO netlist with the RTL passed; the four-state run failed because the bench
+had no xcheck run.
+
+Layout run "mesh 10.8" (commit dc98f70)
+---------------------------------------
+
+The netlist of the release run, laid out with the flow of ``dc98f70``: M8 and M9 at 10.8 um pitch, each macro's M5
+straps stacked to M8, the clock tree held to 30 ps of skew, and spare groups spread over the whole core. The flow's
+ECO stage ended at +0.5 ps setup and +6.9 ps hold with no router violations. A partial sign-off run
+(``--only slack,ir,electrical,routing,placement,macros,grid``):
+
+.. code-block:: text
+
+   PASS  placement, grid, macros, ir (VDD and VSS over 23 pin shapes each), electrical, routing
+   FAIL  slack 42 of 43: pending/setup/func/SS: nothing fails under the pending row: remove the row
+   figures: setup_slack_ns=0.002887 hold_slack_ns=0.006907 cell_area_um2=16575 wire_length_um=1.3765e+06
+
+The project checks on this layout: SLVT 27.81 % (pass), spare cells 1.29 % with a group in every grid cell (pass),
+clock tree insertion 424.6 ps and skew 167.6 ps (fail: registers 355 to 425 ps, macros 257 to 382 ps). The scan
+shift simulation passed through all 16 chains; idle power read 56.8 % of full load at SS (10.60 mW idle against
+18.64 mW, fail). The DRC deck, LVS, bench,
+gate-level, mutant and power checks were not run on this layout.

@@ -8,12 +8,13 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
 ![Placed corwen_sch: leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
-**Status: not signed off.** Figures are from commit `b307adf` and the layout of run "M6 stack rows". The bench passes all twelve runs and meets the throughput goal. The layout at 1,024
-leaves routes with no router violations, and passes the floorplan and scan check, equivalence with the RTL, and
-sign-off's structure, grid, crossing, constraint, size, placement and LVS checks. Setup at SS misses by 37 ps, the clock tree misses
-its insertion and skew limits, idle power is far over its limit, and the whole sign-off run has not passed. The RTL is
-not frozen, and the stepping-B ECO has not been started. Every miss stands in [signoff/pending](signoff/pending) with
-its figure.
+**Status: not signed off.** The last whole sign-off run (release run of commit `f499af4`) failed mutants, gate-level
+runs, IR drop and the record, with rtl (a tool fault) and slack open. The layout of commit `dc98f70` (run "mesh 10.8",
+netlist of `f499af4`) then passed the sign-off command's slack (+2.9 ps setup at SS, +6.9 ps hold), IR drop, electrical,
+routing, grid, macro and placement checks in a partial run; the whole run has not been repeated on it. The clock tree
+misses its insertion and skew limits, idle power is far over its limit, the bench's mutant score is below its limits,
+and the RTL is not frozen. Every miss stands in [signoff/pending](signoff/pending) with its figure, and the runs are
+in [runs/signoff-release.rst](runs/signoff-release.rst); the table below gives earlier figures where a row names them.
 
 ## Targets and results
 
