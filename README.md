@@ -23,22 +23,22 @@ Figures come from commit `b307adf` (RTL), laid out with the flow of commit `d24f
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 840 ps (1.19 GHz) | setup -44.9 ps at SS (sign-off timing report, 5 endpoints); -37.0 ps, TNS -3.9 ns in the flow | timing-closure record |
-| Hold | 8 ps uncertainty, SS and FF | +7.1 ps at SS (sign-off), +2.9 ps at FF (flow) | same |
+| Core clock | 840 ps (1.19 GHz) | setup +2.9 ps at SS, sign-off timing report (run "mesh 10.8"); -34.3 ps in the release run of f499af4 | runs/signoff-release |
+| Hold | 8 ps uncertainty, SS and FF | +6.9 ps (sign-off, run "mesh 10.8") | runs/signoff-release |
 | Throughput | 1.0 grants per cycle | 1.0000 (6,000 grants in 6,000 cycles) | bench run `workload`, commit `f46057b` |
 | Departure to grant | 12 cycles | 11 cycles | bench run `latency` (asserted) |
 | Cells | about 80,000 placed | 106,208 synthesized, 115,168 placed | runs/synthesis-sizing, placed DEF |
 | Leaf classes | 1,024 to 2,048 | 1,024 | see doc/plan.rst, Size |
 | Outline | 3:2, long edge north | 254.34 x 169.56 um | floorplan check |
 | Utilization | 56% of the area macros and halos leave free | 56.0% of 27,038 um2 | floorplan check |
-| SLVT share | at most 32% of cells | 27.3% of the ECO netlist's cells | scripts/vt_mix.py |
+| SLVT share | at most 32% of cells | 27.8% (run "mesh 10.8") | scripts/vt_mix.py |
 | Router violations | 0 | 0 | routing and ECO stages |
 | DRC (kit deck) | no class beyond a stock block's | 10 of the deck's windows done, no marker beyond the stock ones; the run was stopped | timing-closure record |
 | LVS | clean | pass (7 of 7) | sign-off run on this layout |
-| Clock tree | insertion at most 380 ps, skew at most 60 ps | 393.8 ps, 149.4 ps (macros clocked early for hold) | scripts/clock_tree.tcl |
-| IR drop | 3% per rail | not measured yet | sign-off `ir` |
-| Idle power | at most 15% of full load | 62.5% on an earlier 2,048-leaf layout | scripts/idle_power.py |
-| Spare cells | about 1.5% of cell area | 1.31% on an earlier 2,048-leaf layout | scripts/spare_cells.tcl |
+| Clock tree | insertion at most 380 ps, skew at most 60 ps | 424.6 ps, 167.6 ps (run "mesh 10.8"; macros clocked early for hold) | scripts/clock_tree.tcl |
+| IR drop | 3% per rail | pass (run "mesh 10.8"); 16.2% VDD in the release run of f499af4 | sign-off `ir` |
+| Idle power | at most 15% of full load | 56.8% at SS (run "mesh 10.8") | scripts/idle_power.py |
+| Spare cells | about 1.5% of cell area | 1.29%, a group in every grid cell (run "mesh 10.8") | scripts/spare_cells.tcl |
 
 ## Building and testing
 
