@@ -165,10 +165,13 @@ ci-steps:
 	$(call run_steps,$(CI_STEPS))
 
 # Full sign-off from a clean build, with the project's own checks
-signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
-SIGNOFF_STEPS := synth pnr signoff-run eq xcheck
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+SIGNOFF_STEPS := synth pnr signoff-run eq xcheck checks
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))

@@ -60,7 +60,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=backlog_race",
-      "+test=idle"
+      "+test=idle",
+    "+test=xcheck"
     ]
   },
   "spec": "doc/interface.rst",
