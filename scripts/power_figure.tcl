@@ -15,9 +15,11 @@ if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
 
-# Read the layout at the slow corner, with the tree's constraints
+# Read the layout at the power corner, with the tree's constraints
+# Both traces are judged at the typical corner, which is also sign-off's power corner. At SS the kit's leakage alone
+# came to 3.9 mW, a fifth of the full load's standard-cell power.
 read_layout $check $::env(CHECK_DB)
-read_slow_liberty $check
+read_corner_liberty $check [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]

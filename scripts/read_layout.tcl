@@ -40,15 +40,15 @@ proc read_layout {check database} {
     }
 }
 
-# Read the slow-corner Liberty of every flavor and of the macros
-proc read_slow_liberty {check} {
+# Read one corner's Liberty of every flavor and of the macros
+proc read_corner_liberty {check corner} {
     set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     set count 0
     foreach flavor {R L SL} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*]
+            set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*.lib*]
             if {[llength $files] != 1} {
-                fail_check $check "expected one SS Liberty file of $group $flavor, found [llength $files]"
+                fail_check $check "expected one $corner Liberty file of $group $flavor, found [llength $files]"
             }
             read_liberty [lindex $files 0]
             incr count
@@ -58,5 +58,10 @@ proc read_slow_liberty {check} {
         read_liberty $lib_dir/$master.lib
         incr count
     }
-    puts "[string tolower $check]: read $count slow-corner Liberty files"
+    puts "[string tolower $check]: read $count $corner Liberty files"
+}
+
+# Read the slow corner
+proc read_slow_liberty {check} {
+    read_corner_liberty $check SS
 }
