@@ -148,4 +148,5 @@ checks-bad-inputs:
 	$(call expect_failure,scan_input_cut,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan-chains CHECK_NETLIST=$(CHECKS_BAD)/scan_input_cut.v CHECKS_DIR=$(CHECKS_BAD))
 	@test -f $(CHECKS_DIR)/power/load.mw || { echo "checks-bad-inputs: run check-idle-power first"; exit 1; }
 	$(call expect_failure,idle_power,python3 scripts/idle_power.py $(CHECKS_DIR)/power/load.mw $(CHECKS_DIR)/power/load.mw)
+	$(call expect_failure,xcheck,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xcheck XCHECK_TOP=xcheck_unknown_output XCHECK_FILES=tests/cases/checks/xcheck_unknown_output.sv XCHECK_DIR=$(CHECKS_BAD)/xcheck)
 	@echo "checks-bad-inputs: every bad input failed its check"
