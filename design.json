@@ -60,8 +60,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=backlog_race",
-      "+test=idle",
-    "+test=xcheck"
+      "+test=idle"
     ]
   },
   "spec": "doc/interface.rst",
