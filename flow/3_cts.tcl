@@ -10,6 +10,17 @@ source $repo_dir/flow/floorplan_query.tcl
 # Price clock wires on the layer that carries the trunks
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Swap the clock gates to the tree's threshold flavor
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+        $inst swapMaster $gate_master
+        incr gate_count
+    }
+}
+puts "Clock tree: $gate_count clock gates swapped to $clock_gate_master"
+
 # Take the macros off their clock nets, so that the tree balances the registers alone
 # Each macro later gets a buffer of its own on its clock's tree, next to its pin.
 set macro_clocks {}
@@ -132,6 +143,31 @@ dict for {buffer tap} $macro_clock_taps {
 dict for {buffer tap} $macro_clock_taps {
     dict set macro_clock_taps $buffer [linsert $tap end 1e12 [lindex $tap 2] 0]
 }
+
+# Hang a macro's buffer on its branch at a level, where level -1 is a delay buffer below the leaf
+# A macro whose nearest leaf still clocks it early needs the extra stage to stay within the skew limit.
+set macro_delay_master [[ord::get_db] findMaster $macro_clock_delay_buffer]
+proc hang_macro_buffer {buffer branch level} {
+    set name [string map {macro_clock_buffer macro_clock_delay} [$buffer getName]]
+    set delay [$::block findInst $name]
+    [$buffer findITerm A] disconnect
+    if {$level >= 0} {
+        if {$delay ne "NULL"} {
+            set net [[$delay findITerm Y] getNet]
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $net
+        }
+        [$buffer findITerm A] connect [lindex $branch $level]
+        return
+    }
+    set delay [odb::dbInst_create $::block $::macro_delay_master $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    [$delay findITerm A] connect [lindex $branch 0]
+    [$delay findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+}
 for {set round 0} {$round < $macro_clock_rounds} {incr round} {
     set moved 0
     dict for {buffer tap} $macro_clock_taps {
@@ -160,7 +196,7 @@ for {set round 0} {$round < $macro_clock_rounds} {incr round} {
             } elseif {$error > 0 && $direction >= 0 && $level + 1 < [llength $branch]} {
                 set next [expr {$level + 1}]
                 set direction 1
-            } elseif {$error < 0 && $direction <= 0 && $level > 0} {
+            } elseif {$error < 0 && $direction <= 0 && $level > -1} {
                 set next [expr {$level - 1}]
                 set direction -1
             } else {
@@ -171,8 +207,7 @@ for {set round 0} {$round < $macro_clock_rounds} {incr round} {
             set done 1
         }
         if {$next != $level} {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [lindex $branch $next]
+            hang_macro_buffer $buffer $branch $next
             incr moved
         }
         dict set macro_clock_taps $buffer [list $macro $branch $next $direction $best_error $best_level $done]

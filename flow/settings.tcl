@@ -92,19 +92,25 @@ set scan_enable_upper_buffer BUFx12f_ASAP7_75t_R
 
 # Clock tree
 set clock_wire_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree is built of SLVT buffers and gates, since at LVT its eight to nine levels came to 425 ps at SS
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_gate_master ICGx1_ASAP7_75t_SL
 set macro_clock_pins {rclk wclk clk}
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
-# Each macro's buffer starts two levels above its nearest register's leaf, and moves along that branch while its
-# fast-corner clock comes closer to leading the registers that feed the macro by 30 ps, for the macros' 50 ps input hold
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_delay_buffer BUFx4_ASAP7_75t_SL
+# Each macro's buffer starts two levels above its nearest register's leaf, and moves along that branch, or below the
+# leaf through a delay buffer, while its fast-corner clock comes closer to the median of the registers that feed it.
+# A lead of 30 ps at FF became up to 100 ps at SS and broke the 60 ps skew limit, so hold repair meets the macros'
+# 50 ps input hold instead (2,600 hold buffers against 2,300 with a 10 ps lead).
 set macro_clock_levels 2
-set macro_clock_lead 30
-set macro_clock_tolerance 10
+set macro_clock_lead 0
+set macro_clock_tolerance 6
 set macro_clock_rounds 6
 # Skew limit of the tree builder over the registers, which otherwise spends skew on timing: a status register
-# launched 56 ps after its selector capture register in the release run of f499af4 and missed setup by 34 ps
-set clock_max_skew 30
+# launched 56 ps after its selector capture register in the release run of f499af4 and missed setup by 34 ps.
+# The builder's own estimate reads about half the routed spread at SS.
+set clock_max_skew 15
 set hold_margin 5
 
 # Routing
