@@ -168,6 +168,7 @@ module corwen_sch_tb;
   bit          strict_work;
   int          last_granted [4];
   int          grants_seen;
+  int          power_up_reset_edges;
   int          grants_to [LEAVES];
   int          borrowed_grants;
   int          window_start;
@@ -363,6 +364,15 @@ module corwen_sch_tb;
     valid = grant_valid;
     data = grant_data;
     ready = event_ready;
+
+    // Judge no output before the power-up reset has acted, since the registers hold power-up values until then.
+    // A clock that starts at one gives a falling edge at time 0, ahead of the reset.
+    if (power_up_reset_edges < 2) begin
+      if (!rst_n) power_up_reset_edges++;
+      valid = 1'b0;
+      data = '0;
+      ready = 1'b0;
+    end
     if (ready && !ready_seen) begin
       event_ready_rises++;
       last_rise = t;
@@ -807,6 +817,7 @@ module corwen_sch_tb;
     model = new();
     if ($test$plusargs("verbose")) model.verbose = 1;
     errors = 0;
+    power_up_reset_edges = 0;
     cycle = 0;
     // Both resets start high and fall a quarter period later, before the first clock edge, so that the
     // asynchronous reset pins see a falling edge after the registers' power-up values, as on the chip
