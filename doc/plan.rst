@@ -133,6 +133,15 @@ Clock gates (``ICGx1`` behind the wrapper ``sch_clock_gate``, test enable on ``s
 groups, the estimator pipelines, the group pick registers and the counters. Large groups are gated close to the root,
 because standard-cell idle power must stay within 15% of full load.
 
+The tree of ``clk`` is built of SLVT buffers (``BUFx4`` to ``BUFx12``), and its clock gates are swapped to SLVT before
+it is built. With LVT buffers its eight to nine levels came to 425 ps of insertion at SS. The macros are taken off the
+tree while it is built, and each then gets a ``BUFx16f`` beside its clock pin, hung on the branch of its nearest
+register at the level whose arrival at FF comes closest to the median of the registers that feed the macro. Where even
+that register's leaf clocks the macro early, a ``BUFx4`` delay buffer is put below the leaf. The macros' 50 ps input
+hold is met by hold buffers in the pin channels, because clocking the macros early by 30 ps at FF spread the arrivals
+at SS by up to 100 ps, beyond the skew limit. Insertion and skew are measured at SS with the 5% late derate over every
+register and macro clock pin (``make check-clock-tree``).
+
 Full scan: every flop but the reset synchronizers' is swapped for an ``SDFH`` scan flop after the floorplan and
 stitched by location after global placement, in 16 chains (chain 0 on ``hclk``, 1 to 15 on ``clk``). No chain ends on
 a synchronizer's first stage.

@@ -6,20 +6,23 @@ own, at SS for setup and FF for hold, on extracted wires where the run got past 
 placement. Overflow counts gcell edges over the full routing capacity. DRC is the router's own checker. Area is that
 of standard cells and macros together. The records beside this table give the paths, the causes and the fixes.
 
-====================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
-Run                    LEAVES RTL     Stage WNS (ps) TNS (ns) Hold (ps) Overflow DRC             Area (um2) Record
-====================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
-first netlist, placed  2,048  ..      place -467     -561     ..        ..       ..              ..         placement-first-netlist
-first netlist, routed  2,048  ..      route -184     -86      -4.9      0        0               ..         placement-first-netlist
-LVT clock tree         2,048  ..      route -180     -69      -27.9     0        0               ..         placement-first-netlist
-first 1,024-leaf       1,024  ed32ece route -82      -18.4    +1.0      0        0               26,529     timing-closure
-macro clock taps, ECO  1,024  53d6c25 eco   -106.3   -22.6    +1.5      0        0               27,924     signoff-first-full
-pause enable, selector 1,024  095f7d5 route -118.9   -41.9    +0.9      0        623, ECO failed ..         timing-closure
-datapath split         1,024  b307adf eco   +1.3     0.0      +6.8      0        0               28,434     timing-closure
-M6 stack rows          1,024  b307adf eco   -37.0    -3.9     +2.9      0        0               28,270     timing-closure
-release f499af4       1,024  f499af4 eco   -38.4    ..       +5.3      0        0               28,510     signoff-release
-mesh 10.8             1,024  f499af4 eco   +0.5     0.0      +6.9      0        0               28,150     signoff-release
-====================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
+======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
+Run                      LEAVES RTL     Stage WNS (ps) TNS (ns) Hold (ps) Overflow DRC             Area (um2) Record
+======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
+first netlist, placed    2,048  ..      place -467     -561     ..        ..       ..              ..         placement-first-netlist
+first netlist, routed    2,048  ..      route -184     -86      -4.9      0        0               ..         placement-first-netlist
+LVT clock tree           2,048  ..      route -180     -69      -27.9     0        0               ..         placement-first-netlist
+first 1,024-leaf         1,024  ed32ece route -82      -18.4    +1.0      0        0               26,529     timing-closure
+macro clock taps, ECO    1,024  53d6c25 eco   -106.3   -22.6    +1.5      0        0               27,924     signoff-first-full
+pause enable, selector   1,024  095f7d5 route -118.9   -41.9    +0.9      0        623, ECO failed ..         timing-closure
+datapath split           1,024  b307adf eco   +1.3     0.0      +6.8      0        0               28,434     timing-closure
+M6 stack rows            1,024  b307adf eco   -37.0    -3.9     +2.9      0        0               28,270     timing-closure
+release f499af4          1,024  f499af4 eco   -38.4    ..       +5.3      0        0               28,510     signoff-release
+mesh 10.8                1,024  f499af4 eco   +0.5     0.0      +6.9      0        0               28,150     signoff-release
+ct1 (SLVT tree)          1,024  c727073 eco   +2.0     0.0      +7.2      0        0               28,122     clock-tree
+ct2 (macros at median)   1,024  c727073 eco   +1.8     0.0      +7.4      0        0               28,150     clock-tree
+ct3 (macro delay buffer) 1,024  c727073 eco   +2.0     0.0      +7.0      0        0               28,071     clock-tree
+======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
-Sign-off runs of the sign-off command are recorded in signoff-first-full and timing-closure. The trial synthesis at
-both ends of ``LEAVES`` is in synthesis-sizing.
+Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release and
+clock-tree. The trial synthesis at both ends of ``LEAVES`` is in synthesis-sizing.
