@@ -168,8 +168,11 @@ ci-steps:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# The rtl check's reader alone peaks near 34 GB, so the whole run takes two checks at a time on a 48 GB machine
+SIGNOFF_JOBS ?= 2
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 SIGNOFF_STEPS := synth pnr signoff-run eq xcheck checks
 
