@@ -46,3 +46,30 @@ clock tree insertion 424.6 ps and skew 167.6 ps (fail: registers 355 to 425 ps, 
 shift simulation passed through all 16 chains; idle power read 56.8 % of full load at SS (10.60 mW idle against
 18.64 mW, fail). The DRC deck, LVS, bench,
 gate-level, mutant and power checks were not run on this layout.
+
+Release run of c727073
+----------------------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` from a clean clone of commit ``c727073`` (the netlist of
+``f499af4`` laid out with the flow of ``dc98f70``) took 79 minutes: synthesis 19 s, layout 277 s, the sign-off
+command 4,327 s, equivalence 30 s and the four-state run 2 s. The project checks then ran at the settings of that
+commit (idle power at SS).
+
+.. code-block:: text
+
+   SIGNOFF FAIL corwen_sch (not signed off): 22 passed; failed: design, mutants, gatesim, routing; open: rtl
+   fail bench/runs: 13 runs (at most 12)
+   fail synth/test=workload: fails from ones: BENCH FAIL, after: BENCH ERROR cycle 0: grant to leaf 2047 (and 25 more)
+   fail all: 63.333 % (at least 85), 19 of 30 caught (2 others proved equivalent); control: 40 %, 8 of 20 caught
+   routing/rules: openroad exited with -9 (tile21-2)
+   rtl: read_slang: yosys exited with -9
+   PASS drc (3 of 3), lvs (7 of 7), slack (42 of 42), ir, clocks, electrical, coverage, power 196.7 mW
+   checks: clock tree FAIL (424.6 ps, 167.6 ps), Vt mix PASS, spare cells PASS, scan chains PASS, idle power FAIL
+
+Causes: the four-state run had been added as a thirteenth bench run, over the limit of 12, and was taken off again in
+``b54bc90``. The gate-level runs start the bench's own variables at one as well, so the clock fell at time 0 and the
+monitor judged the grant register's power-up value before the reset fell; the bench judges no output before the reset
+has acted since ``1985576``, and the gate-level check then passed 24 of 24 on layout ct3. The routing rules and the rtl
+reader were killed for memory, while layout runs ct1 to ct3 and a partial sign-off ran beside the whole run. Run alone
+on ct3, the rtl check passed 6 of 6 (1,215 s, 33.8 GB at its peak), so the whole run now takes two checks at a time.
+The DRC deck passed on the 10.8 um mesh with its macro stacks to M8. The mutant survivors are the next bench work.
