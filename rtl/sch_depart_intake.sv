@@ -63,13 +63,15 @@ module sch_depart_intake #(
     end
   end
 
-  // Timestamp with the time base at the same edge. These flops take the pins at every edge on the free clock:
-  // a clock-gate enable formed from depart_valid missed the pin's input budget by 45 ps at sign-off, since the
-  // gate's clock pin sits early in the tree. Every reader qualifies the words with taken, so a word that no
-  // report brought is never used.
+  // Timestamp with the time base at the same edge. These flops stay on the free clock: a clock-gate enable formed
+  // from depart_valid missed the pin's input budget by 45 ps at sign-off, since the gate's clock pin sits early in
+  // the tree. The word and its time load only with depart_valid, so that the values driven between reports do not
+  // run through the queue, the read addresses and the status decoders. Every reader qualifies the words with taken.
   always_ff @(posedge clk) begin
-    report              <= depart_data;
-    report_time         <= now;
+    if (depart_valid) begin
+      report      <= depart_data;
+      report_time <= now;
+    end
     report_leaf_match   <= next_leaf_match;
     report_tenant_match <= next_tenant_match;
   end

@@ -13,7 +13,9 @@ module sch_event_intake (
   output logic        set
 );
 
-  // Register an event accepted while running
+  // Register an event accepted while running.
+  // The leaf and flag load only with a valid event, because the source may drive any value in between and the
+  // decoders of every status group follow these registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= 1'b0;
@@ -21,8 +23,10 @@ module sch_event_intake (
       set   <= 1'b0;
     end else begin
       taken <= event_valid & running;
-      leaf  <= event_data[10:0];
-      set   <= event_data[11];
+      if (event_valid) begin
+        leaf <= event_data[10:0];
+        set  <= event_data[11];
+      end
     end
   end
 
