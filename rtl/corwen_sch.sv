@@ -306,6 +306,7 @@ module corwen_sch #(
   sch_handshake_core u_handshake (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
     .request          (request),
     .request_write    (request_write),
     .request_address  (request_address),
@@ -323,6 +324,7 @@ module corwen_sch #(
   sch_regs u_regs (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
     .access_start     (access_start),
     .access_write     (access_write),
     .access_address   (access_address),

@@ -9,6 +9,7 @@ module sch_bank_arbiter #(
 ) (
   input  logic                         clk,
   input  logic                         rst_sync_n,
+  input  logic                         scan_en,
 
   // Estimator candidate and the banks that it reads
   input  logic                         candidate_valid,
@@ -68,14 +69,30 @@ module sch_bank_arbiter #(
     end
   end
 
-  // Count waiting cycles up to 16, and withhold one grant for each displaced report
+  // Withhold one grant for each displaced report
   always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      withhold <= 1'b0;
+    end else begin
+      withhold <= displaced;
+    end
+  end
+
+  // Count waiting cycles up to 16, with the counters gated while nothing waits
+  logic wait_clk;
+
+  sch_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (access_request | (|sweep_request) | (access_wait != '0) | (sweep_wait != '0) | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
     if (!rst_sync_n) begin
       access_wait <= '0;
       sweep_wait  <= '0;
-      withhold    <= 1'b0;
     end else begin
-      withhold <= displaced;
       if (!access_request || access_grant) begin
         access_wait <= '0;
       end else if (!access_wait[4]) begin

@@ -117,7 +117,7 @@ module sch_datapath #(
   logic [9:0]                  sweep_stage_valid;
   logic [9:0][10:0]            sweep_stage_leaf;
   logic [9:0][7:0]             sweep_stage_tenant;
-  logic [23:0]                 sweep_now;
+  logic [23:0]                 port_now;
   logic [63:0]                 leaf_write_word;
   logic [63:0]                 tenant_write_word;
   logic [15:0]                 leaf_access_waiting;
@@ -173,9 +173,21 @@ module sch_datapath #(
   sch_init u_init (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
+    .scan_en      (scan_en),
     .init_active  (init_active),
     .init_address (init_address),
     .init_done    (init_done)
+  );
+
+  // Gate the intake queue and the estimator pipelines together while no departure is waiting or in flight,
+  // ahead of their own gates
+  logic departure_clk;
+
+  sch_clock_gate u_gate_departure (
+    .clk         (clk),
+    .enable      (candidate_valid | (|stage_valid) | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (departure_clk)
   );
 
   // Report input register and intake queue
@@ -202,7 +214,7 @@ module sch_datapath #(
   );
 
   sch_intake_queue #(.LEAVES(LEAVES)) u_intake_queue (
-    .clk                    (clk),
+    .clk                    (departure_clk),
     .rst_sync_n             (rst_sync_n),
     .scan_en                (scan_en),
     .report_valid           (report_valid),
@@ -246,6 +258,7 @@ module sch_datapath #(
   sch_bank_arbiter #(.BANKS(BANKS), .SWEEP_BANKS(SWEEP_BANKS), .SWEEP_BANK(SWEEP_BANK)) u_bank_arbiter (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
+    .scan_en         (scan_en),
     .candidate_valid (candidate_valid),
     .candidate_need  (candidate_need),
     .issue           (issue),
@@ -263,7 +276,7 @@ module sch_datapath #(
 
   // Stage registers common to the three levels
   sch_estimator_pipe u_estimator_pipe (
-    .clk               (clk),
+    .clk               (departure_clk),
     .rst_sync_n        (rst_sync_n),
     .scan_en           (scan_en),
     .issue             (issue),
@@ -372,7 +385,7 @@ module sch_datapath #(
 
   // Estimators of the three levels
   sch_estimator #(.ID_BITS(11), .ID_LSB(0)) u_estimator_leaf (
-    .clk             (clk),
+    .clk             (departure_clk),
     .scan_en         (scan_en),
     .weight          (weight_leaf),
     .candidate_valid (candidate_valid),
@@ -395,7 +408,7 @@ module sch_datapath #(
   );
 
   sch_estimator #(.ID_BITS(8), .ID_LSB(TENANT_SHIFT)) u_estimator_tenant (
-    .clk             (clk),
+    .clk             (departure_clk),
     .scan_en         (scan_en),
     .weight          (weight_tenant),
     .candidate_valid (candidate_valid),
@@ -418,7 +431,7 @@ module sch_datapath #(
   );
 
   sch_estimator_port u_estimator_port (
-    .clk          (clk),
+    .clk          (departure_clk),
     .scan_en      (scan_en),
     .weight       (weight_port),
     .stage_valid  (stage_valid),
@@ -445,7 +458,7 @@ module sch_datapath #(
     .rst_sync_n          (rst_sync_n),
     .scan_en             (scan_en),
     .enable              (init_done),
-    .now                 (sweep_now),
+    .now                 (port_now),
     .write_valid         (stage_valid[7]),
     .write_port          (stage_port[7]),
     .write_avgidle       (port_e7_avgidle),
@@ -483,10 +496,24 @@ module sch_datapath #(
     end
   end
 
-  // Register the time base for the sweep compares, which can act a cycle late
+  // Register the time base for the port compares, which can act a cycle late
   always_ff @(posedge clk) begin
-    sweep_now <= now;
+    port_now <= now;
   end
+
+  // Visit one entry of every bank each 8192 cycles, so each word within 2^20 cycles. Both sweeps share the count.
+  logic [19:0] age_count;
+  logic        age_strobe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      age_count <= '0;
+    end else if (init_done) begin
+      age_count <= age_count + 20'd1;
+    end
+  end
+
+  assign age_strobe = init_done && age_count[12:0] == 13'd0;
 
   // Sweeps of the leaf and tenant state banks
   always_comb begin
@@ -508,7 +535,9 @@ module sch_datapath #(
     .rst_sync_n     (rst_sync_n),
     .scan_en        (scan_en),
     .enable         (init_done),
-    .now            (sweep_now),
+    .now            (now),
+    .age_strobe     (age_strobe),
+    .age_entry      (age_count[19:13]),
     .under          (leaf_under),
     .stage_valid    (sweep_stage_valid),
     .stage_id       (sweep_stage_leaf),
@@ -530,7 +559,9 @@ module sch_datapath #(
     .rst_sync_n     (rst_sync_n),
     .scan_en        (scan_en),
     .enable         (init_done),
-    .now            (sweep_now),
+    .now            (now),
+    .age_strobe     (age_strobe),
+    .age_entry      (age_count[19:13]),
     .under          (tenant_under),
     .stage_valid    (sweep_stage_valid),
     .stage_id       (sweep_stage_tenant),
@@ -551,6 +582,7 @@ module sch_datapath #(
   sch_mem_access u_mem_access (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .scan_en            (scan_en),
     .mem_req            (mem_req),
     .mem_write          (mem_write),
     .mem_addr           (mem_addr),

@@ -3,6 +3,7 @@
 module sch_handshake_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request,
   input  logic        request_write,
@@ -39,8 +40,17 @@ module sch_handshake_core (
 
   state_t state;
   logic   request_fell;
+  logic   state_clk;
 
-  always_ff @(posedge clk) begin
+  // Gate the state and the held words while idle with no request
+  sch_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (request_sync | (state != IDLE) | access_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       state          <= WAIT_LOW;
       request_fell   <= 1'b0;

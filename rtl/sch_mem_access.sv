@@ -3,6 +3,7 @@
 module sch_mem_access (
   input  logic             clk,
   input  logic             rst_sync_n,
+  input  logic             scan_en,
 
   // Access from the register block
   input  logic             mem_req,
@@ -140,7 +141,17 @@ module sch_mem_access (
 
   assign mem_ack = state == ACK;
 
-  always_ff @(posedge clk) begin
+  // Gate the state and the held words while idle with no request
+  logic state_clk;
+
+  sch_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (mem_req | (state != IDLE) | cfg_leaf_valid | cfg_tenant_valid | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_sync_n) begin
       state             <= IDLE;
       write             <= 1'b0;

@@ -3,6 +3,7 @@
 module sch_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        access_start,
   input  logic        access_write,
@@ -51,13 +52,24 @@ module sch_regs (
   assign time_value        = access_data[23:0];
   assign counter_address   = access_address[5:2];
 
+  // Gate the registers below while no access is under way
+  logic waiting;
+  logic access_clk;
+
+  sch_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (access_start | waiting | access_done | mem_req | count_clear | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
   // Control register
   logic enable;
   logic enable_next;
 
   assign enable_next = write_ctrl ? access_data[0] : enable;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       enable        <= 1'b0;
       weight_leaf   <= 3'd4;
@@ -106,7 +118,6 @@ module sch_regs (
   end
 
   // Complete local and counter accesses at once, others through the memory port
-  logic        waiting;
   logic [31:0] local_data;
 
   always_comb begin
@@ -121,7 +132,7 @@ module sch_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       waiting          <= 1'b0;
       access_done      <= 1'b0;

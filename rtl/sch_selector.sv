@@ -33,6 +33,8 @@ module sch_selector #(
   logic [GROUPS-1:0]    group_above [4];
   logic [63:0]          leaf_above [4];
 
+  logic                 selector_clk;
+
   // Group picks
   logic [3:0] band_hot      [GROUPS];
   logic       first_wrapped [GROUPS];
@@ -52,7 +54,7 @@ module sch_selector #(
     sch_group_pick #(
       .TENANTS (TENANTS)
     ) u_pick (
-      .clk           (clk),
+      .clk           (selector_clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .eligible      (eligible[64*g +: 64]),
@@ -244,8 +246,18 @@ module sch_selector #(
 
   assign grant_fire = grant_allowed & (|band_any) & ~(|(band_idle & serve));
 
+  // Gate the whole selector while no group has backlog or a pick, ahead of the pick and pointer gates.
+  // The grant register and the pointer copies below take this clock too: with no pick and no grant in the
+  // last cycle, neither would change.
+  sch_clock_gate u_gate_selector (
+    .clk         (clk),
+    .enable      ((|group_backlogged) | (|band_any) | grant_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (selector_clk)
+  );
+
   // Register the grant at the pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge selector_clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
       grant_data  <= '0;
@@ -259,7 +271,7 @@ module sch_selector #(
   end
 
   // Keep the pointers that the picks were made with
-  always_ff @(posedge clk) begin
+  always_ff @(posedge selector_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (!rst_n) begin
         pointer_before[b]     <= '1;
@@ -284,7 +296,7 @@ module sch_selector #(
     logic [63:0]          leaf_above_q;
 
     sch_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (selector_clk),
       .enable      ((grant_fire & serve[b]) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (pointer_clk)

@@ -73,18 +73,29 @@ module sch_status #(
 
   assign port_under_change = port_under_next != port_under;
 
-  always_ff @(posedge clk) begin
+  // Ignore events for leaves beyond the configured count
+  logic event_hit;
+
+  assign event_hit = event_valid & (32'(event_leaf) < LEAVES);
+
+  // Gate the whole unit while no writer is active, ahead of the group gates
+  logic status_clk;
+
+  sch_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (event_hit | backlog_valid | start | upd_valid | react_leaf_valid | react_tenant_valid |
+                  cfg_leaf_valid | cfg_tenant_valid | port_under_change | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       port_under <= '1;
     end else begin
       port_under <= port_under_next;
     end
   end
-
-  // Ignore events for leaves beyond the configured count
-  logic event_hit;
-
-  assign event_hit = event_valid & (32'(event_leaf) < LEAVES);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [GROUP_BITS-1:0] group_index;
@@ -134,35 +145,35 @@ module sch_status #(
     logic tenant_cfg_clk;
 
     sch_clock_gate u_gate_backlog (
-      .clk         (clk),
+      .clk         (status_clk),
       .enable      (event_here | backlog_here | start | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (backlog_clk)
     );
 
     sch_clock_gate u_gate_under (
-      .clk         (clk),
+      .clk         (status_clk),
       .enable      (upd_here | react_here | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (under_clk)
     );
 
     sch_clock_gate u_gate_cfg (
-      .clk         (clk),
+      .clk         (status_clk),
       .enable      (cfg_here | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (cfg_clk)
     );
 
     sch_clock_gate u_gate_tenant_under (
-      .clk         (clk),
+      .clk         (status_clk),
       .enable      (upd_tenant_here | react_tenant_here | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (tenant_under_clk)
     );
 
     sch_clock_gate u_gate_tenant_cfg (
-      .clk         (clk),
+      .clk         (status_clk),
       .enable      (cfg_tenant_here | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (tenant_cfg_clk)
@@ -316,7 +327,7 @@ module sch_status #(
     logic [63:0] blocked_q;
 
     sch_clock_gate u_gate_blocked (
-      .clk         (clk),
+      .clk         (status_clk),
       .enable      (event_here | backlog_here | start | upd_here | react_here | cfg_here |
                     upd_tenant_here | react_tenant_here | cfg_tenant_here | port_under_change | ~rst_n),
       .test_enable (scan_en),

@@ -10,6 +10,10 @@ module sch_sweep #(
   input  logic                         scan_en,
   input  logic                         enable,
   input  logic [23:0]                  now,
+
+  // Aging visit due for one entry of every bank
+  input  logic                         age_strobe,
+  input  logic [6:0]                   age_entry,
   input  logic [BANKS*ENTRIES-1:0]     under,
 
   // Departures in flight: the input register, the queue head and E1 to E8
@@ -34,8 +38,6 @@ module sch_sweep #(
 
   localparam int BANK_BITS = $clog2(BANKS);
 
-  logic [19:0]                 age_count;
-  logic                        age_strobe;
   logic [BANKS-1:0]            pending;
   logic [BANKS-1:0][6:0]       pending_entry;
   logic [BANKS-1:0]            taken;
@@ -52,17 +54,23 @@ module sch_sweep #(
   logic [9:0]                  stage_hit;
   logic [BANKS-1:0]            bank_hit;
   logic [BANKS-1:0]            bank_hit_issue;
+  logic [BANKS-1:0]            bank_busy;
+  logic                        sweep_clk;
+  logic [23:0]                 sweep_time;
 
-  // Visit one entry of every bank each 8192 cycles, so each word within 2^20 cycles
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      age_count <= '0;
-    end else if (enable) begin
-      age_count <= age_count + 20'd1;
-    end
+  // Gate the banks and the result register while no bank has an overlimit entry or a visit, ahead of the bank gates
+  sch_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      ((|bank_busy) | react_valid | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  // Register the time base for the compares on the gated clock, so that the compares hold still while no bank
+  // visits. A compare follows a cycle in which its bank was busy, so it still sees the time of the cycle before.
+  always_ff @(posedge sweep_clk) begin
+    sweep_time <= now;
   end
-
-  assign age_strobe = enable && age_count[12:0] == 13'd0;
 
   // Compare each stage with the entry that its bank visits, and the reports that may issue with every bank
   always_comb begin
@@ -98,14 +106,14 @@ module sch_sweep #(
     end
 
     sch_sweep_bank #(.ENTRIES(ENTRIES)) u_bank (
-      .clk            (clk),
+      .clk            (sweep_clk),
       .rst_sync_n     (rst_sync_n),
       .scan_en        (scan_en),
       .enable         (enable),
-      .now            (now),
+      .now            (sweep_time),
       .overlimit      (overlimit),
       .age_strobe     (age_strobe),
-      .age_entry      (age_count[19:13]),
+      .age_entry      (age_entry),
       .read_request   (read_request[b]),
       .read_address   (read_address[b]),
       .read_grant     (read_grant[b]),
@@ -119,7 +127,8 @@ module sch_sweep #(
       .mark_address   (mark_address[b]),
       .react_valid    (pending[b]),
       .react_entry    (pending_entry[b]),
-      .react_taken    (taken[b])
+      .react_taken    (taken[b]),
+      .busy           (bank_busy[b])
     );
   end
 
@@ -148,7 +157,7 @@ module sch_sweep #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sweep_clk) begin
     if (!rst_sync_n) begin
       pointer_mask <= '1;
       react_valid  <= 1'b0;

@@ -34,7 +34,10 @@ module sch_sweep_bank #(
   // Reactivation result
   output logic               react_valid,
   output logic [6:0]         react_entry,
-  input  logic               react_taken
+  input  logic               react_taken,
+
+  // The bank has an overlimit entry or a visit to make
+  output logic               busy
 );
 
   localparam int GROUPS = ENTRIES / 16;
@@ -74,7 +77,6 @@ module sch_sweep_bank #(
   logic        to_pending;
   logic        accept;
   logic        refill;
-  logic        busy;
   logic        bank_clk;
 
   // Find the next overlimit entry in the current group of 16
