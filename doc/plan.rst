@@ -129,9 +129,40 @@ flop has a synchronous reset, because the kit's scan flops have none, or no rese
 handshake through two-flop synchronizers, with address and data held stable while the request is high. It is bounded
 in the constraints by a maximum delay of one ``clk`` period, not cut.
 
-Clock gates (``ICGx1`` behind the wrapper ``sch_clock_gate``, test enable on ``scan_en``) sit on the status flag
-groups, the estimator pipelines, the group pick registers and the counters. Large groups are gated close to the root,
-because standard-cell idle power must stay within 15% of full load.
+Clock gates (``ICGx1`` behind the wrapper ``sch_clock_gate``, test enable on ``scan_en``) stand in two levels,
+because standard-cell idle power must stay within 15% of full load. A unit gate close to the root stops a whole unit
+while nothing in it can change, and with it the part of the tree below. Its enable is the OR of the enables of the
+group gates below it, which under load stop each flag group, pick or bank on its own.
+
+================= ================================================ ==============================================
+Unit gate          Open while                                       Below it
+================= ================================================ ==============================================
+status             an event, a report's backlogged bit, a status    the six gates of each group (backlogged,
+                   update, a reactivation, a configuration write    underlimit, band and may-borrow, tenant
+                   or a change of a port flag                       underlimit, tenant configuration, blocked) and
+                                                                    the port flags
+selector           a group has backlog or a registered pick, or a   the gate of each group pick and of each band
+                   grant left in the cycle before                   pointer, the grant register and the pointer
+                                                                    copies
+departure          a report waits or a departure is in flight       the intake queue, the stage registers and the
+                   (E1 to E8)                                       E1, E2 and arithmetic gates of each estimator
+sweep, per level   a bank holds an overlimit class or a visit, or   the gate of each bank, the result register and
+                   a result waits                                   the copy of the time base for the compares
+================= ================================================ ==============================================
+
+Single gates on the tree stop the read-data registers of each bank, the counters of each port, the port words, the
+arbiter's wait counters, the initialization counter and the core side of the register interface (handshake,
+registers and memory access).
+
+A few flops stay on the free clock. These are the time base, its copy for the port compares and the aging count, the
+input registers of events, reports and pause with the report time (a gate enable formed from the pins misses their
+input budget), the read-pending flags, the credit counter, the run state, the synchronizers and the spare flops. The
+event and report registers load only with their valid bit, so that the values driven between transfers do not reach
+the status decoders and the read addresses.
+
+In idle the tree above the unit gates still runs, since it also carries the free flops, the spare flops and the
+buffers that clock the macros early for their input hold. The unit gates add about 40 ps to the tree's insertion
+delay.
 
 Full scan: every flop but the reset synchronizers' is swapped for an ``SDFH`` scan flop after the floorplan and
 stitched by location after global placement, in 16 chains (chain 0 on ``hclk``, 1 to 15 on ``clk``). No chain ends on
