@@ -395,6 +395,7 @@ module corwen_sch_tb;
       for (int b = 0; b < 4; b++) last_granted[b] = -1;
     end else if (!rst_request && !rst_n) begin
       rst_n = 1'b1;
+      model.reset_released(t);
     end
     if (rst_n && core_in_reset && t > 0) core_in_reset = 1'b0;
 
@@ -627,6 +628,16 @@ module corwen_sch_tb;
     model.config_begin(c, word, cycle);
     reg_write(config_address(c) + 16'd4, word[63:32]);
     model.config_end(c, cycle + 64);
+  endtask
+
+  // Store words that share a low half, which the holding register takes once before each high half stores a word
+  task automatic write_config_group(int classes [$], logic [63:0] word);
+    reg_write(config_address(classes[0]), word[31:0]);
+    foreach (classes[i]) begin
+      model.config_begin(classes[i], word, cycle);
+      reg_write(config_address(classes[i]) + 16'd4, word[63:32]);
+      model.config_end(classes[i], cycle + 64);
+    end
   endtask
 
   function automatic logic [63:0] config_value(int invrate, int select, bit borrow, int minidle, int maxidle);

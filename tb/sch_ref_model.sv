@@ -185,6 +185,7 @@ package sch_ref_model;
     int       epoch;
     bit       delta_known [int];
     int       delta [int];
+    int       delta_expected [int];
 
     // Pending flag work, keyed by the edge after which it holds
     typedef struct {
@@ -286,6 +287,12 @@ package sch_ref_model;
 
     function void new_epoch();
       epoch++;
+    endfunction
+
+    // The time base is 0 after the edge at which the core leaves reset, the second after rst_n rises, and a report
+    // taken at a later edge carries the value that the time base held up to that edge
+    function void reset_released(int cycle);
+      delta_expected[epoch] = -(cycle + 3);
     endfunction
 
     // Class lookups
@@ -815,6 +822,9 @@ package sch_ref_model;
         delta_known[frame] = 1'b1;
         delta[frame] = int'(seen.last - s.last);
         $display("model: time base frame %0d offset %0d", frame, delta[frame]);
+        if (delta_expected.exists(frame) && 24'(delta[frame]) != 24'(delta_expected[frame]))
+          fail($sformatf("time base after reset: offset %0d to the bench's edges, expected %0d", delta[frame],
+                         delta_expected[frame]));
       end
       if (seen.undertime - s.undertime != 24'(delta[frame]) || seen.last - s.last != 24'(delta[frame]))
         fail($sformatf("calibration read of class %0d: word %h against model %h", c, word, state_to_word(s)));

@@ -134,6 +134,56 @@
     check_state(TENANT_BASE + 3, 1'b1);
     check_state(PORT_BASE + 1, 1'b1);
     check_counters();
+
+    // Random reports over four tenants on ports 0 and 2, in runs of 24 back to back with no tenant twice in a row,
+    // so that the tenant configuration bank is busy and bus reads of it push reports into the intake queue
+    note("random report bursts");
+    begin
+      int tenants [4];
+      int leaves [$];
+      int classes [$];
+      tenants = '{5, 6, 9, 10};
+      write_config(PORT_BASE + 0, config_value($urandom_range(16, 256), 0, 1'b0, -3000, int'($urandom_range(0, 8)) - 4));
+      write_config(PORT_BASE + 2, config_value($urandom_range(16, 256), 0, 1'b0, -3000, int'($urandom_range(0, 8)) - 4));
+      foreach (tenants[i]) begin
+        write_config(TENANT_BASE + tenants[i], config_value($urandom_range(0, 6000), 2 * (i % 2), i < 2, -4000,
+                                                            $urandom_range(0, 200)));
+        leaves.push_back(LEAVES_PER_TENANT * tenants[i]);
+        leaves.push_back(LEAVES_PER_TENANT * tenants[i] + LEAVES_PER_TENANT - 1);
+      end
+      foreach (leaves[i])
+        write_config(leaves[i], config_value($urandom_range(0, 16000), 0, 1'b0, -500 - int'($urandom_range(0, 2500)),
+                                             int'($urandom_range(0, 350)) - 50));
+      classes = leaves;
+      foreach (tenants[i]) classes.push_back(TENANT_BASE + tenants[i]);
+      classes.push_back(PORT_BASE + 0);
+      classes.push_back(PORT_BASE + 2);
+      wait_cycles(70);
+      model.queue_slack = QUEUE_DEPTH;
+
+      for (int burst = 0; burst < 4; burst++) begin
+        int at_edge;
+        int previous;
+        at_edge = cycle + 4;
+        previous = -1;
+        for (int i = 0; i < 240; i++) begin
+          int pick;
+          do pick = $urandom_range(0, 3); while (pick == previous);
+          previous = pick;
+          forced_report[at_edge] = raw_report(leaves[2 * pick + $urandom_range(0, 1)], $urandom_range(1, 400), 1'b0);
+          at_edge += (i % 24 == 23) ? 1 + $urandom_range(1, 12) : 1;
+        end
+
+        // Bus reads while the reports run
+        while (cycle < at_edge) begin
+          check_config(TENANT_BASE + 200);
+          check_state(TENANT_BASE + tenants[burst], 1'b0);
+          check_state(leaves[2 * burst], 1'b0);
+        end
+        wait_until(at_edge + 40);
+        foreach (classes[i]) check_state(classes[i], 1'b1);
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -200,6 +250,39 @@
     if (last_port0 > pause_edge + 1) fail("grant to a paused port after two edges");
     pause_value = 4'b0000;
     wait_cycles(20);
+
+    // Event latency in every group, each leaf then taking every grant until its queue empties
+    note("event latency in every group");
+    for (int g = 0; g < WORDS; g++) begin
+      int leaf;
+      int set_edge;
+      int first_grant;
+      int last_grant;
+      int count;
+      leaf = 64 * g + (13 * g + 5) % 64;
+      grant_log_leaf.delete();
+      grant_log_cycle.delete();
+      queue_frames[leaf] = 16;
+      set_edge = cycle + 3;
+      forced_event[set_edge] = make_event(leaf, 1'b1);
+      wait_cycles(40);
+      first_grant = -1;
+      last_grant = -1;
+      count = 0;
+      foreach (grant_log_leaf[i]) begin
+        if (grant_log_leaf[i] == leaf) begin
+          if (first_grant < 0) first_grant = grant_log_cycle[i];
+          last_grant = grant_log_cycle[i];
+          count++;
+        end
+      end
+      if (first_grant - set_edge != 3)
+        fail($sformatf("group %0d: event at edge %0d, first grant to leaf %0d after edge %0d, expected 3 edges later",
+                       g, set_edge, leaf, first_grant));
+      if (count < 16 || count != last_grant - first_grant + 1)
+        fail($sformatf("group %0d: leaf %0d took %0d grants from edge %0d to %0d, expected every grant", g, leaf, count,
+                       first_grant, last_grant));
+    end
     drain(4000);
   endtask
 
@@ -209,7 +292,7 @@
 
   task automatic test_rotation();
     int start;
-    limit_cycles = 30000;
+    limit_cycles = 80000;
     start_up();
     write_config(TENANT_BASE + model.tenant_of(12), config_value(0, 1, 1'b0, 0, 0));
     write_config(TENANT_BASE + model.tenant_of(70), config_value(0, 2, 1'b0, 0, 0));
@@ -302,7 +385,110 @@
     end
     note($sformatf("leaf 0 has %0d of 1300 grants, leaf 64 has %0d", grants_to[0], grants_to[64]));
     drain(4000);
+
+    // Four leaves of every group in each lower band, all borrowing once overlimit
+    note("bands 1 to 3 in every group");
+    for (int b = 1; b <= 3; b++) begin
+      int leaves [$];
+      for (int g = 0; g < WORDS; g++)
+        for (int j = 0; j < 4; j++) leaves.push_back(band_leaf(b, g, j));
+      write_config_group(leaves, config_value(65536, b, 1'b1, -1000, 0));
+    end
+    wait_cycles(70);
+
+    // Serve two leaves per group at a time, so that every group is entered from its first leaf
+    for (int b = 1; b <= 3; b++) begin
+      for (int j = 0; j < 2; j++) begin
+        clear_grant_counts();
+        for (int g = 0; g < WORDS; g++) begin
+          add_frames(band_leaf(b, g, j), MANY, 64);
+          add_frames(band_leaf(b, g, j + 2), MANY, 64);
+        end
+        wait_cycles(240);
+        for (int g = 0; g < WORDS; g++) begin
+          for (int k = j; k < 4; k += 2) begin
+            if (grants_to[band_leaf(b, g, k)] < 4)
+              fail($sformatf("band %0d: leaf %0d has %0d grants in 240 cycles", b, band_leaf(b, g, k),
+                             grants_to[band_leaf(b, g, k)]));
+            drop_frames(band_leaf(b, g, k));
+          end
+        end
+        wait_cycles(40);
+      end
+    end
+    drain(4000);
+
+    // Every leaf of group 0 in bands 1 and 2, two at a time beside two leaves of other groups
+    for (int b = 1; b <= 2; b++) begin
+      int leaves [$];
+      note($sformatf("group 0 in band %0d, leaf pairs", b));
+      for (int l = 0; l < 64; l++) leaves.push_back(l);
+      write_config_group(leaves, config_value(0, b, 1'b0, 0, 0));
+      wait_cycles(70);
+      add_frames(band_leaf(b, 5, 0), MANY, 64);
+      add_frames(band_leaf(b, 10, 2), MANY, 64);
+      for (int r = 0; r < 32; r++) begin
+        clear_grant_counts();
+        add_frames(r, MANY, 64);
+        add_frames(r + 32, MANY, 64);
+        wait_cycles(40);
+        if (grants_to[r] < 4 || grants_to[r + 32] < 4)
+          fail($sformatf("leaves %0d and %0d have %0d and %0d grants in 40 cycles", r, r + 32, grants_to[r],
+                         grants_to[r + 32]));
+        drop_frames(r);
+        drop_frames(r + 32);
+      end
+      drain(4000);
+    end
+    every_leaf_flags();
   endtask
+
+  // ------------------------------------------------------------------
+  // Band and may-borrow copies of every leaf
+  // ------------------------------------------------------------------
+
+  task automatic every_leaf_flags();
+    int at_edge;
+
+    // Bands 1 to 3 in turn, every leaf borrowing and held overlimit by bounds of -16000
+    note("configuring every leaf");
+    for (int b = 1; b <= 3; b++) begin
+      int leaves [$];
+      for (int l = b - 1; l < LEAVES; l += 3) leaves.push_back(l);
+      write_config_group(leaves, config_value(0, b, 1'b1, -16000, -16000));
+    end
+    wait_cycles(70);
+
+    // One report of each leaf makes it overlimit
+    note("one report per leaf");
+    at_edge = cycle + 4;
+    for (int l = 0; l < LEAVES; l++) forced_report[at_edge + l] = raw_report(l, 1, 1'b0);
+    wait_until(at_edge + LEAVES + 20);
+
+    // Backlog every leaf, then empty the bands from the top, so that each band is served whole
+    note("every leaf backlogged");
+    clear_grant_counts();
+    for (int l = 0; l < LEAVES; l++) add_frames(l, MANY, 64);
+    wait_cycles(LEAVES + 700);
+    for (int b = 1; b <= 3; b++) begin
+      int missed;
+      missed = 0;
+      for (int l = b - 1; l < LEAVES; l += 3) if (grants_to[l] == 0) missed++;
+      if (missed > 0) fail($sformatf("%0d leaves of band %0d had no grant while it was served", missed, b));
+      note($sformatf("band %0d served, %0d leaves missed", b, missed));
+      if (b < 3) begin
+        for (int l = b - 1; l < LEAVES; l += 3) drop_frames(l);
+        clear_grant_counts();
+        wait_cycles(LEAVES / 3 * 2 + 200);
+      end
+    end
+    drain(8000);
+  endtask
+
+  // Leaf j of group g in band b, placed so that each band covers every position of a group once
+  function automatic int band_leaf(int b, int g, int j);
+    return 64 * g + (4 * g + j + 16 * (b - 1)) % 64;
+  endfunction
 
   // ------------------------------------------------------------------
   // Credits at zero, then borrowing from the tenant and from the port
@@ -456,6 +642,12 @@
     expect_error(1'b0, ADDR_CTRL, 3'd1, "halfword read");
     expect_error(1'b1, ADDR_CTRL, 3'd0, "byte write");
     expect_error(1'b0, 16'h0012, 3'd2, "misaligned read");
+    expect_error(1'b0, 16'h0102, 3'd2, "misaligned read of a port word");
+    expect_error(1'b0, 16'h0301, 3'd2, "misaligned read of a counter");
+    expect_error(1'b1, 16'h2003, 3'd2, "misaligned write of a tenant word");
+    expect_error(1'b0, 16'h2806, 3'd2, "misaligned read of a tenant state word");
+    expect_error(1'b1, 16'h4001, 3'd2, "misaligned write of a leaf word");
+    expect_error(1'b0, 16'h8002, 3'd2, "misaligned read of a leaf state word");
     reg_expect(ADDR_CTRL, 32'h0000_2221, "CTRL after the errors");
 
     // Read-modify-write of configuration words in every region while the banks are busy
@@ -513,6 +705,40 @@
     add_frames(512 + 64 * 5, 3, 100);
     settle(4000);
     check_state(512 + 64 * 5, 1'b1);
+
+    // Every field bit of a configuration word at 0 and at 1, in every port and configuration bank
+    note("configuration words with alternating bits");
+    for (int p = 0; p < PORTS; p++) check_config(PORT_BASE + p);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      logic [63:0] word;
+      word = pattern == 0 ? config_value(24'h55_5555, 1, 1'b0, 15'h5555, 15'h2AAA) :
+                            config_value(24'hAA_AAAA, 2, 1'b1, 15'h2AAA, 15'h5555);
+      for (int p = 0; p < PORTS; p++) write_config(PORT_BASE + p, word);
+      write_config(TENANT_BASE + 241, word);
+      for (int l = 0; l < 8; l++) write_config(LEAVES - 16 + l, word);
+      for (int p = 0; p < PORTS; p++) check_config(PORT_BASE + p);
+      check_config(TENANT_BASE + 241);
+      for (int l = 0; l < 8; l++) check_config(LEAVES - 16 + l);
+    end
+    for (int p = 0; p < PORTS; p++) write_config(PORT_BASE + p, '0);
+
+    // Departures in every leaf bank and both tenant banks with the time base's top bit set, on port 2, which has
+    // not departed yet
+    note("departures in every state bank at time a5_a5a5");
+    begin
+      int tenants [$];
+      tenants = '{TENANT_BASE + 150, TENANT_BASE + 151, TENANT_BASE + 152, TENANT_BASE + 153};
+      write_config_group(tenants, config_value(0, 2, 1'b0, 0, 0));
+    end
+    wait_cycles(70);
+    reg_write(ADDR_TIME, 32'h00A5_A5A5);
+    model.new_epoch();
+    wait_cycles(20);
+    for (int l = 600; l < 616; l++) add_frames(l, 2, 64);
+    settle(4000);
+    for (int l = 600; l < 616; l++) check_state(l, 1'b1);
+    for (int tn = 150; tn < 154; tn++) check_state(TENANT_BASE + tn, 1'b1);
+    check_state(PORT_BASE + 2, 1'b1);
     note($sformatf("longest AHB wait %0d cycles of hclk", longest_wait));
   endtask
 
@@ -567,6 +793,63 @@
     drain(20000);
     check_state(64, 1'b1);
     check_state(100, 1'b1);
+
+    // Entries 33 and 45 of every leaf bank overlimit for about 200 and 3,000 cycles, beside busy entries 36 to 39
+    note("two overlimit leaves in every bank beside busy ones");
+    begin
+      int short_leaves [$];
+      int long_leaves [$];
+      int busy_leaves [$];
+      int last_grant [int];
+      int longest [int];
+      int worst;
+      int bound;
+      for (int b = 0; b < 16; b++) begin
+        short_leaves.push_back(16 * 33 + b);
+        long_leaves.push_back(16 * 45 + b);
+        for (int e = 36; e < 40; e++) busy_leaves.push_back(16 * e + b);
+      end
+      write_config_group(short_leaves, config_value(65536, 0, 1'b0, -200, 0));
+      write_config_group(long_leaves, config_value(24'hFF_FFFF, 0, 1'b0, -3000, 0));
+      wait_cycles(70);
+      foreach (short_leaves[i]) add_frames(short_leaves[i], MANY, 64);
+      foreach (long_leaves[i]) add_frames(long_leaves[i], MANY, 64);
+      foreach (busy_leaves[i]) add_frames(busy_leaves[i], MANY, 64);
+      wait_cycles(1000);
+
+      // A short leaf waits its undertime, the reactivation bound with two overlimit leaves in its bank, the result
+      // latency and one turn of the band's 96 leaves
+      bound = 200 + 17 * (2 + 2) + RESULT_DELAY + QUEUE_DEPTH + 96 + 16;
+      foreach (short_leaves[i]) begin
+        last_grant[short_leaves[i]] = cycle;
+        longest[short_leaves[i]] = 0;
+      end
+      for (int c = 0; c < 7000; c++) begin
+        wait_cycles(1);
+        if (grant_valid && last_grant.exists(int'(grant_data[10:0]))) begin
+          int leaf;
+          leaf = grant_data[10:0];
+          if (cycle - last_grant[leaf] > longest[leaf]) longest[leaf] = cycle - last_grant[leaf];
+          last_grant[leaf] = cycle;
+        end
+      end
+      worst = 0;
+      foreach (short_leaves[i]) begin
+        int leaf;
+        leaf = short_leaves[i];
+        if (cycle - last_grant[leaf] > longest[leaf]) longest[leaf] = cycle - last_grant[leaf];
+        if (longest[leaf] > worst) worst = longest[leaf];
+        if (longest[leaf] > bound)
+          fail($sformatf("leaf %0d went %0d cycles without a grant, beyond %0d", leaf, longest[leaf], bound));
+      end
+      note($sformatf("longest wait of a short leaf %0d cycles, bound %0d", worst, bound));
+      foreach (long_leaves[i]) if (grants_to[long_leaves[i]] < 3) fail($sformatf("leaf %0d has %0d grants",
+                                                                                  long_leaves[i],
+                                                                                  grants_to[long_leaves[i]]));
+      drain(20000);
+      check_state(short_leaves[13], 1'b1);
+      check_state(long_leaves[13], 1'b1);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -680,6 +963,22 @@
     add_frames(9, MANY, 64);
     for (int l = 100; l < 108; l++) add_frames(l, MANY, 64);
     wait_cycles(300);
+
+    // CTRL.enable cleared in traffic stops grants and events, and setting it again starts anew
+    note("CTRL.enable cleared in traffic");
+    begin
+      int earlier;
+      reg_write(ADDR_CTRL, 32'h0000_4440);
+      wait_cycles(40);
+      if (event_ready) fail("event_ready high after CTRL.enable was cleared");
+      reg_read(ADDR_STATUS, value);
+      if (value[1:0] != 2'b01) fail($sformatf("STATUS %h after CTRL.enable was cleared", value));
+      earlier = grants_seen;
+      wait_cycles(100);
+      if (grants_seen != earlier) fail("grants after CTRL.enable was cleared");
+      enable_block(4, 4, 4);
+      wait_cycles(300);
+    end
 
     // A write and a read in flight when rst_n falls; the read ends with ERROR
     fork
