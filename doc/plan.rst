@@ -129,30 +129,22 @@ flop has a synchronous reset, because the kit's scan flops have none, or no rese
 handshake through two-flop synchronizers, with address and data held stable while the request is high. It is bounded
 in the constraints by a maximum delay of one ``clk`` period, not cut.
 
-Clock gates (``ICGx1`` behind the wrapper ``sch_clock_gate``, test enable on ``scan_en``) stand in two levels,
-because standard-cell idle power must stay within 15% of full load. A unit gate close to the root stops a whole unit
-while nothing in it can change, and with it the part of the tree below. Its enable is the OR of the enables of the
-group gates below it, which under load stop each flag group, pick or bank on its own.
+Clock gates (``ICGx1`` behind the wrapper ``sch_clock_gate``, test enable on ``scan_en``) stand in one level on the
+tree, because standard-cell idle power must stay within 15% of full load. Each stops a flag group, pick, bank or
+register group while nothing in it can change.
 
-================= ================================================ ==============================================
-Unit gate          Open while                                       Below it
-================= ================================================ ==============================================
-status             an event, a report's backlogged bit, a status    the six gates of each group (backlogged,
-                   update, a reactivation, a configuration write    underlimit, band and may-borrow, tenant
-                   or a change of a port flag                       underlimit, tenant configuration, blocked) and
-                                                                    the port flags
-selector           a group has backlog or a registered pick, or a   the gate of each group pick and of each band
-                   grant left in the cycle before                   pointer, the grant register and the pointer
-                                                                    copies
-departure          a report waits or a departure is in flight       the intake queue, the stage registers and the
-                   (E1 to E8)                                       E1, E2 and arithmetic gates of each estimator
-sweep, per level   a bank holds an overlimit class or a visit, or   the gate of each bank, the result register and
-                   a result waits                                   the copy of the time base for the compares
-================= ================================================ ==============================================
-
-Single gates on the tree stop the read-data registers of each bank, the counters of each port, the port words, the
-arbiter's wait counters, the initialization counter and the core side of the register interface (handshake,
-registers and memory access).
+================= ==============================================================================================
+Unit               Gates
+================= ==============================================================================================
+status             six per group (backlogged, underlimit, band and may-borrow, tenant underlimit, tenant
+                   configuration, blocked), and one for the port flags
+selector           one per group pick and per band pointer, and one for the grant register and the pointer copies,
+                   open while a group has backlog or a registered pick, or a grant was left in the cycle before
+departure          the intake queue, the stage registers, and the E1, E2 and arithmetic stages of each estimator
+sweep, per level   one per bank, and one for the result register and the copy of the time base for the compares
+other              the read-data registers of each bank, the counters of each port, the port words, the arbiter's
+                   wait counters, the initialization counter and the core side of the register interface
+================= ==============================================================================================
 
 A few flops stay on the free clock. These are the time base, its copy for the port compares and the aging count, the
 input registers of events, reports and pause with the report time (a gate enable formed from the pins misses their
@@ -160,9 +152,10 @@ input budget), the read-pending flags, the credit counter, the run state, the sy
 event and report registers load only with their valid bit, so that the values driven between transfers do not reach
 the status decoders and the read addresses.
 
-In idle the tree above the unit gates still runs, since it also carries the free flops, the spare flops and the
-buffers that clock the macros early for their input hold. The unit gates add about 40 ps to the tree's insertion
-delay.
+A second level of gates, one per unit ahead of its group gates, stopped the tree below it in idle. It read 28.1% of
+full load for idle power against 34.0% with one level, but it took the tree's insertion from 359 to 446 ps at SS,
+over the 380 ps limit, so the group gates hang on the tree beside the unit gates. In idle the tree above
+the gates runs, since it carries them, the free flops, the spare flops and the macros' clock buffers.
 
 The tree of ``clk`` is built of SLVT buffers (``BUFx4`` to ``BUFx12``), and its clock gates are swapped to SLVT before
 it is built. With LVT buffers its eight to nine levels came to 425 ps of insertion at SS. The macros are taken off the

@@ -179,17 +179,6 @@ module sch_datapath #(
     .init_done    (init_done)
   );
 
-  // Gate the intake queue and the estimator pipelines together while no departure is waiting or in flight,
-  // ahead of their own gates
-  logic departure_clk;
-
-  sch_clock_gate u_gate_departure (
-    .clk         (clk),
-    .enable      (candidate_valid | (|stage_valid) | ~rst_sync_n),
-    .test_enable (scan_en),
-    .gated_clk   (departure_clk)
-  );
-
   // Report input register and intake queue
   sch_depart_intake #(.LEAVES(LEAVES)) u_depart_intake (
     .clk                 (clk),
@@ -214,7 +203,7 @@ module sch_datapath #(
   );
 
   sch_intake_queue #(.LEAVES(LEAVES)) u_intake_queue (
-    .clk                    (departure_clk),
+    .clk                    (clk),
     .rst_sync_n             (rst_sync_n),
     .scan_en                (scan_en),
     .report_valid           (report_valid),
@@ -276,7 +265,7 @@ module sch_datapath #(
 
   // Stage registers common to the three levels
   sch_estimator_pipe u_estimator_pipe (
-    .clk               (departure_clk),
+    .clk               (clk),
     .rst_sync_n        (rst_sync_n),
     .scan_en           (scan_en),
     .issue             (issue),
@@ -385,7 +374,7 @@ module sch_datapath #(
 
   // Estimators of the three levels
   sch_estimator #(.ID_BITS(11), .ID_LSB(0)) u_estimator_leaf (
-    .clk             (departure_clk),
+    .clk             (clk),
     .scan_en         (scan_en),
     .weight          (weight_leaf),
     .candidate_valid (candidate_valid),
@@ -408,7 +397,7 @@ module sch_datapath #(
   );
 
   sch_estimator #(.ID_BITS(8), .ID_LSB(TENANT_SHIFT)) u_estimator_tenant (
-    .clk             (departure_clk),
+    .clk             (clk),
     .scan_en         (scan_en),
     .weight          (weight_tenant),
     .candidate_valid (candidate_valid),
@@ -431,7 +420,7 @@ module sch_datapath #(
   );
 
   sch_estimator_port u_estimator_port (
-    .clk          (departure_clk),
+    .clk          (clk),
     .scan_en      (scan_en),
     .weight       (weight_port),
     .stage_valid  (stage_valid),

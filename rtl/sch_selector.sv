@@ -54,7 +54,7 @@ module sch_selector #(
     sch_group_pick #(
       .TENANTS (TENANTS)
     ) u_pick (
-      .clk           (selector_clk),
+      .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .eligible      (eligible[64*g +: 64]),
@@ -246,9 +246,9 @@ module sch_selector #(
 
   assign grant_fire = grant_allowed & (|band_any) & ~(|(band_idle & serve));
 
-  // Gate the whole selector while no group has backlog or a pick, ahead of the pick and pointer gates.
-  // The grant register and the pointer copies below take this clock too: with no pick and no grant in the
-  // last cycle, neither would change.
+  // Gate the grant register and the pointer copies while no group has backlog or a pick.
+  // The pick and pointer gates hang on the free clock beside this gate, not behind it, because a second gate level
+  // took the tree's insertion from 359 to 446 ps at SS.
   sch_clock_gate u_gate_selector (
     .clk         (clk),
     .enable      ((|group_backlogged) | (|band_any) | grant_valid | ~rst_n),
@@ -296,7 +296,7 @@ module sch_selector #(
     logic [63:0]          leaf_above_q;
 
     sch_clock_gate u_gate (
-      .clk         (selector_clk),
+      .clk         (clk),
       .enable      ((grant_fire & serve[b]) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (pointer_clk)

@@ -78,7 +78,7 @@ module sch_status #(
 
   assign event_hit = event_valid & (32'(event_leaf) < LEAVES);
 
-  // Gate the whole unit while no writer is active, ahead of the group gates
+  // Gate the port flags while no writer is active
   logic status_clk;
 
   sch_clock_gate u_gate_status (
@@ -145,35 +145,35 @@ module sch_status #(
     logic tenant_cfg_clk;
 
     sch_clock_gate u_gate_backlog (
-      .clk         (status_clk),
+      .clk         (clk),
       .enable      (event_here | backlog_here | start | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (backlog_clk)
     );
 
     sch_clock_gate u_gate_under (
-      .clk         (status_clk),
+      .clk         (clk),
       .enable      (upd_here | react_here | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (under_clk)
     );
 
     sch_clock_gate u_gate_cfg (
-      .clk         (status_clk),
+      .clk         (clk),
       .enable      (cfg_here | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (cfg_clk)
     );
 
     sch_clock_gate u_gate_tenant_under (
-      .clk         (status_clk),
+      .clk         (clk),
       .enable      (upd_tenant_here | react_tenant_here | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (tenant_under_clk)
     );
 
     sch_clock_gate u_gate_tenant_cfg (
-      .clk         (status_clk),
+      .clk         (clk),
       .enable      (cfg_tenant_here | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (tenant_cfg_clk)
@@ -327,7 +327,7 @@ module sch_status #(
     logic [63:0] blocked_q;
 
     sch_clock_gate u_gate_blocked (
-      .clk         (status_clk),
+      .clk         (clk),
       .enable      (event_here | backlog_here | start | upd_here | react_here | cfg_here |
                     upd_tenant_here | react_tenant_here | cfg_tenant_here | port_under_change | ~rst_n),
       .test_enable (scan_en),

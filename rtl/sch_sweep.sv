@@ -58,7 +58,7 @@ module sch_sweep #(
   logic                        sweep_clk;
   logic [23:0]                 sweep_time;
 
-  // Gate the banks and the result register while no bank has an overlimit entry or a visit, ahead of the bank gates
+  // Gate the result register while no bank has an overlimit entry or a visit
   sch_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      ((|bank_busy) | react_valid | ~rst_sync_n),
@@ -106,7 +106,7 @@ module sch_sweep #(
     end
 
     sch_sweep_bank #(.ENTRIES(ENTRIES)) u_bank (
-      .clk            (sweep_clk),
+      .clk            (clk),
       .rst_sync_n     (rst_sync_n),
       .scan_en        (scan_en),
       .enable         (enable),
