@@ -187,9 +187,11 @@ for {set round 0} {$round < $macro_clock_rounds} {incr round} {
         puts [format "Clock tree: %s level %d, arrival %.1f ps against %.1f ps" [$macro getName] $level $arrival $target]
 
         # Keep the best level, and stop where a move made it worse or the error is small
+        # An early clock counts double, since the registers' late end already sets the skew.
         set next $level
-        if {abs($error) < abs($best_error)} {
-            set best_error $error
+        set cost [expr {$error < 0 ? -2.0 * $error : $error}]
+        if {$cost < $best_error} {
+            set best_error $cost
             set best_level $level
             if {abs($error) <= $macro_clock_tolerance} {
                 set done 1
