@@ -114,7 +114,7 @@ xcheck: $(XCHECK_DIR)/passed
 
 # Steps of one CI landing, each run to the end, counted and summed up
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci-function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/ci-function -j $(THREADS)
 
 ci-early:
 	@test -f $(EARLY_DEF) || { echo "ci-early: $(EARLY_DEF) is missing, so the early check cannot run"; exit 1; }

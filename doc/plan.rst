@@ -195,6 +195,23 @@ south                             scan ports, at the corners
 Power uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh with the block's pins on M9. Signals route on M2
 to M7, so that a later metal-only change touches only V1 and above.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``67e24f3``. Synthesis of that commit gives 107,481 standard cells (14,520 registers) with
+13,084 um2 of cell area, and 27 macros with 11,376 um2. At 56% of the area that the macros and their halos leave free,
+the outline is:
+
+============ ======================= ==========
+Outline       Sides (um)              Area (um2)
+============ ======================= ==========
+die           254.34 x 169.56         43,126
+core          250.02 x 165.24         41,313
+============ ======================= ==========
+
+The placed layout (m3) fills 56.2% of the 27,038 um2 left free. A later change of the RTL needs a reason from a
+report, a review finding or a failing test, and is named in its commit.
+
 Budgets
 -------
 
