@@ -22,7 +22,10 @@ mesh 10.8                1,024  f499af4 eco   +0.5     0.0      +6.9      0     
 ct1 (SLVT tree)          1,024  c727073 eco   +2.0     0.0      +7.2      0        0               28,122     clock-tree
 ct2 (macros at median)   1,024  c727073 eco   +1.8     0.0      +7.4      0        0               28,150     clock-tree
 ct3 (macro delay buffer) 1,024  c727073 eco   +2.0     0.0      +7.0      0        0               28,071     clock-tree
+m1 (two gate levels)     1,024  398c65b eco   +9.0     0.0      +7.7      0        0               28,140     idle-power
+m2 (one gate level)      1,024  67e24f3 eco   +9.4     0.0      +7.0      0        0               28,111     idle-power
+m3 (frozen RTL)          1,024  67e24f3 eco   +5.6     0.0      +7.2      0        0               28,239     idle-power
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
-Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release and
-clock-tree. The trial synthesis at both ends of ``LEAVES`` is in synthesis-sizing.
+Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,
+clock-tree and idle-power. The trial synthesis at both ends of ``LEAVES`` is in synthesis-sizing.
