@@ -73,3 +73,38 @@ has acted since ``1985576``, and the gate-level check then passed 24 of 24 on la
 reader were killed for memory, while layout runs ct1 to ct3 and a partial sign-off ran beside the whole run. Run alone
 on ct3, the rtl check passed 6 of 6 (1,215 s, 33.8 GB at its peak), so the whole run now takes two checks at a time.
 The DRC deck passed on the 10.8 um mesh with its macro stacks to M8. The mutant survivors are the next bench work.
+
+Release run of 2092b63 (frozen RTL)
+-----------------------------------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` from a clean clone of commit ``2092b63`` (RTL frozen at ``67e24f3``,
+flow of ``083e3c2``) took 2 hours 25 minutes: synthesis 31 s, layout 346 s, the sign-off command 8,198 s at two checks
+at a time, equivalence 32 s, the four-state run 2 s and the project checks 66 s. The clone has no locked limits
+beside it, so the lock comparison was not applicable there; run in the project's own checkout, ``--only lock``
+passed 2 of 2. The figures are recorded in runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS corwen_sch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   setup func SS +9.7 ps, TT +90.1 ps, FF +135.6 ps; hold SS +21.5 ps, TT +12.0 ps, FF +7.1 ps
+   setup shift SS +411.7 ps, TT +559.3 ps, FF +641.6 ps; hold as in func
+   drop/VDD 2.1827 % (at most 3), 15.3 mV; drop/VSS 2.4139 % (at most 3), 16.9 mV
+   drc: 258 rules, 0 violations beyond the stock markers; lvs 7 of 7; rtl 6 of 6 (2,237 s); gatesim 24 of 24
+   mutants all 93.333 % (28 of 30 caught, 2 others proved equivalent); control 85 % (17 of 20)
+   coverage lines 98.391 % (1162 of 1181), branches 96.41 % (376 of 390)
+   placed cells 131,835, cell area 16,663.8 um2, utilisation 68.4 %, power 195.1 mW at TT (macros 183.7 mW)
+
+The project checks on the same layout:
+
+.. code-block:: text
+
+   clock tree: clk has 14669 sinks, insertion 357.1 ps, earliest 297.7 ps (leaf configuration bank 2), skew 59.4 ps
+   vt mix: SLVT 27.91 % is within 32 %
+   spare cells: area 1.29 % is within 1.2 to 2.0 %
+   SCAN CHAINS PASS
+   idle power: full load 18.0298 mW, idle 6.0986 mW of standard cells, 33.8 %  (IDLE POWER FAIL)
+
+Idle power is the one target of the requirements that this run misses; runs/idle-power.rst gives its causes. The
+skew passes by 0.6 ps. The mutant survivors are an intake-queue tenant match, which the bench still misses, and an
+aging retry in tenant sweep bank 0, which shows only against the 2^21-cycle aging bound; the two mutants of the
+datapath's access hold-off were proved equivalent by the sign-off command.
