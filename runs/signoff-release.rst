@@ -105,6 +105,9 @@ The project checks on the same layout:
    idle power: full load 18.0298 mW, idle 6.0986 mW of standard cells, 33.8 %  (IDLE POWER FAIL)
 
 Idle power is the one target of the requirements that this run misses; runs/idle-power.rst gives its causes. The
-skew passes by 0.6 ps. The mutant survivors are an intake-queue tenant match, which the bench still misses, and an
-aging retry in tenant sweep bank 0, which shows only against the 2^21-cycle aging bound; the two mutants of the
-datapath's access hold-off were proved equivalent by the sign-off command.
+skew passes by 0.6 ps. The mutants that survived: in the graded draw, number 10 (the intake queue's tenant match, sch_intake_queue.sv:151),
+which the bench misses because the tenants' averages settle at their bounds, and number 12 (the datapath's access
+hold-off, sch_datapath.sv:481); in the control draw, numbers 90 (a sweep bank's request flag after a refill,
+sch_sweep_bank.sv:150), 97 (the retry turn of tenant sweep bank 0, sch_sweep_bank.sv:175, which would show only
+against the 2^21-cycle aging bound) and 109 (the access hold-off again). Mutants 0 and 23 were proved equivalent by
+the sign-off command. The survivors stay open for sharper bench checks.
