@@ -10,9 +10,21 @@ module sch_rf_128x64 (
   input  logic [63:0] write_data
 );
 
+  // Gate the clock while both ports are idle
+  // A macro clock pin loads as much as 50 registers, and the test enable is tied low because the macro
+  // holds no scan state. One gate serves both pins, so that each macro adds one tap to the tree.
+  logic memory_clk;
+
+  sch_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (read_enable | write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (memory_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (memory_clk),
+    .wclk      (memory_clk),
     .raddr_in  (read_address),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

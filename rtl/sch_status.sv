@@ -307,11 +307,19 @@ module sch_status #(
     // It changes at the edge that samples the pins, and the leaves take it with one gate,
     // so that no port broadcast reaches the pick. It and the eligibility below are kept
     // inverted, so that the kit's inverting flop outputs feed that gate directly.
-    // These flops run on the free clock, because a clock-gate enable formed from the pause
-    // pins missed the pins' budget by 118 ps in placement.
+    // The term matters only while a leaf of the group is backlogged, so its clock runs at every
+    // edge after which one is. An enable formed from the pause pins missed their budget by 118 ps.
+    logic                         closed_clk;
     logic [TENANTS_PER_GROUP-1:0] tenant_closed;
 
-    always_ff @(posedge clk) begin
+    sch_clock_gate u_gate_closed (
+      .clk         (clk),
+      .enable      ((|backlogged_q) | event_here | backlog_here | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (closed_clk)
+    );
+
+    always_ff @(posedge closed_clk) begin
       for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
         if (!rst_n) begin
           tenant_closed[j] <= 1'b0;
