@@ -21,44 +21,103 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $gate_count clock gates swapped to $clock_gate_master"
 
-# Take the macros off their clock nets, so that the tree balances the registers alone
-# Each macro later gets a buffer of its own on its clock's tree, next to its pin.
+# Take the macros' clock gates off the clock net, so that the tree balances the registers alone
+# Each macro has a gate of its own in the RTL, which later hangs on its clock's tree next to the macro's pins.
+set macro_gate_master [[ord::get_db] findMaster $macro_clock_gate]
 set macro_clocks {}
 foreach macro $all_macros {
+    set gates [dict create]
     foreach pin [$macro getITerms] {
-        set net [$pin getNet]
-        if {[[$pin getMTerm] getName] ni $macro_clock_pins || $net eq "NULL"} {
+        set gated_net [$pin getNet]
+        if {[[$pin getMTerm] getName] ni $macro_clock_pins || $gated_net eq "NULL"} {
             continue
         }
+        set gate ""
+        foreach load [$gated_net getITerms] {
+            if {[$load isOutputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+                set gate [$load getInst]
+            } elseif {[$load getInst] ne $macro} {
+                set gate ""
+                break
+            }
+        }
+        if {$gate eq ""} {
+            error "[$macro getName]/[[$pin getMTerm] getName] is not driven by a clock gate of the macro's own"
+        }
+        if {![dict exists $gates $gate]} {
+            dict set gates $gate $pin
+        }
+    }
+    dict for {gate pin} $gates {
+        set net [[$gate findITerm CLK] getNet]
         set registers {}
         foreach load [$net getITerms] {
-            if {[[$load getMTerm] getName] eq "CLK" && ![[[$load getInst] getMaster] isBlock]} {
+            set load_master [[$load getInst] getMaster]
+            if {[[$load getMTerm] getName] eq "CLK" && ![$load_master isBlock] && ![string match ICG* [$load_master getName]]} {
                 lappend registers [$load getInst]
             }
         }
-        lappend macro_clocks [list $pin $net $registers]
-        $pin disconnect
+        lappend macro_clocks [list $pin $gate $net $registers]
+        [$gate findITerm CLK] disconnect
+        $gate swapMaster $macro_gate_master
     }
 }
-puts "Clock tree: [llength $macro_clocks] macro clock pins set aside"
+puts "Clock tree: [llength $macro_clocks] macro clock gates set aside"
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# Drive each macro's clock pins from a buffer of their own, beside the pins
-# A macro clock pin loads 25 fF, the load of some 50 registers, which would slow a shared leaf far behind its registers.
+# Hang a macro's gate on its branch at a level, through its tap buffer beside the branch net's driver, where level -1
+# puts a delay buffer below the leaf
+# A gate's wire to its macro then loads the tap buffer instead of the tree: twelve gates wired from one BUFx4 net
+# slowed it to a 101 ps edge and left the registers below it 40 ps late. A macro whose nearest leaf still clocks it
+# early needs the delay buffer to stay within the skew limit.
+set macro_tap_master [[ord::get_db] findMaster $macro_clock_tap_buffer]
+set macro_delay_master [[ord::get_db] findMaster $macro_clock_delay_buffer]
+set macro_tap_buffers [dict create]
+proc net_driver_location {net fallback} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [[$pin getInst] getLocation]
+        }
+    }
+    return [$fallback getLocation]
+}
+proc hang_macro_gate {gate branch level} {
+    set tap [dict get $::macro_tap_buffers $gate]
+    set name [string map {macro_clock_tap macro_clock_delay} [$tap getName]]
+    set delay [$::block findInst $name]
+    [$tap findITerm A] disconnect
+    if {$level >= 0} {
+        if {$delay ne "NULL"} {
+            set net [[$delay findITerm Y] getNet]
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $net
+        }
+        [$tap findITerm A] connect [lindex $branch $level]
+        $tap setLocation {*}[net_driver_location [lindex $branch $level] $gate]
+        $tap setPlacementStatus PLACED
+        return
+    }
+    if {$delay eq "NULL"} {
+        set delay [odb::dbInst_create $::block $::macro_delay_master $name]
+        set net [odb::dbNet_create $::block ${name}_net]
+        [$delay findITerm Y] connect $net
+    }
+    [$delay findITerm A] connect [lindex $branch 0]
+    [$tap findITerm A] connect [[$delay findITerm Y] getNet]
+    $delay setLocation {*}[net_driver_location [lindex $branch 0] $gate]
+    $delay setPlacementStatus PLACED
+    $tap setLocation {*}[$delay getLocation]
+    $tap setPlacementStatus PLACED
+}
+
+# Hang each macro clock gate on the tree, beside its pin
 set dbu [$block getDbUnitsPerMicron]
-set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
-set macro_clock_nets [dict create]
 set macro_clock_taps [dict create]
 foreach entry $macro_clocks {
-    lassign $entry pin net registers
-    set key "[[$pin getInst] getName] [$net getName]"
-    if {[dict exists $macro_clock_nets $key]} {
-        $pin connect [dict get $macro_clock_nets $key]
-        continue
-    }
+    lassign $entry pin gate net registers
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -92,21 +151,21 @@ foreach entry $macro_clocks {
     }
     set level [expr {min($macro_clock_levels, [llength $branch] - 1)}]
 
-    # Place the buffer beside the pin, outside the macro's halo
-    set index [dict size $macro_clock_nets]
-    set buffer [odb::dbInst_create $block $macro_clock_master macro_clock_buffer_$index]
-    set macro_net [odb::dbNet_create $block macro_clock_$index]
-    [$buffer findITerm A] connect [lindex $branch $level]
-    [$buffer findITerm Y] connect $macro_net
-    $pin connect $macro_net
+    # Place the gate beside the pin, outside the macro's halo, and give it a tap buffer
     set macro_box [[$pin getInst] getBBox]
     set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu ? -1 : 1}]
-    $buffer setLocation [expr {round(($pin_x + $side * ($macro_halo_x + 0.5)) * $dbu)}] [expr {round($pin_y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    dict set macro_clock_nets $key $macro_net
-    dict set macro_clock_taps $buffer [list [$pin getInst] $branch $level 0]
+    $gate setLocation [expr {round(($pin_x + $side * ($macro_halo_x + 0.5)) * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    set index [dict size $macro_clock_taps]
+    set tap [odb::dbInst_create $block $macro_tap_master macro_clock_tap_$index]
+    set tap_net [odb::dbNet_create $block macro_clock_tap_${index}_net]
+    [$tap findITerm Y] connect $tap_net
+    [$gate findITerm CLK] connect $tap_net
+    dict set macro_clock_taps $gate [list [$pin getInst] $branch $level 0]
+    dict set macro_tap_buffers $gate $tap
+    hang_macro_gate $gate $branch $level
 }
-puts "Clock tree: [dict size $macro_clock_nets] macro clock buffers"
+puts "Clock tree: [dict size $macro_clock_taps] macro clock gates hung on the tree"
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the tree's mean arrival
@@ -118,7 +177,7 @@ estimate_parasitics -placement
 # Find the median fast-corner clock of the registers that feed each macro
 # A few registers clocked far earlier than the rest are left to hold repair.
 set macro_launch [dict create]
-dict for {buffer tap} $macro_clock_taps {
+dict for {gate tap} $macro_clock_taps {
     set macro [lindex $tap 0]
     set name [$macro getName]
     set inputs {}
@@ -135,49 +194,25 @@ dict for {buffer tap} $macro_clock_taps {
         }
     }
     set arrivals [lsort -real $arrivals]
-    dict set macro_launch $buffer [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    dict set macro_launch $gate [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
-# Move each macro's buffer along its branch while that brings the macro's clock closer to leading those registers
+# Move each macro's gate along its branch while that brings the macro's clock closer to leading those registers
 # by the set margin. Estimated arrivals decide, because a higher level is earlier only where its wire is short.
-dict for {buffer tap} $macro_clock_taps {
-    dict set macro_clock_taps $buffer [linsert $tap end 1e12 [lindex $tap 2] 0]
+dict for {gate tap} $macro_clock_taps {
+    dict set macro_clock_taps $gate [linsert $tap end 1e12 [lindex $tap 2] 0]
 }
 
-# Hang a macro's buffer on its branch at a level, where level -1 is a delay buffer below the leaf
-# A macro whose nearest leaf still clocks it early needs the extra stage to stay within the skew limit.
-set macro_delay_master [[ord::get_db] findMaster $macro_clock_delay_buffer]
-proc hang_macro_buffer {buffer branch level} {
-    set name [string map {macro_clock_buffer macro_clock_delay} [$buffer getName]]
-    set delay [$::block findInst $name]
-    [$buffer findITerm A] disconnect
-    if {$level >= 0} {
-        if {$delay ne "NULL"} {
-            set net [[$delay findITerm Y] getNet]
-            odb::dbInst_destroy $delay
-            odb::dbNet_destroy $net
-        }
-        [$buffer findITerm A] connect [lindex $branch $level]
-        return
-    }
-    set delay [odb::dbInst_create $::block $::macro_delay_master $name]
-    set net [odb::dbNet_create $::block ${name}_net]
-    [$delay findITerm A] connect [lindex $branch 0]
-    [$delay findITerm Y] connect $net
-    [$buffer findITerm A] connect $net
-    $delay setLocation {*}[$buffer getLocation]
-    $delay setPlacementStatus PLACED
-}
 for {set round 0} {$round < $macro_clock_rounds} {incr round} {
     set moved 0
-    dict for {buffer tap} $macro_clock_taps {
+    dict for {gate tap} $macro_clock_taps {
         lassign $tap macro branch level direction best_error best_level done
         if {$done} {
             continue
         }
-        set target [expr {[dict get $macro_launch $buffer] - $macro_clock_lead}]
+        set target [expr {[dict get $macro_launch $gate] - $macro_clock_lead}]
         set arrival 1e12
-        foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
             if {[$load getInst] eq $macro} {
                 set pin [get_pins [$macro getName]/[[$load getMTerm] getName]]
                 set arrival [expr {min($arrival, [get_property $pin arrival_min_rise])}]
@@ -209,12 +244,12 @@ for {set round 0} {$round < $macro_clock_rounds} {incr round} {
             set done 1
         }
         if {$next != $level} {
-            hang_macro_buffer $buffer $branch $next
+            hang_macro_gate $gate $branch $next
             incr moved
         }
-        dict set macro_clock_taps $buffer [list $macro $branch $next $direction $best_error $best_level $done]
+        dict set macro_clock_taps $gate [list $macro $branch $next $direction $best_error $best_level $done]
     }
-    puts "Clock tree: round $round moved $moved macro clock buffers"
+    puts "Clock tree: round $round moved $moved macro clock gates"
     if {$moved == 0} {
         break
     }

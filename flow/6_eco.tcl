@@ -97,17 +97,84 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Save the stage, with a netlist that leaves out the physical cells
-write_db $pnr_dir/6_eco.odb
-write_def $pnr_dir/6_eco.def
-write_verilog -remove_cells [concat $tap_master $fillers] $pnr_dir/6_eco.v
-
-# Report timing on extracted wires, read back for each corner
+# Time the repaired wires, read back for each corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/6_eco.spef
 foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $pnr_dir/6_eco.spef
 }
+
+# Give slack back as leakage: swap SLVT logic to LVT in rounds of falling slack, then take back each swap on a path
+# that fell under the margin
+# The flavors share their pins and outlines, so a swap leaves every wire in place. SLVT logic is about two thirds of
+# the leakage at TT.
+proc slack_through {cell} {
+    set slack 1e12
+    foreach pin [get_pins -of_objects $cell] {
+        set pin_slack [get_property $pin slack_max]
+        if {[string is double -strict $pin_slack]} {
+            set slack [expr {min($slack, $pin_slack)}]
+        }
+    }
+    return $slack
+}
+set swappable {}
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    set name [get_full_name $cell]
+    if {![string match *_SL $master] || [string match {[SD]DF*} $master] || [string match ICG* $master]
+        || [string match clkbuf* $name] || [string match macro_clock* $name]
+        || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        continue
+    }
+    set lvt [string range $master 0 end-2]L
+    if {[llength [get_lib_cells -quiet */$lvt]] > 0} {
+        lappend swappable [list $cell $master $lvt]
+    }
+}
+set swapped {}
+foreach threshold $leakage_recovery_rounds {
+    set round {}
+    foreach entry $swappable {
+        lassign $entry cell slvt lvt
+        if {[get_property $cell ref_name] eq $slvt && [slack_through $cell] > $threshold} {
+            lappend round $entry
+        }
+    }
+    foreach entry $round {
+        replace_cell [lindex $entry 0] [lindex $entry 2]
+    }
+    set swapped [concat $swapped $round]
+    puts "ECO: [llength $round] cells to LVT where the slack exceeds $threshold ps"
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+    set taken_back 0
+    foreach entry $swapped {
+        lassign $entry cell slvt lvt
+        if {[get_property $cell ref_name] eq $lvt && [slack_through $cell] < $leakage_recovery_margin} {
+            replace_cell $cell $slvt
+            incr taken_back
+        }
+    }
+    puts "ECO: $taken_back swaps taken back"
+    if {$taken_back == 0} {
+        break
+    }
+}
+set kept 0
+foreach entry $swapped {
+    if {[get_property [lindex $entry 0] ref_name] eq [lindex $entry 2]} {
+        incr kept
+    }
+}
+puts "ECO: $kept of [llength $swappable] SLVT logic cells now LVT"
+
+# Save the stage, with a netlist that leaves out the physical cells
+write_db $pnr_dir/6_eco.odb
+write_def $pnr_dir/6_eco.def
+write_verilog -remove_cells [concat $tap_master $fillers] $pnr_dir/6_eco.v
+
+# Report timing on extracted wires
 puts "ECO: routed timing after repair"
 set report $pnr_dir/6_eco.timing.rpt
 report_worst_slack -max

@@ -97,9 +97,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_gate_master ICGx1_ASAP7_75t_SL
 set macro_clock_pins {rclk wclk clk}
-set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+# Each macro clock pin has a gate of its own in the RTL, sized up here to drive the pin's 25 fF beside it
+set macro_clock_gate ICGx4_ASAP7_75t_SL
+set macro_clock_tap_buffer BUFx4_ASAP7_75t_SL
 set macro_clock_delay_buffer BUFx4_ASAP7_75t_SL
-# Each macro's buffer starts two levels above its nearest register's leaf, and moves along that branch, or below the
+# Each macro's gate starts two levels above its nearest register's leaf, and moves along that branch, or below the
 # leaf through a delay buffer, while its fast-corner clock comes closer to the median of the registers that feed it.
 # A lead of 30 ps at FF became up to 100 ps at SS and broke the 60 ps skew limit, so hold repair meets the macros'
 # 50 ps input hold instead (2,600 hold buffers against 2,300 with a 10 ps lead).
@@ -122,6 +124,10 @@ set route_threads $thread_count
 
 # Final
 set last_stage [setting_from_env LAYOUT_STAGE 6_eco]
+# Slack above each round's threshold (ps, SS) is given to leakage, and a swap is taken back below the margin, which
+# keeps the flow's worst slack clear of sign-off's few ps of difference
+set leakage_recovery_rounds {150 100 70 50}
+set leakage_recovery_margin 20
 # Decaps after routing can break spacing to the wires, so only plain fillers are used
 set filler_cells {FILLER FILLERxp5}
 
