@@ -130,41 +130,48 @@ handshake through two-flop synchronizers, with address and data held stable whil
 in the constraints by a maximum delay of one ``clk`` period, not cut.
 
 Clock gates (``ICGx1`` behind the wrapper ``sch_clock_gate``, test enable on ``scan_en``) stand in one level on the
-tree, because standard-cell idle power must stay within 15% of full load. Each stops a flag group, pick, bank or
-register group while nothing in it can change.
+tree, because standard-cell idle power must stay within 15% of full load. Each stops a flag group, pick, bank, macro
+or register group while nothing in it can change.
 
 ================= ==============================================================================================
 Unit               Gates
 ================= ==============================================================================================
-status             six per group (backlogged, underlimit, band and may-borrow, tenant underlimit, tenant
-                   configuration, blocked), and one for the port flags
+status             seven per group (backlogged, underlimit, band and may-borrow, tenant underlimit, tenant
+                   configuration, blocked, pause term), and one for the port flags
 selector           one per group pick and per band pointer, and one for the grant register and the pointer copies,
                    open while a group has backlog or a registered pick, or a grant was left in the cycle before
 departure          the intake queue, the stage registers, and the E1, E2 and arithmetic stages of each estimator
 sweep, per level   one per bank, and one for the result register and the copy of the time base for the compares
+memories           one per macro, open in a cycle in which the macro reads or writes, with its test enable tied
+                   low because the macro holds no scan state
 other              the read-data registers of each bank, the counters of each port, the port words, the arbiter's
                    wait counters, the initialization counter and the core side of the register interface
 ================= ==============================================================================================
 
+A group's pause terms are sampled only at an edge after which the group has a backlogged leaf. Its enable is formed
+from the backlogged flags and the decoded event, because an enable formed from the pause pins missed their input
+budget. A leaf that is not backlogged is blocked, so an older pause term is never seen at the pick.
+
 A few flops stay on the free clock. These are the time base, its copy for the port compares and the aging count, the
-input registers of events, reports and pause with the report time (a gate enable formed from the pins misses their
-input budget), the read-pending flags, the credit counter, the run state, the synchronizers and the spare flops. The
-event and report registers load only with their valid bit, so that the values driven between transfers do not reach
-the status decoders and the read addresses.
+input registers of events and reports with the report time (a gate enable formed from the pins misses their input
+budget), the read-pending flags, the credit counter, the run state, the synchronizers, the register interface on
+``hclk`` and the spare flops at the read multiplexer. The event and report registers load only with their valid bit,
+so that the values driven between transfers do not reach the status decoders and the read addresses.
 
 A second level of gates, one per unit ahead of its group gates, stopped the tree below it in idle. It read 28.1% of
 full load for idle power against 34.0% with one level, but it took the tree's insertion from 359 to 446 ps at SS,
-over the 380 ps limit, so the group gates hang on the tree beside the unit gates. In idle the tree above
-the gates runs, since it carries them, the free flops, the spare flops and the macros' clock buffers.
+over the 380 ps limit, so the group gates hang on the tree beside the unit gates. In idle the tree above the gates
+runs, since it carries them and the free flops.
 
 The tree of ``clk`` is built of SLVT buffers (``BUFx4`` to ``BUFx12``), and its clock gates are swapped to SLVT before
-it is built. With LVT buffers its eight to nine levels came to 425 ps of insertion at SS. The macros are taken off the
-tree while it is built, and each then gets a ``BUFx16f`` beside its clock pin, hung on the branch of its nearest
-register at the level whose arrival at FF comes closest to the median of the registers that feed the macro. Where even
-that register's leaf clocks the macro early, a ``BUFx4`` delay buffer is put below the leaf. The macros' 50 ps input
-hold is met by hold buffers in the pin channels, because clocking the macros early by 30 ps at FF spread the arrivals
-at SS by up to 100 ps, beyond the skew limit. Insertion and skew are measured at SS with the 5% late derate over every
-register and macro clock pin (``make check-clock-tree``).
+it is built. With LVT buffers its eight to nine levels came to 425 ps of insertion at SS. The macros' gates are taken
+off the tree while it is built and swapped to ``ICGx4``, which drives a macro's 50 fF of clock pins from beside them.
+Each gate then hangs on the branch of its nearest register, through a ``BUFx4`` tap buffer beside the branch net's
+driver, at the level whose arrival at FF comes closest to the median of the registers that feed the macro. The tap
+buffer keeps the gate's wire off the tree. Where even that register's leaf clocks the macro early, a ``BUFx4`` delay
+buffer is put below the leaf. The macros' 50 ps input hold is met by hold buffers in the pin channels, because clocking
+the macros early by 30 ps at FF spread the arrivals at SS by up to 100 ps, beyond the skew limit. Insertion and skew
+are measured at SS with the 5% late derate over every register and macro clock pin (``make check-clock-tree``).
 
 Full scan: every flop but the reset synchronizers' is swapped for an ``SDFH`` scan flop after the floorplan and
 stitched by location after global placement, in 16 chains (chain 0 on ``hclk``, 1 to 15 on ``clk``). No chain ends on
@@ -198,7 +205,7 @@ to M7, so that a later metal-only change touches only V1 and above.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``67e24f3``. Synthesis of that commit gives 107,481 standard cells (14,520 registers) with
+The RTL was frozen at commit ``67e24f3``. Synthesis of that commit gave 107,481 standard cells (14,520 registers) with
 13,084 um2 of cell area, and 27 macros with 11,376 um2. At 56% of the area that the macros and their halos leave free,
 the outline is:
 
@@ -209,8 +216,11 @@ die           254.34 x 169.56         43,126
 core          250.02 x 165.24         41,313
 ============ ======================= ==========
 
-The placed layout (m3) fills 56.2% of the 27,038 um2 left free. A later change of the RTL needs a reason from a
-report, a review finding or a failing test, and is named in its commit.
+The placed layout (m3) filled 56.2% of the 27,038 um2 left free. A later change of the RTL needs a reason from a
+report, a review finding or a failing test, and is named in its commit. One such change followed, for the idle power
+check of the first release run: commit ``e176508`` gates each macro's clock and the status groups' pause terms. Its
+synthesis gives 105,959 standard cells (14,520 registers) with 12,996 um2 of cell area, which fills 55.7% of the free
+area in the same outline.
 
 Budgets
 -------
@@ -224,7 +234,9 @@ SRAM read stage                   240 ps derated clock to output into the pin-ch
                                   cycle for the bank multiplexer and the wire
 clock tree                        insertion at most 380 ps, skew at most 60 ps
 cells                             about 80,000 placed at ``LEAVES`` = 2,048
-Vt                                LVT and RVT, SLVT only on critical paths, at most 32% of cells
+Vt                                LVT and RVT, SLVT only on critical paths, at most 32% of cells. After
+                                  the timing ECO each SLVT logic cell with more than 50 ps of setup slack
+                                  at SS through it goes to LVT, and back where its path falls under 20 ps
 IR drop                           static drop at most 3% per rail at the block's M9 pins, with the SRAMs at
                                   1.5 mW (register file) and 1.0 mW (single port). The block is one level, so
                                   the chip's grid above its pins must hold its own share apart
