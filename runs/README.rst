@@ -25,6 +25,10 @@ ct3 (macro delay buffer) 1,024  c727073 eco   +2.0     0.0      +7.0      0     
 m1 (two gate levels)     1,024  398c65b eco   +9.0     0.0      +7.7      0        0               28,140     idle-power
 m2 (one gate level)      1,024  67e24f3 eco   +9.4     0.0      +7.0      0        0               28,111     idle-power
 m3 (frozen RTL)          1,024  67e24f3 eco   +5.6     0.0      +7.2      0        0               28,239     idle-power
+g1 (macro gates)         1,024  ..      eco   +0.8     0.0      +8.8      0        0               27,959     idle-power
+g2 (spares gated)        1,024  ..      eco   +13.3    0.0      +7.8      0        0               28,010     idle-power
+g3 (leakage recovery)    1,024  ..      eco   +18.9    0.0      +8.7      0        0               28,074     idle-power
+g4 (gate per macro)      1,024  e176508 eco   +17.7    0.0      +7.2      0        0               27,879     idle-power
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

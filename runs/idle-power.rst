@@ -41,4 +41,50 @@ ways to gate the pause terms missed setup and were not kept: a copy of the pause
 picks) and a gate enable formed from the pins (58 ps at the gate's early clock pin). Leakage is about 0.6 mW. Within
 15% (2.7 mW), the remaining options are gating the macros' clocks with their banks' enables, leaving the spare flops'
 clocks tied off until an ECO uses them, and gating close to the root without a second level, for example by cloning
-the tree's upper buffers per unit. None of these has been tried.
+the tree's upper buffers per unit. The section below takes up the macros, the pause terms and the spare flops.
+
+Macro gates, pause terms, spare flops and leakage
+-------------------------------------------------
+
+The release run of 2092b63 read 33.8% (6.10 mW idle, 18.03 mW full load, TT). Its idle power by instance put 0.99 mW
+in the 29 macro clock buffers, 0.50 mW in the 256 pause-term flops, 0.34 mW in the spare flops and about 2.8 mW in
+143 leaf and 110 upper tree buffers that ran, many of them for those flops alone. Leakage was 0.67 mW, 0.62 mW of it
+in SLVT cells. Four layouts followed, on one synthesis each of the changed RTL:
+
+====== ======================================================== ========== ======== ========== ========== ==========
+Layout  Change                                                   Insertion  Skew     Idle (mW)  Load (mW)  Idle share
+====== ======================================================== ========== ======== ========== ========== ==========
+g1      a gate per macro clock pin, pause terms gated by backlog 340.7 ps   48.3 ps  4.62       17.03      27.1%
+g2      as g1, spare flops on gated leaves but at two clusters   336.5 ps   40.5 ps  3.58       15.68      22.8%
+g3      as g2, intake spares gated, LVT swap after the ECO       379.9 ps   120.9 ps 3.46       16.04      21.6%
+g4      one gate per macro, tap buffers at the branch drivers    327.9 ps   52.7 ps  3.36       15.97      21.0%
+====== ======================================================== ========== ======== ========== ========== ==========
+
+Gating the macros also takes their own power at full load from 183.7 mW to 27.3 mW (g4), which the ratio does not
+count. In g1 to g3 the gates were wired straight onto the branch nets that the level search chose. In g3 twelve gates
+from one BUFx4 net, up to 73 um away, gave it a 101 ps edge, and the read-pending flags below it came 40 ps late,
+so skew failed. g1 and g2 had the same piles and passed by the tree's luck. In g4 a regfile's two clock pins share
+one gate, and each gate hangs through a BUFx4 tap buffer placed beside the branch net's driver, so that its wire loads
+the tap buffer instead of the tree. The LVT swap moved 12,040 of 27,675 SLVT logic cells and left setup at
++17.7 ps. Leakage fell from 0.53 mW in g2 to 0.40 mW in g4, and the SLVT share from 22.7% to 15.4%.
+
+The idle figure of g4 by instance class (mW, TT):
+
+============================================== ======= ======
+Class                                           Active  Power
+============================================== ======= ======
+leaf clock buffers (of 1,310)                   159     1.49
+upper clock buffers (of 283)                    22      0.35
+macro tap buffers                               27      0.24
+clock gates (of 228)                            7       0.17
+flops (of 14,750), 28 of them spares            254     0.54
+other cells, mostly leakage                     ..      0.56
+============================================== ======= ======
+
+The tree still reaches every clock gate, the macros' tap buffers and about 230 flops on the free clock: the time
+base, its copy, the aging count, the report and event input registers, the read-pending flags, the credit counter
+and the spares at the read multiplexer. Within 15% the idle power would have to fall by another 0.96 mW. Gates ahead
+of the group gates would stop most of the active leaves, but the one such trial (m1) took insertion to 445.7 ps, and
+enables formed from the input pins missed their budgets (pause 58 ps, departure 45 ps). The target stays open at 21.0%
+after three attempts: gates at the leaves with the input registers loading on valid (46.7% to 34.0%), a second level
+of gates (28.1%, over the insertion limit), and these macro, pause-term, spare and leakage changes (21.0%).
