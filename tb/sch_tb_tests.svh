@@ -184,6 +184,40 @@
         foreach (classes[i]) check_state(classes[i], 1'b1);
       end
     end
+
+    // Six tenants in turn through the intake queue, so that each tenant's previous departure is at E6 when a report
+    // issues. Wide bounds keep every average clear of them, so a queued report that misses the departure in flight
+    // shows in the word.
+    note("six tenants in turn through the intake queue");
+    begin
+      int ring [6];
+      int classes [$];
+      ring = '{20, 23, 26, 29, 32, 35};
+      foreach (ring[i]) begin
+        write_config(TENANT_BASE + ring[i], config_value(1500 + 700 * i, 2 * (i % 2), 1'b0, -16000, 16000));
+        classes.push_back(TENANT_BASE + ring[i]);
+      end
+      classes.push_back(PORT_BASE + 0);
+      classes.push_back(PORT_BASE + 2);
+      wait_cycles(70);
+
+      for (int burst = 0; burst < 3; burst++) begin
+        int at_edge;
+        at_edge = cycle + 4;
+        for (int i = 0; i < 144; i++) begin
+          forced_report[at_edge] = raw_report(LEAVES_PER_TENANT * ring[i % 6], 64 + 48 * (i % 7), 1'b0);
+          at_edge += (i % 24 == 23) ? 2 : 1;
+        end
+
+        // Reads of the busy configuration bank push the reports into the queue
+        while (cycle < at_edge) begin
+          check_config(TENANT_BASE + 200);
+          check_state(TENANT_BASE + ring[burst], 1'b0);
+        end
+        wait_until(at_edge + 40);
+        foreach (classes[i]) check_state(classes[i], 1'b1);
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
