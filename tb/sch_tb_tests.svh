@@ -884,6 +884,51 @@
       check_state(short_leaves[13], 1'b1);
       check_state(long_leaves[13], 1'b1);
     end
+
+    // One overlimit tenant in each tenant bank, whose leaf can borrow from it alone. The leaf stays overlimit for
+    // 16,000 cycles after each frame, so its grants follow the tenant's reactivations.
+    note("tenants 30 and 31 overlimit in the two tenant banks");
+    begin
+      int tenants [2];
+      int last_grant [2];
+      int longest [2];
+      int bound;
+      tenants = '{30, 31};
+      foreach (tenants[i]) begin
+        write_config(TENANT_BASE + tenants[i], config_value(65536, 3, 1'b0, -300, 0));
+        write_config(LEAVES_PER_TENANT * tenants[i], config_value(0, 2, 1'b1, -16000, -16000));
+      end
+      wait_cycles(70);
+      foreach (tenants[i]) add_frames(LEAVES_PER_TENANT * tenants[i], MANY, 64);
+      wait_cycles(500);
+
+      // A tenant rests at most 300 cycles past the report of the last grant before it went overlimit, then waits
+      // for the sweep with one overlimit class in its bank
+      bound = report_delay + 300 + 17 * (1 + 2) + RESULT_DELAY + QUEUE_DEPTH + 16;
+      foreach (tenants[i]) begin
+        last_grant[i] = cycle;
+        longest[i] = 0;
+      end
+      for (int c = 0; c < 3000; c++) begin
+        wait_cycles(1);
+        foreach (tenants[i]) begin
+          if (grant_valid && grant_data[10:0] == 11'(LEAVES_PER_TENANT * tenants[i])) begin
+            if (cycle - last_grant[i] > longest[i]) longest[i] = cycle - last_grant[i];
+            last_grant[i] = cycle;
+          end
+        end
+      end
+      foreach (tenants[i]) begin
+        if (cycle - last_grant[i] > longest[i]) longest[i] = cycle - last_grant[i];
+        note($sformatf("leaf %0d of tenant %0d: longest wait %0d cycles, bound %0d", LEAVES_PER_TENANT * tenants[i],
+                       tenants[i], longest[i], bound));
+        if (longest[i] > bound)
+          fail($sformatf("leaf %0d went %0d cycles without a grant, so its tenant %0d was not reactivated in time",
+                         LEAVES_PER_TENANT * tenants[i], longest[i], tenants[i]));
+      end
+      drain(20000);
+      foreach (tenants[i]) check_state(TENANT_BASE + tenants[i], 1'b1);
+    end
   endtask
 
   // ------------------------------------------------------------------
