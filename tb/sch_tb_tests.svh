@@ -932,18 +932,33 @@
   endtask
 
   // ------------------------------------------------------------------
-  // Time base near the wrap, and a leaf resting past it (R11)
+  // Time base near the wrap, and leaves and tenants resting past it (R11)
   // ------------------------------------------------------------------
+
+  // Read the aged bit of a state word
+  task automatic read_aged(int c, output bit aged);
+    logic [31:0] value;
+    reg_read(state_address(c) + 16'd4, value);
+    aged = value[31];
+  endtask
+
+  // Time base value at the last departure of a class
+  function automatic logic [23:0] last_departure(int c);
+    return model.state[c].last + 24'(model.delta[model.state_epoch[c]]);
+  endfunction
 
   task automatic test_aging();
     int aging_limit;
-    int tenant;
+    int quiet_tenant;
     int start;
-    logic [31:0] value;
-    logic [23:0] last_true;
-    int classes [4];
-    bit seen [4];
-    limit_cycles = 40000;
+    int newest;
+    int found_tenant [2];
+    int found_leaf;
+    int leaf_tenant;
+    int finals [$];
+    bit aged;
+    bit seen [int];
+    limit_cycles = 60000;
     if (!$value$plusargs("aging_cycles=%d", aging_limit)) aging_limit = AGING_BOUND + 8192;
     limit_cycles += aging_limit;
     start_up();
@@ -969,51 +984,100 @@
     check_state(TENANT_BASE + model.tenant_of(300), 1'b1);
     check_state(PORT_BASE + 3, 1'b1);
 
-    // Rest: move the time base 2^22 + 2^20 cycles on, beyond the aging age
-    last_true = model.state[300].last + 24'(model.delta[model.state_epoch[300]]);
-    tenant = TENANT_BASE + model.tenant_of(300);
-    classes[0] = 300;
-    classes[1] = 301;
-    classes[2] = tenant;
-    classes[3] = PORT_BASE + 3;
-    reg_write(ADDR_TIME, 32'(last_true + 24'(1 << 22) + 24'(1 << 20)));
-    model.new_epoch();
-    foreach (classes[i]) begin
-      model.mark_possibly_aged(classes[i], cycle - 64, classes[i] >= PORT_BASE ? cycle + 64 : cycle + AGING_BOUND + 64);
-      seen[i] = 1'b0;
-    end
+    // Every tenant but one departs once through a leaf that has not departed, so that every entry of both tenant
+    // banks and of leaf bank 2 holds a word. Tenant 200 stays out, to depart after the time base moves on.
+    note("one departure of every tenant but tenant 200");
+    quiet_tenant = 200;
+    for (int tn = 0; tn < TENANTS; tn++)
+      if (tn != quiet_tenant) add_frames(LEAVES_PER_TENANT * tn + 2, 1, 64);
+    settle(4000);
+    check_state(TENANT_BASE + 0, 1'b1);
+    check_state(2, 1'b1);
 
-    // Wait for the sweep to age the leaves and the port. The tenant's word may take up to 2^21 cycles, more than
-    // the run can afford, so the model takes its next departure as unknown and stops checking that word.
-    model.tolerate[tenant] = 1'b1;
-    seen[2] = 1'b1;
-    note("waiting for the words to age");
+    // Move the time base 2^22 + 2^20 cycles past the newest of those departures, so that every word is old
+    newest = TENANT_BASE;
+    for (int tn = 0; tn < TENANTS; tn++)
+      if (tn != quiet_tenant && model.last_cycle[TENANT_BASE + tn] > model.last_cycle[newest])
+        newest = TENANT_BASE + tn;
+    reg_write(ADDR_TIME, 32'(last_departure(newest) + 24'(1 << 22) + 24'(1 << 20)));
+    model.new_epoch();
+    for (int c = 0; c < CLASSES; c++)
+      if (model.state_epoch[c] >= 0)
+        model.mark_possibly_aged(c, cycle - 64, c >= PORT_BASE ? cycle + 64 : cycle + AGING_BOUND + 64);
+
+    // Depart tenant 200 after the move
+    wait_cycles(100);
+    add_frames(LEAVES_PER_TENANT * quiet_tenant + 1, 1, 64);
+    settle(4000);
+
+    // Read the aged bits until the sweep has aged a tenant word in each tenant bank and a leaf word of bank 2.
+    // The wait is bounded by the aging period, and ends once each of those banks shows an aged word.
+    note("waiting for the sweep to age words in both tenant banks and in leaf bank 2");
+    found_tenant = '{-1, -1};
+    found_leaf = -1;
     start = cycle;
-    while (!(seen[0] && seen[1] && seen[2] && seen[3]) && cycle - start < aging_limit) begin
-      foreach (classes[i]) begin
-        if (!seen[i]) begin
-          reg_read(state_address(classes[i]) + 16'd4, value);
-          if (value[31]) begin
-            seen[i] = 1'b1;
-            model.observed_aged(classes[i]);
-            note($sformatf("class %0d aged after %0d cycles", classes[i], cycle - start));
-          end
+    while ((found_tenant[0] < 0 || found_tenant[1] < 0 || found_leaf < 0) && cycle - start < aging_limit) begin
+      for (int tn = 0; tn < TENANTS; tn++) begin
+        if (seen.exists(TENANT_BASE + tn)) continue;
+        read_aged(TENANT_BASE + tn, aged);
+        if (aged && tn == quiet_tenant) fail($sformatf("tenant %0d reads aged, its last departure is recent", tn));
+        else if (aged) begin
+          seen[TENANT_BASE + tn] = 1'b1;
+          model.observed_aged(TENANT_BASE + tn);
+          if (found_tenant[tn % 2] < 0) found_tenant[tn % 2] = tn;
+          note($sformatf("tenant %0d reads aged %0d cycles after the move", tn, cycle - start));
         end
       end
-      wait_cycles(4000);
+      for (int e = 0; e < LEAVES / 16; e++) begin
+        if (seen.exists(16 * e + 2) || model.state_epoch[16 * e + 2] < 0) continue;
+        read_aged(16 * e + 2, aged);
+        if (aged) begin
+          seen[16 * e + 2] = 1'b1;
+          model.observed_aged(16 * e + 2);
+          if (found_leaf < 0) found_leaf = 16 * e + 2;
+          note($sformatf("leaf %0d reads aged %0d cycles after the move", 16 * e + 2, cycle - start));
+        end
+      end
     end
-    foreach (classes[i]) if (!seen[i]) fail($sformatf("class %0d not aged within %0d cycles", classes[i], aging_limit));
+    if (found_tenant[0] < 0 || found_tenant[1] < 0 || found_leaf < 0)
+      fail($sformatf("no aged word in some bank within %0d cycles (tenants %0d and %0d, leaf %0d)", aging_limit,
+                     found_tenant[0], found_tenant[1], found_leaf));
+    read_aged(PORT_BASE + 3, aged);
+    if (!aged) fail("port 3 is not aged");
 
-    // Wrap the time base to 100 cycles after the leaf's last departure
-    reg_write(ADDR_TIME, 32'(last_true + 24'd100));
-    model.new_epoch();
-    wait_cycles(100);
-    note("leaf 300 departs after resting past the wrap");
-    add_frames(300, 4, 64);
-    settle(20000);
-    check_state(300, 1'b1);
-    check_state(TENANT_BASE + model.tenant_of(300), 1'b1);
-    check_state(PORT_BASE + 3, 1'b1);
+    // Check the rest of each marked word
+    foreach (seen[c]) check_state(c, 1'b1);
+    check_state(TENANT_BASE + quiet_tenant, 1'b1);
+
+    // Give the aged classes bounds and a rate, then move the time base back to 100 cycles after their last
+    // departures. Each departure must take idle as maxidle, where an unaged word would see about 100 cycles.
+    if (found_tenant[0] >= 0 && found_tenant[1] >= 0 && found_leaf >= 0) begin
+      foreach (found_tenant[b]) begin
+        write_config(TENANT_BASE + found_tenant[b], config_value(8192, 3, 1'b0, -3000, 1000));
+        finals.push_back(TENANT_BASE + found_tenant[b]);
+      end
+      write_config(found_leaf, config_value(8192, 0, 1'b0, -3000, 1000));
+      finals.push_back(found_leaf);
+
+      // Send the leaf's tenant to port 3 as well. Unless it was seen aged, the model stops checking its word.
+      leaf_tenant = TENANT_BASE + model.tenant_of(found_leaf);
+      if (leaf_tenant != finals[0] && leaf_tenant != finals[1]) begin
+        write_config(leaf_tenant, config_value(0, 3, 1'b0, 0, 0));
+        if (!seen.exists(leaf_tenant)) model.tolerate[leaf_tenant] = 1'b1;
+      end
+      newest = finals[0];
+      foreach (finals[i]) if (model.last_cycle[finals[i]] > model.last_cycle[newest]) newest = finals[i];
+      reg_write(ADDR_TIME, 32'(last_departure(newest) + 24'd100));
+      model.new_epoch();
+      wait_cycles(100);
+      note($sformatf("tenants %0d and %0d and leaf %0d depart after resting past the wrap", found_tenant[0],
+                     found_tenant[1], found_leaf));
+      foreach (found_tenant[b]) add_frames(LEAVES_PER_TENANT * found_tenant[b] + 1, 4, 64);
+      add_frames(found_leaf, 4, 64);
+      settle(20000);
+      foreach (finals[i]) check_state(finals[i], 1'b1);
+      check_state(PORT_BASE + 3, 1'b1);
+    end
   endtask
 
   // ------------------------------------------------------------------
