@@ -12,6 +12,7 @@
       "ahb":          test_ahb();
       "sweep":        test_sweep();
       "aging":        test_aging();
+      "aging_load":   test_aging_load();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "backlog_race": test_backlog_race();
@@ -1078,6 +1079,49 @@
       foreach (finals[i]) check_state(finals[i], 1'b1);
       check_state(PORT_BASE + 3, 1'b1);
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Aging while one leaf departs in every cycle, about 2.1 million cycles
+  // ------------------------------------------------------------------
+
+  // Leaf 16 and its tenant 4 share their state banks with leaf 0 and tenant 0, which depart in every cycle. Their
+  // words are old for the whole aging bound and must be aged by its end. The run is too long for the bench's list.
+  task automatic test_aging_load();
+    int start;
+    bit aged;
+    int resting [2];
+    limit_cycles = AGING_BOUND + 100000;
+    start_up();
+    enable_block(2, 2, 2);
+    model.queue_slack = 0;
+
+    // Depart once, then move the time base so that the words are old
+    resting = '{16, TENANT_BASE + 4};
+    add_frames(16, 1, 64);
+    settle(4000);
+    check_state(16, 1'b1);
+    reg_write(ADDR_TIME, 32'(last_departure(16) + 24'(1 << 22) + 24'(1 << 20)));
+    model.new_epoch();
+    foreach (resting[i]) model.mark_possibly_aged(resting[i], cycle - 64, cycle + AGING_BOUND + 64);
+    model.tolerate[PORT_BASE + 0] = 1'b1;
+
+    note("leaf 0 departs in every cycle");
+    add_frames(0, MANY, 64);
+    start = cycle;
+    while (cycle - start < AGING_BOUND + 8192) begin
+      wait_cycles(65536);
+      note($sformatf("%0d cycles, %0d grants", cycle - start, grants_seen));
+    end
+
+    // Both words have been old for longer than the aging bound
+    foreach (resting[i]) begin
+      read_aged(resting[i], aged);
+      note($sformatf("class %0d aged %0d after %0d cycles", resting[i], aged, cycle - start));
+      if (!aged) fail($sformatf("class %0d is not aged after %0d cycles, beyond the aging bound of %0d", resting[i],
+                                cycle - start, AGING_BOUND));
+    end
+    drain(4000);
   endtask
 
   // ------------------------------------------------------------------
