@@ -28,4 +28,5 @@ m3 (frozen RTL)          1,024  67e24f3 eco   +5.6     0.0      +7.2      0     
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,
-clock-tree and idle-power. The trial synthesis at both ends of ``LEAVES`` is in synthesis-sizing.
+clock-tree and idle-power. The trial synthesis at both ends of ``LEAVES`` is in synthesis-sizing. The bench's
+answers to the mutant survivors of the release run, and its check of tenant aging, are in bench-mutants.

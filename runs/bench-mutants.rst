@@ -1,0 +1,152 @@
+Mutant survivors and tenant aging
+=================================
+
+The release run of ``2092b63`` left five mutants alive, and its aging run no longer checked a tenant word, because
+waiting for the sweep to reach one took about 296,000 cycles. This record gives what each survivor changes, the bench
+check that answers it, how tenant aging is now checked in a short run, and a miss of the RTL that the aging work
+turned up. The RTL is the frozen RTL (``67e24f3``) throughout, and only the bench changed.
+
+Survivors
+---------
+
+The changes below are read from the sign-off command's mutant report (``mutants.csv``).
+
+====== ======== ===================================================================== ==================================
+Mutant  Draw     Change                                                                Answer
+====== ======== ===================================================================== ==================================
+10      graded   The intake queue's write condition of the tenant stage matches is     ``estimator``: six tenants in
+                 inverted. A queued report then carries the stage matches of a newer   turn through the intake queue
+                 report instead of its own.
+12      graded   The hold-off of a leaf bank's aging mark while a bus read waits for   none, see below
+                 the same word is lost (``access_request`` stuck at 0).
+90      control  Tenant sweep bank 1 never sets its read request, so no odd tenant     ``sweep``: tenants 30 and 31
+                 is reactivated or aged.                                               overlimit, with a bound on the
+                                                                                       wait of their leaves
+97      control  In tenant sweep bank 0, a search visit clears the retry turn instead  none, see below
+                 of setting it. A blocked aging mark then waits for its retry while
+                 the bank has overlimit tenants ahead of the search.
+109     control  As 12, for leaf bank 5 alone.                                         none, see below
+====== ======== ===================================================================== ==================================
+
+The random report bursts of the estimator run do push reports into the intake queue, but a queued report there seldom
+finds its tenant's previous departure at E6 or E7, which is the only case that the stage matches alone forward. The
+stages nearer E0 are forwarded by the estimators' own compares. The new phase sends six tenants in strict turn, so that
+each report finds its tenant's previous departure at E6, and keeps the queue busy with reads of the tenant
+configuration bank. Bounds of -16,000 and 16,000 keep every average clear of them. Mutant 10 now reads a word whose
+average idle is one departure old, and the state word of tenant 35 reads -242 against the model's -160.
+
+The new sweep phase gives tenants 30 (bank 0) and 31 (bank 1) a rate that leaves them overlimit for at most 300
+cycles after each frame. Their leaves are held overlimit for 16,000 cycles and may borrow only from them, so each
+leaf is granted again only after its tenant is reactivated. The longest wait between two grants of each leaf must stay
+within the report delay, the 300 cycles, the reactivation bound with one overlimit class in the bank, the result
+latency and a margin, 386 cycles in all. On the RTL both leaves wait at most 313 cycles. With mutant 90, leaf 124 has
+no grant in the whole 3,000-cycle window. The sign-off command tried the aging run first, which then waits in vain for
+an aged word in tenant bank 1, and counted the mutant as caught when that run hung.
+
+Mutants 12, 97 and 109 only move the edge at which a word's aged bit is set. Without the hold-off (12, 109), the mark
+is written while the bus read waits, and the read returns the word with its aged bit clear or set, as it does on the
+RTL when the read reaches the core a cycle later. The bench cannot see the cycle in which the core takes a bus access,
+so both outcomes must pass. With mutant 97, a blocked mark waits for the next aging visit of its entry, 2^20 cycles
+later. The specification only asks that every word is visited once every 2^21 cycles, so 97 would show only when two
+visits of one entry in a row are blocked, in a run of more than 2^21 cycles. No check derived from the specification
+tells these three from the RTL in a run of the bench's length, and they stay listed in signoff/pending.
+
+Tenant aging
+------------
+
+The aging run still sends leaves 300 and 301 across the time-base wrap first. Then every tenant but tenant 200
+departs once, each through a leaf that had not departed, which puts a word in every entry of both tenant banks and of
+leaf bank 2. The time base moves 2^22 + 2^20 cycles on, so that every such word is old, and tenant 200 departs, so
+that its word must never read aged. The run reads the aged bits until both tenant banks and leaf bank 2 show an aged
+word, failing after the 2^21-cycle bound, and checks that each mark left the rest of its word unchanged. It then loads
+the time base with 100 cycles after the aged words' last departures and lets the two tenants and the leaf depart. The
+model expects idle as maxidle for each, where a word that was not aged would see about 100 cycles.
+
+.. code-block:: text
+
+   [8473] waiting for the sweep to age words in both tenant banks and in leaf bank 2
+   [8552] tenant 2 reads aged 79 cycles after the move
+   [8579] tenant 3 reads aged 106 cycles after the move
+   [15383] leaf 18 reads aged 6910 cycles after the move
+   [17560] tenants 2 and 3 and leaf 18 depart after resting past the wrap
+
+A copy of the RTL whose tenant estimator ignores the aged bit fails the run, where the state words of tenants 2 and 3
+read an average idle of -65 against the model's 32.
+
+Results
+-------
+
+============================================ ============================= =============================
+Item                                          Release run of ``2092b63``     This bench
+============================================ ============================= =============================
+mutants, graded draw                          28 of 30 (93.3%)              29 of 30 (96.7%)
+mutants, control draw                         17 of 20 (85%)                18 of 20 (90%)
+coverage, lines and branches                  98.39%, 96.41%                98.39%, 96.41%
+simulation time of the twelve runs            17.7 s                        11.7 s
+============================================ ============================= =============================
+
+The mutant figures come from ``signoff run signoff/corwen_sch.toml --only mutants -j 4`` on this bench, and the
+coverage from ``--only bench,coverage``. Mutants 0 and 23 were again proved equivalent.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 619 s
+   all 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   note: survivor 12 (all): rtl/sch_datapath.sv:481: u_datapath.u_bank_arbiter.access_request stuck at 0 in 'access_request && access_bank == 5'(b)', in the logic of u_datapath.leaf_access_waiting
+   note: survivor 97 (control): rtl/sch_sweep_bank.sv:175: u_datapath.u_sweep_tenant.g_bank[0].u_bank.select_retry inverted as the condition of 'end else if (select_retry) begin', in the logic of u_datapath.u_sweep_tenant.g_bank[0].u_bank.retry_turn
+   note: survivor 109 (control): rtl/sch_datapath.sv:481: u_datapath.leaf_access_waiting[5] stuck at 0
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed (lines 98.391 %, branches 96.41 %)
+
+The runs in the sign-off command's two-state simulator, four at a time, in cycles of ``clk`` and seconds:
+
+============== ================ ================ ==========
+Run             Cycles before    Cycles after     Seconds
+============== ================ ================ ==========
+workload        15,855           15,855           0.96
+estimator       15,584           17,932           1.03
+latency         1,328            1,328            0.11
+rotation        45,716           45,716           3.39
+borrow          9,334            9,334            0.54
+ahb             13,162           13,162           0.78
+sweep           25,891           29,745           3.12
+aging           154,129          17,831           1.06
+core_reset      3,022            3,022            0.18
+fabric_reset    1,197            1,197            0.06
+backlog_race    1,520            1,520            0.07
+idle            8,105            8,105            0.42
+============== ================ ================ ==========
+
+Aging under load
+----------------
+
+While one leaf departs in every cycle, the estimator writes its leaf and tenant state banks at every edge. An aging
+mark that meets such a write is retried, and the retry meets the next one, so a resting word in those banks is never
+marked. The run ``aging_load`` shows it. Leaf 16 and tenant 4 depart once, the time base moves on so that their words
+are old, and leaf 0, whose leaf and tenant share their banks, then takes every grant.
+
+.. code-block:: text
+
+   [2163213] class 16 aged 0 after 2162714 cycles
+   BENCH ERROR cycle 2163213: class 16 is not aged after 2162714 cycles, beyond the aging bound of 2097152
+   [2163240] class 1028 aged 0 after 2162741 cycles
+   BENCH ERROR cycle 2163240: class 1028 is not aged after 2162741 cycles, beyond the aging bound of 2097152
+
+With the busy leaf moved to leaf 5, whose leaf and tenant banks are others, both words read aged at the end and the
+run passes. A word that stays unaged past the 24-bit wrap reads a short elapsed time at its next departure, which is
+the failing case R11 of the design review. The run takes about 2.2 million cycles (90 s in the four-state simulator), too
+long for the bench's list, so you run it on its own:
+
+.. code-block:: text
+
+   make xcheck XCHECK_PLUSARGS=+test=aging_load XCHECK_DIR=build/aging_load
+
+The RTL is frozen, so the run stays as a listed miss in signoff/pending until the RTL owner decides on a fix.
+
+Not run
+-------
+
+The gate-level runs of the bench and the whole sign-off were not run on this bench. Note that ``make bench`` redoes
+its runs only when a file of design.json changes, and the test file ``tb/sch_tb_tests.svh`` is included, not listed.
+After a change to it, delete ``build/bench/inputs.sha256`` first.
