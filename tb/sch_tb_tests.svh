@@ -12,6 +12,7 @@
       "ahb":          test_ahb();
       "sweep":        test_sweep();
       "aging":        test_aging();
+      "aging_load":   test_aging_load();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "backlog_race": test_backlog_race();
@@ -179,6 +180,40 @@
           check_config(TENANT_BASE + 200);
           check_state(TENANT_BASE + tenants[burst], 1'b0);
           check_state(leaves[2 * burst], 1'b0);
+        end
+        wait_until(at_edge + 40);
+        foreach (classes[i]) check_state(classes[i], 1'b1);
+      end
+    end
+
+    // Six tenants in turn through the intake queue, so that each tenant's previous departure is at E6 when a report
+    // issues. Wide bounds keep every average clear of them, so a queued report that misses the departure in flight
+    // shows in the word.
+    note("six tenants in turn through the intake queue");
+    begin
+      int ring [6];
+      int classes [$];
+      ring = '{20, 23, 26, 29, 32, 35};
+      foreach (ring[i]) begin
+        write_config(TENANT_BASE + ring[i], config_value(1500 + 700 * i, 2 * (i % 2), 1'b0, -16000, 16000));
+        classes.push_back(TENANT_BASE + ring[i]);
+      end
+      classes.push_back(PORT_BASE + 0);
+      classes.push_back(PORT_BASE + 2);
+      wait_cycles(70);
+
+      for (int burst = 0; burst < 3; burst++) begin
+        int at_edge;
+        at_edge = cycle + 4;
+        for (int i = 0; i < 144; i++) begin
+          forced_report[at_edge] = raw_report(LEAVES_PER_TENANT * ring[i % 6], 64 + 48 * (i % 7), 1'b0);
+          at_edge += (i % 24 == 23) ? 2 : 1;
+        end
+
+        // Reads of the busy configuration bank push the reports into the queue
+        while (cycle < at_edge) begin
+          check_config(TENANT_BASE + 200);
+          check_state(TENANT_BASE + ring[burst], 1'b0);
         end
         wait_until(at_edge + 40);
         foreach (classes[i]) check_state(classes[i], 1'b1);
@@ -850,21 +885,81 @@
       check_state(short_leaves[13], 1'b1);
       check_state(long_leaves[13], 1'b1);
     end
+
+    // One overlimit tenant in each tenant bank, whose leaf can borrow from it alone. The leaf stays overlimit for
+    // 16,000 cycles after each frame, so its grants follow the tenant's reactivations.
+    note("tenants 30 and 31 overlimit in the two tenant banks");
+    begin
+      int tenants [2];
+      int last_grant [2];
+      int longest [2];
+      int bound;
+      tenants = '{30, 31};
+      foreach (tenants[i]) begin
+        write_config(TENANT_BASE + tenants[i], config_value(65536, 3, 1'b0, -300, 0));
+        write_config(LEAVES_PER_TENANT * tenants[i], config_value(0, 2, 1'b1, -16000, -16000));
+      end
+      wait_cycles(70);
+      foreach (tenants[i]) add_frames(LEAVES_PER_TENANT * tenants[i], MANY, 64);
+      wait_cycles(500);
+
+      // A tenant rests at most 300 cycles past the report of the last grant before it went overlimit, then waits
+      // for the sweep with one overlimit class in its bank
+      bound = report_delay + 300 + 17 * (1 + 2) + RESULT_DELAY + QUEUE_DEPTH + 16;
+      foreach (tenants[i]) begin
+        last_grant[i] = cycle;
+        longest[i] = 0;
+      end
+      for (int c = 0; c < 3000; c++) begin
+        wait_cycles(1);
+        foreach (tenants[i]) begin
+          if (grant_valid && grant_data[10:0] == 11'(LEAVES_PER_TENANT * tenants[i])) begin
+            if (cycle - last_grant[i] > longest[i]) longest[i] = cycle - last_grant[i];
+            last_grant[i] = cycle;
+          end
+        end
+      end
+      foreach (tenants[i]) begin
+        if (cycle - last_grant[i] > longest[i]) longest[i] = cycle - last_grant[i];
+        note($sformatf("leaf %0d of tenant %0d: longest wait %0d cycles, bound %0d", LEAVES_PER_TENANT * tenants[i],
+                       tenants[i], longest[i], bound));
+        if (longest[i] > bound)
+          fail($sformatf("leaf %0d went %0d cycles without a grant, so its tenant %0d was not reactivated in time",
+                         LEAVES_PER_TENANT * tenants[i], longest[i], tenants[i]));
+      end
+      drain(20000);
+      foreach (tenants[i]) check_state(TENANT_BASE + tenants[i], 1'b1);
+    end
   endtask
 
   // ------------------------------------------------------------------
-  // Time base near the wrap, and a leaf resting past it (R11)
+  // Time base near the wrap, and leaves and tenants resting past it (R11)
   // ------------------------------------------------------------------
+
+  // Read the aged bit of a state word
+  task automatic read_aged(int c, output bit aged);
+    logic [31:0] value;
+    reg_read(state_address(c) + 16'd4, value);
+    aged = value[31];
+  endtask
+
+  // Time base value at the last departure of a class
+  function automatic logic [23:0] last_departure(int c);
+    return model.state[c].last + 24'(model.delta[model.state_epoch[c]]);
+  endfunction
 
   task automatic test_aging();
     int aging_limit;
-    int tenant;
+    int quiet_tenant;
     int start;
-    logic [31:0] value;
-    logic [23:0] last_true;
-    int classes [4];
-    bit seen [4];
-    limit_cycles = 40000;
+    int newest;
+    int found_tenant [2];
+    int found_leaf;
+    int leaf_tenant;
+    int finals [$];
+    bit aged;
+    bit seen [int];
+    limit_cycles = 60000;
     if (!$value$plusargs("aging_cycles=%d", aging_limit)) aging_limit = AGING_BOUND + 8192;
     limit_cycles += aging_limit;
     start_up();
@@ -890,51 +985,143 @@
     check_state(TENANT_BASE + model.tenant_of(300), 1'b1);
     check_state(PORT_BASE + 3, 1'b1);
 
-    // Rest: move the time base 2^22 + 2^20 cycles on, beyond the aging age
-    last_true = model.state[300].last + 24'(model.delta[model.state_epoch[300]]);
-    tenant = TENANT_BASE + model.tenant_of(300);
-    classes[0] = 300;
-    classes[1] = 301;
-    classes[2] = tenant;
-    classes[3] = PORT_BASE + 3;
-    reg_write(ADDR_TIME, 32'(last_true + 24'(1 << 22) + 24'(1 << 20)));
-    model.new_epoch();
-    foreach (classes[i]) begin
-      model.mark_possibly_aged(classes[i], cycle - 64, classes[i] >= PORT_BASE ? cycle + 64 : cycle + AGING_BOUND + 64);
-      seen[i] = 1'b0;
-    end
+    // Every tenant but one departs once through a leaf that has not departed, so that every entry of both tenant
+    // banks and of leaf bank 2 holds a word. Tenant 200 stays out, to depart after the time base moves on.
+    note("one departure of every tenant but tenant 200");
+    quiet_tenant = 200;
+    for (int tn = 0; tn < TENANTS; tn++)
+      if (tn != quiet_tenant) add_frames(LEAVES_PER_TENANT * tn + 2, 1, 64);
+    settle(4000);
+    check_state(TENANT_BASE + 0, 1'b1);
+    check_state(2, 1'b1);
 
-    // Wait for the sweep to age the leaves and the port. The tenant's word may take up to 2^21 cycles, more than
-    // the run can afford, so the model takes its next departure as unknown and stops checking that word.
-    model.tolerate[tenant] = 1'b1;
-    seen[2] = 1'b1;
-    note("waiting for the words to age");
+    // Move the time base 2^22 + 2^20 cycles past the newest of those departures, so that every word is old
+    newest = TENANT_BASE;
+    for (int tn = 0; tn < TENANTS; tn++)
+      if (tn != quiet_tenant && model.last_cycle[TENANT_BASE + tn] > model.last_cycle[newest])
+        newest = TENANT_BASE + tn;
+    reg_write(ADDR_TIME, 32'(last_departure(newest) + 24'(1 << 22) + 24'(1 << 20)));
+    model.new_epoch();
+    for (int c = 0; c < CLASSES; c++)
+      if (model.state_epoch[c] >= 0)
+        model.mark_possibly_aged(c, cycle - 64, c >= PORT_BASE ? cycle + 64 : cycle + AGING_BOUND + 64);
+
+    // Depart tenant 200 after the move
+    wait_cycles(100);
+    add_frames(LEAVES_PER_TENANT * quiet_tenant + 1, 1, 64);
+    settle(4000);
+
+    // Read the aged bits until the sweep has aged a tenant word in each tenant bank and a leaf word of bank 2.
+    // The wait is bounded by the aging period, and ends once each of those banks shows an aged word.
+    note("waiting for the sweep to age words in both tenant banks and in leaf bank 2");
+    found_tenant = '{-1, -1};
+    found_leaf = -1;
     start = cycle;
-    while (!(seen[0] && seen[1] && seen[2] && seen[3]) && cycle - start < aging_limit) begin
-      foreach (classes[i]) begin
-        if (!seen[i]) begin
-          reg_read(state_address(classes[i]) + 16'd4, value);
-          if (value[31]) begin
-            seen[i] = 1'b1;
-            model.observed_aged(classes[i]);
-            note($sformatf("class %0d aged after %0d cycles", classes[i], cycle - start));
-          end
+    while ((found_tenant[0] < 0 || found_tenant[1] < 0 || found_leaf < 0) && cycle - start < aging_limit) begin
+      for (int tn = 0; tn < TENANTS; tn++) begin
+        if (seen.exists(TENANT_BASE + tn)) continue;
+        read_aged(TENANT_BASE + tn, aged);
+        if (aged && tn == quiet_tenant) fail($sformatf("tenant %0d reads aged, its last departure is recent", tn));
+        else if (aged) begin
+          seen[TENANT_BASE + tn] = 1'b1;
+          model.observed_aged(TENANT_BASE + tn);
+          if (found_tenant[tn % 2] < 0) found_tenant[tn % 2] = tn;
+          note($sformatf("tenant %0d reads aged %0d cycles after the move", tn, cycle - start));
         end
       end
-      wait_cycles(4000);
+      for (int e = 0; e < LEAVES / 16; e++) begin
+        if (seen.exists(16 * e + 2) || model.state_epoch[16 * e + 2] < 0) continue;
+        read_aged(16 * e + 2, aged);
+        if (aged) begin
+          seen[16 * e + 2] = 1'b1;
+          model.observed_aged(16 * e + 2);
+          if (found_leaf < 0) found_leaf = 16 * e + 2;
+          note($sformatf("leaf %0d reads aged %0d cycles after the move", 16 * e + 2, cycle - start));
+        end
+      end
     end
-    foreach (classes[i]) if (!seen[i]) fail($sformatf("class %0d not aged within %0d cycles", classes[i], aging_limit));
+    if (found_tenant[0] < 0 || found_tenant[1] < 0 || found_leaf < 0)
+      fail($sformatf("no aged word in some bank within %0d cycles (tenants %0d and %0d, leaf %0d)", aging_limit,
+                     found_tenant[0], found_tenant[1], found_leaf));
+    read_aged(PORT_BASE + 3, aged);
+    if (!aged) fail("port 3 is not aged");
 
-    // Wrap the time base to 100 cycles after the leaf's last departure
-    reg_write(ADDR_TIME, 32'(last_true + 24'd100));
+    // Check the rest of each marked word
+    foreach (seen[c]) check_state(c, 1'b1);
+    check_state(TENANT_BASE + quiet_tenant, 1'b1);
+
+    // Give the aged classes bounds and a rate, then move the time base back to 100 cycles after their last
+    // departures. Each departure must take idle as maxidle, where an unaged word would see about 100 cycles.
+    if (found_tenant[0] >= 0 && found_tenant[1] >= 0 && found_leaf >= 0) begin
+      foreach (found_tenant[b]) begin
+        write_config(TENANT_BASE + found_tenant[b], config_value(8192, 3, 1'b0, -3000, 1000));
+        finals.push_back(TENANT_BASE + found_tenant[b]);
+      end
+      write_config(found_leaf, config_value(8192, 0, 1'b0, -3000, 1000));
+      finals.push_back(found_leaf);
+
+      // Send the leaf's tenant to port 3 as well. Unless it was seen aged, the model stops checking its word.
+      leaf_tenant = TENANT_BASE + model.tenant_of(found_leaf);
+      if (leaf_tenant != finals[0] && leaf_tenant != finals[1]) begin
+        write_config(leaf_tenant, config_value(0, 3, 1'b0, 0, 0));
+        if (!seen.exists(leaf_tenant)) model.tolerate[leaf_tenant] = 1'b1;
+      end
+      newest = finals[0];
+      foreach (finals[i]) if (model.last_cycle[finals[i]] > model.last_cycle[newest]) newest = finals[i];
+      reg_write(ADDR_TIME, 32'(last_departure(newest) + 24'd100));
+      model.new_epoch();
+      wait_cycles(100);
+      note($sformatf("tenants %0d and %0d and leaf %0d depart after resting past the wrap", found_tenant[0],
+                     found_tenant[1], found_leaf));
+      foreach (found_tenant[b]) add_frames(LEAVES_PER_TENANT * found_tenant[b] + 1, 4, 64);
+      add_frames(found_leaf, 4, 64);
+      settle(20000);
+      foreach (finals[i]) check_state(finals[i], 1'b1);
+      check_state(PORT_BASE + 3, 1'b1);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Aging while one leaf departs in every cycle, about 2.1 million cycles
+  // ------------------------------------------------------------------
+
+  // Leaf 16 and its tenant 4 share their state banks with leaf 0 and tenant 0, which depart in every cycle. Their
+  // words are old for the whole aging bound and must be aged by its end. The run is too long for the bench's list.
+  task automatic test_aging_load();
+    int start;
+    bit aged;
+    int resting [2];
+    limit_cycles = AGING_BOUND + 100000;
+    start_up();
+    enable_block(2, 2, 2);
+    model.queue_slack = 0;
+
+    // Depart once, then move the time base so that the words are old
+    resting = '{16, TENANT_BASE + 4};
+    add_frames(16, 1, 64);
+    settle(4000);
+    check_state(16, 1'b1);
+    reg_write(ADDR_TIME, 32'(last_departure(16) + 24'(1 << 22) + 24'(1 << 20)));
     model.new_epoch();
-    wait_cycles(100);
-    note("leaf 300 departs after resting past the wrap");
-    add_frames(300, 4, 64);
-    settle(20000);
-    check_state(300, 1'b1);
-    check_state(TENANT_BASE + model.tenant_of(300), 1'b1);
-    check_state(PORT_BASE + 3, 1'b1);
+    foreach (resting[i]) model.mark_possibly_aged(resting[i], cycle - 64, cycle + AGING_BOUND + 64);
+    model.tolerate[PORT_BASE + 0] = 1'b1;
+
+    note("leaf 0 departs in every cycle");
+    add_frames(0, MANY, 64);
+    start = cycle;
+    while (cycle - start < AGING_BOUND + 8192) begin
+      wait_cycles(65536);
+      note($sformatf("%0d cycles, %0d grants", cycle - start, grants_seen));
+    end
+
+    // Both words have been old for longer than the aging bound
+    foreach (resting[i]) begin
+      read_aged(resting[i], aged);
+      note($sformatf("class %0d aged %0d after %0d cycles", resting[i], aged, cycle - start));
+      if (!aged) fail($sformatf("class %0d is not aged after %0d cycles, beyond the aging bound of %0d", resting[i],
+                                cycle - start, AGING_BOUND));
+    end
+    drain(4000);
   endtask
 
   // ------------------------------------------------------------------
