@@ -44,7 +44,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: synth eq bench xcheck ci ci-steps ci-function ci-early ci-layout signoff signoff-run views clean FORCE
+.PHONY: synth eq bench bench-long xcheck ci ci-steps ci-function ci-early ci-layout signoff signoff-run views clean FORCE
 FORCE:
 
 # Replace a stamp only when the hash of its files and settings changed, so dates alone redo nothing
@@ -87,6 +87,7 @@ eq: $(EQ_DIR)/passed
 
 # Testbench runs of the design description
 BENCH_INPUTS = design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) $(TOOL_FILES) \
+	$(sort $(foreach dir,$(call design_value,["bench"]["inc"]),$(wildcard $(dir)/*.svh))) \
 	$(if $(BENCH_DATA),$(shell find $(BENCH_DATA) -type f | sort))
 
 $(BENCH_DIR)/inputs.sha256: FORCE
@@ -98,6 +99,13 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	@touch $@
 
 bench: $(BENCH_DIR)/passed
+
+# Long bench runs outside the design description, one at a time, which fail while their pending rows stand
+LONG_RUNS ?= +test=aging_load
+LONG_DIR ?= build/bench_long
+
+bench-long:
+	$(MAKE) --no-print-directory xcheck XCHECK_PLUSARGS="$(LONG_RUNS)" XCHECK_DIR=$(LONG_DIR)
 
 # Four-state run, in which no control output may stay unknown after reset
 XCHECK_INPUTS = $(BENCH_INPUTS) $(XCHECK_FILES)

@@ -140,13 +140,13 @@ long for the bench's list, so you run it on its own:
 
 .. code-block:: text
 
-   make xcheck XCHECK_PLUSARGS=+test=aging_load XCHECK_DIR=build/aging_load
+   make bench-long
 
-The RTL is frozen, so the run stays as a listed miss in signoff/pending until the RTL owner decides on a fix.
+The run stays as a listed miss in signoff/pending until the RTL has a fix. It fails in the same way on the RTL of
+``e176508``, which gates the macros' clocks and the pause terms (90 s).
 
 Not run
 -------
 
-The gate-level runs of the bench and the whole sign-off were not run on this bench. Note that ``make bench`` redoes
-its runs only when a file of design.json changes, and the test file ``tb/sch_tb_tests.svh`` is included, not listed.
-After a change to it, delete ``build/bench/inputs.sha256`` first.
+The gate-level runs of the bench and the whole sign-off were not run on this bench. ``make bench`` now also redoes its
+runs when an included file of the bench's folders changes, such as ``tb/sch_tb_tests.svh``.
