@@ -155,7 +155,7 @@ budget. A leaf that is not backlogged is blocked, so an older pause term is neve
 A few flops stay on the free clock. These are the time base, its copy for the port compares and the aging count, the
 input registers of events and reports with the report time (a gate enable formed from the pins misses their input
 budget), the read-pending flags, the credit counter, the run state, the synchronizers, the register interface on
-``hclk`` and the spare flops at the read multiplexer. The event and report registers load only with their valid bit,
+``hclk`` and the spare flops. The event and report registers load only with their valid bit,
 so that the values driven between transfers do not reach the status decoders and the read addresses.
 
 A second level of gates, one per unit ahead of its group gates, stopped the tree below it in idle. It read 28.1% of

@@ -135,31 +135,22 @@ for {set index 0} {$index < $centre_count} {incr index} {
 puts [format "Spares: %d sites near the units, %d on channels, %d on a %d by %d grid" \
     [expr {2 * $cluster_count}] [expr {$channel_count * [llength $channels]}] $centre_count $columns $rows]
 
-# Collect the core clock's leaves for the spare flops, free and gated apart
-# The groups at the read multiplexer keep a free clock, for a register change that must capture in any cycle. Every
-# other spare flop takes the clock of the nearest gated register, so that it stops with its neighbours when the block
-# is idle, and captures only while that gate is open. At the departure intake most of them sit behind the intake
-# queue's and the estimators' gates, which open with reports.
-set free_leaves {}
-set gated_leaves {}
+# Collect ungated clock leaves on the core clock for the spare flops
+set clock_leaves {}
 foreach flop [scan_flops] {
     set pin [$flop findITerm CLK]
-    if {[clock_source $pin] ne "clk"} {
-        continue
-    }
-    if {[clock_gated $pin]} {
-        lappend gated_leaves [concat [inst_centre $flop] [$pin getNet]]
-    } else {
-        lappend free_leaves [concat [inst_centre $flop] [$pin getNet]]
+    if {[clock_source $pin] eq "clk" && ![clock_gated $pin]} {
+        lappend clock_leaves [concat [inst_centre $flop] [$pin getNet]]
     }
 }
-if {[llength $free_leaves] == 0 || [llength $gated_leaves] == 0} {
-    error "the core clock has [llength $free_leaves] free and [llength $gated_leaves] gated flops for the spare flops"
+if {[llength $clock_leaves] == 0} {
+    error "no ungated flop on clk to hang the spare flops on"
 }
-proc nearest_leaf {x y leaves} {
+proc nearest_leaf {x y} {
+    global clock_leaves
     set best ""
     set best_distance 1e12
-    foreach leaf $leaves {
+    foreach leaf $clock_leaves {
         lassign $leaf leaf_x leaf_y net
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
@@ -177,7 +168,6 @@ set spare_gates {}
 set group 0
 foreach site $sites {
     lassign $site x y
-    set leaves [expr {$group >= $cluster_count && $group < 2 * $cluster_count ? $free_leaves : $gated_leaves}]
     set tie [odb::dbInst_create $block [dict get $group_masters $spare_tie] spare_${group}_tie]
     set tie_net [odb::dbNet_create $block spare_${group}_low]
     [$tie findITerm L] connect $tie_net
@@ -194,7 +184,7 @@ foreach site $sites {
                 continue
             }
             switch $pin_name {
-                CLK {$pin connect [nearest_leaf $x $y $leaves]}
+                CLK {$pin connect [nearest_leaf $x $y]}
                 SE {$pin connect $scan_enable_net}
                 SI {}
                 default {$pin connect $tie_net}
