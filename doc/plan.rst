@@ -164,14 +164,11 @@ over the 380 ps limit, so the group gates hang on the tree beside the unit gates
 runs, since it carries them and the free flops.
 
 The tree of ``clk`` is built of SLVT buffers (``BUFx4`` to ``BUFx12``), and its clock gates are swapped to SLVT before
-it is built. With LVT buffers its eight to nine levels came to 425 ps of insertion at SS. The macros' gates are taken
-off the tree while it is built and swapped to ``ICGx4``, which drives a macro's 50 fF of clock pins from beside them.
-Each gate then hangs on the branch of its nearest register, through a ``BUFx4`` tap buffer beside the branch net's
-driver, at the level whose arrival at FF comes closest to the median of the registers that feed the macro. The tap
-buffer keeps the gate's wire off the tree. Where even that register's leaf clocks the macro early, a ``BUFx4`` delay
-buffer is put below the leaf. The macros' 50 ps input hold is met by hold buffers in the pin channels, because clocking
-the macros early by 30 ps at FF spread the arrivals at SS by up to 100 ps, beyond the skew limit. Insertion and skew
-are measured at SS with the 5% late derate over every register and macro clock pin (``make check-clock-tree``).
+it is built. With LVT buffers its eight to nine levels came to 425 ps of insertion at SS. The macros' gates are swapped
+to ``ICGx4``, which drives a macro's 25 to 50 fF of clock pins, and the tree builder balances each macro behind its
+gate as it does every gated register. The macros' 50 ps input hold is met by hold buffers in the pin channels.
+Insertion and skew are measured at SS with the 5% late derate over every register and macro clock pin
+(``make check-clock-tree``).
 
 Full scan: every flop but the reset synchronizers' is swapped for an ``SDFH`` scan flop after the floorplan and
 stitched by location after global placement, in 16 chains (chain 0 on ``hclk``, 1 to 15 on ``clk``). No chain ends on

@@ -97,18 +97,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_gate_master ICGx1_ASAP7_75t_SL
 set macro_clock_pins {rclk wclk clk}
-# Each macro clock pin has a gate of its own in the RTL, sized up here to drive the pin's 25 fF beside it
+# Each macro has a clock gate of its own in the RTL, sized up here to drive its 25 to 50 fF of clock pins. The tree
+# builder balances the macros behind their gates as it does every gated register, which left them within the
+# registers' spread (layout g6). Hung by hand on the tree at a chosen level, the gates' wires overloaded branch nets
+# or came 40 ps late at SS, and skew failed in two layouts of five.
 set macro_clock_gate ICGx4_ASAP7_75t_SL
-set macro_clock_tap_buffer BUFx4_ASAP7_75t_SL
-set macro_clock_delay_buffer BUFx4_ASAP7_75t_SL
-# Each macro's gate starts two levels above its nearest register's leaf, and moves along that branch, or below the
-# leaf through a delay buffer, while its fast-corner clock comes closer to the median of the registers that feed it.
-# A lead of 30 ps at FF became up to 100 ps at SS and broke the 60 ps skew limit, so hold repair meets the macros'
-# 50 ps input hold instead (2,600 hold buffers against 2,300 with a 10 ps lead).
-set macro_clock_levels 2
-set macro_clock_lead 0
-set macro_clock_tolerance 6
-set macro_clock_rounds 6
 # Skew limit of the tree builder over the registers, which otherwise spends skew on timing: a status register
 # launched 56 ps after its selector capture register in the release run of f499af4 and missed setup by 34 ps.
 # The builder's own estimate reads about half the routed spread at SS.
