@@ -29,6 +29,8 @@ g1 (macro gates)         1,024  ..      eco   +0.8     0.0      +8.8      0     
 g2 (spares gated)        1,024  ..      eco   +13.3    0.0      +7.8      0        0               28,010     idle-power
 g3 (leakage recovery)    1,024  ..      eco   +18.9    0.0      +8.7      0        0               28,074     idle-power
 g4 (gate per macro)      1,024  e176508 eco   +17.7    0.0      +7.2      0        0               27,879     idle-power
+g5 (spares free again)   1,024  e176508 eco   +20.0    0.0      +8.4      0        0               28,062     idle-power
+g6 (macros in the tree)  1,024  e176508 eco   +13.1    0.0      +8.4      0        0               27,941     idle-power
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

@@ -58,6 +58,8 @@ g1      a gate per macro clock pin, pause terms gated by backlog 340.7 ps   48.3
 g2      as g1, spare flops on gated leaves but at two clusters   336.5 ps   40.5 ps  3.58       15.68      22.8%
 g3      as g2, intake spares gated, LVT swap after the ECO       379.9 ps   120.9 ps 3.46       16.04      21.6%
 g4      one gate per macro, tap buffers at the branch drivers    327.9 ps   52.7 ps  3.36       15.97      21.0%
+g5      as g4, every spare flop on the free clock again          358.8 ps   76.5 ps  4.44       17.00      26.1%
+g6      as g5, the tree builder balancing the macro gates        322.1 ps   36.4 ps  4.26       16.90      25.2%
 ====== ======================================================== ========== ======== ========== ========== ==========
 
 Gating the macros also takes their own power at full load from 183.7 mW to 27.3 mW (g4), which the ratio does not
@@ -67,6 +69,14 @@ so skew failed. g1 and g2 had the same piles and passed by the tree's luck. In g
 one gate, and each gate hangs through a BUFx4 tap buffer placed beside the branch net's driver, so that its wire loads
 the tap buffer instead of the tree. The LVT swap moved 12,040 of 27,675 SLVT logic cells and left setup at
 +17.7 ps. Leakage fell from 0.53 mW in g2 to 0.40 mW in g4, and the SLVT share from 22.7% to 15.4%.
+
+The whole sign-off run of g4's commit then stopped its equivalence check: 66 of the spare flops on gated leaves,
+all behind gates of the datapath, had next states that the check left undecided, and an undecided point fails. On
+the free clock, with the input tied low, a spare flop's next state is a constant, so g5 puts every spare flop there
+again, and reads 4.44 mW in idle against g4's 3.36 mW. In g5 the hand-hung macro gates then arrived from 282.3 to 358.8 ps
+against the registers' 307.8 to 340.4 ps, and skew failed again. In g6 the tree builder takes each macro gate as it
+takes every other gate, and the macros arrive from 288.5 to 309.3 ps, inside the registers' spread. g6's flow is the
+one that the release run uses.
 
 The idle figure of g4 by instance class (mW, TT):
 
@@ -83,8 +93,10 @@ other cells, mostly leakage                     ..      0.56
 
 The tree still reaches every clock gate, the macros' tap buffers and about 230 flops on the free clock: the time
 base, its copy, the aging count, the report and event input registers, the read-pending flags, the credit counter
-and the spares at the read multiplexer. Within 15% the idle power would have to fall by another 0.96 mW. Gates ahead
+and the spares at the read multiplexer. In g6 the 230 spare flops and their leaves run as well. Within 15% the idle
+power of g6 would have to fall by another 1.72 mW. Gates ahead
 of the group gates would stop most of the active leaves, but the one such trial (m1) took insertion to 445.7 ps, and
-enables formed from the input pins missed their budgets (pause 58 ps, departure 45 ps). The target stays open at 21.0%
-after three attempts: gates at the leaves with the input registers loading on valid (46.7% to 34.0%), a second level
-of gates (28.1%, over the insertion limit), and these macro, pause-term, spare and leakage changes (21.0%).
+enables formed from the input pins missed their budgets (pause 58 ps, departure 45 ps). The target stays open after
+three attempts: gates at the leaves with the input registers loading on valid (46.7% to 34.0%), a second level of
+gates (28.1%, over the insertion limit), and these macro, pause-term, spare and leakage changes (21.0% in g4, 25.2%
+with the spare flops on the free clock, which sign-off's equivalence needs).
