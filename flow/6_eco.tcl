@@ -107,7 +107,22 @@ foreach corner [dict keys $timing_corners] {
 # Give slack back as leakage: swap SLVT logic to LVT in rounds of falling slack, then take back each swap on a path
 # that fell under the margin
 # The flavors share their pins and outlines, so a swap leaves every wire in place. SLVT logic is about two thirds of
-# the leakage at TT.
+# the leakage at TT. A cell whose loads see slow edges keeps SLVT: an LVT scan-enable buffer left 234 ps at its loads
+# here and 367 ps in sign-off, over the 320 ps limit.
+proc load_slew {cell} {
+    set slew 0.0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach net [get_nets -quiet -of_objects $pin] {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set load_slew [get_property $load slew_max]
+                if {[string is double -strict $load_slew]} {
+                    set slew [expr {max($slew, $load_slew)}]
+                }
+            }
+        }
+    }
+    return $slew
+}
 proc slack_through {cell} {
     set slack 1e12
     foreach pin [get_pins -of_objects $cell] {
@@ -137,7 +152,8 @@ foreach threshold $leakage_recovery_rounds {
     set round {}
     foreach entry $swappable {
         lassign $entry cell slvt lvt
-        if {[get_property $cell ref_name] eq $slvt && [slack_through $cell] > $threshold} {
+        if {[get_property $cell ref_name] eq $slvt && [slack_through $cell] > $threshold
+            && [load_slew $cell] < $leakage_recovery_slew} {
             lappend round $entry
         }
     }
@@ -151,7 +167,8 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set taken_back 0
     foreach entry $swapped {
         lassign $entry cell slvt lvt
-        if {[get_property $cell ref_name] eq $lvt && [slack_through $cell] < $leakage_recovery_margin} {
+        if {[get_property $cell ref_name] eq $lvt && ([slack_through $cell] < $leakage_recovery_margin
+            || [load_slew $cell] > $leakage_recovery_slew)} {
             replace_cell $cell $slvt
             incr taken_back
         }

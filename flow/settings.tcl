@@ -119,8 +119,11 @@ set route_threads $thread_count
 set last_stage [setting_from_env LAYOUT_STAGE 6_eco]
 # Slack above each round's threshold (ps, SS) is given to leakage, and a swap is taken back below the margin, which
 # keeps the flow's worst slack clear of sign-off's few ps of difference
+# Cells whose loads see edges slower than the slew bound (ps, SS) keep SLVT, since sign-off reads slews up to half
+# again as slow as the flow does
 set leakage_recovery_rounds {150 100 70 50}
 set leakage_recovery_margin 20
+set leakage_recovery_slew 150
 # Decaps after routing can break spacing to the wires, so only plain fillers are used
 set filler_cells {FILLER FILLERxp5}
 
