@@ -37,6 +37,24 @@ foreach net $scan_enable_leaf_nets {
 # Put a buffer on every switching port, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
+# Keep repair from resizing the scan_en tree, which may still buffer its nets
+# Repair had shrunk a second-level buffer to BUFx2, and its loads read 338 to 367 ps at SS in sign-off, over 320 ps.
+set scan_enable_cells 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            incr scan_enable_cells
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "Scan enable: $scan_enable_cells buffers kept as sized"
+
 # Repair slew, capacitance and fanout, with scan_en free to switch
 # Under the functional case analysis scan_en is constant, so repair would leave the tree's long upper nets as they are.
 unset_case_analysis [get_ports scan_en]
