@@ -31,6 +31,9 @@ g3 (leakage recovery)    1,024  ..      eco   +18.9    0.0      +8.7      0     
 g4 (gate per macro)      1,024  e176508 eco   +17.7    0.0      +7.2      0        0               27,879     idle-power
 g5 (spares free again)   1,024  e176508 eco   +20.0    0.0      +8.4      0        0               28,062     idle-power
 g6 (macros in the tree)  1,024  e176508 eco   +13.1    0.0      +8.4      0        0               27,941     idle-power
+g7 (slew kept on Vt)     1,024  e176508 eco   +13.1    0.0      +8.4      0        0               27,941     signoff-release
+g8 (scan_en kept, late)  1,024  e176508 eco   +11.8    0.0      +8.5      0        0               28,050     signoff-release
+g9 (scan_en kept)        1,024  e176508 eco   +11.4    0.0      +8.7      0        0               28,188     signoff-release
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

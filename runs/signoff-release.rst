@@ -111,3 +111,42 @@ hold-off, sch_datapath.sv:481); in the control draw, numbers 90 (a sweep bank's 
 sch_sweep_bank.sv:150), 97 (the retry turn of tenant sweep bank 0, sch_sweep_bank.sv:175, which would show only
 against the 2^21-cycle aging bound) and 109 (the access hold-off again). Mutants 0 and 23 were proved equivalent by
 the sign-off command. The survivors stay open for sharper bench checks.
+
+Whole run of 77361fd (macro and pause-term gates)
+-------------------------------------------------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` from a clean clone of commit ``77361fd`` (RTL of ``e176508``, the
+bench of 4b04f6d, macros balanced by the tree builder) took 2 hours 18 minutes, the sign-off command 7,848 s of it.
+It ended in ``SIGNOFF FAIL`` on one check, electrical. The figures are recorded in runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF FAIL corwen_sch (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+   fail slew/func/SS: 5 pins over; worst load_slew66208/A 0.3672 ns (at most 0.32), scan_enable_1_55_buffer/A 0.3643 ns
+   setup func SS +24.6 ps, TT +111.6 ps, FF +154.7 ps; hold SS +21.8 ps, TT +13.0 ps, FF +8.3 ps
+   setup shift SS +451.5 ps, TT +587.4 ps, FF +661.9 ps; hold as in func
+   ir drop 0.92 % (6.5 mV); drc 0 beyond the stock markers; lvs 7 of 7; equiv 6 of 6; rtl 6 of 6; gatesim 24 of 24
+   mutants 96.7 % (29 of 30, 0 and 23 proved equivalent); control 90 % (18 of 20)
+   coverage lines 98.39 %, branches 96.41 %; bench 16 of 16
+   synthesized cells 105,932, placed cells 127,936, cell area 16,366.5 um2, utilisation 67.6 %
+   power 62.9 mW at TT on the workload, 52.9 mW of it in the macros
+
+The project checks on the same layout:
+
+.. code-block:: text
+
+   clock tree: clk has 14668 sinks, insertion 322.1 ps, earliest 285.7 ps (spare_215_sdfh), skew 36.4 ps
+   vt mix: SLVT 16.93 % is within 32 %
+   spare cells: area 1.31 % is within 1.2 to 2.0 %
+   SCAN CHAINS PASS
+   idle power: full load 16.9038 mW, idle 4.2586 mW of standard cells, 25.2 %  (IDLE POWER FAIL)
+
+The five pins over the slew limit hang on ``scan_enable_2_3_buffer``, a second-level buffer of the scan_en tree. The
+leakage recovery had taken it from ``BUFx2`` SLVT to LVT, but with SLVT restored (d937c87) three pins still read 338 ps
+in a partial run of the electrical check (layout g7). In the release run of 2092b63 the same place had a ``BUFx5``:
+repair resizes the tree's buffers, because under the functional case analysis their paths are constant. Marking the
+tree dont-touch only after repair_design (layout g8) kept the BUFx2 that repair_design itself had chosen. From commit
+``fddc3af`` the tree is dont-touch from the moment it is built, and repair may only buffer its nets. In layout g9 the
+buffer stays ``BUFx12f``, and its loads read 157 ps in the flow instead of 230 ps. The surviving mutants 12, 97 and
+109 are those that runs/bench-mutants.rst answers.
