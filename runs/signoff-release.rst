@@ -150,3 +150,15 @@ tree dont-touch only after repair_design (layout g8) kept the BUFx2 that repair_
 ``fddc3af`` the tree is dont-touch from the moment it is built, and repair may only buffer its nets. In layout g9 the
 buffer stays ``BUFx12f``, and its loads read 157 ps in the flow instead of 230 ps. The surviving mutants 12, 97 and
 109 are those that runs/bench-mutants.rst answers.
+
+Partial runs of the electrical check alone (``signoff run signoff/corwen_sch.toml -D layout=build/gN --only
+electrical``, 45 minutes each):
+
+.. code-block:: text
+
+   g7 (d937c87)  FAIL  slew/func/SS: 3 pins over; worst load_slew66208/A 0.338 ns (at most 0.32)
+   g8            FAIL  slew/func/SS: 2 pins over; worst load_slew66208/A 0.3247 ns (at most 0.32)
+   g9 (fddc3af)  PASS  electrical 13 of 13 items passed
+
+No other check of the sign-off command was run on g9. Its timing in the flow (+11.4 ps setup, +8.7 ps hold) and the
+project checks (clock tree 342.2 ps and 32.8 ps, Vt mix 16.7%, spare cells 1.29%, scan shift, idle power 25.7%) were.

@@ -10,8 +10,8 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
 **Status: not signed off.** The whole sign-off run of commit `77361fd`, rebuilt from a clean clone by `make signoff`,
 ended in `SIGNOFF FAIL` with 26 checks passed and one failed: electrical, on five scan-enable pins up to 367 ps
-against the 320 ps slew limit at SS. The flow fix (`fddc3af`) keeps the scan_en tree's buffers as sized, and a
-partial run of the electrical check on its layout (g9) stands in [runs/signoff-release.rst](runs/signoff-release.rst).
+against the 320 ps slew limit at SS. The flow fix (`fddc3af`) keeps the scan_en tree's buffers as sized, and the
+electrical check alone passes 13 of 13 items on its layout (g9, [runs/signoff-release.rst](runs/signoff-release.rst)).
 No whole run of `fddc3af` has been made. The earlier release run of `2092b63` (RTL `67e24f3`) gave `SIGNOFF PASS`.
 
 The RTL is that of commit `e176508` (see doc/plan.rst, RTL freeze), which gates each macro's clock and the status
@@ -30,7 +30,7 @@ the row says otherwise. Rows marked g9 come from the layout of `fddc3af`.
 |---|---|---|---|
 | Core clock | 840 ps (1.19 GHz) | func +24.6 ps at SS, +111.6 at TT, +154.7 at FF; shift +451.5 ps at SS | sign-off `slack`, run of 77361fd |
 | Hold | 8 ps uncertainty, SS to FF | +21.8 ps at SS, +13.0 at TT, +8.3 at FF (both modes) | sign-off `slack`, run of 77361fd |
-| Slew | 320 ps at SS | 5 pins over, worst 367 ps (77361fd); g9: see runs/signoff-release.rst | sign-off `electrical` |
+| Slew | 320 ps at SS | 5 pins over, worst 367 ps (77361fd); g9: 13 of 13 items pass | sign-off `electrical` |
 | Throughput | 1.0 grants per cycle | 1.0000 (6,000 grants in 6,000 cycles) | bench run `workload` |
 | Departure to grant | 12 cycles | 11 cycles | bench run `latency` (asserted) |
 | Aging bound | every word visited within 2^21 cycles | missed under back-to-back departures of one leaf (`aging_load`, open) | `make bench-long` |
