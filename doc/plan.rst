@@ -93,7 +93,8 @@ tenant rate, bounds, port, borrow   ``fakeram_256x64``        1      256     ..
 
 Port state and configuration are flops. Each macro stands behind a wrapper (``sch_rf_128x64``, ``sch_sp_256x64``)
 with a behavioural model of its own, because the kit's register-file model has other ports than its views. The
-register file's write mask is tied high.
+register file's write mask selects every bit for the initialization pass and the estimator's write-back, and bit 63
+alone for an aging mark.
 
 The estimators normally leave a bank idle for an AHB access or a sweep visit. A bank can be busy in every cycle at full
 load, so an access or visit that has waited 16 cycles takes the bank, provided that the four-entry intake queue has a
@@ -111,6 +112,15 @@ Time base and aging
 The time base is 24 bits of core cycles, so it wraps every 2^24 x 0.84 ns = 14.1 ms. The sweep visits every state word
 at least every 2^21 cycles (1.76 ms), half of a quarter of the wrap, and marks a word whose last departure is older
 than 2^22 cycles (3.52 ms) as aged.
+
+A mark takes the state bank's write port in a cycle in which the estimator does not write that bank. Under back-to-back
+departures of leaves in one bank there is no such cycle, so a mark that finds the port busy is owed: the bank keeps
+the entry, compares it with the departures in flight as it does for a visit, and writes bit 63 through the write mask
+as soon as the port is free, with no copy of the word. A departure of the entry drops the mark, since its write-back
+makes the word new. A mark that has waited 16 cycles asks the bank arbiter for a gap. The arbiter then displaces the
+estimator's candidate of that cycle into the intake queue, as it does for a forced visit, so that no write-back falls
+seven cycles later, and the selector withholds one grant. Each word costs at most one such grant per aging visit,
+which is at most 18 grants in 8,192 cycles.
 
 Clocks, resets and test
 -----------------------

@@ -27,6 +27,9 @@ module sch_bank_arbiter #(
   input  logic [SWEEP_BANKS-1:0]       sweep_request,
   output logic [SWEEP_BANKS-1:0]       sweep_grant,
 
+  // Aging marks that have waited for a write port, each asking for a cycle with no issue
+  input  logic [SWEEP_BANKS-1:0]       gap_request,
+
   input  logic                         queue_free
 );
 
@@ -36,6 +39,7 @@ module sch_bank_arbiter #(
   logic [SWEEP_BANKS-1:0]      sweep_forced;
   logic [BANKS-1:0]            forced_bank;
   logic [BANKS-1:0]            access_bank_onehot;
+  logic                        gap_forced;
   logic                        displaced;
 
   assign access_bank_onehot = BANKS'(1) << access_bank;
@@ -53,9 +57,13 @@ module sch_bank_arbiter #(
     end
   end
 
+  // A gap request displaces the candidate, so that no estimator write-back falls in the cycle seven later and the
+  // waiting marks can be written then. It is taken while the queue can take the report.
+  assign gap_forced = (gap_request != '0) & queue_free;
+
   // Estimator first on every bank that is not forced. A displaced candidate still claims its other banks, so that
   // the address multiplexers need not wait for the issue decision.
-  assign displaced       = candidate_valid && (candidate_need & forced_bank) != '0;
+  assign displaced       = candidate_valid && ((candidate_need & forced_bank) != '0 || gap_forced);
   assign issue           = candidate_valid & ~displaced;
   assign estimator_grant = candidate_valid ? candidate_need & ~forced_bank : '0;
 

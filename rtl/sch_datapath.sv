@@ -110,6 +110,7 @@ module sch_datapath #(
   logic [15:0][6:0]            leaf_mark_address;
   logic [1:0]                  tenant_mark_enable;
   logic [1:0][6:0]             tenant_mark_address;
+  logic [SWEEP_BANKS-1:0]      gap_request;
   logic [15:0]                 leaf_write_busy;
   logic [1:0]                  tenant_write_busy;
   logic [15:0][63:15]          leaf_sweep_data;
@@ -257,6 +258,7 @@ module sch_datapath #(
     .access_bank     (access_bank),
     .access_grant    (access_grant),
     .sweep_request   (sweep_request),
+    .gap_request     (gap_request),
     .sweep_grant     (sweep_grant),
     .queue_free      (queue_free)
   );
@@ -539,6 +541,7 @@ module sch_datapath #(
     .access_entry   (access_address[6:0]),
     .mark_enable    (leaf_mark_enable),
     .mark_address   (leaf_mark_address),
+    .gap_request    (gap_request[15:0]),
     .react_valid    (react_leaf_valid),
     .react_id       (react_leaf)
   );
@@ -563,6 +566,7 @@ module sch_datapath #(
     .access_entry   (access_address[6:0]),
     .mark_enable    (tenant_mark_enable),
     .mark_address   (tenant_mark_address),
+    .gap_request    (gap_request[17:16]),
     .react_valid    (react_tenant_valid),
     .react_id       (react_tenant)
   );

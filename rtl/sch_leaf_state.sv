@@ -32,6 +32,7 @@ module sch_leaf_state (
 );
 
   localparam logic [63:0] INIT_WORD = 64'h8000_0000_0000_0000;
+  localparam logic [63:0] MARK_WORD = 64'h8000_0000_0000_0000;  // bit 63 set, the other bits masked
 
   logic [15:0] read_pending;
 
@@ -41,6 +42,8 @@ module sch_leaf_state (
     logic        write_enable;
     logic [6:0]  write_address;
     logic [63:0] write_data;
+    logic [63:0] write_mask;
+    logic        estimator_write;
     logic [63:0] macro_data;
     logic        data_clk;
     logic [63:0] data_register;
@@ -58,22 +61,23 @@ module sch_leaf_state (
       end
     end
 
-    // Select the write, the estimator ahead of an aging mark
-    assign write_busy[i] = init_active | (write_valid && write_leaf[3:0] == 4'(i));
+    // Select the write, the estimator ahead of an aging mark. A mark writes bit 63 alone through the write mask,
+    // so that it needs no copy of the word and can wait for a free cycle of the port.
+    assign estimator_write = write_valid && write_leaf[3:0] == 4'(i);
+    assign write_busy[i]   = init_active | estimator_write;
+    assign write_enable    = write_busy[i] | mark_enable[i];
+    assign write_mask      = {1'b1, {63{write_busy[i]}}};
 
     always_comb begin
       if (init_active) begin
-        write_enable  = 1'b1;
         write_address = init_address;
         write_data    = INIT_WORD;
-      end else if (write_busy[i]) begin
-        write_enable  = 1'b1;
+      end else if (estimator_write) begin
         write_address = write_leaf[10:4];
         write_data    = write_word;
       end else begin
-        write_enable  = mark_enable[i];
         write_address = mark_address[i];
-        write_data    = {1'b1, read_data[i][62:0]};
+        write_data    = MARK_WORD;
       end
     end
 
@@ -84,7 +88,8 @@ module sch_leaf_state (
       .read_data     (macro_data),
       .write_enable  (write_enable),
       .write_address (write_address),
-      .write_data    (write_data)
+      .write_data    (write_data),
+      .write_mask    (write_mask)
     );
 
     // Register the read data in the pin channel

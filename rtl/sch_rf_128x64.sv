@@ -7,7 +7,8 @@ module sch_rf_128x64 (
   output logic [63:0] read_data,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
-  input  logic [63:0] write_data
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
 );
 
   // Gate the clock while both ports are idle
@@ -28,7 +29,7 @@ module sch_rf_128x64 (
     .raddr_in  (read_address),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  (write_mask),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .rdata_out (read_data)

@@ -30,6 +30,7 @@ module sch_sweep #(
   input  logic [6:0]                   access_entry,
   output logic [BANKS-1:0]             mark_enable,
   output logic [BANKS-1:0][6:0]        mark_address,
+  output logic [BANKS-1:0]             gap_request,
 
   // Reactivation results, one per cycle
   output logic                         react_valid,
@@ -125,6 +126,7 @@ module sch_sweep #(
       .access_entry   (access_entry),
       .mark_enable    (mark_enable[b]),
       .mark_address   (mark_address[b]),
+      .gap_request    (gap_request[b]),
       .react_valid    (pending[b]),
       .react_entry    (pending_entry[b]),
       .react_taken    (taken[b]),

@@ -24,12 +24,14 @@ module sch_sweep_bank #(
   input  logic               hit,
   input  logic               hit_issue,
 
-  // Aging mark through the idle write port, held off while a bus read waits for the same word
+  // Aging mark through the idle write port, held off while a bus read waits for the same word. A mark that has
+  // waited 16 cycles for the port asks for a gap in the estimator's writes.
   input  logic               write_busy,
   input  logic               access_waiting,
   input  logic [6:0]         access_entry,
   output logic               mark_enable,
   output logic [6:0]         mark_address,
+  output logic               gap_request,
 
   // Reactivation result
   output logic               react_valid,
@@ -58,13 +60,15 @@ module sch_sweep_bank #(
   logic [6:0]  visit_entry;
   logic        dropped;
 
+  // Aging mark of the visited entry that found the write port busy, and the cycles it has waited
+  logic        owed;
+  logic [4:0]  owed_wait;
+
   logic [6:0]  search;
   logic        age_due;
-  logic        retry_due;
-  logic [6:0]  retry_entry;
-  logic        retry_turn;
+  logic        mark_due;
   logic        mark_blocked;
-  logic        select_retry;
+  logic        hold_mark;
   logic [15:0] group_flags;
   logic        group_any;
   logic [3:0]  group_first;
@@ -98,21 +102,10 @@ module sch_sweep_bank #(
 
   assign next_group = (32'(search[6:4]) + 1 < GROUPS) ? {search[6:4] + 3'd1, 4'd0} : 7'd0;
 
-  // Choose the next visit: an aging visit first, then a mark that found the write port busy, taking turns with the
-  // reactivation search so that neither starves
+  // Choose the next visit: an aging visit first, then the reactivation search
   assign select_age   = age_due && !age_strobe;
-  assign select_retry = !select_age && retry_due && (retry_turn || !group_any);
-  assign select_valid = enable && (select_age || select_retry || group_any);
-
-  always_comb begin
-    if (select_age) begin
-      select_entry = age_entry;
-    end else if (select_retry) begin
-      select_entry = retry_entry;
-    end else begin
-      select_entry = {search[6:4], group_first};
-    end
-  end
+  assign select_valid = enable && (select_age || group_any);
+  assign select_entry = select_age ? age_entry : {search[6:4], group_first};
 
   // Compare the word with the time base. A result for a class that is already underlimit sets nothing new, so the
   // flag is not looked up again.
@@ -120,24 +113,30 @@ module sch_sweep_bank #(
   assign old        = 24'(now - read_data[38:15]) >= 24'h40_0000;
   assign to_pending = visit == COMPARE && passed && !dropped;
 
-  // Request the port while the compare stage can take the word. A grant in the cycle in which a result starts to
-  // wait is not taken, and the request stays.
-  assign read_request = request_valid && (visit == EMPTY || visit == COMPARE);
-  assign read_address = request_entry;
-  assign accept       = read_grant && read_request && !to_pending;
-  assign refill       = !request_valid || accept;
-
   // Drop the visit once its entry has had a departure in flight. The visit follows the registered flag, and only
   // the aging mark also looks at the reports that may issue in this cycle, so that no departure reads the word at
-  // the edge that writes it.
+  // the edge that writes it. A compare that finds an old unmarked word writes the mark at once if the port is free,
+  // else the mark is owed: the bank keeps the entry, and with it the departure compares, until the port is free or
+  // a departure of the entry drops the mark. A departure in flight past the queue head was at an earlier stage in the
+  // cycle before, so the registered flag has it, and an owed mark needs only the reports that may issue.
   assign mark_address = visit_entry;
   assign mark_blocked = write_busy || (access_waiting && access_entry == visit_entry);
-  assign mark_enable  = visit == COMPARE && old && !read_data[63] && !dropped && !hit_issue && !mark_blocked;
+  assign mark_due     = visit == COMPARE && old && !read_data[63] && !dropped && !hit_issue;
+  assign hold_mark    = mark_due && mark_blocked;
+  assign mark_enable  = (mark_due && !mark_blocked) || (owed && !dropped && !hit_issue && !mark_blocked);
+  assign gap_request  = owed && owed_wait[4];
   assign react_valid  = visit == PENDING && !dropped;
   assign react_entry  = visit_entry;
 
-  // Stop the bank's clock while it has no overlimit entry and no visit to make
-  assign busy = age_strobe || age_due || retry_due || request_valid || visit != EMPTY || overlimit != '0;
+  // Request the port while the compare stage can take the word and no mark is owed. A grant in the cycle in which a
+  // result starts to wait or a mark becomes owed is not taken, and the request stays.
+  assign read_request = request_valid && !owed && (visit == EMPTY || visit == COMPARE);
+  assign read_address = request_entry;
+  assign accept       = read_grant && read_request && !to_pending && !hold_mark;
+  assign refill       = !request_valid || accept;
+
+  // Stop the bank's clock while it has no overlimit entry, no visit to make and no mark owed
+  assign busy = age_strobe || age_due || owed || request_valid || visit != EMPTY || overlimit != '0;
 
   sch_clock_gate u_clock_gate (
     .clk         (clk),
@@ -155,9 +154,8 @@ module sch_sweep_bank #(
       dropped       <= 1'b0;
       search        <= '0;
       age_due       <= 1'b0;
-      retry_due     <= 1'b0;
-      retry_entry   <= '0;
-      retry_turn    <= 1'b0;
+      owed          <= 1'b0;
+      owed_wait     <= '0;
     end else begin
       // Aging visits fall due for every bank at once
       if (age_strobe && 32'(age_entry) < ENTRIES) begin
@@ -172,27 +170,32 @@ module sch_sweep_bank #(
         end
         if (select_age) begin
           age_due <= 1'b0;
-        end else if (select_retry) begin
-          retry_due  <= 1'b0;
-          retry_turn <= 1'b0;
         end else if (enable && group_any) begin
-          retry_turn <= 1'b1;
           search <= select_entry + 7'd1;
         end else if (enable && overlimit != '0) begin
           search <= next_group;
         end
       end
 
-      // Visit the entry again when its mark could not be written
-      if (visit == COMPARE && old && !read_data[63] && !dropped && !hit_issue && mark_blocked) begin
-        retry_due   <= 1'b1;
-        retry_entry <= visit_entry;
+      // Hold a mark that found the port busy until it is written or dropped, counting the cycles it waits, with a
+      // gap request every 17 cycles
+      if (hold_mark) begin
+        owed <= 1'b1;
+      end else if (owed && (mark_enable || dropped || hit)) begin
+        owed <= 1'b0;
+      end
+      if (!owed || owed_wait[4]) begin
+        owed_wait <= '0;
+      end else begin
+        owed_wait <= owed_wait + 5'd1;
       end
 
       // Move the visit through data, compare and a waiting result
       case (visit)
         EMPTY: begin
-          if (accept) begin
+          if (owed) begin
+            dropped <= dropped | hit;
+          end else if (accept) begin
             visit       <= DATA;
             visit_entry <= request_entry;
             dropped     <= 1'b0;
@@ -211,7 +214,8 @@ module sch_sweep_bank #(
             visit_entry <= request_entry;
             dropped     <= 1'b0;
           end else begin
-            visit <= EMPTY;
+            dropped <= dropped | hit;
+            visit   <= EMPTY;
           end
         end
         default: begin
