@@ -41,6 +41,11 @@ set quadratic_c [expr {4.0 * $core_margin * $core_margin - $core_area}]
 set die_height [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * $aspect_ratio * $quadratic_c))
     / (2.0 * $aspect_ratio)}]
 set die_height [expr {round($die_height / $die_grid) * $die_grid}]
+if {$frozen_die_height ne ""} {
+    puts [format "Floorplan: the cell area asks for a die %.2f um high; the outline frozen at RTL freeze is %.2f um high" \
+        $die_height $frozen_die_height]
+    set die_height $frozen_die_height
+}
 set die_width [expr {$aspect_ratio * $die_height}]
 set core_free [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $keepout_area}]
 puts [format "Floorplan: %d cells of %.1f um2 after the scan swap, %.1f um2 with spares and placement buffers" \

@@ -30,6 +30,8 @@ set utilization_tolerance 0.02
 set placement_growth 0.04
 set aspect_ratio 1.5
 set die_grid 0.54
+# Outline fixed at RTL freeze (die height in um, width by the aspect ratio); empty sizes it from the cell area
+set frozen_die_height 169.56
 set core_margin 2.16
 set macro_halo_x 1.08
 set macro_halo_y 1.08
