@@ -100,7 +100,7 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 
 bench: $(BENCH_DIR)/passed
 
-# Long bench runs outside the design description, one at a time, which fail while their pending rows stand
+# Long bench runs outside the design description, too long for the bench's list, one at a time
 LONG_RUNS ?= +test=aging_load
 LONG_DIR ?= build/bench_long
 
@@ -132,7 +132,7 @@ ci-early:
 ci-layout:
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) --only placement,macros,grid,routing,slack --out $(SIGNOFF_DIR)/ci-layout -j $(THREADS)
 
-CI_STEPS := synth pnr ci-early check-floorplan ci-layout eq
+CI_STEPS := bench-long synth pnr ci-early check-floorplan ci-layout eq
 
 # Run every step even after a failure, then fail if any did
 define run_steps

@@ -142,8 +142,28 @@ long for the bench's list, so you run it on its own:
 
    make bench-long
 
-The run stays as a listed miss in signoff/pending until the RTL has a fix. It fails in the same way on the RTL of
-``e176508``, which gates the macros' clocks and the pause terms (90 s).
+The run failed in the same way on the RTL of ``e176508``, which gates the macros' clocks and the pause terms (90 s).
+
+Fix
+~~~
+
+Commit ``fc6d001`` writes a mark through the register file's write mask, bit 63 alone, so that a mark needs no copy
+of the word and can wait. A bank whose mark finds the write port busy keeps the entry and its departure compares, and
+drops the mark on a departure of the entry. After 16 cycles of waiting it asks the bank arbiter for a gap, which
+displaces the estimator's candidate of that cycle into the intake queue, so that no write-back falls seven cycles
+later. The retry visit is gone. On that RTL the run passes (2 min 28 s of processor time):
+
+.. code-block:: text
+
+   [2163213] class 16 aged 1 after 2162714 cycles
+   [2163240] class 1028 aged 1 after 2162741 cycles
+   sim: test=aging_load passed
+
+``make bench`` passes 12 of 12 runs, and CI now runs ``make bench-long`` as one of its steps. The sign-off command's
+bench, coverage and mutant checks on ``fc6d001`` (``--only lock,design,bench,mutants,coverage``) passed: the mutant
+check caught 29 of 30 mutants (2 others proved equivalent) and 17 of 20 control mutants. Its survivors were 12 (the
+hold-off of a mark while a bus read waits, as above), 107 (the same for leaf bank 5 alone), and two in the selector's
+group pick, 108 and 109.
 
 Not run
 -------
