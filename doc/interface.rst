@@ -310,6 +310,10 @@ Sweep visit and a departure, one class        the estimator's result wins. A swe
 AHB access or sweep visit on a busy bank      it takes the bank after waiting 16 cycles, while the intake queue has a
                                               free entry. The report that needed the bank waits in the queue, and one
                                               grant is withheld for each such cycle.
+Aging mark on a bank that the estimators      the mark waits for a cycle in which no departure writes the bank. After
+write in every cycle                          16 cycles the report of that cycle waits in the intake queue, and one
+                                              grant is withheld, so that such a cycle follows. A departure of the
+                                              class meanwhile drops the mark.
 ``grant_credit`` and a grant in one cycle     the counter is unchanged.
 ``pause`` and grants in flight                grants up to edge ``t + 1`` may still go to the port (see Pause).
 COUNT_CLEAR and a counted event, one cycle    the clear wins, and the event is not counted.

@@ -119,8 +119,8 @@ the entry, compares it with the departures in flight as it does for a visit, and
 as soon as the port is free, with no copy of the word. A departure of the entry drops the mark, since its write-back
 makes the word new. A mark that has waited 16 cycles asks the bank arbiter for a gap. The arbiter then displaces the
 estimator's candidate of that cycle into the intake queue, as it does for a forced visit, so that no write-back falls
-seven cycles later, and the selector withholds one grant. Each word costs at most one such grant per aging visit,
-which is at most 18 grants in 8,192 cycles.
+seven cycles later, and the selector withholds one grant. The request repeats every 17 cycles while the mark waits,
+so a mark normally costs one grant, and only a word that is old and unmarked at its aging visit costs any.
 
 Clocks, resets and test
 -----------------------

@@ -34,6 +34,8 @@ g6 (macros in the tree)  1,024  e176508 eco   +13.1    0.0      +8.4      0     
 g7 (slew kept on Vt)     1,024  e176508 eco   +13.1    0.0      +8.4      0        0               27,941     signoff-release
 g8 (scan_en kept, late)  1,024  e176508 eco   +11.8    0.0      +8.5      0        0               28,050     signoff-release
 g9 (scan_en kept)        1,024  e176508 eco   +11.4    0.0      +8.7      0        0               28,188     signoff-release
+h1 (aging marks)         1,024  fc6d001 route +13.5    0.0      +5.1      0        637             ..         bench-mutants
+h2 (frozen outline)      1,024  7b13852 eco   +7.3     0.0      +8.4      0        0               27,883     bench-mutants
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

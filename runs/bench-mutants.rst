@@ -165,6 +165,15 @@ check caught 29 of 30 mutants (2 others proved equivalent) and 17 of 20 control 
 hold-off of a mark while a bus read waits, as above), 107 (the same for leaf bank 5 alone), and two in the selector's
 group pick, 108 and 109.
 
+The first layout of the new RTL (h1 in the run table) sized its die from the smaller cell area, 253.53 x 169.02 um.
+The east column of register files then stood 0.756 um further west, and detailed routing left 637 violations, 156 of
+them shorts between the tenant-state banks' write-data nets and the macros' M4 supply rails. Commit ``7b13852`` keeps
+the outline frozen at RTL freeze (254.34 x 169.56 um). On it, layout h2 routed with no violation and ended at +7.3 ps
+of setup and +8.4 ps of hold in the flow's own figures. The project checks on h2 read 325.2 ps of insertion and
+27.9 ps of skew, 18.62% SLVT, 1.30% spare area, a passing scan shift, and 25.3% idle power (4.20 mW against 16.61 mW),
+and the routed netlist is equivalent to the RTL (``make eq``). No sign-off check beyond the functional ones above was
+run on h2.
+
 Not run
 -------
 
