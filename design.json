@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=estimator",
       "+test=latency",
-      "+test=rotation",
+      "+test=rotation,pick",
       "+test=borrow",
       "+test=ahb",
       "+test=sweep",

@@ -13,7 +13,7 @@ First review
 ===== ========================================== ======== ============================================== ============================
 Case   Failing case                              Severity Fix                                             Covered by
 ===== ========================================== ======== ============================================== ============================
-R1     Leaves 3, 5 and 12 of one group are the    high     A group that won the cycle before grants       ``rotation``
+R1     Leaves 3, 5 and 12 of one group are the    high     A group that won the cycle before grants       ``rotation``, ``pick``
        only eligible band-0 leaves. Port 1                 whichever registered leaf comes first after
        pauses, and the stale pair (3, 5) gives             the leaf just granted, in circular order.
        leaf 5 every grant.

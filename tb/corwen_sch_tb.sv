@@ -89,6 +89,7 @@ module corwen_sch_tb;
   int       errors;
   int       cycle;
   int       limit_cycles;
+  int       test_start;
 
   // Error reporting, with a few lines shown for each kind of grant error
   int errors_of_kind [string];
@@ -460,8 +461,8 @@ module corwen_sch_tb;
     grant_credit = drive_credit;
     pause = drive_pause;
 
-    if (t > limit_cycles) begin
-      $display("BENCH ERROR watchdog: test %s still running after %0d cycles", test_name, t);
+    if (t - test_start > limit_cycles) begin
+      $display("BENCH ERROR watchdog: test %s still running after %0d cycles", test_name, t - test_start);
       $display("BENCH FAIL");
       $finish;
     end
@@ -871,7 +872,7 @@ module corwen_sch_tb;
     limit_cycles = 200000;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("test %s, clk period %0.3f ns, hclk period %0.3f ns", test_name, clk_period, hclk_period);
-    run_test(test_name);
+    run_tests(test_name);
     finish_test();
   end
 

@@ -8,6 +8,7 @@
       "estimator":    test_estimator();
       "latency":      test_latency();
       "rotation":     test_rotation();
+      "pick":         test_pick();
       "borrow":       test_borrow();
       "ahb":          test_ahb();
       "sweep":        test_sweep();
@@ -20,6 +21,21 @@
       "xcheck":       test_xcheck();
       default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Run the tests of a comma-separated list one after another, each from its own start-up and with its own watchdog
+  task automatic run_tests(string list);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        test_name = list.substr(from, i - 1);
+        test_start = cycle;
+        if (from > 0) note($sformatf("test %s", test_name));
+        run_test(test_name);
+        from = i + 1;
+      end
+    end
   endtask
 
   // Wait for a condition on the grant stream, with a limit
@@ -524,6 +540,142 @@
   function automatic int band_leaf(int b, int g, int j);
     return 64 * g + (4 * g + j + 16 * (b - 1)) % 64;
   endfunction
+
+  // ------------------------------------------------------------------
+  // Exact rotation over two and three leaves in every group (R1)
+  // ------------------------------------------------------------------
+
+  // Band-0 leaves of each group that the source keeps backlogged, and the rotation grants checked so far
+  bit [63:0] pick_mask [WORDS];
+  int        pick_checked;
+  int        pick_sets;
+
+  function automatic bit pick_settled(bit [63:0] masks [WORDS], int since);
+    if (model.uncertain_count[0] != 0 || model.band_changed[0] > since) return 1'b0;
+    for (int g = 0; g < WORDS; g++)
+      if (model.definite_word[0][g] != masks[g] || model.possible_word[0][g] != masks[g]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Make the masked leaves the only eligible ones, wait until they have stood for four cycles, then check that each
+  // grant of the window goes to the first of them after the leaf granted before it
+  task automatic pick_serve(bit [63:0] masks [WORDS], int window, string what);
+    int leaves [$];
+    int start;
+    int opened;
+    for (int g = 0; g < WORDS; g++) begin
+      for (int i = 0; i < 64; i++) begin
+        if (pick_mask[g][i] && !masks[g][i]) drop_frames(64 * g + i);
+        if (!pick_mask[g][i] && masks[g][i]) add_frames(64 * g + i, MANY, 64);
+        if (masks[g][i]) leaves.push_back(64 * g + i);
+      end
+    end
+    pick_mask = masks;
+    pick_sets++;
+
+    // Wait for the set
+    start = cycle;
+    while (!pick_settled(masks, cycle - 4) && cycle - start < 400) wait_cycles(1);
+    if (!pick_settled(masks, cycle - 4)) begin
+      fail_grant("pick_set", $sformatf("%s: the eligible set does not settle within 400 cycles", what));
+      return;
+    end
+
+    // Log the window's grants
+    opened = cycle + 1;
+    grant_log_leaf.delete();
+    grant_log_cycle.delete();
+    log_grants = 1'b1;
+    wait_cycles(window);
+    log_grants = 1'b0;
+    if (!pick_settled(masks, opened - 5)) begin
+      fail_grant("pick_set", $sformatf("%s: the eligible set changed in the window from edge %0d", what, opened));
+      return;
+    end
+
+    // Check one grant per cycle in exact rotation
+    if (grant_log_leaf.size() != window)
+      fail_grant("pick_missing", $sformatf("%s: %0d grants in the %0d cycles from edge %0d, expected one per cycle",
+                                           what, grant_log_leaf.size(), window, opened));
+    for (int i = 1; i < grant_log_leaf.size(); i++) begin
+      int expected;
+      expected = leaves[0];
+      foreach (leaves[j]) begin
+        if (leaves[j] > grant_log_leaf[i - 1]) begin
+          expected = leaves[j];
+          break;
+        end
+      end
+      if (grant_log_leaf[i] != expected)
+        fail_grant("pick_rotation", $sformatf("%s: grant to leaf %0d after edge %0d, expected leaf %0d after leaf %0d",
+                                              what, grant_log_leaf[i], grant_log_cycle[i], expected,
+                                              grant_log_leaf[i - 1]));
+      else pick_checked++;
+    end
+  endtask
+
+  function automatic string pick_name(bit [63:0] mask);
+    string name;
+    name = "";
+    for (int i = 0; i < 64; i++) if (mask[i]) name = {name, name == "" ? "" : " ", $sformatf("%0d", i)};
+    return name;
+  endfunction
+
+  task automatic test_pick();
+    bit [63:0] shapes [$];
+    bit [63:0] masks [WORDS];
+    int start;
+    limit_cycles = 400000;
+    start_up();
+    enable_block(4, 4, 4);
+    model.queue_slack = 0;
+    strict_work = 1'b0;
+    report_delay = 3;
+    credit_delay = 8;
+    pick_checked = 0;
+    pick_sets = 0;
+    foreach (pick_mask[g]) pick_mask[g] = '0;
+    start = cycle;
+
+    // Pairs d apart from every leaf, inside and across aligned blocks of 2d
+    for (int d = 1; d < 64; d *= 2)
+      for (int a = 0; a + d < 64; a += d) shapes.push_back((64'd1 << a) | (64'd1 << (a + d)));
+
+    // The same pairs led by a leaf d below, which puts the pointer before both
+    for (int d = 1; d < 64; d *= 2)
+      for (int a = d; a + d < 64; a += d) shapes.push_back((64'd1 << (a - d)) | (64'd1 << a) | (64'd1 << (a + d)));
+    note($sformatf("%0d leaf sets of two and three leaves", shapes.size()));
+
+    // Each group alone, so that the band's pointer stays in it and wraps
+    for (int g = 0; g < WORDS; g++) begin
+      int earlier;
+      earlier = pick_checked;
+      foreach (shapes[s]) begin
+        foreach (masks[w]) masks[w] = '0;
+        masks[g] = shapes[s];
+        pick_serve(masks, 2 * $countones(shapes[s]) + 1, $sformatf("group %0d, leaves %s", g, pick_name(shapes[s])));
+      end
+      note($sformatf("group %0d alone: %0d sets, %0d grants in rotation", g, shapes.size(), pick_checked - earlier));
+    end
+
+    // Every group at once with its own set, so that each group is also entered from another
+    for (int r = 0; r < shapes.size(); r++) begin
+      int total;
+      total = 0;
+      for (int g = 0; g < WORDS; g++) begin
+        masks[g] = shapes[(r + 13 * g) % shapes.size()];
+        total += $countones(masks[g]);
+      end
+      pick_serve(masks, total + 2, $sformatf("round %0d of every group, group 0 leaves %s", r, pick_name(masks[0])));
+      if (r % 40 == 39 || r == shapes.size() - 1)
+        note($sformatf("every group: %0d rounds, %0d grants in rotation", r + 1, pick_checked));
+    end
+
+    drain(4000);
+    note($sformatf("pick: %0d sets, %0d grants checked in rotation, %0d cycles", pick_sets, pick_checked,
+                   cycle - start));
+    if (pick_checked == 0) fail("pick: no grant was checked");
+  endtask
 
   // ------------------------------------------------------------------
   // Credits at zero, then borrowing from the tenant and from the port
