@@ -145,8 +145,88 @@ long for the bench's list, so you run it on its own:
 The run stays as a listed miss in signoff/pending until the RTL has a fix. It fails in the same way on the RTL of
 ``e176508``, which gates the macros' clocks and the pause terms (90 s).
 
+Group pick rotation
+-------------------
+
+The mutant check of ``fc6d001`` left two control mutants alive in the first-two finder of the group pick, both in
+group 13. Mutant 108 drops the term of node 54 that counts two leaves in its left half, so that a band whose only
+eligible leaves in the group are leaves 856 and 857 (24 and 25 of the group) loses the second leaf. Mutant 109
+drops the term of node 63 that pairs one leaf of 60 and 61 with one of 62 and 63. In both cases the group grants its
+first leaf again where the rotation asks for the second. No run built a band with exactly two eligible leaves in one
+place of a group's tree, and the control draw can hit any node of any group.
+
+The run ``pick`` checks the rotation rule of the interface specification (Eligibility and selection) over 234 small
+sets of band-0 leaves. These are pairs 1, 2, 4, 8, 16 and 32 leaves apart from every leaf of a group, which lie inside
+and across aligned blocks of twice their distance, and the same pairs led by a third leaf the same distance below.
+The leading leaf puts the band's pointer before both leaves of the pair, so both the leaves after the pointer and the
+wrapped ones are searched. Each set is served in each of the 16 groups alone, where the pointer stays in the group and
+wraps inside it, and then in all groups at once with a different set in each group, where each group is entered from
+another. Once the model has seen a set stand for four cycles, the run logs a window of grants (two rounds of the set
+alone, one round of all groups) and requires one grant per cycle, each to the first leaf of the set after the leaf
+granted before it. A leaf drops out of a set with its next report, which the source sends 3 cycles after each
+grant.
+
+The sign-off command allows twelve bench runs, and the list already held twelve. The entry ``+test=rotation,pick``
+therefore runs ``rotation`` and then ``pick`` in one simulation, each from its own start-up and with its own
+watchdog. You can still run either alone (``+test=pick``).
+
+.. code-block:: text
+
+   [381] 234 leaf sets of two and three leaves
+   [3602] group 0 alone: 234 sets, 1164 grants in rotation
+   [51947] group 15 alone: 234 sets, 1164 grants in rotation
+   [74739] every group: 234 rounds, 28170 grants in rotation
+   [74827] pick: 3978 sets, 28170 grants checked in rotation, 74446 cycles
+
+Each mutant was built in a copy of the RTL, in group 13 alone through a generate condition on a group index that the
+copy passes to each group pick, and fails the run:
+
+.. code-block:: text
+
+   mutant 108
+   BENCH ERROR cycle 42592: group 13, leaves 24 25: grant to leaf 856 after edge 42591, expected leaf 857 after leaf 856
+   BENCH ERROR cycle 60792: round 89 of every group, group 0 leaves 52 54: grant to leaf 933 after edge 60769, expected leaf 857 after leaf 856
+   mutant 109
+   BENCH ERROR cycle 43054: group 13, leaves 61 62: grant to leaf 893 after edge 43052, expected leaf 894 after leaf 893
+   BENCH ERROR cycle 43455: group 13, leaves 60 62: grant to leaf 892 after edge 43454, expected leaf 894 after leaf 892
+
+The same copy with the fault moved to five other nodes and groups (node 40 of group 3, 21 of group 7, 2 of group 0,
+3 of group 15 and 100 of group 10, in both halves of the tree) fails the run as well. Only the fault of the root's
+two-leaf term passed, and it changes nothing that the group registers, because two leaves after the pointer are also
+two leaves of the whole band.
+
+The mutant check, ``signoff run signoff/corwen_sch.toml --only lock,design,bench,mutants -j 4`` on ``98f4c09``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 252 s
+   PASS  mutants      2 of 2 items passed, 1127 s
+   all 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   note: survivor 12 (all): rtl/sch_datapath.sv:483: u_datapath.u_bank_arbiter.access_request stuck at 0 in 'access_request && access_bank == 5'(b)', in the logic of u_datapath.leaf_access_waiting
+   note: survivor 107 (control): rtl/sch_datapath.sv:483: u_datapath.leaf_access_waiting[5] stuck at 0
+
+Mutants 108 and 109 are now caught by ``test=rotation,pick``. The two survivors are the hold-off of leaf bank 5's
+aging mark while a bus read waits for the same word, mutants 12 and 109 of the release run in Survivors above, which
+no check derived from the specification tells from the RTL.
+
+============================================ ============================= =============================
+Item                                          Mutant check of ``fc6d001``   With the pick run
+============================================ ============================= =============================
+mutants, graded draw                          29 of 30 (96.7%)              29 of 30 (96.7%)
+mutants, control draw                         17 of 20 (85%)                19 of 20 (95%)
+survivors                                     12, 107, 108, 109             12, 107
+two-state simulation of the twelve entries    13.7 s                        22.1 s
+============================================ ============================= =============================
+
+The run takes 74,830 cycles from reset (74,446 after start-up), 7.5 s in the sign-off command's two-state simulator
+and 21 s in the four-state simulator with its build. The entry ``rotation,pick`` takes 120,550 cycles and 12.3 s.
+The time before the change is the sum of the other eleven runs and of ``rotation`` alone (3.9 s) on the same build.
+
 Not run
 -------
 
 The gate-level runs of the bench and the whole sign-off were not run on this bench. ``make bench`` now also redoes its
 runs when an included file of the bench's folders changes, such as ``tb/sch_tb_tests.svh``.
+
+Coverage and the gate-level runs were not run on the bench with the pick run.
