@@ -162,3 +162,18 @@ electrical``, 45 minutes each):
 
 No other check of the sign-off command was run on g9. Its timing in the flow (+11.4 ps setup, +8.7 ps hold) and the
 project checks (clock tree 342.2 ps and 32.8 ps, Vt mix 16.7%, spare cells 1.29%, scan shift, idle power 25.7%) were.
+
+Whole run of 01ebb22, stopped
+-----------------------------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` from a clean clone of commit ``01ebb22`` (the flow of ``fddc3af``,
+RTL of ``e176508``) was started first in the session that fixed the aging marks. It shared the machine with the new
+RTL's layouts and mutant checks, and after 2 hours 16 minutes the sign-off command had finished 12 checks and was
+still in drc (51 of 89 windows) and mutants. It was stopped there, so that the whole run of the new RTL could have the
+machine. It gives no verdict and recorded no figures.
+
+.. code-block:: text
+
+   PASS  size 2 of 2, structure 7 of 7, design 14 of 14, lvs 7 of 7, equiv 6 of 6, crossings 8 of 8
+   PASS  grid 7 of 7, placement 4 of 4, rtl 6 of 6, coverage 3 of 3, bench 16 of 16, power 4 of 4
+   not finished: drc, mutants, gatesim, ir; not started: the timing, electrical and remaining layout checks
