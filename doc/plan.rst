@@ -229,6 +229,14 @@ check of the first release run: commit ``e176508`` gates each macro's clock and 
 synthesis gives 105,959 standard cells (14,520 registers) with 12,996 um2 of cell area, which fills 55.7% of the free
 area in the same outline.
 
+A second change followed a failing test: the long bench run ``aging_load`` found that an aging mark in a bank whose
+estimator writes in every cycle was never written. Commit ``fc6d001`` holds such a mark as owed, writes it through a
+write mask of the register file, and asks the bank arbiter for a gap when it has waited 16 cycles. Its synthesis (in
+the whole run of ``f82eb6a``) gives 105,026 standard cells (14,466 registers) with 12,912 um2 of cell area. The
+outline stays as frozen: the floorplan takes the frozen die height from flow/settings.tcl rather than sizing it
+again from the new netlist, since the die 0.54 um lower that the new netlist gave left 637 router violations at the
+tenant-state macros' M4 pins (layout h1 in runs/README.rst).
+
 Budgets
 -------
 
