@@ -36,6 +36,7 @@ g8 (scan_en kept, late)  1,024  e176508 eco   +11.8    0.0      +8.5      0     
 g9 (scan_en kept)        1,024  e176508 eco   +11.4    0.0      +8.7      0        0               28,188     signoff-release
 h1 (aging marks)         1,024  fc6d001 route +13.5    0.0      +5.1      0        637             ..         bench-mutants
 h2 (frozen outline)      1,024  7b13852 eco   +7.3     0.0      +8.4      0        0               27,883     bench-mutants
+release f82eb6a          1,024  fc6d001 eco   +7.3     0.0      +8.4      0        0               27,883     signoff-release
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

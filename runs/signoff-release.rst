@@ -177,3 +177,56 @@ machine. It gives no verdict and recorded no figures.
    PASS  size 2 of 2, structure 7 of 7, design 14 of 14, lvs 7 of 7, equiv 6 of 6, crossings 8 of 8
    PASS  grid 7 of 7, placement 4 of 4, rtl 6 of 6, coverage 3 of 3, bench 16 of 16, power 4 of 4
    not finished: drc, mutants, gatesim, ir; not started: the timing, electrical and remaining layout checks
+
+Whole run of 2d256fa, cut off
+-----------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record`` from a clean clone of commit ``2d256fa`` (RTL of
+``fc6d001``, flow of ``7b13852``) ran alone on the machine. When last read, 2 hours 13 minutes in, its sign-off command
+had passed size, structure, design, placement, lvs, grid, equiv, coverage, rtl, bench (16 of 16), crossings, gatesim
+(24 of 24), power, drc (3 of 3), macros (11 of 11), mutants (2 of 2), electrical (13 of 13), parasitics, slack (42 of
+42) and corners (11 of 11), with ir and routing still running. The machine was then shut down, which ended the run
+and lost its log: it gives no verdict and recorded no figures.
+
+Whole run of f82eb6a
+--------------------
+
+Commit ``f82eb6a`` differs from ``2d256fa`` only in documents. ``make signoff THREADS=4 SIGNOFF_JOBS=3
+SIGNOFF_FLAGS=--record`` from a clean clone was started first beside a CI run; its rtl check's reader was killed for
+memory (``read_slang: yosys exited with -9``) while a second copy of the CI's function checks, left running from a
+mistaken first CI start, shared the machine. That run was stopped, and ``make signoff`` was started again in the same
+clone with the machine to itself. Synthesis and the layout were up to date by content and were not redone (the first
+start had built them in 34 s and 571 s); the sign-off command took 12,769 s, equivalence 55 s, the four-state run 4 s
+and the project checks 142 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS corwen_sch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   setup func SS +16.4 ps, TT +105.7 ps, FF +153.2 ps; hold SS +24.4 ps, TT +14.1 ps, FF +8.3 ps
+   setup shift SS +516.5 ps, TT +605.2 ps, FF +654.6 ps; hold as in func
+   worst setup: pause[3] to u_status.g_group[9].tenant_closed[3] (func, SS)
+   worst hold: u_status.g_group[4].band_q[116] to u_status.g_group[4].band_q[123]/SI (FF)
+   drop/VDD 0.87071 % (at most 3), 6.09 mV; drop/VSS 0.92386 % (at most 3), 6.47 mV
+   drc: 258 rules, 0 violations beyond the stock markers (89 of 442 windows); lvs 7 of 7; equiv 6 of 6; rtl 6 of 6
+   gatesim 24 of 24; bench 16 of 16; electrical 13 of 13; routing 6 of 6; clocks 16 of 16; sdc 21 of 21
+   mutants all 96.667 % (29 of 30 caught, 2 others proved equivalent); control 95 % (19 of 20)
+   coverage lines 98.379 % (1153 of 1172), branches 96.173 % (377 of 392)
+   synthesized cells 105,026 (14,466 registers), placed cells 127,294, cell area 16,307.7 um2, utilisation 67.5 %
+   power 62.71 mW at TT on the workload, 52.89 mW of it in the macros; router violations 0
+
+The project checks on the same layout:
+
+.. code-block:: text
+
+   clock tree: clk has 14612 sinks, insertion 325.2 ps (spare_71_sdfh/CLK), earliest 297.2 ps, skew 27.9 ps
+   clock tree: hclk has 109 sinks, insertion 74.6 ps, skew 1.3 ps
+   vt mix: SLVT 18.62 % is within 32 %
+   spare cells: area 1.30 % is within 1.2 to 2.0 %
+   SCAN CHAINS PASS
+   idle power: full load 16.6087 mW, idle 4.1978 mW of standard cells, 25.3 %  (IDLE POWER FAIL)
+
+The mutant survivors are 12 and 107, the hold-off of leaf bank 5's aging mark while a bus read of the same word
+waits (runs/bench-mutants.rst). The layout repeats run h2 of the run table: the flow's ECO stage ended at +7.32 ps of
+setup and +8.44 ps of hold, with no router violation. The routing check ran its rule checker on tiles 17 and 21 and
+their strips before it passed. Idle power stays the one target of the requirements that this run misses
+(runs/idle-power.rst and signoff/pending).

@@ -6,49 +6,51 @@ port, borrowing from the nearest underlimit ancestor, strict priority over four 
 It issues one grant per cycle of its 1.19 GHz core clock and is configured over AHB-Lite on a 400 MHz fabric clock.
 The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
-![Placed corwen_sch (layout g9): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
+![Placed corwen_sch (whole run of f82eb6a): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
-**Status: not signed off.** The whole sign-off run of commit `77361fd`, rebuilt from a clean clone by `make signoff`,
-ended in `SIGNOFF FAIL` with 26 checks passed and one failed: electrical, on five scan-enable pins up to 367 ps
-against the 320 ps slew limit at SS. The flow fix (`fddc3af`) keeps the scan_en tree's buffers as sized, and the
-electrical check alone passes 13 of 13 items on its layout (g9, [runs/signoff-release.rst](runs/signoff-release.rst)).
-No whole run of `fddc3af` has been made. The earlier release run of `2092b63` (RTL `67e24f3`) gave `SIGNOFF PASS`.
+**Status: `SIGNOFF PASS`, with the idle power target missed.** The whole sign-off run of commit `f82eb6a`, rebuilt
+from a clean clone by `make signoff` (RTL of `fc6d001`, layout flow of `7b13852`), ended in `SIGNOFF PASS` with 27
+checks passed and none failed; lock, frozen, antenna, rebuilt, levels, faults and record were not applicable there.
+The lock comparison needs the locked limits beside the checkout, and `--only lock` passed 2 of 2 in the project's own
+checkout. The run is recorded in [runs/signoff-release.rst](runs/signoff-release.rst), section "Whole run of
+f82eb6a", and its figures in [runs/signoff.csv](runs/signoff.csv). The sign-off command does not judge idle power,
+and the project's own check of it fails (below).
 
-The RTL is that of commit `e176508` (see doc/plan.rst, RTL freeze), which gates each macro's clock and the status
-groups' pause terms after the frozen RTL's idle power check failed. Of the project's own checks, the clock tree,
-the Vt mix, the spare cells and the scan shift pass, and idle power fails at 25.2% of full load against 15%. Open
-besides: the bench's `aging_load` run fails (aging marks in a bank that the estimator writes in every cycle are
-never written), three mutants survive, the selector's frame count of review case S3, and stepping B, which is not
-started. Every open item stands in [signoff/pending](signoff/pending) with its figure.
+The RTL is frozen (doc/plan.rst, RTL freeze); two changes followed the freeze, each for a failing check: `e176508`
+for idle power and `fc6d001` for the bench's long `aging_load` run, which now passes. Of the project's own checks on
+the same layout, the clock tree, the Vt mix, the spare cells and the scan shift pass, and idle power fails at 25.3%
+of full load against 15%. Open besides: two mutants survive (the mutant check passes with them), the selector's
+frame count of review case S3, and stepping B, which is not started. Every open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
-Figures come from the whole run of commit `77361fd`, whose layout is run "g6" in [runs/](runs/README.rst), unless
-the row says otherwise. Rows marked g9 come from the layout of `fddc3af`.
+Figures come from the whole run of commit `f82eb6a` (runs/signoff-release.rst), whose layout repeats run "h2" in
+[runs/](runs/README.rst), unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 840 ps (1.19 GHz) | func +24.6 ps at SS, +111.6 at TT, +154.7 at FF; shift +451.5 ps at SS | sign-off `slack`, run of 77361fd |
-| Hold | 8 ps uncertainty, SS to FF | +21.8 ps at SS, +13.0 at TT, +8.3 at FF (both modes) | sign-off `slack`, run of 77361fd |
-| Slew | 320 ps at SS | 5 pins over, worst 367 ps (77361fd); g9: 13 of 13 items pass | sign-off `electrical` |
+| Core clock | 840 ps (1.19 GHz) | func +16.4 ps at SS, +105.7 at TT, +153.2 at FF; shift +516.5 ps at SS | sign-off `slack` |
+| Hold | 8 ps uncertainty, SS to FF | +24.4 ps at SS, +14.1 at TT, +8.3 at FF (both modes) | sign-off `slack` |
+| Slew | 320 ps at SS | 13 of 13 items pass | sign-off `electrical` |
 | Throughput | 1.0 grants per cycle | 1.0000 (6,000 grants in 6,000 cycles) | bench run `workload` |
 | Departure to grant | 12 cycles | 11 cycles | bench run `latency` (asserted) |
-| Aging bound | every word visited within 2^21 cycles | missed under back-to-back departures of one leaf (`aging_load`, open) | `make bench-long` |
-| Cells | about 80,000 placed | 105,932 synthesized, 127,936 placed | sign-off figures, run of 77361fd |
+| Aging bound | every word visited within 2^21 cycles | met under back-to-back departures of one leaf: classes 16 and 1028 aged after 2,162,714 and 2,162,741 cycles | `make bench-long` |
+| Cells | about 80,000 placed | 105,026 synthesized, 127,294 placed (open, see signoff/pending) | synthesis, sign-off figures |
 | Leaf classes | 1,024 to 2,048 | 1,024 | see doc/plan.rst, Size |
 | Outline | 3:2, long edge north | die 254.34 x 169.56 um (43,126 um2), core 250.02 x 165.24 um (41,313 um2) | floorplan check |
-| Utilization | 56% of the area macros and halos leave free | 55.7% of 27,038 um2 at placement; 67.6% of the core with macros at the end | floorplan check, sign-off figures |
-| SLVT share | at most 32% of cells | 16.9% (g9: 16.7%) | scripts/vt_mix.py |
+| Utilization | 56% of the area macros and halos leave free | 55.4% of 27,038 um2 at the floorplan, 55.6% at placement; 67.5% of the core with macros at the end | floorplan check, sign-off figures |
+| SLVT share | at most 32% of cells | 18.62% (23,701 of 127,294 cells) | scripts/vt_mix.py |
 | Router violations | 0 | 0 | routing and ECO stages, sign-off `routing` |
-| Power | | 62.9 mW at TT on the workload, 52.9 mW of it in the macros | sign-off `power` |
-| DRC (kit deck) | no class beyond a stock block's | 0 beyond the stock markers | sign-off `drc` |
+| Power | | 62.7 mW at TT on the workload, 52.9 mW of it in the macros | sign-off `power` |
+| DRC (kit deck) | no class beyond a stock block's | 0 beyond the stock markers (89 of 442 windows) | sign-off `drc` |
 | LVS | clean | 7 of 7 | sign-off `lvs` |
-| Clock tree | insertion at most 380 ps, skew at most 60 ps | 322.1 ps, 36.4 ps at SS (g9: 342.2 ps, 32.8 ps) | scripts/clock_tree.tcl |
-| IR drop | 3% per rail | 0.92% (6.5 mV) | sign-off `ir` |
-| Idle power | at most 15% of full load | 25.2% at TT (4.26 mW against 16.90 mW), open (g9: 25.7%) | scripts/idle_power.py |
-| Spare cells | about 1.5% of cell area | 1.31%, a group in every grid cell | scripts/spare_cells.tcl |
-| Coverage | 90% of lines and branches | 98.4% of lines, 96.4% of branches | sign-off `coverage` |
-| Mutants | 85% caught, 70% of control mutants | 96.7% (29 of 30), control 90% (18 of 20) | sign-off `mutants` |
+| Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 325.2 ps, 27.9 ps at SS over 14,612 sinks; hclk: 74.6 ps, 1.3 ps | scripts/clock_tree.tcl |
+| IR drop | 3% per rail | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | sign-off `ir` |
+| Idle power | at most 15% of full load | 25.3% at TT (4.20 mW against 16.61 mW), open | scripts/idle_power.py |
+| Spare cells | about 1.5% of cell area | 1.30%, a group in every grid cell | scripts/spare_cells.tcl |
+| Coverage | 90% of lines and branches | 98.4% of lines (1,153 of 1,172), 96.2% of branches (377 of 392) | sign-off `coverage` |
+| Mutants | 85% caught, 70% of control mutants | 96.7% (29 of 30), control 95% (19 of 20) | sign-off `mutants` |
 
 ## Building and testing
 
