@@ -62,15 +62,17 @@ which runs, at full size, the bench, its mutants and coverage through the sign-o
 signoff/corwen_sch.toml --only lock,design,bench,mutants,coverage`), the long `aging_load` bench run, synthesis, the layout flow through the timing
 ECO, the early sign-off check on the placed DEF, the floorplan and scan check, the sign-off command's slack, routing,
 grid, macro and placement checks on the routed layout, and equivalence of the last netlist with the RTL. It ends with
-a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. CI aims at 30 minutes, and the last
-landing took 1,592 s.
+a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. CI aims at 30 minutes, but a clean
+clone of `a1c6a5d` (the tree of `ea3a5f0`) took 3,355 s with an empty `HOME` and passed 8 of 8: the layout 764 s, the
+early check 491 s, and the routed-layout checks 1,824 s, of which the routing rules check took 1,713 s as it went
+over two tiles of the die strip by strip. The time stands open in signoff/pending.
 
 Other targets: `make synth`, `make pnr` (floorplan to the timing ECO and GDS), `make picture`, `make views` (GDS, LEF,
 Liberty per corner, netlist, SPEF and SDC in build/views), `make checks` (clock tree, Vt mix, spare cells, scan shift
 simulation and idle power), `make checks-bad-inputs`, `make eq`, `make bench`, `make bench-long` (the long `aging_load` run, 2.2 million
 cycles), `make xcheck` (the four-state run), and
 `make signoff`. That rebuilds everything, runs the whole sign-off two checks at a time (`SIGNOFF_JOBS`, since the rtl
-check alone takes about 34 GB) and then the project checks. `make signoff SIGNOFF_FLAGS=--record` writes the run's
+check alone takes about 34 GB; the whole run of f82eb6a used three, alone on the machine) and then the project checks. `make signoff SIGNOFF_FLAGS=--record` writes the run's
 figures to runs/signoff.csv. Each stage is redone when the content of its inputs changes. `build/` may be a link to a
 cache folder.
 
