@@ -129,10 +129,40 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_DIR)/ci-early -j $(THREADS)
 
 # Slack, routing, supplies, macros and placement of the routed layout, judged by the sign-off command itself
-ci-layout:
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) --only placement,macros,grid,routing,slack --out $(SIGNOFF_DIR)/ci-layout -j $(THREADS)
+# Its slack check times six views, so it takes more checks at a time than the layout has threads
+CI_LAYOUT_JOBS ?= 8
 
-CI_STEPS := bench-long synth pnr ci-early check-floorplan ci-layout eq
+ci-layout:
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) --only placement,macros,grid,routing,slack --out $(SIGNOFF_DIR)/ci-layout -j $(CI_LAYOUT_JOBS)
+
+# Stages of CI in order; the steps of one stage, joined by +, need only what earlier stages built, so they run side by side
+CI_STAGES := bench-long+synth pnr ci-early+check-floorplan+ci-layout+eq
+
+# Run each stage's steps side by side, every stage even after a failure, then fail if any step did
+define run_stages
+	@rm -rf $(SIGNOFF_DIR)/$@.logs; mkdir -p $(SIGNOFF_DIR)/$@.logs
+	@passed=0; failed=0; \
+	for stage in $(1); do \
+		steps=$${stage//+/ }; \
+		echo "$@: $$steps"; \
+		for step in $$steps; do \
+			( start=$$(date +%s); \
+			  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$@.logs/$$step.log 2>&1; \
+			  then result=passed; else result=FAILED; fi; \
+			  echo "$$result $$(( $$(date +%s) - start ))" > $(SIGNOFF_DIR)/$@.logs/$$step.result ) & \
+		done; \
+		wait; \
+		for step in $$steps; do \
+			cat $(SIGNOFF_DIR)/$@.logs/$$step.log; \
+			read result seconds < $(SIGNOFF_DIR)/$@.logs/$$step.result || { result=FAILED; seconds=0; }; \
+			if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+			echo "$@: $$step $$result in $$seconds s"; \
+		done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	echo $$passed > $(SIGNOFF_DIR)/$@.passed; echo $$failed > $(SIGNOFF_DIR)/$@.failed; \
+	test $$failed -eq 0
+endef
 
 # Run every step even after a failure, then fail if any did
 define run_steps
@@ -152,7 +182,7 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-# The function checks need only the sources, so they run beside the layout steps to keep CI near half an hour
+# The function checks need only the sources, so they run beside the layout stages to keep CI near half an hour
 ci:
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "ci: ci-function, beside the other steps"
@@ -170,7 +200,7 @@ ci:
 	test $$failed -eq 0
 
 ci-steps:
-	$(call run_steps,$(CI_STEPS))
+	$(call run_stages,$(CI_STAGES))
 
 # Full sign-off from a clean build, with the project's own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
