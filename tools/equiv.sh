@@ -10,6 +10,10 @@ eq_dir=${EQ_DIR:-build/eq}
 threads=${THREADS:-4}
 wall=${EQ_WALL_S:-3000}
 read -r -a rtl_files <<< "${RTL_FILES:?RTL_FILES lists the RTL}"
+define_args=()
+for define in ${RTL_DEFINES:-}; do
+    define_args+=(-D "$define")
+done
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # Gather the slow-corner cells and the macros, in the order synthesis reads them
@@ -33,7 +37,7 @@ lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
-gatesyn ref --top "$top" -G "LEAVES=$leaves" "${lib_args[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" -G "LEAVES=$leaves" "${define_args[@]}" "${lib_args[@]}" --remove-port scan_out \
     --findings "$run_dir/in/ref.findings" --threads "$threads" -o "$run_dir/in/ref.v" "${rtl_files[@]}"
 
 # Copy the netlist with scan_out turned into an inner wire

@@ -10,7 +10,7 @@ cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_22
 
 # Read the design description
 design() {
-    python3 -c 'import json, sys; d = json.load(open("design.json")); exec(sys.argv[1])' "$1"
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[2])); exec(sys.argv[1])' "$1" "${DESIGN:-design.json}"
 }
 bench_top=$(design 'print(d["bench"]["top"])')
 period_ns=$(design 'print(d["clocks"][0]["period_ns"])')

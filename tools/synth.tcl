@@ -45,7 +45,11 @@ set_keep_hierarchy -all -across
 
 # Read the RTL
 set_reset_inputs {rst_n hresetn}
-read_slang -top $top -G LEAVES=$leaves {*}$rtl_files
+set define_args {}
+foreach define [setting RTL_DEFINES ""] {
+    lappend define_args -D $define
+}
+read_slang -top $top -G LEAVES=$leaves {*}$define_args {*}$rtl_files
 link_design $top
 
 # Keep the clock gates that the RTL places, enabled or not
