@@ -245,7 +245,8 @@ Address           Name          Access Contents
 0x0010            CTRL          RW     [0] enable (reset 0), [6:4] leaf weight (reset 4), [10:8] tenant
                                        weight (reset 4), [14:12] port weight (reset 4)
 0x0014            STATUS        RO     [0] initialization done, [1] running, [4:2] intake queue entries
-                                       in use
+                                       in use, [7] paused grant (stepping B, cleared by the read; 0 in
+                                       revision A)
 0x0018            CREDIT_INIT   RW     [7:0] credit counter start value (reset 32)
 0x001C            CREDIT        RO     [7:0] credit counter
 0x0020            TIME          RW     [23:0] time base. A write loads it, and it counts on from there.
@@ -342,3 +343,35 @@ done. The first transfer accepted after the reset is one whose address phase end
 ``hclk`` after ``hresetn`` rises, or later. Transfers before that are ignored, with ``hreadyout`` high.
 
 During either reset, no port accepts a transfer.
+
+Stepping B
+----------
+
+Stepping B is revision A with the two changes below. Everything else in this specification holds for both. Stepping B
+is the RTL built with the define ``STEPPING_B``, and its layout is revision A's routed layout changed in its metal
+alone (doc/plan.rst, Stepping B).
+
+Wire-rate length
+~~~~~~~~~~~~~~~~
+
+Each report's length counts 20 more bytes, for the preamble and the inter-frame gap on the wire. A report of length
+``L`` > 0 computes, for its leaf, its tenant and its port::
+
+    tx       = (((L + 20) mod 2^14) * invrate) >> 12
+
+in place of the line of Estimator arithmetic, and all the rest as there. Lengths up to 16,363 bytes give no wrap. A
+report of length 0 still changes only the backlogged flag. ``DEPARTURES`` and ``BYTES`` count the reports and sum
+their lengths ``L``, without the 20 bytes, as in revision A.
+
+Paused-grant flag
+~~~~~~~~~~~~~~~~~
+
+``STATUS`` gains bit [7], the paused-grant flag, which reads 0 in revision A. The grant presented after edge ``t``
+to port ``p`` sets the flag at edge ``t + 1`` when ``pause[p]`` was sampled high at edge ``t``: a grant that is
+presented while its port is paused. By the Pause rules, these are the grants after edges ``t`` and ``t + 1`` when
+``pause[p]`` is first sampled high at edge ``t``. The flag stays set until the core takes a read of ``STATUS``. That read
+returns the flag as it stood before the read and clears it, unless a grant sets it at the same edge, which wins. A
+write to ``STATUS`` ends with ERROR on the ``hclk`` side and does not reach the flag. ``rst_n`` clears the flag.
+
+When the core takes a read of ``STATUS`` is not visible at the ports, so a grant to a paused port that meets a read of
+``STATUS`` is reported either by that read or by the next one, never by both and never by neither.

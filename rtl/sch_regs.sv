@@ -17,6 +17,11 @@ module sch_regs (
   input  logic [7:0]  credit,
   input  logic [23:0] now,
   input  logic [31:0] counter_data,
+`ifdef STEPPING_B
+  input  logic        grant_valid,
+  input  logic [1:0]  grant_port,
+  input  logic [3:0]  pause,
+`endif
 
   output logic        running,
   output logic        start,
@@ -117,6 +122,36 @@ module sch_regs (
     end
   end
 
+  // Paused-grant flag of stepping B, set by a grant to a paused port and cleared by a read of STATUS
+  logic paused_grant;
+
+`ifdef STEPPING_B
+  logic status_read;
+
+  // Match only the address bits that tell STATUS from the other mapped words, so that the decode fits the spare gates
+  // of a metal-only change. The fabric side ends every unmapped or misaligned access with ERROR, so the core never
+  // sees an address that this decode and the full one would take differently.
+  assign status_read = access_start & (access_address[15:13] == 3'd0) & (access_address[9:8] == 2'd0)
+                     & (access_address[4:2] == 3'b101);
+
+  // Sample the pause pins for the grant that is presented after the same edge
+  logic [3:0] pause_sampled;
+
+  always_ff @(posedge clk) begin
+    pause_sampled <= pause;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      paused_grant <= 1'b0;
+    end else begin
+      paused_grant <= (grant_valid & pause_sampled[grant_port]) | (paused_grant & ~status_read);
+    end
+  end
+`else
+  assign paused_grant = 1'b0;
+`endif
+
   // Complete local and counter accesses at once, others through the memory port
   logic [31:0] local_data;
 
@@ -124,7 +159,7 @@ module sch_regs (
     case (access_address[7:0])
       8'h10:   local_data = {17'd0, weight_port, 1'b0, weight_tenant, 1'b0, weight_leaf,
                              3'd0, enable};
-      8'h14:   local_data = {27'd0, queue_level, running, init_done};
+      8'h14:   local_data = {24'd0, paused_grant, 2'd0, queue_level, running, init_done};
       8'h18:   local_data = {24'd0, credit_init};
       8'h1C:   local_data = {24'd0, credit};
       8'h20:   local_data = {8'd0, now};
