@@ -7,10 +7,12 @@ SHELL := bash
 THREADS ?= 4
 LEAVES ?= 1024
 
-# Design description
-design_value = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
+# Design description: design.json for revision A, designs/corwen_sch_b.json for stepping B
+DESIGN ?= design.json
+design_value = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN)"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
 TOP := $(call design_value,["top"])
 RTL_FILES := $(call design_value,["files"])
+RTL_DEFINES := $(call design_value,.get("defines", []))
 BENCH_TOP := $(call design_value,["bench"]["top"])
 BENCH_FILES := $(call design_value,["bench"]["files"])
 BENCH_DATA := $(call design_value,["bench"]["data"])
@@ -44,7 +46,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: synth eq bench bench-long xcheck ci ci-steps ci-function ci-early ci-layout signoff signoff-run views clean FORCE
+.PHONY: synth eq bench bench-long xcheck ci ci-steps ci-function ci-early ci-layout signoff signoff-run views clean FORCE \
+	stepping-b-checks stepping-b-bad-input
 FORCE:
 
 # Replace a stamp only when the hash of its files and settings changed, so dates alone redo nothing
@@ -57,10 +60,10 @@ define refresh_stamp
 endef
 
 # Synthesis
-SYNTH_INPUTS = design.json $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)
+SYNTH_INPUTS = $(DESIGN) $(RTL_FILES) $(FUNC_SDC) $(TOOL_FILES)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call refresh_stamp,$(SYNTH_INPUTS),echo TOP=$(TOP) LEAVES=$(LEAVES); $(SYNTH_VERSION))
+	$(call refresh_stamp,$(SYNTH_INPUTS),echo TOP=$(TOP) LEAVES=$(LEAVES) DEFINES=$(RTL_DEFINES); $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(TOP) at LEAVES=$(LEAVES) into $(SYNTH_DIR)"
@@ -70,10 +73,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_NETLIST)
 
 # Equivalence of the latest netlist against the RTL
-EQ_INPUTS = design.json $(RTL_FILES) $(EQ_NETLIST) $(TOOL_FILES)
+EQ_INPUTS = $(DESIGN) $(RTL_FILES) $(EQ_NETLIST) $(TOOL_FILES)
 
 $(EQ_DIR)/inputs.sha256: FORCE | $(EQ_NETLIST)
-	$(call refresh_stamp,$(EQ_INPUTS),echo NETLIST=$(EQ_NETLIST) LEAVES=$(LEAVES); $(EQUIV_VERSION))
+	$(call refresh_stamp,$(EQ_INPUTS),echo NETLIST=$(EQ_NETLIST) LEAVES=$(LEAVES) DEFINES=$(RTL_DEFINES); $(EQUIV_VERSION))
 
 $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	@rm -f $@
@@ -86,7 +89,7 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 eq: $(EQ_DIR)/passed
 
 # Testbench runs of the design description
-BENCH_INPUTS = design.json $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) $(TOOL_FILES) \
+BENCH_INPUTS = $(DESIGN) $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) $(TOOL_FILES) \
 	$(sort $(foreach dir,$(call design_value,["bench"]["inc"]),$(wildcard $(dir)/*.svh))) \
 	$(if $(BENCH_DATA),$(shell find $(BENCH_DATA) -type f | sort))
 
@@ -216,6 +219,23 @@ SIGNOFF_STEPS := synth pnr signoff-run eq xcheck checks
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
+
+# Stepping B: its synthesis, equivalence of the changed layout with the stepping-B RTL, and the base-layer comparison
+STEPPING_B_DESIGN := designs/corwen_sch_b.json
+STEPPING_B_SYNTH_DIR ?= build/synth_b
+STEPPING_B_EQ_DIR ?= build/eq_b
+
+stepping-b-checks: stepping-b
+	$(MAKE) --no-print-directory synth DESIGN=$(STEPPING_B_DESIGN) SYNTH_DIR=$(STEPPING_B_SYNTH_DIR)
+	$(MAKE) --no-print-directory eq DESIGN=$(STEPPING_B_DESIGN) SYNTH_DIR=$(STEPPING_B_SYNTH_DIR) \
+		EQ_DIR=$(STEPPING_B_EQ_DIR) EQ_NETLIST=$(STEPPING_B_DIR)/7_stepping_b.v
+	python3 scripts/compare_layers.py $(LAYOUT_GDS) $(STEPPING_B_DIR)/7_stepping_b.gds
+
+# The comparison must fail on a layout with one cell moved
+stepping-b-bad-input: $(LAYOUT_GDS)
+	@mkdir -p $(CHECKS_BAD)
+	python3 tests/cases/checks/move_one_cell.py $(LAYOUT_GDS) $(CHECKS_BAD)/one_cell_moved.gds
+	$(call expect_failure,compare_layers,python3 scripts/compare_layers.py $(LAYOUT_GDS) $(CHECKS_BAD)/one_cell_moved.gds)
 
 # Hand-off views of the routed block
 views: layout-views

@@ -33,7 +33,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: floorplan place cts route final eco pnr picture check-floorplan layout-views
+.PHONY: floorplan place cts route final eco pnr picture check-floorplan layout-views stepping-b
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
@@ -56,13 +56,35 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 LAYOUT_CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb
+# Arguments: the layout folder and the stage
+define stream_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(LAYOUT_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(LAYOUT_DIR)
-	env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(LAYOUT_DIR)/$*.def \
-		-rd in_files="$(LAYOUT_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(LAYOUT_DIR)/klayout.lyt \
-		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LAYOUT_DIR)/$*.gds.log
-	@! grep -q ERROR $(LAYOUT_DIR)/$*.gds.log
+		--output $(1)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(1)
+	env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(1)/$(2).def \
+		-rd in_files="$(LAYOUT_CELL_GDS)" -rd seal_file= -rd out_file=$(1)/$(2).gds -rd tech_file=$(1)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/$(2).gds.log
+	@! grep -q ERROR $(1)/$(2).gds.log
+endef
+
+$(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.odb
+	$(call stream_gds,$(LAYOUT_DIR),$*)
+
+# Stepping B: a metal-only change of revision A's routed layout, in a folder of its own
+STEPPING_B_DIR ?= build/pnr_b
+STEPPING_B_INPUTS := $(LAYOUT_LAST) $(FUNC_SDC) flow/7_stepping_b.tcl
+
+$(STEPPING_B_DIR)/7_stepping_b.sha256: FORCE | $(LAYOUT_LAST)
+	$(call refresh_stamp,$(STEPPING_B_INPUTS) $(LAYOUT_COMMON),$(PNR) --version)
+
+$(STEPPING_B_DIR)/7_stepping_b.odb: $(STEPPING_B_DIR)/7_stepping_b.sha256
+	@echo "layout: 7_stepping_b into $(STEPPING_B_DIR), from $(LAYOUT_DIR)"
+	env SDC_FILE=$(FUNC_SDC) REVISION_A_DIR=$(LAYOUT_DIR) PNR_DIR=$(STEPPING_B_DIR) THREADS=$(THREADS) \
+		$(PNR) $(PNR_FLAGS) flow/7_stepping_b.tcl 2>&1 | tee $(STEPPING_B_DIR)/7_stepping_b.log
+
+$(STEPPING_B_DIR)/7_stepping_b.gds: $(STEPPING_B_DIR)/7_stepping_b.odb
+	$(call stream_gds,$(STEPPING_B_DIR),7_stepping_b)
+
+stepping-b: $(STEPPING_B_DIR)/7_stepping_b.odb $(STEPPING_B_DIR)/7_stepping_b.gds
 
 # Picture of the placed design, drawn by OpenROAD without a display and reduced to 32 colours
 picture: $(LAYOUT_DIR)/2_place.odb

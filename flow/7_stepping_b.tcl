@@ -1,0 +1,570 @@
+# Stepping B metal-only change
+
+source [file join [file dirname [info script]] settings.tcl]
+source $repo_dir/flow/libraries.tcl
+set revision_a_dir [setting_from_env REVISION_A_DIR $repo_dir/build/pnr]
+read_db $revision_a_dir/6_eco.odb
+set block [ord::get_db_block]
+
+# Count port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+source $repo_dir/flow/timing.tcl
+set_propagated_clock [all_clocks]
+
+# Time revision A on its extracted wires, so that a signal is taken only from a copy with slack to spare
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $revision_a_dir/6_eco.spef
+}
+set tap_margin 40.0
+
+# Note each cell's master and place, to prove at the end that none changed
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [cell_state $inst]
+}
+
+# Centre of a cell, and the point that a net starts from, in database units
+proc inst_point {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_point {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [inst_point [$pin getInst]]
+        }
+    }
+    foreach port [$net getBTerms] {
+        set box [[lindex [$port getBPins] 0] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "net [$net getName] has no driver"
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc centre {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# List the nets that carry a signal through buffers and inverters, each with its polarity
+# A signal can then be taken, in either polarity, from the copy nearest the spare that reads it.
+proc signal_copies {net} {
+    set copies [list [list $net 0 0]]
+    set queue $copies
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue entry]
+        lassign $entry current inverted depth
+        foreach pin [$current getITerms] {
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {![$pin isInputSignal] || [string match spare_* [$inst getName]]
+                || ![regexp {^(BUF|INV)x} $master]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set copy [list $output [expr {$inverted ^ [string match INV* $master]}] [expr {$depth + 1}]]
+            lappend copies $copy
+            lappend queue $copy
+        }
+    }
+    return $copies
+}
+
+# A signal is a register's output or an input port, taken true or complemented
+# Registers have only QN, so the true value of a register is the complement of its QN net.
+proc register_signal {name true} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no register $name"
+    }
+    return [list [[$inst findITerm QN] getNet] [expr {$true ? 1 : 0}]]
+}
+proc port_signal {name true} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port eq "NULL"} {
+        error "no port $name"
+    }
+    return [list [$port getNet] [expr {$true ? 0 : 1}]]
+}
+array set copies_of {}
+proc net_slack {net} {
+    set slack 1e12
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set pin_slack [get_property [sta::db_to_sta_pin $pin] slack_max]
+        if {[string is double -strict $pin_slack]} {
+            set slack [expr {min($slack, $pin_slack)}]
+        }
+    }
+    return $slack
+}
+proc signal_net {signal point {min_depth 0} {max_depth 1000}} {
+    global copies_of tap_margin
+    lassign $signal root inverted
+    set key [$root getName]
+    if {![info exists copies_of($key)]} {
+        set copies_of($key) [signal_copies $root]
+    }
+
+    # Take the nearest copy whose loads keep the margin, else the copy with the most slack
+    set best ""
+    set best_distance 1e18
+    set fallback ""
+    set fallback_slack -1e18
+    foreach copy $copies_of($key) {
+        lassign $copy net copy_inverted depth
+        if {$copy_inverted != $inverted || $depth < $min_depth || $depth > $max_depth} {
+            continue
+        }
+        set slack [net_slack $net]
+        if {$slack > $fallback_slack} {
+            set fallback $net
+            set fallback_slack $slack
+        }
+        if {$slack < $tap_margin} {
+            continue
+        }
+        set copy_distance [distance [net_point $net] $point]
+        if {$copy_distance < $best_distance} {
+            set best $net
+            set best_distance $copy_distance
+        }
+    }
+    if {$best eq "" && $fallback ne ""} {
+        puts [format "Stepping B: no copy of %s keeps %.0f ps, taking %s at %.1f ps" $key $tap_margin \
+            [$fallback getName] $fallback_slack]
+        set best $fallback
+    }
+    if {$best eq ""} {
+        error "no copy of [$root getName] with polarity $inverted"
+    }
+    return $best
+}
+proc signal_point {signal} {
+    return [net_point [lindex $signal 0]]
+}
+proc has_polarity {signal} {
+    global copies_of
+    lassign $signal root inverted
+    set key [$root getName]
+    if {![info exists copies_of($key)]} {
+        set copies_of($key) [signal_copies $root]
+    }
+    foreach copy $copies_of($key) {
+        if {[lindex $copy 1] == $inverted} {
+            return 1
+        }
+    }
+    return 0
+}
+proc complement {signal} {
+    return [list [lindex $signal 0] [expr {1 - [lindex $signal 1]}]]
+}
+
+# Take spares by kind, nearest first; a spare is free while its inputs sit on its tie net
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_(nand2|nor2|xor2|inv|ao22|sdfh)$} [$inst getName] -> kind]} {
+        continue
+    }
+    set pin [expr {$kind eq "sdfh" ? "D" : ($kind eq "ao22" ? "A1" : "A")}]
+    if {[string match spare_*_low [[[$inst findITerm $pin] getNet] getName]]} {
+        dict lappend free_spares $kind $inst
+    }
+}
+foreach kind {nand2 nor2 xor2 inv ao22 sdfh} {
+    puts "Stepping B: [llength [dict get $free_spares $kind]] free spare $kind cells"
+}
+set touched_nets [dict create]
+set used_spares {}
+array set gate_count {}
+proc take_spare {kind point} {
+    global free_spares
+    set best ""
+    set best_distance 1e18
+    foreach inst [dict get $free_spares $kind] {
+        set inst_distance [distance [inst_point $inst] $point]
+        if {$inst_distance < $best_distance} {
+            set best $inst
+            set best_distance $inst_distance
+        }
+    }
+    if {$best eq ""} {
+        error "no free spare $kind"
+    }
+    dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $best]
+    $best setDoNotTouch 0
+    return $best
+}
+proc touch {net} {
+    global touched_nets
+    dict set touched_nets [$net getName] $net
+}
+proc move_pin {pin net} {
+    set inst [$pin getInst]
+    set inst_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$pin getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $pin disconnect
+        $old setDoNotTouch $held
+    }
+    $pin connect $net
+    $inst setDoNotTouch $inst_held
+    touch $net
+}
+
+# Wire a spare gate: inputs are signals or nets, loads are pins whose places steer the choice
+# Each gate gets an output net named after the change and its role.
+# A gate goes near the given point, else near the middle of its inputs' drivers and its loads.
+proc spare_gate {change kind role inputs {loads {}} {near {}}} {
+    global used_spares gate_count
+    set block [ord::get_db_block]
+    set points {}
+    foreach input $inputs {
+        if {$input ne "tie"} {
+            lappend points [expr {[llength $input] == 2 ? [signal_point $input] : [net_point $input]}]
+        }
+    }
+    foreach load $loads {
+        lappend points [inst_point [$load getInst]]
+    }
+    if {$near ne ""} {
+        set points [list $near]
+    }
+    foreach input $inputs {
+        if {$input ne "tie" && [llength $input] == 2 && ![has_polarity $input]} {
+            add_inverted_copy $change $input
+        }
+    }
+    set inst [take_spare $kind [centre $points]]
+    set here [inst_point $inst]
+    set pin_names [dict get {nand2 {A B} nor2 {A B} xor2 {A B} inv {A} ao22 {A1 A2 B1 B2}} $kind]
+    foreach pin_name $pin_names input $inputs {
+        if {$input eq "tie"} {
+            continue
+        }
+        set net [expr {[llength $input] == 2 ? [signal_net $input $here] : $input}]
+        move_pin [$inst findITerm $pin_name] $net
+    }
+    set output [odb::dbNet_create $block stepping_b_${change}_$role]
+    move_pin [$inst findITerm Y] $output
+    foreach load $loads {
+        move_pin $load $output
+    }
+    $inst setDoNotTouch 1
+    lappend used_spares [list $change [$inst getName] $role]
+    incr gate_count($change)
+    return $output
+}
+
+# Track the nets whose pins change from here on, for the incremental global route
+global_route -start_incremental
+
+# Give a signal that has only one polarity a spare inverter, whose net then counts as a copy
+proc add_inverted_copy {change signal} {
+    global copies_of
+    set source [complement $signal]
+    set net [spare_gate $change inv [string map {[ _ ] _ . _ \$ _} [[lindex $signal 0] getName]]_copy [list $source]]
+    lappend copies_of([[lindex $signal 0] getName]) [list $net [lindex $signal 1] 1]
+}
+
+# Form the AND of terms with NAND and NOR levels, each term taken in the polarity that it already has
+# A term is a signal, or a net that holds the term's true value. The result is a net with the true value, or with
+# its complement when want_true is 0.
+proc and_tree {change role terms {want_true 1}} {
+    lassign [and_tree_any $change $role $terms] net is_true
+    if {$want_true != $is_true} {
+        return [spare_gate $change inv ${role}_invert [list $net]]
+    }
+    return $net
+}
+
+# The same, returning the net and whether it holds the true value or the complement, whichever costs no inverter
+proc and_tree_any {change role terms} {
+    set true_terms {}
+    set complement_terms {}
+    foreach term $terms {
+        if {[llength $term] == 1 || [has_polarity $term]} {
+            lappend true_terms $term
+        } else {
+            lappend complement_terms [complement $term]
+        }
+    }
+    set level 0
+    while {[llength $true_terms] + [llength $complement_terms] > 1} {
+        if {[llength $true_terms] == 1 && [llength $complement_terms] == 1} {
+            lappend true_terms [spare_gate $change inv ${role}_${level}_invert $complement_terms]
+            set complement_terms {}
+        }
+        set next_true {}
+        set next_complement {}
+        set index 0
+        while {[llength $true_terms] >= 2} {
+            set true_terms [lassign $true_terms first second]
+            lappend next_complement [spare_gate $change nand2 ${role}_${level}_[incr index]_n [list $first $second]]
+        }
+        while {[llength $complement_terms] >= 2} {
+            set complement_terms [lassign $complement_terms first second]
+            lappend next_true [spare_gate $change nor2 ${role}_${level}_[incr index] [list $first $second]]
+        }
+        set true_terms [concat $next_true $true_terms]
+        set complement_terms [concat $next_complement $complement_terms]
+        incr level
+    }
+    if {[llength $true_terms] == 1} {
+        return [list [lindex $true_terms 0] 1]
+    }
+    return [list [lindex $complement_terms 0] 0]
+}
+
+# Take a spare register on a leaf of clk near a point, with its D from a net; its QN net is returned
+proc spare_register {change role point next} {
+    global used_spares gate_count
+    set inst [take_spare sdfh $point]
+    if {![string match clknet_*_clk [[[$inst findITerm CLK] getNet] getName]]} {
+        error "spare register [$inst getName] is not on a leaf of clk"
+    }
+    move_pin [$inst findITerm D] $next
+    $inst setDoNotTouch 1
+    lappend used_spares [list $change [$inst getName] $role]
+    incr gate_count($change)
+    set output [[$inst findITerm QN] getNet]
+    touch $output
+    return $output
+}
+
+# Change a: the multipliers' copies of the E3 length take the length plus 20
+# Bits 1 and 0 pass unchanged and bit 2 is the complement of its stage bit. The carries into bits 5 and 9 come from
+# stage 1 through two spare registers, so that no ripple through spares spans more than five gates in one cycle.
+# Each carry chain alternates its polarity, so that no gate needs an inverter ahead of it.
+set pipe u_datapath.u_estimator_pipe
+proc length_bit {stage bit true} {
+    global pipe
+    return [register_signal "$pipe.stage_length\[[expr {14 * ($stage - 1) + $bit}]\]\$_DFF_P_" $true]
+}
+proc copy_pins {bit} {
+    global pipe
+    set pins {}
+    foreach copy {leaf tenant port} {
+        set inst [[ord::get_db_block] findInst "$pipe.e3_length_$copy\[$bit\]\$_DFF_P_"]
+        if {$inst eq "NULL"} {
+            error "no register e3_length_$copy\[$bit\]"
+        }
+        lappend pins [$inst findITerm D]
+    }
+    return $pins
+}
+set stage_1 [centre [lmap bit {2 3 4 5 6 7 8} {signal_point [length_bit 1 $bit 0]}]]
+set stage_2 [centre [lmap bit {2 3 4 5 6 7 8 9 10 11 12 13} {signal_point [length_bit 2 $bit 0]}]]
+
+# Form the carries from stage 1: carry 5 = x4 | x3 & x2, and carry 9 = carry 5 & x5 & x6 & x7 & x8, kept inverted
+set carry_4_n [spare_gate a nand2 early_carry_4_n [list [length_bit 1 3 1] [length_bit 1 2 1]] {} $stage_1]
+set carry_5 [spare_gate a nand2 early_carry_5 [list [length_bit 1 4 0] $carry_4_n] {} $stage_1]
+set high_56_n [spare_gate a nand2 early_56_n [list [length_bit 1 5 1] [length_bit 1 6 1]] {} $stage_1]
+set high_78_n [spare_gate a nand2 early_78_n [list [length_bit 1 7 1] [length_bit 1 8 1]] {} $stage_1]
+set high_58 [spare_gate a nor2 early_58 [list $high_56_n $high_78_n] {} $stage_1]
+set carry_9_n [spare_gate a nand2 early_carry_9_n [list $carry_5 $high_58] {} $stage_1]
+set carry_5_n [spare_register a carry_5 $stage_2 $carry_5]
+set carry_9 [spare_register a carry_9_n $stage_2 $carry_9_n]
+
+# Add 5 to bits 4 to 2 of stage 2
+set bit_2_point [centre [lmap pin [copy_pins 2] {inst_point [$pin getInst]}]]
+set bit_2_net [signal_net [length_bit 2 2 0] $bit_2_point]
+foreach pin [copy_pins 2] {
+    move_pin $pin $bit_2_net
+}
+spare_gate a xor2 sum_3 [list [length_bit 2 3 1] [length_bit 2 2 1]] [copy_pins 3]
+set carry_4_n [spare_gate a nand2 carry_4_n [list [length_bit 2 3 1] [length_bit 2 2 1]] {} $stage_2]
+spare_gate a xor2 sum_4 [list [length_bit 2 4 1] $carry_4_n] [copy_pins 4]
+
+# Ripple the carries from bit 5 and from bit 9, the first of each chain taken inverted or true from its register
+proc ripple {first last carry carry_inverted} {
+    global stage_2
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        set next [expr {$bit + 1}]
+        if {$carry_inverted} {
+            spare_gate a xor2 sum_$bit [list [length_bit 2 $bit 0] $carry] [copy_pins $bit] $stage_2
+            if {$bit < $last} {
+                set carry [spare_gate a nor2 carry_$next [list [length_bit 2 $bit 0] $carry] {} $stage_2]
+            }
+        } else {
+            spare_gate a xor2 sum_$bit [list [length_bit 2 $bit 1] $carry] [copy_pins $bit] $stage_2
+            if {$bit < $last} {
+                set carry [spare_gate a nand2 carry_${next}_n [list [length_bit 2 $bit 1] $carry] {} $stage_2]
+            }
+        }
+        set carry_inverted [expr {!$carry_inverted}]
+    }
+}
+ripple 5 8 $carry_5_n 1
+ripple 9 13 $carry_9 0
+
+# Change b: the paused-grant flag in a spare register, read as STATUS bit 7 and cleared by that read
+# The read decode takes the address bits that tell STATUS from the other mapped words, then the core's access start
+# and released reset, which arrive late and so join at the last gate.
+set address_terms {}
+foreach bit {2 3 4 8 9 13 14 15} {
+    set one [expr {(0x0014 >> $bit) & 1}]
+    lappend address_terms [register_signal "u_handshake.access_address\[$bit\]\$_SDFFE_PP0P_" [expr {!$one}]]
+}
+set start [register_signal {u_handshake.access_start$_SDFF_PP0_} 1]
+set reset_released [register_signal {u_rst_sync_clk.rst_n_out$_DFF_PN0_} 1]
+set reset_asserted [register_signal {u_rst_sync_clk.rst_n_out$_DFF_PN0_} 0]
+set read_register [$block findInst {u_regs.access_read_data[7]$_SDFFE_PP0P_}]
+lassign [and_tree_any b address $address_terms] address_net address_true
+if {$address_true} {
+    set start_n [spare_gate b nand2 access_n [list $address_net $start]]
+    set status_read [spare_gate b nor2 status_read [list $start_n $reset_asserted]]
+} else {
+    set access_n [spare_gate b nand2 access_n [list $start $reset_released]]
+    set status_read [spare_gate b nor2 status_read [list $address_net $access_n]]
+}
+
+# Sample the pause pins in spare registers 80 um into the core, each through a spare AO22 used as a buffer beside
+# the pin's input buffer, since the input buffer alone leaves the sample short of hold at FF. The AO22 and the wire
+# that it drives give the delay, and the samples still have most of the cycle left after the pins' input delay.
+set pause_sampled_n {}
+set pause_inset [expr {80 * [$block getDbUnitsPerMicron]}]
+foreach port {0 1 2 3} {
+    set pin [port_signal "pause\[$port\]" 1]
+    lassign [signal_point $pin] pin_x pin_y
+    set sample_point [list [expr {$pin_x + $pause_inset}] $pin_y]
+    set sample [odb::dbNet_create $block stepping_b_b_sample_$port]
+    lappend pause_sampled_n [spare_register b pause_$port $sample_point $sample]
+    set buffered [signal_net $pin [list $pin_x $pin_y] 1 1]
+    set delayed [spare_gate b ao22 pause_$port [list $buffered $buffered tie tie] {} [net_point $buffered]]
+    foreach load [$sample getITerms] {
+        move_pin $load $delayed
+    }
+    dict unset touched_nets [$sample getName]
+    odb::dbNet_destroy $sample
+}
+set flag_point [inst_point $read_register]
+set port_low_1 [register_signal {u_selector.grant_data[11]$_SDFF_PP0_} 0]
+set port_high_1 [register_signal {u_selector.grant_data[11]$_SDFF_PP0_} 1]
+set port_low_2 [register_signal {u_selector.grant_data[12]$_SDFF_PP0_} 0]
+set port_high_2 [register_signal {u_selector.grant_data[12]$_SDFF_PP0_} 1]
+# Select the granted port's sample, as complements, and AND it with the grant's valid bit
+set pause_01_n [spare_gate b ao22 pause_01_n [list [lindex $pause_sampled_n 0] $port_low_1 [lindex $pause_sampled_n 1] $port_high_1] {} $flag_point]
+set pause_23_n [spare_gate b ao22 pause_23_n [list [lindex $pause_sampled_n 2] $port_low_1 [lindex $pause_sampled_n 3] $port_high_1] {} $flag_point]
+set granted_pause_n [spare_gate b ao22 granted_pause_n [list $pause_01_n $port_low_2 $pause_23_n $port_high_2] {} $flag_point]
+set paused_grant [spare_gate b nor2 paused_grant_set [list [register_signal {u_selector.grant_valid$_SDFF_PP0_} 0] $granted_pause_n] {} $flag_point]
+
+# Set on a paused grant, keep until the read, clear in reset
+set flag_next [odb::dbNet_create $block stepping_b_b_flag_next]
+set flag_n [spare_register b paused_grant $flag_point $flag_next]
+set keep [spare_gate b nor2 keep [list $flag_n $status_read] {} $flag_point]
+set flag_driver [spare_gate b ao22 flag_next_gate [list $paused_grant $reset_released $keep $reset_released] {} $flag_point]
+foreach pin [$flag_next getITerms] {
+    move_pin $pin $flag_driver
+}
+dict unset touched_nets [$flag_next getName]
+odb::dbNet_destroy $flag_next
+
+# Put the flag into the read data register's next value when STATUS is read
+# The register's next value comes from an OAI21 whose B input is late, so the read term enters on A1 and A2, each
+# through an AND: D = ~((A1 | A2) & B) becomes D | (read & flag) when both A inputs carry ~(read & flag) ANDed in.
+set flag_value [spare_gate b inv flag [list $flag_n]]
+set read_n [spare_gate b nand2 flag_read_n [list $status_read $flag_value]]
+set next_driver ""
+foreach pin [[[$read_register findITerm D] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+        set next_driver [$pin getInst]
+    }
+}
+if {$next_driver eq "" || ![string match OAI21x* [[$next_driver getMaster] getName]]} {
+    error "the next value of [$read_register getName] does not come from an OAI21"
+}
+foreach pin_name {A1 A2} {
+    set pin [$next_driver findITerm $pin_name]
+    spare_gate b ao22 read_and_[string tolower $pin_name] [list [$pin getNet] $read_n tie tie] [list $pin]
+}
+
+# Check the budget of each change and that no cell was added, moved, resized or removed
+set spare_gate_limit 30
+foreach change {a b} {
+    puts "Stepping B: change $change takes $gate_count($change) spare gates"
+    if {$gate_count($change) > $spare_gate_limit} {
+        error "change $change takes $gate_count($change) spare gates, more than $spare_gate_limit"
+    }
+}
+set record [open $pnr_dir/7_stepping_b.spares.txt w]
+foreach entry $used_spares {
+    puts $record [join $entry "\t"]
+}
+close $record
+if {[llength [$block getInsts]] != [dict size $start_cells]} {
+    error "the cell count changed"
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [cell_state $inst]} {
+        error "cell $name was added, moved or resized"
+    }
+}
+
+# Route the touched nets again, on the signal layers alone
+# Only V1 and the metal above may change, and the router keeps to M2 and above for signals.
+dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "Stepping B: [dict size $touched_nets] nets to route again"
+global_route -end_incremental
+set_thread_count $route_threads
+detailed_route -output_drc $pnr_dir/7_stepping_b.drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+
+# Save the stage, with a netlist that leaves out the physical cells
+set fillers {}
+foreach flavor $threshold_flavors {
+    foreach cell $filler_cells {
+        lappend fillers ${cell}_ASAP7_75t_$flavor
+    }
+}
+write_db $pnr_dir/7_stepping_b.odb
+write_def $pnr_dir/7_stepping_b.def
+write_verilog -remove_cells [concat $tap_master $fillers] $pnr_dir/7_stepping_b.v
+
+# Report timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/7_stepping_b.spef
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $pnr_dir/7_stepping_b.spef
+}
+puts "Stepping B: routed timing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set report $pnr_dir/7_stepping_b.timing.rpt
+report_checks -corner ss -path_delay max -group_path_count 10 -digits 1 > $report
+report_checks -corner ss -path_delay min -group_path_count 5 -digits 1 >> $report
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $report
+set report [open $pnr_dir/7_stepping_b.spares.rpt w]
+foreach entry $used_spares {
+    lassign $entry change inst role
+    set path [find_timing_paths -path_delay max -through [get_pins $inst/*] -corner ss]
+    puts $report [format "%s %-22s %-18s %8.1f" $change $role $inst [get_property $path slack]]
+}
+close $report
