@@ -67,7 +67,7 @@ module sch_estimator_pipe (
   assign wire_length[1:0]  = stage_length[2][1:0];
   assign wire_length[4:2]  = stage_length[2][4:2] + 3'd5;
   assign wire_length[8:5]  = stage_length[2][8:5] + 4'(carry_5);
-  assign wire_length[13:9] = stage_length[2][13:9] + 5'(~carry_9_n);
+  assign wire_length[13:9] = stage_length[2][13:9] + {4'd0, ~carry_9_n};
 `else
   assign wire_length = stage_length[2];
 `endif
