@@ -439,15 +439,16 @@ if {$address_true} {
     set status_read [spare_gate b nor2 status_read [list $address_net $access_n]]
 }
 
-# Sample the pause pins in spare registers 80 um into the core, each through a spare AO22 used as a buffer beside
-# the pin's input buffer, since the input buffer alone leaves the sample short of hold at FF. The AO22 and the wire
-# that it drives give the delay, and the samples still have most of the cycle left after the pins' input delay.
+# Sample the pause pins in spare registers halfway to the STATUS read register, each through a spare AO22 used as a
+# buffer beside the pin's input buffer. The input buffer alone leaves the sample short of hold at FF, so the AO22
+# and the wire that it drives give the delay, and the halfway point keeps both x1 drivers' wires within the slew
+# limit. The samples still have most of the cycle left after the pins' input delay.
+set flag_point [inst_point $read_register]
 set pause_sampled_n {}
-set pause_inset [expr {80 * [$block getDbUnitsPerMicron]}]
 foreach port {0 1 2 3} {
     set pin [port_signal "pause\[$port\]" 1]
     lassign [signal_point $pin] pin_x pin_y
-    set sample_point [list [expr {$pin_x + $pause_inset}] $pin_y]
+    set sample_point [centre [list [list $pin_x $pin_y] $flag_point]]
     set sample [odb::dbNet_create $block stepping_b_b_sample_$port]
     lappend pause_sampled_n [spare_register b pause_$port $sample_point $sample]
     set buffered [signal_net $pin [list $pin_x $pin_y] 1 1]
@@ -458,7 +459,6 @@ foreach port {0 1 2 3} {
     dict unset touched_nets [$sample getName]
     odb::dbNet_destroy $sample
 }
-set flag_point [inst_point $read_register]
 set port_low_1 [register_signal {u_selector.grant_data[11]$_SDFF_PP0_} 0]
 set port_high_1 [register_signal {u_selector.grant_data[11]$_SDFF_PP0_} 1]
 set port_low_2 [register_signal {u_selector.grant_data[12]$_SDFF_PP0_} 0]
