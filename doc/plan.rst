@@ -258,3 +258,39 @@ IR drop                           static drop at most 3% per rail at the block's
 idle power                        standard-cell idle power at most 15% of full load
 spare cells                       about 1.5% of cell area. Each stepping-B change takes at most 30 spare gates
 ================================ ==============================================================================
+
+Stepping B
+----------
+
+Stepping B adds the two changes of doc/interface.rst, Stepping B, to revision A's routed layout in its metal alone.
+The RTL holds both revisions: the define ``STEPPING_B`` (designs/corwen_sch_b.json) switches the changes in, and
+without it the synthesized netlist is the same, byte for byte, as before the changes were written. The change script
+is flow/7_stepping_b.tcl (``make stepping-b``), which reads revision A's ``6_eco.odb`` and writes
+``7_stepping_b.odb``, its DEF, netlist and GDS into build/pnr_b. It rewires spare cells only: no cell is added,
+moved, resized or removed, the script checks this before it routes, and the router keeps to M2 and above, so that only
+V1 and the metal above it change.
+
+The RTL of each change is written so that spare gates can build it in one cycle:
+
+================================ ==============================================================================
+Change                            RTL and spare cells
+================================ ==============================================================================
+wire-rate length (a)              the three multiplier copies of the E3 length take ``length + 20``, and the
+                                  counters' copy does not. The carries into bits 5 and 9 are formed from stage 1
+                                  in two registers on the free clock, so that no chain of spare gates is longer
+                                  than five. The stage gate runs for the whole passage of a departure, so the
+                                  carries belong to the length in stage 2 whenever a valid one reaches E3. 25
+                                  gates and 2 registers
+paused-grant flag (b)             the four pause pins are sampled in registers beside them, the granted port's
+                                  sample is selected beside the STATUS read register, and the flag register is
+                                  cleared by a core read of STATUS. The decode compares only the address bits
+                                  that tell STATUS from the other mapped words, since the fabric side ends every
+                                  other access with ERROR. The flag enters the read data register's next value
+                                  on the A inputs of its OAI21, because the B input is on a path with little
+                                  slack. 23 gates and 5 registers
+================================ ==============================================================================
+
+Each change takes at most 30 spare cells, registers included. The script takes each signal from the copy in its
+buffer tree nearest the spare that reads it, among the copies whose loads keep 40 ps of setup slack, so that the
+added load slows no path of revision A into a miss. runs/stepping-b.rst records the runs that led to this
+arrangement.

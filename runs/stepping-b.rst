@@ -1,0 +1,74 @@
+Stepping B metal-only change
+============================
+
+Stepping B is revision A's routed layout (the layout of the whole run of ``f82eb6a``, which CI rebuilds the same at
+four threads) with the two changes of doc/interface.rst, Stepping B, made from spare cells by flow/7_stepping_b.tcl.
+Each run below is one run of that script on the same revision A database, at four threads, with its slack from the
+script's own extraction (SS setup, FF hold). The RTL of each run is the RTL that the script matches at the time.
+
+Runs
+----
+
+====== ====================================================================== ========== ========= ==========
+Run     Change                                                                 Setup (ps) Hold (ps) Cells a/b
+====== ====================================================================== ========== ========= ==========
+sb1     ripple add of 20 from stage 2 alone, flag and pause select near the    -542.8     +8.4      21/25
+        middle of their inputs
+sb2     carries into bits 5 and 9 from stage 1 in spare registers, flag at the -531.6     +8.4      27/27
+        pause pins, port and valid bits through spare inverters at the grant
+        registers
+sb3     as sb2, port and valid bits from their copies nearest the pause pins   -175.6     +8.4      27/22
+sb4     pause sampled in registers at the pins, flag beside the STATUS read    -24.9      -15.4     27/26
+        register, flag ORed at the read register's D
+sb5     flag in STATUS bit 7, pause sampled three buffers into its tree        -19.7      +8.4      27/26
+sb6     flag entered on the read OAI21's A inputs, copies taken only where     -48.4      +8.4      27/28
+        their loads keep 40 ps
+sb7     pause sampled through a spare inverter from the input buffer           +7.0       -9.7      27/28
+sb8     pause sampled through a spare AO22, register 40 um into the core       +7.2       -2.6      27/28
+sb9     the AO22 beside the input buffer, register 80 um into the core         +7.0       +8.4      27/28
+sb10    the sample registers halfway to the STATUS read register               +7.0       +8.4      27/28
+====== ====================================================================== ========== ========= ==========
+
+Revision A reads +7.3 ps setup and +8.4 ps hold on the same extraction.
+
+Causes and fixes
+----------------
+
+In sb1 the add of 20 rippled through ten spare gates from stage 2, each 75 to 135 ps with the wires between spare
+groups, and the three-level pause select sat between the pause pins on the west edge and the grant registers in the
+north-east corner:
+
+.. code-block:: text
+
+   137.7  443.2 ^ u_datapath.u_estimator_pipe.stage_length[16]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    75.7  613.1 ^ spare_91_nand2/Y (NAND2x1_ASAP7_75t_R)
+   ...
+   114.8 1585.9 ^ spare_115_xor2/Y (XOR2x1_ASAP7_75t_R)
+         -542.8   slack (VIOLATED)
+
+The RTL then forms the carries into bits 5 and 9 from stage 1 in two registers on the free clock (doc/plan.rst,
+Stepping B), which leaves at most five spare gates in one cycle. Change a has met timing since sb2.
+
+The paused-grant flag needs the grant's port and valid bits from the north-east corner and the pause pins on the
+west edge, whose input delay leaves about 290 ps. A spare inverter drove the 250 um between them in 374 ps (sb2). The
+copies of the port bits near the pause pins were those of the counters, and their added load broke 72 counter
+paths (sb3). Sampling the pause pins in spare registers beside them turns the flag into a whole-cycle path, which
+is the paused-grant flag of the specification with the pause sampled at the edge after which the grant is presented.
+The flag then sits beside the STATUS read register, where the counters' copies of the grant bits pass.
+
+An AO22 at the read register's D cost 84 to 103 ps on a path with 82 to 112 ps to spare (sb4, sb5). The D comes from
+an OAI21 whose B input is the late one, so the read term enters each A input through an AND (an AO22 with its second
+pair tied low), off the late path (sb6). Taps deeper in the pause trees added load to the status groups' tenant
+pause terms (sb5, sb6), so the samples take the input buffer's net, and a spare AO22 used as a buffer and its wire
+give the hold time that the input buffer alone lacks at FF (sb7 to sb9). Sign-off's electrical check of sb9 then
+found six pins over the 320 ps slew limit at SS, the worst 359.5 ps at the first pause select, where a sample
+register's x1 output drove the 150 um to the STATUS read register. In sb10 the sample registers stand halfway, so that
+the AO22 at the pin and the register each drive about half of that distance.
+
+Checks
+------
+
+The comparison of the GDS of revision A and sb10 (``python3 scripts/compare_layers.py``) passes: the 512,708
+placements of the top cell other than vias are equal, the 300 cells hold the same shapes on the 19 base layers, and
+M1, the only base layer that a V1 via cell holds, has no differing polygon over the whole layout. On a copy of revision
+A's GDS with one inverter moved by a site, the comparison fails (``make stepping-b-bad-input``).
