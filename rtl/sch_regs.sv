@@ -122,10 +122,9 @@ module sch_regs (
     end
   end
 
-  // Paused-grant flag of stepping B, set by a grant to a paused port and cleared by a read of STATUS
-  logic paused_grant;
-
 `ifdef STEPPING_B
+  // Paused-grant flag, set by a grant to a paused port and cleared by a read of STATUS
+  logic paused_grant;
   logic status_read;
 
   // Match only the address bits that tell STATUS from the other mapped words, so that the decode fits the spare gates
@@ -148,8 +147,6 @@ module sch_regs (
       paused_grant <= (grant_valid & pause_sampled[grant_port]) | (paused_grant & ~status_read);
     end
   end
-`else
-  assign paused_grant = 1'b0;
 `endif
 
   // Complete local and counter accesses at once, others through the memory port
@@ -159,7 +156,7 @@ module sch_regs (
     case (access_address[7:0])
       8'h10:   local_data = {17'd0, weight_port, 1'b0, weight_tenant, 1'b0, weight_leaf,
                              3'd0, enable};
-      8'h14:   local_data = {24'd0, paused_grant, 2'd0, queue_level, running, init_done};
+      8'h14:   local_data = {27'd0, queue_level, running, init_done};
       8'h18:   local_data = {24'd0, credit_init};
       8'h1C:   local_data = {24'd0, credit};
       8'h20:   local_data = {8'd0, now};
@@ -198,6 +195,13 @@ module sch_regs (
         access_done      <= 1'b1;
         access_read_data <= mem_rdata;
       end
+
+`ifdef STEPPING_B
+      // Return the paused-grant flag as STATUS bit 7 on the same decode that clears it
+      if (status_read && paused_grant) begin
+        access_read_data[7] <= 1'b1;
+      end
+`endif
     end
   end
 
