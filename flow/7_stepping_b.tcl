@@ -336,16 +336,22 @@ proc and_tree_any {change role terms} {
     return [list [lindex $complement_terms 0] 0]
 }
 
+set renamed [dict create]
+
 # Take a spare register on a leaf of clk near a point, with its D from a net; its QN net is returned
-proc spare_register {change role point next} {
+# The register takes the name that synthesis gives the RTL register, so that equivalence pairs the two by name.
+proc spare_register {change role point next rtl_name} {
     global used_spares gate_count
     set inst [take_spare sdfh $point]
     if {![string match clknet_*_clk [[[$inst findITerm CLK] getNet] getName]]} {
         error "spare register [$inst getName] is not on a leaf of clk"
     }
     move_pin [$inst findITerm D] $next
+    set spare_name [$inst getName]
+    $inst rename $rtl_name
+    dict set ::renamed $rtl_name $spare_name
     $inst setDoNotTouch 1
-    lappend used_spares [list $change [$inst getName] $role]
+    lappend used_spares [list $change [$inst getName] $role $spare_name]
     incr gate_count($change)
     set output [[$inst findITerm QN] getNet]
     touch $output
@@ -383,8 +389,8 @@ set high_56_n [spare_gate a nand2 early_56_n [list [length_bit 1 5 1] [length_bi
 set high_78_n [spare_gate a nand2 early_78_n [list [length_bit 1 7 1] [length_bit 1 8 1]] {} $stage_1]
 set high_58 [spare_gate a nor2 early_58 [list $high_56_n $high_78_n] {} $stage_1]
 set carry_9_n [spare_gate a nand2 early_carry_9_n [list $carry_5 $high_58] {} $stage_1]
-set carry_5_n [spare_register a carry_5 $stage_2 $carry_5]
-set carry_9 [spare_register a carry_9_n $stage_2 $carry_9_n]
+set carry_5_n [spare_register a carry_5 $stage_2 $carry_5 "$pipe.carry_5\$_DFF_P_"]
+set carry_9 [spare_register a carry_9_n $stage_2 $carry_9_n "$pipe.carry_9_n\$_DFF_P_"]
 
 # Add 5 to bits 4 to 2 of stage 2
 set bit_2_point [centre [lmap pin [copy_pins 2] {inst_point [$pin getInst]}]]
@@ -450,7 +456,7 @@ foreach port {0 1 2 3} {
     lassign [signal_point $pin] pin_x pin_y
     set sample_point [centre [list [list $pin_x $pin_y] $flag_point]]
     set sample [odb::dbNet_create $block stepping_b_b_sample_$port]
-    lappend pause_sampled_n [spare_register b pause_$port $sample_point $sample]
+    lappend pause_sampled_n [spare_register b pause_$port $sample_point $sample "u_regs.pause_sampled\[$port\]\$_DFF_P_"]
     set buffered [signal_net $pin [list $pin_x $pin_y] 1 1]
     set delayed [spare_gate b ao22 pause_$port [list $buffered $buffered tie tie] {} [net_point $buffered]]
     foreach load [$sample getITerms] {
@@ -471,7 +477,7 @@ set paused_grant [spare_gate b nor2 paused_grant_set [list [register_signal {u_s
 
 # Set on a paused grant, keep until the read, clear in reset
 set flag_next [odb::dbNet_create $block stepping_b_b_flag_next]
-set flag_n [spare_register b paused_grant $flag_point $flag_next]
+set flag_n [spare_register b paused_grant $flag_point $flag_next {u_regs.paused_grant$_SDFF_PP0_}]
 set keep [spare_gate b nor2 keep [list $flag_n $status_read] {} $flag_point]
 set flag_driver [spare_gate b ao22 flag_next_gate [list $paused_grant $reset_released $keep $reset_released] {} $flag_point]
 foreach pin [$flag_next getITerms] {
@@ -517,6 +523,9 @@ if {[llength [$block getInsts]] != [dict size $start_cells]} {
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $renamed $name]} {
+        set name [dict get $renamed $name]
+    }
     if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [cell_state $inst]} {
         error "cell $name was added, moved or resized"
     }
@@ -564,7 +573,8 @@ report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $repor
 set report [open $pnr_dir/7_stepping_b.spares.rpt w]
 foreach entry $used_spares {
     lassign $entry change inst role
-    set path [find_timing_paths -path_delay max -through [get_pins $inst/*] -corner ss]
+    set cell [sta::db_inst_to_sta [$block findInst $inst]]
+    set path [find_timing_paths -path_delay max -through [get_pins -of_objects $cell] -corner ss]
     puts $report [format "%s %-22s %-18s %8.1f" $change $role $inst [get_property $path slack]]
 }
 close $report
