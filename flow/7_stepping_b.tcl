@@ -430,7 +430,7 @@ ripple 9 13 $carry_9 0
 set address_terms {}
 foreach bit {2 3 4 8 9 13 14 15} {
     set one [expr {(0x0014 >> $bit) & 1}]
-    lappend address_terms [register_signal "u_handshake.access_address\[$bit\]\$_SDFFE_PP0P_" [expr {!$one}]]
+    lappend address_terms [register_signal "u_handshake.access_address\[$bit\]\$_SDFFE_PP0P_" $one]
 }
 set start [register_signal {u_handshake.access_start$_SDFF_PP0_} 1]
 set reset_released [register_signal {u_rst_sync_clk.rst_n_out$_DFF_PN0_} 1]
