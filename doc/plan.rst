@@ -292,5 +292,6 @@ paused-grant flag (b)             the four pause pins are sampled in registers b
 
 Each change takes at most 30 spare cells, registers included. The script takes each signal from the copy in its
 buffer tree nearest the spare that reads it, among the copies whose loads keep 40 ps of setup slack, so that the
-added load slows no path of revision A into a miss. runs/stepping-b.rst records the runs that led to this
+added load slows no path of revision A into a miss. Each spare register that a change takes is renamed after its RTL
+register, in place, so that equivalence pairs the two by name. runs/stepping-b.rst records the runs that led to this
 arrangement.

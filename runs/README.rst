@@ -37,7 +37,7 @@ g9 (scan_en kept)        1,024  e176508 eco   +11.4    0.0      +8.7      0     
 h1 (aging marks)         1,024  fc6d001 route +13.5    0.0      +5.1      0        637             ..         bench-mutants
 h2 (frozen outline)      1,024  7b13852 eco   +7.3     0.0      +8.4      0        0               27,883     bench-mutants
 release f82eb6a          1,024  fc6d001 eco   +7.3     0.0      +8.4      0        0               27,883     signoff-release
-sb10 (stepping B)        1,024  bc08d74 eco   +7.0     0.0      +8.4      ..       0               27,883     stepping-b
+sb11 (stepping B)        1,024  a3ce18f eco   +6.1     0.0      +8.4      ..       0               27,883     stepping-b
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

@@ -27,6 +27,8 @@ sb7     pause sampled through a spare inverter from the input buffer           +
 sb8     pause sampled through a spare AO22, register 40 um into the core       +7.2       -2.6      27/28
 sb9     the AO22 beside the input buffer, register 80 um into the core         +7.0       +8.4      27/28
 sb10    the sample registers halfway to the STATUS read register               +7.0       +8.4      27/28
+sb11    spare registers renamed after their RTL registers, decode polarity     +6.1       +8.4      27/28
+        fixed
 ====== ====================================================================== ========== ========= ==========
 
 Revision A reads +7.3 ps setup and +8.4 ps hold on the same extraction.
@@ -68,7 +70,46 @@ the AO22 at the pin and the register each drive about half of that distance.
 Checks
 ------
 
-The comparison of the GDS of revision A and sb10 (``python3 scripts/compare_layers.py``) passes: the 512,708
+The comparison of the GDS of revision A and sb11 (``python3 scripts/compare_layers.py``) passes: the 512,708
 placements of the top cell other than vias are equal, the 300 cells hold the same shapes on the 19 base layers, and
 M1, the only base layer that a V1 via cell holds, has no differing polygon over the whole layout. On a copy of revision
 A's GDS with one inverter moved by a site, the comparison fails (``make stepping-b-bad-input``).
+
+Sign-off of sb10 and sb11
+-------------------------
+
+The sign-off command's stepping-B configuration (signoff/corwen_sch_b.toml) ran with ``--only`` on sb10 and sb11.
+The whole run, with the bench on the netlist, gate simulation, power, drop, DRC and LVS of stepping B, has not been
+made. On sb10:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 537 s
+   PASS  electrical   13 of 13 items passed, 1936 s
+   PASS  slack        42 of 42 items passed, 1941 s
+   PASS  routing      6 of 6 items passed, 2820 s
+   figures: wire_length_um=1.2995e+06 period_ns=0.84 setup_slack_ns=0.01251 hold_slack_ns=0.008339
+   FAIL  equiv        5 of 6 items passed, 2813 s
+           fail registers: 1 of 14682 registers' next states differ from the synthesised netlist: u_regs.access_read_data[7]
+
+``frozen`` keeps the ports, the clock tree, the placement, the base layers, the pins and the outline of revision A.
+It holds no layer by its wires, because it counts a new V1 via as a change of M1, which a metal-only change may make.
+The GDS comparison covers M1 instead, as merged shapes. The first equivalence failure came from the RTL, which
+returned the flag in the read data on the multiplexer's full address decode while the change script, like the clear,
+used the partial one (fixed in the RTL by ``a3ce18f``). The check then left the flag register without a partner under
+its spare name, so the script now gives the seven spare registers that it takes the names of their RTL registers, in
+place and on their clock leaves, and the frozen check allows those names. With the names, the check found that the
+flag itself differed: since sb3 the script had taken the decode's address bits in the complement of the polarity that
+the AND needs. The project's own equivalence runs had ended without an answer on those layouts. sb11 takes the right
+polarity:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 292 s
+   PASS  frozen       8 of 8 items passed, 445 s
+           note: clock_tree: frozen.except allows 14 changes
+           note: placement: frozen.except allows 7 changes
+
+The equivalence checker also proves sb11's netlist equal to the stepping-B RTL (``make stepping-b-checks``, mode
+replace, scan_en held at 0), and the GDS comparison passes. The slack, electrical and routing checks of sb11 are
+not recorded: their run on sb11 had not ended when this record was written.

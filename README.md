@@ -20,8 +20,19 @@ The RTL is frozen (doc/plan.rst, RTL freeze); two changes followed the freeze, e
 for idle power and `fc6d001` for the bench's long `aging_load` run, which now passes. Of the project's own checks on
 the same layout, the clock tree, the Vt mix, the spare cells and the scan shift pass, and idle power fails at 25.3%
 of full load against 15%. Open besides: two mutants survive (the mutant check passes with them), the selector's
-frame count of review case S3, and stepping B, which is not started. Every open item stands in
-[signoff/pending](signoff/pending) with its figure.
+frame count of review case S3, and the sign-off of stepping B (below). Every open item stands in
+[signoff/pending](signoff/pending) with its figure. Commits after `f82eb6a` add stepping B behind the define
+`STEPPING_B`; without it, synthesis writes the same netlist byte for byte (compared at `a3ce18f`), so revision A's
+layout and figures stand.
+
+**Stepping B** (the wire-rate length and the paused-grant flag, doc/interface.rst, Stepping B) is built on revision
+A's routed layout by `make stepping-b`, which rewires 27 and 28 spare cells and adds, moves or resizes none (doc/plan.rst,
+Stepping B). Its layout, run "sb11" in [runs/stepping-b.rst](runs/stepping-b.rst), meets setup (+6.1 ps) and hold
+(+8.4 ps) at the flow's extraction with no router violation; the comparison of the two GDS finds no difference below
+V1, and the equivalence checker proves its netlist equal to the stepping-B RTL. Of the sign-off command's checks, run
+with `--only`, equiv and frozen pass on sb11, and slack (func +12.5 ps at SS, hold +8.3 ps), electrical and routing
+passed on sb10, the layout before the last fix. Both revisions' benches pass. The whole sign-off run of stepping B
+has not been made, so stepping B is not signed off.
 
 ## Targets and results
 
@@ -62,16 +73,18 @@ which runs, at full size, the bench, its mutants and coverage through the sign-o
 signoff/corwen_sch.toml --only lock,design,bench,mutants,coverage`), the long `aging_load` bench run, synthesis, the layout flow through the timing
 ECO, the early sign-off check on the placed DEF, the floorplan and scan check, the sign-off command's slack, routing,
 grid, macro and placement checks on the routed layout, and equivalence of the last netlist with the RTL. It ends with
-a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. CI aims at 30 minutes, but a clean
-clone of `a1c6a5d` (the tree of `ea3a5f0`) took 3,355 s with an empty `HOME` and passed 8 of 8: the layout 764 s, the
-early check 491 s, and the routed-layout checks 1,824 s, of which the routing rules check took 1,713 s as it went
-over two tiles of the die strip by strip. The time stands open in signoff/pending.
+a line `N passed, N failed`. `.ci/run` installs what it needs and calls it. The steps that need only earlier
+ones run side by side: the long bench run beside synthesis, and the early check, the floorplan check, the routed-layout
+checks and equivalence after the layout. CI aims at 30 minutes, but a clean clone of `bd0caec` took 2,826 s with an
+empty `HOME` and passed 8 of 8: the layout 698 s and the routed-layout checks 1,945 s, in which sign-off's slack
+check alone took 1,936 s and its routing rules check 1,808 s. The time stands open in signoff/pending.
 
 Other targets: `make synth`, `make pnr` (floorplan to the timing ECO and GDS), `make picture`, `make views` (GDS, LEF,
 Liberty per corner, netlist, SPEF and SDC in build/views), `make checks` (clock tree, Vt mix, spare cells, scan shift
 simulation and idle power), `make checks-bad-inputs`, `make eq`, `make bench`, `make bench-long` (the long `aging_load` run, 2.2 million
 cycles), `make xcheck` (the four-state run), and
-`make signoff`. That rebuilds everything, runs the whole sign-off two checks at a time (`SIGNOFF_JOBS`, since the rtl
+`make stepping-b` (the stepping-B layout in build/pnr_b), `make stepping-b-checks` (its synthesis, equivalence and
+the base-layer comparison), `make stepping-b-bad-input`, and `make signoff`. That rebuilds everything, runs the whole sign-off two checks at a time (`SIGNOFF_JOBS`, since the rtl
 check alone takes about 34 GB; the whole run of f82eb6a used three, alone on the machine) and then the project checks. `make signoff SIGNOFF_FLAGS=--record` writes the run's
 figures to runs/signoff.csv. Each stage is redone when the content of its inputs changes. `build/` may be a link to a
 cache folder.
@@ -93,7 +106,8 @@ OpenROAD and KLayout. The ASAP7 kit comes from the flow's platform folder.
 | constraints/ | functional and scan-shift constraints |
 | flow/ | floorplan, power grid, placement, scan, spares, clock tree, routing, ECO and view scripts |
 | scripts/ | the project's own target checks |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| designs/ | the stepping-B design description (the RTL with `STEPPING_B`) |
+| signoff/ | sign-off configurations of both revisions, locked limits and the pending list |
 | doc/ | the design plan, interface specification, integration notes and design review |
 | runs/ | run table, run records and the layout picture |
 | tests/cases/ | unit tests of the RTL and bad inputs for the checks |
