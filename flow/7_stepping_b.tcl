@@ -321,15 +321,63 @@ proc and_tree {change role terms {want_true 1}} {
     return $net
 }
 
+# The most slack that a copy of a signal in its polarity keeps, or -1e18 when it has no copy in that polarity
+proc polarity_slack {signal} {
+    global copies_of
+    lassign $signal root inverted
+    set key [$root getName]
+    if {![info exists copies_of($key)]} {
+        set copies_of($key) [signal_copies $root]
+    }
+    set best -1e18
+    foreach copy $copies_of($key) {
+        if {[lindex $copy 1] == $inverted} {
+            set best [expr {max($best, [net_slack [lindex $copy 0]])}]
+        }
+    }
+    return $best
+}
+
 # The same, returning the net and whether it holds the true value or the complement, whichever costs no inverter
+# A term whose own polarity keeps less than the first margin, while a copy of its complement keeps it, is taken
+# through a spare inverter from that copy: a tap on a short copy such as a register's QN costs about 8 ps per fF
+# there, and the inverter keeps the tree's shape. The first level pairs the terms tightest first and puts each gate
+# beside its tighter term when that keeps less than the first margin.
 proc and_tree_any {change role terms} {
+    global tap_margins
+    set margin [lindex $tap_margins 0]
+    set entries {}
+    foreach term $terms {
+        if {[llength $term] == 1} {
+            lappend entries [list $term 1 1e18]
+            continue
+        }
+        set slack [polarity_slack $term]
+        set complement_slack [polarity_slack [complement $term]]
+        if {$slack > -1e18 && $slack < $margin && $complement_slack >= $margin} {
+            puts [format "Stepping B: %s term %s keeps %.1f ps, so a spare inverter takes it from a copy of its\
+                complement, which keeps %.1f ps" $role [[lindex $term 0] getName] $slack $complement_slack]
+            add_inverted_copy $change $term
+            set slack $complement_slack
+        }
+        if {$slack > -1e18} {
+            lappend entries [list $term 1 $slack]
+        } else {
+            lappend entries [list [complement $term] 0 $complement_slack]
+        }
+    }
     set true_terms {}
     set complement_terms {}
-    foreach term $terms {
-        if {[llength $term] == 1 || [has_polarity $term]} {
+    set near_of [dict create]
+    foreach entry [lsort -real -index 2 $entries] {
+        lassign $entry term is_true slack
+        if {$is_true} {
             lappend true_terms $term
         } else {
-            lappend complement_terms [complement $term]
+            lappend complement_terms $term
+        }
+        if {$slack < $margin} {
+            dict set near_of $term [signal_point $term]
         }
     }
     set level 0
@@ -343,11 +391,13 @@ proc and_tree_any {change role terms} {
         set index 0
         while {[llength $true_terms] >= 2} {
             set true_terms [lassign $true_terms first second]
-            lappend next_complement [spare_gate $change nand2 ${role}_${level}_[incr index]_n [list $first $second]]
+            set near [expr {[dict exists $near_of $first] ? [dict get $near_of $first] : ""}]
+            lappend next_complement [spare_gate $change nand2 ${role}_${level}_[incr index]_n [list $first $second] {} $near]
         }
         while {[llength $complement_terms] >= 2} {
             set complement_terms [lassign $complement_terms first second]
-            lappend next_true [spare_gate $change nor2 ${role}_${level}_[incr index] [list $first $second]]
+            set near [expr {[dict exists $near_of $first] ? [dict get $near_of $first] : ""}]
+            lappend next_true [spare_gate $change nor2 ${role}_${level}_[incr index] [list $first $second] {} $near]
         }
         set true_terms [concat $next_true $true_terms]
         set complement_terms [concat $next_complement $complement_terms]

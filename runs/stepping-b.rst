@@ -162,6 +162,8 @@ sb11             on the release layout of f82eb6a                 +6.1 ps    +8.
 sb12 (first)     on d18, grant bit taken from the pin's net       -132.6 ps  +7.8 ps  27 and 28      0
 sb12             on d18, copies judged with ports and by tiers    -39.2 ps   +7.8 ps  27 and 28      0
 sb13             as sb12, carry into bit 13 from bits 9 to 12      -6.5 ps    +7.8 ps  30 and 28      0
+sb14             as sb13, tight address bits by their complement   -57.3 ps   +7.8 ps  30 and 28      0
+sb15             as sb13, tight address bits through inverters     +5.2 ps    +7.8 ps  30 and 30      0
 =============== ================================================ ========== ======== ============== =====
 
 Change b meets setup in sb12. Change a misses on the carry ripple into bit 13: the carry register, a spare flop on
@@ -182,5 +184,38 @@ NAND2 joins it with the registered carry, so bit 13 is two gates from the carry 
 spare cells, the limit, and its worst path keeps +145.3 ps. The layout's worst setup path, -6.5 ps at SS, is now one
 of revision A's own, from ``u_handshake.access_address[15]`` through the register decode to
 ``u_selector.grant_data[1]``, with four more like it down to -5.3 ps. The spare gates of change b's address decode keep
-149.7 ps or more, and which of the change's taps or rerouted wires slows this path was not found in this session.
-Equivalence, the GDS comparison and sign-off were not run on sb13.
+149.7 ps or more, and which of the change's taps or rerouted wires slows this path was not found in the session
+that made sb13. Equivalence, the GDS comparison and sign-off were not run on sb13.
+
+The layouts sb13 to sb15 were made again from revision A's layout d18, rebuilt by ``make pnr`` at four threads with
+the same ``6_eco.def`` (SHA-256 ``5ad01692...``) as the clean clone of ``6350029``. The path above, timed on revision A
+and on sb13 with the same script, shows the cause: the tap on the register's own QN net.
+
+.. code-block:: text
+
+                                                  revision A             sb13
+                                                  cap    delay  time     cap    delay  time
+   access_address[15]/QN (SDFHx1)                 3.0    76.7   411.8    7.3   101.1   436.7
+   _15743_/Y (AND4x1)                             1.2    37.4   449.2    1.2    47.7   484.4
+   grant_data[1]/D, slack                                        +29.4                  -6.5
+
+The decode takes bits 13, 14 and 15 of the access address on their registers' QN nets, each with 26 to 32 ps to spare,
+since they have no other copy of that polarity. The first-level NAND2 gates stood 14 to 20 um away, because only two
+spare groups lie beside the address registers, and the added 4.3 fF on an x1 QN cost 36 ps there. Bits 13 and 15
+each also drive an inverter of revision A whose output keeps 609 and 610 ps; bit 14 has none.
+
+In sb14 the decode took bits 13 and 15 by their complement, from those inverters, into a NOR2. Six true and two
+complement terms make a tree of four levels instead of three, and the decode's result then has the other polarity,
+which moved the gate that joins the access start to a spare far away (``spare_26_nor2``, 138 ps). The change's own
+read path from ``access_address[2]`` to ``access_read_data[7]`` missed by 57.3 ps.
+
+In sb15 a term whose own polarity keeps less than 40 ps, while a copy of its complement keeps 40 ps, is taken through
+a spare inverter from that copy, so the tree keeps its three levels and the register's QN gets no load. The first
+level pairs the terms tightest first, and puts a gate beside its tighter term when that term keeps less than 40 ps
+(bit 14, whose QN still takes one tap). Change b then takes 30 spare cells, the limit, with 85.3 ps or more on each
+of its gates' paths. The layout's worst setup path keeps +5.2 ps at SS, from ``u_selector.grant_data[12]`` through a
+change-b tap, against revision A's +7.3 ps on the same extraction; hold keeps +7.8 ps at FF.
+
+On sb15, ``make stepping-b-checks`` passed: the equivalence checker proved the changed netlist equal to the
+stepping-B RTL (mode replace, scan_en held at 0), and the GDS comparison found no differing polygon on the 19 base
+layers over 304 cells and M1 over the whole layout.
