@@ -61,7 +61,7 @@ include tools/checks.mk
 
 .PHONY: synth eq bench bench-long xcheck ci ci-function ci-early signoff signoff-run views clean FORCE \
 	stepping-b-sources stepping-b-patches stepping-b-checks stepping-b-bad-input stepping-b-bad-patch \
-	signoff-b signoff-b-run
+	signoff-b signoff-b-run stepping-b-idle-power
 FORCE:
 
 # Replace a stamp only when the hash of its files and settings changed, so dates alone redo nothing
@@ -285,11 +285,19 @@ stepping-b-bad-patch:
 	@grep -q 'hunk FAILED' $(CHECKS_BAD)/stale_patch.log \
 		|| { echo "stepping-b-bad-patch: the copy failed for another reason, see $(CHECKS_BAD)/stale_patch.log"; exit 1; }
 
+# Idle power of stepping B: the same script and bench runs as revision A, on stepping B's layout and bench
+STEPPING_B_CHECKS_DIR ?= build/checks_b
+
+stepping-b-idle-power: stepping-b $(STEPPING_B_SOURCES)
+	$(MAKE) --no-print-directory check-idle-power DESIGN=$(STEPPING_B_DESIGN) CHECKS_DIR=$(STEPPING_B_CHECKS_DIR) \
+		CHECK_DB=$(STEPPING_B_DIR)/7_stepping_b.odb CHECK_SPEF=$(STEPPING_B_DIR)/7_stepping_b.spef \
+		CHECK_NETLIST=$(STEPPING_B_DIR)/7_stepping_b.v
+
 # Stepping B sign-off: revision A's layout, the change script and the checks above, then the sign-off command
 signoff-b-run: $(STEPPING_B_SOURCES)
 	signoff run $(STEPPING_B_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-SIGNOFF_B_STEPS := synth pnr stepping-b stepping-b-checks signoff-b-run
+SIGNOFF_B_STEPS := synth pnr stepping-b stepping-b-checks signoff-b-run stepping-b-idle-power
 
 signoff-b:
 	@mkdir -p $(SIGNOFF_DIR)
