@@ -35,7 +35,7 @@ with the ``set_driving_cell`` lines removed. A session with several corners load
 clock-to-output, which would hide hold misses at the top, and a driving cell on the ports would be counted into every
 arc. The views therefore describe the functional mode, with ``scan_en`` held at 0, and the clock pins carry the
 block's own clock tree as clock tree paths. The kit has one set of extraction rules, so the three SPEF files carry the
-same parasitics (129,221 nets and 259.4 pF of wire in revision A). They are written per corner so that a flow which
+same parasitics (132,864 nets and 261.6 pF of wire in revision A, 132,917 nets and 262.2 pF in stepping B). They are written per corner so that a flow which
 reads parasitics by corner finds them.
 
 The constraint files source the sign-off command's SDC helper (``at_mean_arrival``), which counts the port budgets
@@ -49,26 +49,26 @@ pins, a clock-to-output arc on every output and setup and hold checks on the inp
 clock-to-output of every output falls from SS to TT and from TT to FF. ``make views-bad-input`` shows it failing on a
 fast view that carries the slow delays.
 
-The views below were built and checked at commit ``50bfec9``, from revision A's layout of commit ``9a676df`` and the
-stepping-B change script run on it. That layout ended the flow at +7.32 ps of setup and +8.44 ps of hold, with
-127,294 placed cells, as in the whole sign-off run of ``f82eb6a``. The change script ended at +6.09 ps and +8.44 ps
-(run "sb11" in the run records reached the same). Both folders passed the check. The views have not been built
-again from the layout with the designed clock structure (``295d8dc``, run d18), whose figures the tables below give.
+The views below were built and checked by ``make views`` at commit ``9f2c2ab``, from revision A's layout d18 (the
+flow of ``295d8dc``, rebuilt with the same ``6_eco.def``) and the stepping-B change script run on it (run "sb15" in
+the run records). That layout ended the flow at +7.25 ps of setup and +7.82 ps of hold, the change script at +5.18 ps
+and +7.82 ps. Both folders passed the check.
 
 ==================================== =============== =============== ===============
 Figure of the views (both revisions)  SS              TT              FF
 ==================================== =============== =============== ===============
-``clk`` minimum period (A / B)        833.0 / 834.0   613.2 / 613.3   504.1 / 504.1
-``clk`` clock tree path, min to max   237.5 to 272.6  183.1 to 210.2  153.1 to 175.5
-``hclk`` minimum period               608.5           417.9           310.2
-``hclk`` clock tree path, min to max  46.3 to 50.1    35.9 to 38.9    30.3 to 32.8
-``grant_valid`` clock-to-output       509.6           379.2           304.5
-``hreadyout`` clock-to-output         196.8           136.0           101.3
+``clk`` minimum period (A / B)        832.8 / 835.3   621.9 / 621.9   518.5 / 518.5
+``clk`` clock tree path, min to max   272.2 to 338.0  211.0 to 258.9  172.0 to 217.4
+``hclk`` minimum period               613.3           420.7 / 420.8   314.5
+``hclk`` clock tree path, min to max  67.0 to 73.3    48.7 to 53.2    38.2 to 41.9
+``grant_valid`` clock-to-output       552.8           409.8           328.0
+``hreadyout`` clock-to-output         226.9           154.2           112.3
 ==================================== =============== =============== ===============
 
 All figures are in ps. The clock tree paths are read at the smallest input transition of the table, and the
-clock-to-output is the smallest of the late rise and fall tables. Apart from the minimum period of ``clk``, the two
-revisions give the same figures to 0.1 ps.
+clock-to-output is the smallest of the late rise and fall tables. Apart from the minimum periods, the two revisions
+give the same figures to 0.1 ps. The view's ``clk`` clock tree path is the timer's arrival without the 5% derate of
+the clock tree check, and so lies below the insertion in the table of clocks.
 
 Clocks and resets
 -----------------
@@ -150,25 +150,26 @@ is checked in neither, and you should change it only between shifts, with the cl
 Chain     Clock     Flops  Inversions  Output
 ======== ========= ====== =========== =========================
 0         ``hclk``  107    107         inverted
-1         ``clk``   972    972         as shifted in
-2         ``clk``   972    1,006       as shifted in
-3         ``clk``   973    1,047       inverted
-4         ``clk``   972    1,004       as shifted in
-5         ``clk``   972    1,052       as shifted in
-6         ``clk``   972    1,012       as shifted in
-7         ``clk``   972    1,024       as shifted in
-8         ``clk``   973    1,037       inverted
-9         ``clk``   972    1,048       as shifted in
-10        ``clk``   972    1,036       as shifted in
-11        ``clk``   972    1,030       as shifted in
-12        ``clk``   972    1,010       as shifted in
-13        ``clk``   973    1,103       inverted
-14        ``clk``   972    1,072       as shifted in
-15        ``clk``   972    1,262       as shifted in
+1         ``clk``   972    976         as shifted in
+2         ``clk``   972    1,004       as shifted in
+3         ``clk``   973    1,035       inverted
+4         ``clk``   972    1,022       as shifted in
+5         ``clk``   972    1,064       as shifted in
+6         ``clk``   972    1,022       as shifted in
+7         ``clk``   972    1,020       as shifted in
+8         ``clk``   973    1,061       inverted
+9         ``clk``   972    1,084       as shifted in
+10        ``clk``   972    1,046       as shifted in
+11        ``clk``   972    1,028       as shifted in
+12        ``clk``   972    1,028       as shifted in
+13        ``clk``   973    1,171       inverted
+14        ``clk``   972    1,130       as shifted in
+15        ``clk``   972    1,368       as shifted in
 ======== ========= ====== =========== =========================
 
-The table was traced by ``scripts/scan_chains.py`` in the routed netlists of both revisions at commit ``9a676df``,
-which give the same chains. ``make check-scan-chains`` shifts a pattern through every chain of the routed netlist in
+The table was traced by ``scripts/scan_chains.py`` in the routed netlists of layout d18 and of stepping B (sb15),
+which give the same chains but for the names of the seven spare flops that stepping B renames. ``make
+check-scan-chains`` shifts a pattern through every chain of the routed netlist in
 simulation.
 
 Power
@@ -182,7 +183,7 @@ power, and its signals use M2 to M7.
 The specification's limit of static IR drop is 3% per rail, and in a hierarchy that limit is shared out between the
 levels, since their drops add. This block takes 1% of each rail (7 mV at the nominal 0.70 V) from its M9 straps to its
 cells, which covers the 0.92% on ``VSS`` (6.47 mV) and 0.87% on ``VDD`` (6.09 mV) that sign-off measured with a source
-on every strap, in the whole run of ``f82eb6a``. Your grid from the bumps to the block's straps must therefore hold
+on every strap, in the whole run of ``295d8dc``. Your grid from the bumps to the block's straps must therefore hold
 its own drop within the remaining 2% (14 mV).
 
 The SRAMs have no power model of their own for the drop analysis. It takes each at the specification's estimate:
@@ -199,7 +200,8 @@ Sign-off's power figure in the whole run of ``295d8dc`` is 62.13 mW at TT on the
 it in the macros by their typical Liberty. The project's idle power check, on traces of its own at TT, reads 16.99 mW
 of standard-cell power at full load and 2.68 mW idle (15.8%, against the target of 15%). In idle the clock runs in
 the trunk to the gate taps, in the trees of the free-running registers and in the ``hclk`` tree (the design plan,
-Clocks, resets and test). Stepping B's power was not measured.
+Clocks, resets and test). Stepping B reads 2.69 mW idle against 17.54 mW at full load (15.3%, layout sb15), by the
+same check on its own layout and bench.
 
 Stepping B and spare cells
 --------------------------
@@ -211,25 +213,25 @@ are on free-running leaves, and the others on gated leaves outside the datapath,
 on the free clock must take one of those 56. The ``AO22`` stands in for a two-input mux, which the kit lacks.
 
 Stepping B is built by the change script ``flow/7_stepping_b.tcl`` (``make stepping-b``) on revision A's routed
-database, and the interface specification, Stepping B, gives its two changes. It rewires 27 spare cells for the
-wire-rate length and 28 for the paused-grant flag, adds, moves and resizes no cell, keeps the clock tree, and routes
+database, and the interface specification, Stepping B, gives its two changes. It rewires 30 spare cells for the
+wire-rate length and 30 for the paused-grant flag, adds, moves and resizes no cell, keeps the clock tree, and routes
 only on M2 and above. The seven spare flops that it takes are renamed after their RTL registers, in place. After it,
 these spares stay free for a later change:
 
 ============ ======= ======= ========
 Spare cell    Total   Taken   Free
 ============ ======= ======= ========
-``NAND2x1``   228     16      212
+``NAND2x1``   228     19      209
 ``NOR2x1``    228     10      218
 ``XOR2x1``    228     11      217
-``INVx1``     228     1       227
+``INVx1``     228     3       225
 ``AO22x1``    228     10      218
 ``SDFHx1``    228     7       221
 ============ ======= ======= ========
 
-The spare counts above are those of run "sb11". ``make stepping-b-checks`` proves the changed netlist equal to the
-stepping-B RTL and compares the two GDS, which must hold no difference below V1. Both passed on run "sb11", and again at commit ``50bfec9`` on the stepping-B layout
-from which the views above were built. Stepping B has the same pins, outline, clock tree and scan chains as revision
+The spare counts above are those of run "sb15", of which 49 of the 56 spare flops on free leaves stay free. ``make
+stepping-b-checks`` proves the changed netlist equal to the stepping-B RTL and compares the two GDS, which must hold
+no difference below V1. Both passed on run "sb15", the layout from which the views above were built. Stepping B has the same pins, outline, clock tree and scan chains as revision
 A, so you can swap its views in without other changes. Its whole sign-off run has not been made, so stepping B is not
 signed off.
 

@@ -163,6 +163,8 @@ d14     as d12, taps sized by gate count, LVT free trees         371.3 ps   27.7
 d14     routed                                                   364.2 ps   39.0 ps  2.71       17.00      16.0%
 d16     as d14, hold buffers as the slow delay                   396.8 ps   51.6 ps  2.81       17.14      16.4%
 d17     as d16, routed, a fifth leakage round at 35 ps           377.5 ps   55.4 ps  2.68       16.89      15.9%
+d18     as d17, pads led by a strong buffer, routed, in the      374.3 ps   49.4 ps  2.68       16.99      15.8%
+        whole sign-off run of 295d8dc
 ====== ======================================================== ========== ======== ========== ========== ==========
 
 A trunk of shorter segments was slower (d7), since the buffers' own delay, not the wire, sets the trunk's speed at
@@ -171,3 +173,36 @@ selector picks, 100 to 175 um across) set the insertion, because their trees mus
 the branches (d12) their trees start early enough. In d16 the hold buffers drove whole trees and their delay varied
 with the load, so trees overshot the target by up to 33 ps; from d18 a tree's first delay cell is a strong buffer and
 the slow cells go in ahead of it.
+
+What is left in idle, and stepping B
+------------------------------------
+
+Stepping B (layout sb15, runs/stepping-b.rst) reads 2.685 mW idle against 17.54 mW at full load, 15.3%, by ``make
+stepping-b-idle-power``, which runs the same script and bench runs on stepping B's layout and bench. Its idle power
+equals revision A's to 1 uW; its full load is 0.55 mW higher, since the bench's workload runs other rates once the
+preamble and gap count in each length.
+
+The idle trace of sb15 was read once more with power by instance (an analysis session outside the flow, same corner,
+constraints, extraction and trace), over the buffers, inverters, delay cells, clock gates and flops:
+
+=========================================================== ======== ===========
+Instances                                                    Count    Idle (uW)
+=========================================================== ======== ===========
+gate tap buffers (``clock_tap_*_gates``)                     12       385
+trunk root, branches and repeaters                           6        203
+free-flop tree buffers (``clock_tap_*_free`` and below)      60       454
+delay cells at the trees' roots (``clock_pad*``)             543      74
+flops above 0.5 uW (the free flops, about 1.6 uW each)       284      453
+=========================================================== ======== ===========
+
+A gate tap buffer in idle drives the clock pins of its 6 to 35 gates and their wire, up to 61 uW each, the largest
+instances of the list.
+A gate in place of that buffer, enabled by the OR of its group gates' enables, would stop it and the trunk's load
+behind it in idle. The enables do not leave room for it: on layout d18 the worst enable of each tap keeps 20.0 to
+65.3 ps at SS (read in the same kind of session), an OR of 6 to 35 enables takes three levels, and a gate one level
+up sees its clock about one gate delay earlier, so the region's enable would have to come from a register one cycle
+ahead, which is a change of the RTL's clock-gating enables. This was worked out from those figures and not tried in
+a layout. Leakage at TT is about 0.24 mW by the kit's tables (the mean of each cell's leakage states, counted over
+the routed layout's cells), 0.20 mW of it in SLVT cells: the gated trees' buffers and the logic on paths that the
+leakage rounds left with less than 35 ps. Swapping Vt therefore cannot close the 0.14 mW that revision A lacks
+without giving up setup.
