@@ -43,12 +43,18 @@ d2 (24 gates a tap)      1,024  fc6d001 eco   +7.3     0.0      +7.1      0     
 d14 (scripted trunk)     1,024  fc6d001 eco   +11.4    0.0      +8.3      0        0               28,289     idle-power
 d17 (hold-buffer delays) 1,024  fc6d001 eco   +4.1     0.0      +7.9      0        0               28,225     idle-power
 d18 (clock structure)    1,024  fc6d001 eco   +7.3     0.0      +7.8      0        0               28,321     idle-power
+sb13 (stepping B on d18) 1,024  fc6d001 eco   -6.5     -0.029   +7.8      ..       0               28,321     stepping-b
+sb14 (complement terms)  1,024  fc6d001 eco   -57.3    -0.057   +7.8      ..       0               28,321     stepping-b
+sb15 (inverted copies)   1,024  fc6d001 eco   +5.2     0.0      +7.8      ..       0               28,321     stepping-b
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,
 clock-tree and idle-power. The trial synthesis at both ends of ``LEAVES`` is in synthesis-sizing. The bench's
 answers to the mutant survivors of the release run, and its check of tenant aging, are in bench-mutants.
 
-CI is timed apart from the layout runs. ``.ci/run`` from a clean clone of ``24f2883``, with an empty ``HOME``, took
-1,018 s and passed 11 of 11 steps, against 2,826 s for the clone of ``bd0caec`` while the sign-off command's slack and
+The stepping-B rows are runs of the change script on layout d18, at the script's own extraction; the RTL column
+names revision A's RTL, and the stepping-B RTL is that RTL with the patches of eco/stepping_b.
+
+CI is timed apart from the layout runs. ``.ci/run`` from a clean clone of ``8f91e15``, with an empty ``HOME``, took
+804 s and passed 11 of 11 steps, against 2,826 s for the clone of ``bd0caec`` while the sign-off command's slack and
 routing checks of the routed layout were part of it.
