@@ -270,3 +270,36 @@ constrained, exceptions and goals were still running or waiting:
 
 That run gives no verdict in this record. Its rtl check's reader peaked at about 35 GB with nothing else on the
 machine, so a whole run of revision A needs the machine to itself while that check runs.
+
+The second run (``b725715``) ended with the session that started it, before the sign-off command gave a verdict.
+
+Whole runs of revision A on commits ``6350029`` and ``9f2c2ab``
+----------------------------------------------------------------
+
+Both runs are ``make signoff THREADS=4 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record`` from clean clones, the first with
+``SIGNOFF_STEPS`` set to revision A's steps, the second whole (revision A, then ``signoff-b``). Both rebuilt layout d18
+(``6_eco.def`` SHA-256 ``5ad01692...``, the same as the earlier clones), and revision A's build inputs are the same in
+both commits.
+
+The run of ``6350029`` was stopped by hand after 10 checks had passed, rtl among them (6 of 6 in 1,967 s), to start
+the whole run of the later commit with the stepping-B change that meets timing (sb15). It gives no verdict.
+
+In the run of ``9f2c2ab`` the rtl check's reader was killed by the kernel for memory 10 minutes in. Nothing but the
+sign-off command ran on the machine then: the kernel's report lists the reader at 29.7 GB, the sign-off command's own
+process at 7.5 GB, and two timing sessions of its other checks at 5.9 GB each, 49 GB against the machine's 47 GB. At
+three checks at a time the rtl check thus passes or fails by what the command runs beside it. The run was stopped
+after 22 checks, before clocks, sdc, constrained, exceptions and goals had run, so that stepping B's whole run could
+have the machine:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 689 s
+           error run: read_slang: yosys exited with -9: no output
+   PASS  size 2 of 2, placement 4 of 4, structure 7 of 7, grid 7 of 7, design 14 of 14, lvs 7 of 7, equiv 6 of 6
+   PASS  crossings 8 of 8, electrical 13 of 13, parasitics 3 of 3, slack 42 of 42, corners 11 of 11, coverage 3 of 3
+   PASS  macros 11 of 11, power 4 of 4, ir 2 of 2, bench 16 of 16 (3757 s), routing 6 of 6 (4080 s), gatesim 24 of 24
+   PASS  drc 3 of 3 (5176 s), mutants 2 of 2 (5748 s): 29 of 30 caught, 1 hung, 2 equivalent; control 20 of 20
+
+Revision A therefore has no ``SIGNOFF PASS`` with the designed clock structure. Every check has passed on this layout
+in one of these runs or in the run of ``295d8dc``, but not all in one run, and that is not a sign-off. A whole run
+needs ``SIGNOFF_JOBS=2``, the Makefile's default, or the machine to itself at three.
