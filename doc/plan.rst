@@ -357,7 +357,8 @@ The change script is flow/7_stepping_b.tcl (``make stepping-b``), which reads re
 ``7_stepping_b.odb``, its DEF, netlist and GDS into build/pnr_b. It rewires spare cells only: no cell is added,
 moved, resized or removed, the script checks this before it routes, and the router keeps to M2 and above, so that only
 V1 and the metal above it change. ``make signoff-b`` builds revision A's layout, runs the change script and ``make
-stepping-b-checks``, and then the sign-off command on signoff/corwen_sch_b.toml.
+stepping-b-checks``, then the sign-off command on signoff/corwen_sch_b.toml, and last ``make stepping-b-idle-power``,
+the idle-power check of revision A run on stepping B's layout and bench.
 
 The RTL of each change is written so that spare gates can build it in one cycle:
 
@@ -377,7 +378,8 @@ paused-grant flag (b)             the four pause pins are sampled in registers b
                                   that tell STATUS from the other mapped words, since the fabric side ends every
                                   other access with ERROR. The flag enters the read data register's next value
                                   on the A inputs of its OAI21, because the B input is on a path with little
-                                  slack. 23 gates and 5 registers
+                                  slack. Address bits whose register output keeps less than 40 ps are taken
+                                  through a spare inverter from an inverted copy. 25 gates and 5 registers
 ================================ ==============================================================================
 
 Each change takes at most 30 spare cells, registers included. The script takes each signal from the copy in its

@@ -8,32 +8,36 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
 ![Placed corwen_sch (layout d18, commit 295d8dc): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
-**Status: not signed off.** Revision A with the designed clock structure had two whole sign-off runs from clean
-clones by `make signoff`, recorded in [runs/signoff-release.rst](runs/signoff-release.rst), section "Whole runs with
-the designed clock structure". The run of commit `295d8dc` passed 26 checks and failed one, rtl, whose reader was
-killed for memory while other layouts ran on the machine. The run of commit `b725715`, which builds the same layout
-with the later bench, had passed 20 checks and failed none when this README was written, and had not yet ended, so
-it gives no verdict here. Idle power, which the sign-off command does not judge, misses its target at 15.8% of full
-load against 15% (below), so the block is not signed off.
+**Status: not signed off.** Revision A misses the idle-power target, at 15.8% of full load against 15%, and has no
+whole sign-off run that passed with its current clock structure. Stepping B misses the same target at 15.3%.
+BSTATUS
+
+Revision A with the designed clock structure (layout d18) had four whole runs of `make signoff` from clean clones,
+recorded in [runs/signoff-release.rst](runs/signoff-release.rst). Every check of the sign-off command passed on this
+layout in one of them, but no run passed them all: in the runs of `295d8dc` and `9f2c2ab` the rtl check's reader
+(about 30 GB) was killed for memory, in the second while only the command's own checks ran beside it, three at a
+time; the runs of `b725715` and `6350029` ended or were stopped before a verdict. The last whole run that ended in
+`SIGNOFF PASS` is that of `f82eb6a`, before the clock structure that took idle power from 25.3% to 15.8%.
+
+Release 1.0 is not tagged: it needs one clean-clone `make signoff` of both revisions that passes, with two checks at
+a time, which takes longer than the session that prepared it had left.
 
 What is open stands in [signoff/pending](signoff/pending) with its figure:
 
-* idle power, 15.8% after a fourth attempt, which designed the clock structure for it (runs/idle-power.rst),
-* stepping B, whose layout on the new revision A misses setup by 6.5 ps and has no whole sign-off run,
-* review case S3, decided against a fix in revision A and measured by the bench's `frame_count` run.
+* idle power, 15.8% in revision A and 15.3% in stepping B, after a fourth attempt, which designed the clock structure
+  for it (runs/idle-power.rst, which also gives where the rest goes and why a gate at the taps needs new enables),
+PENDINGB* review case S3, decided against a fix in revision A and measured by the bench's `frame_count` run.
 
 The frozen RTL is unchanged since `f82eb6a`. Stepping B is kept as patches in eco/stepping_b, which make applies to
 a copy of the sources (doc/plan.rst, Stepping B).
 
 **Stepping B** (the wire-rate length and the paused-grant flag, doc/interface.rst, Stepping B) is built on revision
-A's routed layout by `make stepping-b`, which rewires 30 and 28 spare cells and adds, moves or resizes none. On the
-new revision A (layout sb13 in [runs/stepping-b.rst](runs/stepping-b.rst)) both changes' own paths meet setup, but a
-path of revision A from the register decode to the grant registers misses by 6.5 ps at SS after the change, so
-equivalence, the GDS comparison and sign-off were not run on it. On the earlier revision A
-(layout sb11, f82eb6a) the change met setup and hold, the GDS comparison found no difference below V1, the
-equivalence checker proved the netlist equal to the stepping-B RTL, and sign-off's equiv, frozen, slack, electrical
-and routing checks passed with `--only`. Sign-off's frozen check holds no M1 wires, because it counts a new V1 via
-as an M1 change, so M1 is held instead by the layer comparison of the two GDS, which compares M1 as merged shapes.
+A's routed layout by `make stepping-b`, which rewires 30 spare cells for each change and adds, moves or resizes none
+(layout sb15 in [runs/stepping-b.rst](runs/stepping-b.rst)). It meets setup by 5.2 ps at SS and hold by 7.8 ps at FF on
+the flow's extraction, the equivalence checker proves its netlist equal to the stepping-B RTL, and the layer
+comparison of the two GDS finds no difference below V1 (and fails on a copy with one cell moved by a site). BRUN
+Sign-off's frozen check holds no M1 wires, because it counts a new V1 via as an M1 change, so M1 is held instead by
+the layer comparison of the two GDS, which compares M1 as merged shapes.
 
 ## Targets and results
 
@@ -100,7 +104,7 @@ simulation and idle power), `make checks-bad-inputs`, `make eq`, `make bench`, `
 cycles), `make xcheck` (the four-state run), and
 `make stepping-b` (the stepping-B layout in build/pnr_b), `make stepping-b-checks` (its synthesis, equivalence and
 the base-layer comparison), `make stepping-b-bad-input`, and `make signoff`. That rebuilds everything, runs the whole sign-off two checks at a time (`SIGNOFF_JOBS`, since the rtl
-check alone takes about 34 GB; the whole runs of revision A used three, alone on the machine) and then the project checks. It ends with `make signoff-b`, which builds and signs off stepping B, and with `SIGNOFF_STEPS` set to the other steps it runs revision A alone. `make signoff SIGNOFF_FLAGS=--record` writes the run's
+check alone takes about 30 to 34 GB, and at three checks at a time it was killed for memory in two whole runs) and then the project checks. It ends with `make signoff-b`, which builds and signs off stepping B, and with `SIGNOFF_STEPS` set to the other steps it runs revision A alone. `make signoff SIGNOFF_FLAGS=--record` writes the run's
 figures to runs/signoff.csv. Each stage is redone when the content of its inputs changes. `build/` may be a link to a
 cache folder.
 
