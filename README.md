@@ -10,7 +10,7 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
 **Status: not signed off.** Revision A misses the idle-power target, at 15.8% of full load against 15%, and has no
 whole sign-off run that passed with its current clock structure. Stepping B misses the same target at 15.3%.
-BSTATUS
+Stepping B's whole sign-off run on the current revision A (layout sb15) had not ended when this README was written.
 
 Revision A with the designed clock structure (layout d18) had four whole runs of `make signoff` from clean clones,
 recorded in [runs/signoff-release.rst](runs/signoff-release.rst). Every check of the sign-off command passed on this
@@ -26,7 +26,8 @@ What is open stands in [signoff/pending](signoff/pending) with its figure:
 
 * idle power, 15.8% in revision A and 15.3% in stepping B, after a fourth attempt, which designed the clock structure
   for it (runs/idle-power.rst, which also gives where the rest goes and why a gate at the taps needs new enables),
-PENDINGB* review case S3, decided against a fix in revision A and measured by the bench's `frame_count` run.
+* stepping B, whose whole sign-off run on layout sb15 has no verdict yet,
+* review case S3, decided against a fix in revision A and measured by the bench's `frame_count` run.
 
 The frozen RTL is unchanged since `f82eb6a`. Stepping B is kept as patches in eco/stepping_b, which make applies to
 a copy of the sources (doc/plan.rst, Stepping B).
@@ -35,7 +36,7 @@ a copy of the sources (doc/plan.rst, Stepping B).
 A's routed layout by `make stepping-b`, which rewires 30 spare cells for each change and adds, moves or resizes none
 (layout sb15 in [runs/stepping-b.rst](runs/stepping-b.rst)). It meets setup by 5.2 ps at SS and hold by 7.8 ps at FF on
 the flow's extraction, the equivalence checker proves its netlist equal to the stepping-B RTL, and the layer
-comparison of the two GDS finds no difference below V1 (and fails on a copy with one cell moved by a site). BRUN
+comparison of the two GDS finds no difference below V1 (and fails on a copy with one cell moved by a site).
 Sign-off's frozen check holds no M1 wires, because it counts a new V1 via as an M1 change, so M1 is held instead by
 the layer comparison of the two GDS, which compares M1 as merged shapes.
 
