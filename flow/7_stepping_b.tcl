@@ -422,6 +422,10 @@ proc spare_register {change role point next rtl_name} {
     }
     move_pin [$inst findITerm D] $next
     set spare_name [$inst getName]
+    # The database holds synthesized names with their brackets escaped, as the DEF and the parasitics then name them,
+    # so the new name escapes its brackets too; the netlist writes both the same way
+    set rtl_name [string map {\\\[ \[ \\\] \]} $rtl_name]
+    set rtl_name [string map {\[ \\\[ \] \\\]} $rtl_name]
     $inst rename $rtl_name
     dict set ::renamed $rtl_name $spare_name
     $inst setDoNotTouch 1

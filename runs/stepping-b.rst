@@ -219,3 +219,28 @@ change-b tap, against revision A's +7.3 ps on the same extraction; hold keeps +7
 On sb15, ``make stepping-b-checks`` passed: the equivalence checker proved the changed netlist equal to the
 stepping-B RTL (mode replace, scan_en held at 0), and the GDS comparison found no differing polygon on the 19 base
 layers over 304 cells and M1 over the whole layout.
+
+Whole sign-off run of stepping B (commit 2a4c4a5)
+-------------------------------------------------
+
+``make signoff-b THREADS=4 SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record`` from a clean clone of ``2a4c4a5`` rebuilt layout d18
+and sb15 (its ``7_stepping_b.def`` is byte-identical to the one above), passed ``stepping-b-checks`` (equivalence and
+the layer comparison) and ran the sign-off command on signoff/corwen_sch_b.toml in 11,309 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL corwen_sch_b (not signed off): 25 passed; failed: power, ir, parasitics
+   PASS  frozen 8 of 8, equiv 6 of 6, rtl 6 of 6, bench 16 of 16, gatesim 24 of 24, slack 42 of 42, electrical 13 of 13
+   PASS  drc 3 of 3, lvs 7 of 7, routing 6 of 6, clocks 16 of 16, sdc 21 of 21, mutants 2 of 2, goals 2 of 2, and others
+   ERROR power, ir: the parasitics do not fit the layout (instance u_regs.pause_sampled\[2\]$_DFF_P_:SI not found)
+   FAIL  parasitics: 17 of 132905 loaded nets have no or partial parasitics: _00171_, clknet_leaf_1_clock_tap_0_free_clock,
+         scan_enable_0_36, scan_enable_0_37, scan_enable_0_38 and 12 more
+   idle power (make stepping-b-idle-power): 15.3%, IDLE POWER FAIL
+
+The cause is in the change script. The database holds synthesized register names with their brackets escaped
+(``access_address\[0\]$_SDFFE_PP0P_`` in the DEF), but the script renamed the seven spare registers to names with bare
+brackets (``pause_sampled[2]$_DFF_P_``). The netlist writes both forms alike, so equivalence and the frozen check
+passed, but the DEF and the parasitics named the renamed registers differently, and the 17 nets on their pins had no
+parasitics that the layout could match. The script now escapes the brackets of the names it gives. Run again on d18
+(sb16), the DEF holds the escaped names and the timing is unchanged (+5.18 ps setup, +7.82 ps hold). Neither
+``stepping-b-checks`` nor the sign-off command has been run on sb16, so stepping B is not signed off.

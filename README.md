@@ -10,7 +10,10 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
 **Status: not signed off.** Revision A misses the idle-power target, at 15.8% of full load against 15%, and has no
 whole sign-off run that passed with its current clock structure. Stepping B misses the same target at 15.3%.
-Stepping B's whole sign-off run on the current revision A (layout sb15) had not ended when this README was written.
+Stepping B's whole sign-off run (clean clone of `2a4c4a5`, layout sb15) ended in `SIGNOFF FAIL` with 25 checks passed
+and power, ir and parasitics failed, because the change script gave its renamed spare registers names that the DEF
+and the parasitics spell differently (runs/stepping-b.rst). The script is fixed, but its layout has not been signed
+off again.
 
 Revision A with the designed clock structure (layout d18) had four whole runs of `make signoff` from clean clones,
 recorded in [runs/signoff-release.rst](runs/signoff-release.rst). Every check of the sign-off command passed on this
@@ -26,7 +29,9 @@ What is open stands in [signoff/pending](signoff/pending) with its figure:
 
 * idle power, 15.8% in revision A and 15.3% in stepping B, after a fourth attempt, which designed the clock structure
   for it (runs/idle-power.rst, which also gives where the rest goes and why a gate at the taps needs new enables),
-* stepping B, whose whole sign-off run on layout sb15 has no verdict yet,
+* stepping B, whose whole run failed power, ir and parasitics on a naming fault that the change script now avoids,
+  with no run since,
+* revision A's whole run, which has no pass with the designed clock structure (the rtl check killed for memory),
 * review case S3, decided against a fix in revision A and measured by the bench's `frame_count` run.
 
 The frozen RTL is unchanged since `f82eb6a`. Stepping B is kept as patches in eco/stepping_b, which make applies to
@@ -43,13 +48,13 @@ the layer comparison of the two GDS, which compares M1 as merged shapes.
 ## Targets and results
 
 Revision A's figures come from the whole run of commit `295d8dc` (runs/signoff-release.rst), whose layout is run
-"d18" in [runs/](runs/README.rst) and is rebuilt unchanged by `b725715`, unless the row says otherwise. Stepping B's come from layout sb13 at the flow's
-extraction, where it has them.
+"d18" in [runs/](runs/README.rst) and is rebuilt unchanged by `b725715`, unless the row says otherwise. Stepping B's come from layout sb15: the flow's extraction, and the
+whole run of `2a4c4a5` where its checks passed.
 
-| Target | Limit | Revision A | Stepping B (sb13) | Source |
+| Target | Limit | Revision A | Stepping B (sb15) | Source |
 |---|---|---|---|---|
-| Core clock | 840 ps (1.19 GHz) | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | -6.5 ps at SS (flow, sb13) | sign-off `slack` |
-| Hold | 8 ps uncertainty, SS to FF | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +7.8 ps at FF (flow) | sign-off `slack` |
+| Core clock | 840 ps (1.19 GHz) | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | +5.2 ps at SS (flow); sign-off slack 42 of 42 | sign-off `slack` |
+| Hold | 8 ps uncertainty, SS to FF | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +7.8 ps at FF (flow); sign-off slack 42 of 42 | sign-off `slack` |
 | Slew | 320 ps at SS | 13 of 13 items pass | not run | sign-off `electrical` |
 | Throughput | 1.0 grants per cycle | 1.0000 (6,000 grants in 6,000 cycles) | bench passes, 12 of 12 entries | bench run `workload` |
 | Departure to grant | 12 cycles | 11 cycles | bench passes | bench run `latency` (asserted) |
@@ -65,8 +70,8 @@ extraction, where it has them.
 | LVS | clean | 7 of 7 | not run | sign-off `lvs` |
 | Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 374.3 ps, 49.4 ps at SS over 14,612 sinks; hclk: 98.8 ps, 1.5 ps | frozen | scripts/clock_tree.tcl |
 | IR drop | 3% per rail | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | not run | sign-off `ir` |
-| Idle power | at most 15% of full load | 15.8% at TT (2.68 mW against 16.99 mW), open | not measured | scripts/idle_power.py |
-| Spare cells | about 1.5% of cell area | 1.27%, a group in every grid cell | 30 and 28 taken | scripts/spare_cells.tcl |
+| Idle power | at most 15% of full load | 15.8% at TT (2.68 mW against 16.99 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
+| Spare cells | about 1.5% of cell area | 1.27%, a group in every grid cell | 30 and 30 taken | scripts/spare_cells.tcl |
 | Coverage | 90% of lines and branches | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | not run | sign-off `coverage` |
 | Mutants | 85% caught, 70% of control mutants | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | not run | sign-off `mutants` |
 
