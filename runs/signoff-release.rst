@@ -303,3 +303,41 @@ have the machine:
 Revision A therefore has no ``SIGNOFF PASS`` with the designed clock structure. Every check has passed on this layout
 in one of these runs or in the run of ``295d8dc``, but not all in one run, and that is not a sign-off. A whole run
 needs ``SIGNOFF_JOBS=2``, the Makefile's default, or the machine to itself at three.
+
+Release run of ``1b03de4``
+--------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record`` ran from a clean clone of ``1b03de4``, both
+revisions, with nothing else on the machine during the rtl checks. It rebuilt layout d18 (synthesis, then the layout
+flow in 306 s). Revision A's sign-off command took 10,737 s and ended in ``SIGNOFF PASS``, the first whole run that
+passed with the designed clock structure:
+
+.. code-block:: text
+
+   SIGNOFF PASS corwen_sch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  size 2 of 2, structure 7 of 7, design 14 of 14, placement 4 of 4, lvs 7 of 7, equiv 6 of 6
+   PASS  rtl 6 of 6 (1650 s), crossings 8 of 8, grid 7 of 7, bench 16 of 16, coverage 3 of 3, macros 11 of 11
+   PASS  gatesim 24 of 24, power 4 of 4, ir 2 of 2, electrical 13 of 13, parasitics 3 of 3, slack 42 of 42
+   PASS  corners 11 of 11, drc 3 of 3, mutants 2 of 2, constrained 19 of 19, exceptions 3 of 3, clocks 16 of 16
+   PASS  sdc 21 of 21, routing 6 of 6, goals 2 of 2
+   setup func SS +10.0 ps, TT +93.4 ps, FF +141.1 ps; shift SS +554.0 ps, TT +657.5 ps, FF +696.4 ps
+   hold SS +20.5 ps, TT +12.1 ps, FF +7.8 ps (both modes)
+   drop/VDD 0.87 %, 6.09 mV; drop/VSS 0.92 %; power 62.125 mW at TT on the workload; router violations 0
+   mutants: 29 of 30 caught, 1 hung, 2 proved equivalent; control 20 of 20 caught
+   figures: synth_cells=1.0503e+05 cell_area_um2=16746 die_area_um2=43126 wire_length_um=1.3017e+06
+
+The per-corner slacks are the worst of each mode and corner in the slack check's timing tables. The project steps
+that follow in the same run:
+
+.. code-block:: text
+
+   eq: PASS, the netlist is equivalent to the RTL (33 s); xcheck: 1 passed
+   clock tree: clk has 14612 sinks, insertion 374.3 ps, earliest 324.9 ps, skew 49.4 ps; hclk 98.8 ps, 1.5 ps
+   vt mix: SLVT 17.13 % (22,433 of 130,937 cells) is within 32 %
+   spare cells: area 1.27 % is within 1.2 to 2.0 %; SCAN CHAINS PASS (14,690 flops on chains)
+   idle power: full load 16.9925 mW, idle 2.6845 mW of standard cells, 15.8 %  (IDLE POWER FAIL)
+   checks: 4 passed, 1 failed
+
+The figures equal those of the run of ``295d8dc``, since the layout is the same. The make target ``checks`` fails on
+idle power alone, so ``make signoff`` as a whole exits with a failure even where both sign-off verdicts pass; idle
+power stays open (runs/idle-power.rst and signoff/pending).

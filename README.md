@@ -8,19 +8,13 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
 ![Placed corwen_sch (layout d18, commit 295d8dc): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
-**Status: not signed off.** Revision A misses the idle-power target, at 15.8% of full load against 15%, and has no
-whole sign-off run that passed with its current clock structure. Stepping B misses the same target at 15.3%.
-Stepping B's whole sign-off run (clean clone of `2a4c4a5`, layout sb15) ended in `SIGNOFF FAIL` with 25 checks passed
-and power, ir and parasitics failed, because the change script gave its renamed spare registers names that the DEF
-and the parasitics spell differently (runs/stepping-b.rst). The script is fixed, but its layout has not been signed
-off again.
-
-Revision A with the designed clock structure (layout d18) had four whole runs of `make signoff` from clean clones,
-recorded in [runs/signoff-release.rst](runs/signoff-release.rst). Every check of the sign-off command passed on this
-layout in one of them, but no run passed them all: in the runs of `295d8dc` and `9f2c2ab` the rtl check's reader
-(about 30 GB) was killed for memory, in the second while only the command's own checks ran beside it, three at a
-time; the runs of `b725715` and `6350029` ended or were stopped before a verdict. The last whole run that ended in
-`SIGNOFF PASS` is that of `f82eb6a`, before the clock structure that took idle power from 25.3% to 15.8%.
+**Status: not signed off at every target.** Revision A (layout d18) passed the whole sign-off: `make signoff` from a
+clean clone of `1b03de4` ended in `SIGNOFF PASS` for it, 27 checks passed (runs/signoff-release.rst, Release run of
+`1b03de4`). It misses the requirements' idle-power target, which the sign-off command does not judge, at 15.8% of full
+load against 15%. Stepping B misses the same target at 15.3%. Stepping B's last finished whole run (clean clone of
+`2a4c4a5`, layout sb15) ended in `SIGNOFF FAIL` on power, ir and parasitics, because the change script gave its renamed
+spare registers names that the DEF and the parasitics spell differently (runs/stepping-b.rst). The script now escapes
+them (sb16), and the release run signs stepping B off on that layout after revision A.
 
 Release 1.0 is not tagged: it needs one clean-clone `make signoff` of both revisions that passes, with two checks at
 a time, which takes longer than the session that prepared it had left.
@@ -31,7 +25,6 @@ What is open stands in [signoff/pending](signoff/pending) with its figure:
   for it (runs/idle-power.rst, which also gives where the rest goes and why a gate at the taps needs new enables),
 * stepping B, whose whole run failed power, ir and parasitics on a naming fault that the change script now avoids,
   with no run since,
-* revision A's whole run, which has no pass with the designed clock structure (the rtl check killed for memory),
 * review case S3, decided against a fix in revision A and measured by the bench's `frame_count` run.
 
 The frozen RTL is unchanged since `f82eb6a`. Stepping B is kept as patches in eco/stepping_b, which make applies to
@@ -47,8 +40,8 @@ the layer comparison of the two GDS, which compares M1 as merged shapes.
 
 ## Targets and results
 
-Revision A's figures come from the whole run of commit `295d8dc` (runs/signoff-release.rst), whose layout is run
-"d18" in [runs/](runs/README.rst) and is rebuilt unchanged by `b725715`, unless the row says otherwise. Stepping B's come from layout sb15: the flow's extraction, and the
+Revision A's figures come from the release run of commit `1b03de4` (runs/signoff-release.rst), whose layout is run
+"d18" in [runs/](runs/README.rst), unless the row says otherwise. Stepping B's come from layout sb15: the flow's extraction, and the
 whole run of `2a4c4a5` where its checks passed.
 
 | Target | Limit | Revision A | Stepping B (sb15) | Source |
