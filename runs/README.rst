@@ -48,6 +48,7 @@ sb14 (complement terms)  1,024  fc6d001 eco   -57.3    -0.057   +7.8      ..    
 sb15 (inverted copies)   1,024  fc6d001 eco   +5.2     0.0      +7.8      ..       0               28,321     stepping-b
 sb16 (escaped names)     1,024  fc6d001 eco   +5.2     0.0      +7.8      ..       0               28,321     stepping-b
 release 1b03de4 (d18)    1,024  fc6d001 eco   +7.3     0.0      +7.8      0        0               28,321     signoff-release
+release 1b03de4 (sb16)   1,024  fc6d001 eco   +5.2     0.0      +7.8      ..       0               28,321     signoff-release
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

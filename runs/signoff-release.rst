@@ -341,3 +341,45 @@ that follow in the same run:
 The figures equal those of the run of ``295d8dc``, since the layout is the same. The make target ``checks`` fails on
 idle power alone, so ``make signoff`` as a whole exits with a failure even where both sign-off verdicts pass; idle
 power stays open (runs/idle-power.rst and signoff/pending).
+
+Stepping B in the release run of ``1b03de4``
+--------------------------------------------
+
+A restart of the machine stopped that run while stepping B's sign-off command was still running, after 13 of its
+checks had passed, and emptied the cache folder that held the clone, so that part gave no verdict. ``make signoff-b THREADS=4 SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record``
+then ran in a new clean clone of ``1b03de4``. It rebuilt layout d18 (synthesis, then the layout flow in 376 s, with
+the same ``6_eco.def``, SHA-256 ``5ad01692...``) and stepping B's layout sb16 (change a and change b each take 30
+spare gates). In that clone's first try the rtl check's reader was killed for memory 761 s in (``yosys exited with
+-9``), with nothing but the sign-off command on the machine; that try was stopped. A 32 GB swap file was then added to
+the machine (it had none), and the second try ran every step:
+
+.. code-block:: text
+
+   signoff-b: synth, pnr, stepping-b passed (up to date); stepping-b-checks passed in 63 s
+   signoff-b: signoff-b-run passed in 10486 s
+   SIGNOFF PASS corwen_sch_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS  size 2 of 2, structure 7 of 7, design 14 of 14, frozen 8 of 8, lvs 7 of 7, grid 7 of 7, equiv 6 of 6
+   PASS  crossings 8 of 8, placement 4 of 4, rtl 6 of 6 (2273 s), coverage 3 of 3, bench 16 of 16, power 4 of 4
+   PASS  ir 2 of 2, electrical 13 of 13, parasitics 3 of 3, slack 42 of 42, corners 11 of 11, gatesim 24 of 24
+   PASS  macros 11 of 11, drc 3 of 3, mutants 2 of 2, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16
+   PASS  sdc 21 of 21, routing 6 of 6, goals 2 of 2
+   setup func SS +9.5 ps, TT +93.9 ps, FF +140.5 ps; shift SS +554.1 ps, TT +657.5 ps, FF +697.3 ps
+   hold SS +20.5 ps, TT +12.1 ps, FF +7.8 ps (both modes)
+   frozen: ports, clock tree, placement, base layers, pins, pin order and outline 0 changes
+   drop/VDD 0.90 %, 6.31 mV; drop/VSS 0.92 %, 6.46 mV; power 62.489 mW at TT on the workload; router violations 0
+   coverage 99.07 % of lines, 97.22 % of branches; mutants 30 of 30 caught, 2 proved equivalent; control 20 of 20
+   figures: synth_cells=1.0446e+05 cell_area_um2=16746 die_area_um2=43126 wire_length_um=1.3048e+06
+   stepping-b-idle-power: full load 17.5394 mW, idle 2.6850 mW of standard cells, 15.3 %  (IDLE POWER FAIL)
+   5 passed, 1 failed
+
+The frozen check lets only the seven spare registers that the changes rename after their RTL registers differ, by
+the name patterns of its exception list in signoff/corwen_sch_b.toml (its notes: 7 placement and 14 clock-tree
+changes allowed), and its base-layer item does not hold M1 wires (see runs/stepping-b.rst). Stepping
+B's worst setup path in sign-off (+9.5 ps at SS, from ``pause[1]`` into the status block) is one of revision A's; the
+flow's own extraction gave +5.2 ps on a change-b path. ``make signoff-b`` exits with a failure on idle power alone,
+as ``make signoff`` does for revision A.
+
+Both revisions of ``1b03de4`` are thus signed off by the sign-off command, each in a whole run from a clean clone of
+that commit: revision A in the run above, stepping B in this one. The two parts ran in two clones, not in one
+``make signoff``, because the machine's restart came between them. Idle power, which the sign-off command does not
+judge, stays open in both (15.8% and 15.3% against 15%).

@@ -27,6 +27,7 @@ corwen_sch_b,exceptions,14
 corwen_sch_b,hold_slack_ns,0.007779
 corwen_sch_b,max_delays_ns,0.84
 corwen_sch_b,period_ns,0.84
+corwen_sch_b,power_mw,62.4893
 corwen_sch_b,setup_slack_ns,0.009516
 corwen_sch_b,synth_cells,104458
 corwen_sch_b,timed_endpoints,65256

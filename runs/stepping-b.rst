@@ -243,4 +243,23 @@ brackets (``pause_sampled[2]$_DFF_P_``). The netlist writes both forms alike, so
 passed, but the DEF and the parasitics named the renamed registers differently, and the 17 nets on their pins had no
 parasitics that the layout could match. The script now escapes the brackets of the names it gives. Run again on d18
 (sb16), the DEF holds the escaped names and the timing is unchanged (+5.18 ps setup, +7.82 ps hold). Neither
-``stepping-b-checks`` nor the sign-off command has been run on sb16, so stepping B is not signed off.
+``stepping-b-checks`` nor the sign-off command was run on sb16 at that commit.
+
+Sign-off of sb16 in the release run of ``1b03de4``
+--------------------------------------------------
+
+``make signoff-b`` from a clean clone of ``1b03de4`` rebuilt d18 and sb16, passed ``stepping-b-checks``
+(equivalence with the stepping-B RTL and the layer comparison) and ran the sign-off command on
+signoff/corwen_sch_b.toml, which ended in ``SIGNOFF PASS corwen_sch_b: 28 passed`` after 10,486 s
+(runs/signoff-release.rst, Stepping B in the release run of ``1b03de4``). The power, ir and parasitics checks that
+failed on sb15 passed: 62.489 mW, 0.90% on VDD and 0.92% on VSS. Per mode and corner:
+
+========= ============ ============ ============ ============ ============ ============
+Mode      Setup SS     Setup TT     Setup FF     Hold SS      Hold TT      Hold FF
+========= ============ ============ ============ ============ ============ ============
+func      +9.5 ps      +93.9 ps     +140.5 ps    +20.5 ps     +12.1 ps     +7.8 ps
+shift     +554.1 ps    +657.5 ps    +697.3 ps    +20.5 ps     +12.1 ps     +7.8 ps
+========= ============ ============ ============ ============ ============ ============
+
+The same run measured idle power with the same script and bench runs as revision A (``make stepping-b-idle-power``):
+2.6850 mW idle against 17.5394 mW at full load, 15.3%, over the 15% target, as in sb15.
