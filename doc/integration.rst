@@ -49,10 +49,11 @@ pins, a clock-to-output arc on every output and setup and hold checks on the inp
 clock-to-output of every output falls from SS to TT and from TT to FF. ``make views-bad-input`` shows it failing on a
 fast view that carries the slow delays.
 
-The views below were built and checked by ``make views`` at commit ``9f2c2ab``, from revision A's layout d18 (the
-flow of ``295d8dc``, rebuilt with the same ``6_eco.def``) and the stepping-B change script run on it (run "sb15" in
-the run records). That layout ended the flow at +7.25 ps of setup and +7.82 ps of hold, the change script at +5.18 ps
-and +7.82 ps. Both folders passed the check.
+The views below were built and checked by ``make views`` in the clean clone of the release run of ``1b03de4``, from
+revision A's layout d18 (the same ``6_eco.def`` as the flow of ``295d8dc``) and the stepping-B change script run on
+it (run "sb16" in the run records), the two layouts that the sign-off command signed off in that run. That layout
+ended the flow at +7.25 ps of setup and +7.82 ps of hold, the change script at +5.18 ps and +7.82 ps. Both folders
+passed the check, with the same figures to 0.1 ps as the views of sb15 built at ``9f2c2ab``.
 
 ==================================== =============== =============== ===============
 Figure of the views (both revisions)  SS              TT              FF
@@ -196,12 +197,12 @@ Macro                                Count    Each (mW)      Total (mW)
 all macros                           27                      36.0
 =================================== ======== ============== ===========
 
-Sign-off's power figure in the whole run of ``295d8dc`` is 62.13 mW at TT on the bench's full-load workload, most of
+Sign-off's power figure in the release run of ``1b03de4`` is 62.13 mW (62.49 mW for stepping B) at TT on the bench's full-load workload, most of
 it in the macros by their typical Liberty. The project's idle power check, on traces of its own at TT, reads 16.99 mW
 of standard-cell power at full load and 2.68 mW idle (15.8%, against the target of 15%). In idle the clock runs in
 the trunk to the gate taps, in the trees of the free-running registers and in the ``hclk`` tree (the design plan,
-Clocks, resets and test). Stepping B reads 2.69 mW idle against 17.54 mW at full load (15.3%, layout sb15), by the
-same check on its own layout and bench.
+Clocks, resets and test). Stepping B reads 2.69 mW idle against 17.54 mW at full load (15.3%, layout sb16 in the release
+run), by the same check on its own layout and bench.
 
 Stepping B and spare cells
 --------------------------
@@ -229,11 +230,11 @@ Spare cell    Total   Taken   Free
 ``SDFHx1``    228     7       221
 ============ ======= ======= ========
 
-The spare counts above are those of run "sb15", of which 49 of the 56 spare flops on free leaves stay free. ``make
+The spare counts above are those of runs "sb15" and "sb16", which take the same cells, of which 49 of the 56 spare flops on free leaves stay free. ``make
 stepping-b-checks`` proves the changed netlist equal to the stepping-B RTL and compares the two GDS, which must hold
-no difference below V1. Both passed on run "sb15", the layout from which the views above were built. Stepping B has the same pins, outline, clock tree and scan chains as revision
-A, so you can swap its views in without other changes. Its whole sign-off run has not been made, so stepping B is not
-signed off.
+no difference below V1. Both passed on run "sb16" in the release run of ``1b03de4``, whose sign-off command then ended
+in ``SIGNOFF PASS`` for stepping B, and the views above were built from that layout. Stepping B has the same pins,
+outline, clock tree and scan chains as revision A, so you can swap its views in without other changes.
 
 Estimates
 ---------
@@ -245,5 +246,6 @@ power view beyond it. These figures therefore rest on that model and are estimat
 - the macros' 52.89 mW of the power figure
 - the IR drop, which takes the SRAMs at the specification's estimates of 1.5 mW and 1.0 mW
 
-Revision A misses the idle power target, and stepping B is not yet closed on the current revision A, so neither is
-signed off. The README gives the status, and the run records give the run behind each figure.
+Both revisions passed the sign-off command in the release run of ``1b03de4``, and both miss the idle power target of
+the requirements (15.8% and 15.3% against 15%). The README gives the status, and the run records give the run behind
+each figure.
