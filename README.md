@@ -102,7 +102,8 @@ results it reads, so the function checks and the long bench run beside the layou
 passed in N s` (or `FAILED`), and the run ends with `ci: N passed, N failed in N s`. `.ci/run` installs what it needs
 and calls it. A clean clone of `8f91e15` with an empty `HOME` took 804 s in `.ci/run` and passed 11 of 11 steps,
 within the aim of 30 minutes. The function checks set that time (801 s, most of it the mutant check), beside the
-layout chain.
+layout chain. A clean clone of `b51c9df`, after the release run's records, passed 11 of 11 steps in 900 s of `make
+ci` (function checks 899 s).
 
 Other targets: `make synth`, `make pnr` (floorplan to the timing ECO and GDS), `make picture`, `make views` (GDS, LEF,
 Liberty per corner, netlist, SPEF and SDC in build/views), `make checks` (clock tree, Vt mix, spare cells, scan shift
