@@ -60,7 +60,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=backlog_race,frame_count",
-      "+test=idle"
+      "+test=idle",
+      "+test=busy_bank",
+      "+test=config_reuse"
     ]
   },
   "spec": "doc/interface.rst",

@@ -93,10 +93,12 @@ module corwen_sch_tb;
 
   // Error reporting, with a few lines shown for each kind of grant error
   int errors_of_kind [string];
+  int other_errors;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= MAX_ERRORS_SHOWN) $display("BENCH ERROR cycle %0d: %s", cycle, message);
+    other_errors++;
+    if (other_errors <= MAX_ERRORS_SHOWN) $display("BENCH ERROR cycle %0d: %s", cycle, message);
   endfunction
 
   function automatic void fail_grant(string kind, string message);
@@ -146,6 +148,9 @@ module corwen_sch_tb;
   logic [15:0] forced_event [int];
   bit          forced_credit [int];
   int          report_delay;
+  int          report_delay_max;
+  bit          report_stream;
+  bit          report_streaming;
   int          credit_delay;
   bit          credit_return;
   bit          event_pending;
@@ -222,6 +227,7 @@ module corwen_sch_tb;
     report_t r;
     r.granted = t;
     r.due = t + report_delay;
+    if (report_delay_max > report_delay) r.due = t + $urandom_range(report_delay, report_delay_max);
     r.leaf = leaf;
     if (queue_frames[leaf] > 0) begin
       queue_frames[leaf]--;
@@ -239,6 +245,7 @@ module corwen_sch_tb;
     credit_queue.delete();
     event_queue.delete();
     event_pending = 1'b0;
+    report_streaming = 1'b0;
     for (int l = 0; l < LEAVES; l++)
       if (queue_frames[l] > 0) event_queue.push_back(make_event(l, 1'b1));
   endfunction
@@ -431,9 +438,13 @@ module corwen_sch_tb;
       drive_depart_valid = 1'b1;
       drive_depart_data = forced_report[t + 1];
       forced_report.delete(t + 1);
-    end else if (report_queue.size() > 0 && report_queue[0].due <= t + 1) begin
+    end else if (report_queue.size() > 0 && (report_queue[0].due <= t + 1 || report_streaming)) begin
       report_t r;
       r = report_queue.pop_front();
+
+      // In stream mode a due report starts a run that sends the oldest held report in every cycle until none is
+      // left, so that a cycle without a grant need not reach the report stream
+      report_streaming = report_stream && report_queue.size() > 0;
       if (t + 1 - r.granted > 64) fail($sformatf("source: report of leaf %0d is %0d cycles late", r.leaf,
                                                  t + 1 - r.granted));
       drive_depart_valid = 1'b1;
@@ -692,17 +703,32 @@ module corwen_sch_tb;
       model.learn_delta(c, {high, low});
     if (quiet) begin
       state_t expected;
+      state_t candidates [$];
       logic [63:0] word;
       int frame;
-      expected = model.state[c];
-      frame = model.state_epoch[c];
-      if (frame >= 0 && model.delta_known.exists(frame)) begin
-        expected.last = expected.last + 24'(model.delta[frame]);
-        expected.undertime = expected.undertime + 24'(model.delta[frame]);
-      end
+      bit matched;
       word = {high, low};
-      if (model.aged_possible_from[c] >= 0 && word[63]) expected.aged = 1'b1;
-      if (word !== state_to_word(expected))
+      frame = model.state_epoch[c];
+
+      // Any state that the departures on either of two words may have left
+      candidates.push_back(model.state[c]);
+      if (model.alternatives.exists(c))
+        for (int i = 0; i < model.alternatives[c].size(); i++) candidates.push_back(model.alternatives[c][i]);
+      matched = 1'b0;
+      foreach (candidates[i]) begin
+        state_t shown;
+        shown = candidates[i];
+        if (frame >= 0 && model.delta_known.exists(frame)) begin
+          shown.last = shown.last + 24'(model.delta[frame]);
+          shown.undertime = shown.undertime + 24'(model.delta[frame]);
+        end
+        if (model.aged_possible_from[c] >= 0 && word[63]) shown.aged = 1'b1;
+        if (i == 0) expected = shown;
+        if (word === state_to_word(shown)) matched = 1'b1;
+      end
+      if (candidates.size() > 1)
+        note($sformatf("state word of class %0d checked against %0d possible states", c, candidates.size()));
+      if (!matched)
         fail($sformatf("state word of class %0d reads %h (avgidle %0d last %h undertime %h aged %0d), model %h (avgidle %0d last %h undertime %h aged %0d)",
                        c, word, $signed(word[14:0]), word[38:15], word[62:39], word[63], state_to_word(expected),
                        expected.avgidle, expected.last, expected.undertime, expected.aged));
@@ -803,11 +829,46 @@ module corwen_sch_tb;
     settle(limit);
   endtask
 
+  // Departures that either of two ports may have counted give a range, and the sum over the ports stays exact
   task automatic check_counters();
+    logic [31:0] departures;
+    logic [31:0] bytes;
+    int unsigned departure_sum;
+    int unsigned byte_sum;
+    departure_sum = 0;
+    byte_sum = 0;
     for (int p = 0; p < PORTS; p++) begin
       reg_expect(16'h0300 + 16'(16 * p), model.grant_count[p], $sformatf("GRANTS of port %0d", p));
-      reg_expect(16'h0304 + 16'(16 * p), model.depart_count[p], $sformatf("DEPARTURES of port %0d", p));
-      reg_expect(16'h0308 + 16'(16 * p), model.byte_count[p], $sformatf("BYTES of port %0d", p));
+      if (model.depart_either[p] == 0) begin
+        reg_expect(16'h0304 + 16'(16 * p), model.depart_count[p], $sformatf("DEPARTURES of port %0d", p));
+        reg_expect(16'h0308 + 16'(16 * p), model.byte_count[p], $sformatf("BYTES of port %0d", p));
+        departures = model.depart_count[p];
+        bytes = model.byte_count[p];
+      end else begin
+        reg_read(16'h0304 + 16'(16 * p), departures);
+        reg_read(16'h0308 + 16'(16 * p), bytes);
+        if (departures < model.depart_count[p] || departures > model.depart_count[p] + model.depart_either[p])
+          fail($sformatf("DEPARTURES of port %0d reads %0d, expected %0d to %0d", p, departures,
+                         model.depart_count[p], model.depart_count[p] + model.depart_either[p]));
+        if (bytes < model.byte_count[p] || bytes > model.byte_count[p] + model.byte_either[p])
+          fail($sformatf("BYTES of port %0d reads %0d, expected %0d to %0d", p, bytes, model.byte_count[p],
+                         model.byte_count[p] + model.byte_either[p]));
+      end
+      departure_sum += departures;
+      byte_sum += bytes;
+    end
+    if (model.either_departures > 0) begin
+      int unsigned expected_departures;
+      int unsigned expected_bytes;
+      expected_departures = model.either_departures;
+      expected_bytes = model.either_bytes;
+      for (int p = 0; p < PORTS; p++) begin
+        expected_departures += model.depart_count[p];
+        expected_bytes += model.byte_count[p];
+      end
+      if (departure_sum != expected_departures || byte_sum != expected_bytes)
+        fail($sformatf("DEPARTURES and BYTES sum to %0d and %0d over the ports, expected %0d and %0d",
+                       departure_sum, byte_sum, expected_departures, expected_bytes));
     end
   endtask
 
@@ -860,6 +921,9 @@ module corwen_sch_tb;
     scan_in = '0;
     pause_value = '0;
     report_delay = 6;
+    report_delay_max = 0;
+    report_stream = 1'b0;
+    report_streaming = 1'b0;
     credit_delay = 8;
     credit_return = 1'b1;
     strict_work = 1'b0;

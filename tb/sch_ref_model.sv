@@ -21,6 +21,7 @@ package sch_ref_model;
   localparam int PORT_SWEEP_BOUND = 8;
   localparam int AGING_BOUND = 1 << 21;
   localparam int HISTORY = 400;
+  localparam int ALTERNATIVES = 1024;
 
   typedef struct packed {
     logic [23:0] invrate;
@@ -152,6 +153,9 @@ package sch_ref_model;
     bit      tolerate [CLASSES];
     bit      state_unknown [CLASSES];
 
+    // Other states that departures on either configuration word, or on either port, may have left
+    state_t  alternatives [int][$];
+
     // Underlimit flags as sets of possible values
     bit       base_value [CLASSES];
     bit       base_unknown [CLASSES];
@@ -163,6 +167,7 @@ package sch_ref_model;
     bit       active [CLASSES];
     int       active_list [$];
     int       overlimit_in_bank [18];
+    int       sweep_step;
 
     // Exact flags
     bit       backlogged [LEAVES];
@@ -201,6 +206,12 @@ package sch_ref_model;
     int unsigned grant_count [PORTS];
     int unsigned depart_count [PORTS];
     int unsigned byte_count [PORTS];
+
+    // Departures that either of two ports may have counted, while a tenant's port changes
+    int unsigned depart_either [PORTS];
+    int unsigned byte_either [PORTS];
+    int unsigned either_departures;
+    int unsigned either_bytes;
     int       errors;
     bit       verbose;
     int       queue_slack;
@@ -214,6 +225,7 @@ package sch_ref_model;
 
     function new();
       queue_slack = QUEUE_DEPTH;
+      sweep_step = 17;
       verbose = 0;
       errors = 0;
       epoch = 0;
@@ -250,6 +262,7 @@ package sch_ref_model;
       end
       active_list.delete();
       history.delete();
+      alternatives.delete();
       pending.delete();
       foreach (overlimit_in_bank[b]) overlimit_in_bank[b] = 0;
       for (int l = 0; l < LEAVES; l++) begin
@@ -280,7 +293,11 @@ package sch_ref_model;
         grant_count[p] = 0;
         depart_count[p] = 0;
         byte_count[p] = 0;
+        depart_either[p] = 0;
+        byte_either[p] = 0;
       end
+      either_departures = 0;
+      either_bytes = 0;
       actions.delete();
       new_epoch();
     endfunction
@@ -375,6 +392,7 @@ package sch_ref_model;
       int leaf;
       int tenant;
       int port;
+      int old_port;
       logic [13:0] length;
       leaf = data[10:0];
       length = data[24:11];
@@ -383,21 +401,38 @@ package sch_ref_model;
       if (length == 0) return;
       tenant = tenant_of(leaf);
       port = port_of_tenant(tenant);
-      if (!settled(TENANT_BASE + tenant, cycle))
-        fail($sformatf("report of leaf %0d while its tenant's configuration is changing", leaf));
+      old_port = config_other[TENANT_BASE + tenant].select;
       depart(leaf, 0, length, cycle);
       depart(TENANT_BASE + tenant, 1, length, cycle);
-      depart(PORT_BASE + port, 2, length, cycle);
-      depart_count[port]++;
-      byte_count[port] += length;
+      if (settled(TENANT_BASE + tenant, cycle) || old_port == port) begin
+        depart(PORT_BASE + port, 2, length, cycle);
+        depart_count[port]++;
+        byte_count[port] += length;
+        return;
+      end
+
+      // While the tenant's word changes, the departure goes to its old port or to its new one
+      depart(PORT_BASE + port, 2, length, cycle, 1'b1);
+      depart(PORT_BASE + old_port, 2, length, cycle, 1'b1);
+      depart_either[port]++;
+      depart_either[old_port]++;
+      byte_either[port] += length;
+      byte_either[old_port] += length;
+      either_departures++;
+      either_bytes += length;
     endfunction
 
-    function void depart(int c, int level, logic [13:0] length, int cycle);
+    // A departure of a class whose configuration word is changing may use either word. A departure that may have
+    // gone to another class (maybe) may also leave the state as it was.
+    function void depart(int c, int level, logic [13:0] length, int cycle, bit maybe = 1'b0);
       bit result;
+      bit mixed;
       state_t s;
+      state_t prior [$];
+      state_t results [$];
+      config_t words [$];
       landing_t landing;
       history_t entry;
-      if (!settled(c, cycle)) fail($sformatf("departure of class %0d while its configuration is changing", c));
       if (weight_unsettled_until >= cycle) fail("departure while the weights are changing");
       s = state[c];
       if (aged_possible_from[c] >= 0 && aged_possible_from[c] <= cycle && !s.aged) begin
@@ -409,7 +444,38 @@ package sch_ref_model;
         if (tolerate[c]) state_unknown[c] = 1'b1;
         else fail($sformatf("departure of class %0d across a time base write", c));
       end
+      prior.push_back(s);
+      if (alternatives.exists(c))
+        for (int i = 0; i < alternatives[c].size(); i++) prior.push_back(alternatives[c][i]);
+      words.push_back(config_word[c]);
+      if (!settled(c, cycle)) words.push_back(config_other[c]);
       s = estimate(s, config_word[c], weight[level], length, 24'(cycle), result);
+      mixed = maybe;
+      results.push_back(s);
+      if (maybe) foreach (prior[i]) add_state(results, prior[i]);
+      foreach (prior[i]) begin
+        foreach (words[j]) begin
+          state_t next;
+          bit next_under;
+          next = estimate(prior[i], words[j], weight[level], length, 24'(cycle), next_under);
+          if (next_under != result || !result && next.undertime != s.undertime) mixed = 1'b1;
+          add_state(results, next);
+        end
+      end
+      alternatives.delete(c);
+      if (results.size() > ALTERNATIVES) begin
+        state_unknown[c] = 1'b1;
+        $display("model: class %0d has more than %0d possible states, its word is no longer checked", c,
+                 ALTERNATIVES);
+      end else begin
+        for (int i = 1; i < results.size(); i++) begin
+          alternatives[c].push_back(results[i]);
+          entry.word = results[i];
+          entry.epoch = epoch;
+          entry.cycle = cycle;
+          history[c].push_back(entry);
+        end
+      end
       state[c] = s;
       state_epoch[c] = epoch;
       last_cycle[c] = cycle;
@@ -419,18 +485,23 @@ package sch_ref_model;
       entry.epoch = epoch;
       entry.cycle = cycle;
       history[c].push_back(entry);
-      if (history[c].size() > HISTORY) void'(history[c].pop_front());
+      while (history[c].size() > HISTORY) void'(history[c].pop_front());
       landing.report = cycle;
       landing.early = cycle + RESULT_DELAY;
       landing.late = cycle + RESULT_DELAY + queue_slack;
       landing.value = result;
-      landing.unknown = state_unknown[c];
+      landing.unknown = state_unknown[c] || mixed;
       landing.pass = cycle + int'(-s.avgidle);
       pending[c].push_back(landing);
       activate(c);
       if (verbose)
         $display("model: cycle %0d class %0d length %0d avgidle %0d under %0d", cycle, c, length,
                  s.avgidle, result);
+    endfunction
+
+    function void add_state(ref state_t list [$], input state_t s);
+      foreach (list[i]) if (list[i] == s) return;
+      list.push_back(s);
     endfunction
 
     function void activate(int c);
@@ -468,7 +539,7 @@ package sch_ref_model;
         base_pass[c] = l.pass;
         base_landed[c] = l.late;
         if (c >= PORT_BASE) bound = PORT_SWEEP_BOUND;
-        else bound = 17 * (overlimit_in_bank[bank_of(c)] + 2);
+        else bound = sweep_step * (overlimit_in_bank[bank_of(c)] + 2);
         base_deadline[c] = (l.pass > l.late ? l.pass : l.late) + bound;
       end
       f.possible_one = 1'b0;

@@ -21,6 +21,8 @@
       "backlog_race": test_backlog_race();
       "idle":         test_idle();
       "xcheck":       test_xcheck();
+      "busy_bank":    test_busy_bank();
+      "config_reuse": test_config_reuse();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1822,3 +1824,5 @@
     if (unknown != 0) fail($sformatf("a control output was unknown in %0d of 2000 cycles after start-up", unknown));
     if (grants_seen == 0) fail("no grant in the four-state run");
   endtask
+
+  `include "sch_tb_meet_tests.svh"
