@@ -128,9 +128,10 @@ Ports                      Edge   Span (um)      Clock     Function budget      
 ``clk`` is at x 127.2 on the north edge and ``hclk`` at y 23.3 on the west edge. The budgets allow no minimum delay
 outside, so the block meets hold at its ports by itself.
 
-The neighbours of the block must meet three rules:
+The neighbours of the block must meet four rules:
 
 - The departure source must report every grant within 64 cycles of ``clk``. The AHB wait bound rests on it.
+- The departure source reports the grants of one leaf in the order of the grants.
 - The credit source returns at most as many credits as grants were issued since the last rise of ``event_ready``,
   plus ``CREDIT_INIT``.
 - The event source sends an event only when a leaf's queue becomes empty or non-empty.

@@ -73,8 +73,9 @@ configuration over AHB and sets ``CTRL.enable``. The block is *running* while th
 ``CTRL.enable`` is 1, and ``event_ready`` is high exactly while it is running. ``rst_n`` clears ``CTRL.enable``.
 
 In the cycle in which ``event_ready`` rises, every backlogged flag is cleared and the credit counter is loaded with
-``CREDIT_INIT``. The rise of ``event_ready`` therefore marks the point from which the event source must report every
-non-empty queue again, and from which the credit source restarts with no credit owed.
+``CREDIT_INIT``. No grant is decided on flags held before this clear. The rise of ``event_ready`` therefore marks the
+point from which the event source must report every non-empty queue again, and from which the credit source restarts
+with no credit owed.
 
 A configuration word of all zeros has a zero inverse rate and idle bounds of 0, so an unconfigured class is always
 underlimit, has band 0 and may not borrow.
@@ -98,11 +99,11 @@ frame. Revision A keeps the event and report formats as they are (the design rev
 Departure reports
 ~~~~~~~~~~~~~~~~~
 
-A report is taken at every edge at which ``depart_valid`` is high while the block is running. Reports taken while it
-is not running are dropped, with their backlogged bit. A report of length 0 changes only the backlogged flag. A report
-of length ``L`` > 0 updates the estimators of its leaf, the leaf's tenant and the tenant's port, counts one departure
-and ``L`` bytes for that port, and is timestamped with the value ``T`` of the time base at the edge at which it was
-taken.
+A report is taken at every edge at which ``depart_valid`` and ``event_ready`` are both high. A report offered while
+``event_ready`` is low is dropped, with its backlogged bit. A report of length 0 changes only the backlogged flag. A
+report of length ``L`` > 0 updates the estimators of its leaf, the leaf's tenant and the tenant's port, counts one
+departure and ``L`` bytes for that port, and is timestamped with the value ``T`` of the time base at the edge at
+which it was taken.
 
 The source must report the departure of every grant within 64 cycles of the grant. This bound sets the longest AHB
 wait below.
@@ -152,7 +153,8 @@ estimators leave a bank's read port idle, unless a visit has waited 16 cycles (s
 tenant whose undertime has passed is made underlimit within ``17 * (n + 2)`` cycles, where ``n`` is the number of
 overlimit classes in its state bank, unless it departs meanwhile. A sweep result for a class that has a departure in
 the estimator pipeline is dropped, and the class is visited again later. The four ports are checked in every cycle,
-and a port whose undertime has passed is made underlimit within 8 cycles.
+and a port whose undertime has passed is made underlimit within 8 cycles, unless it departs meanwhile. A port check
+that meets a departure of the port in flight may act or be dropped, and the departure's result wins.
 
 Every leaf and tenant state word is also visited for aging, on a schedule that TIME writes do not move. Leaf ``l`` is
 entry ``l div 16`` of leaf state bank ``l mod 16``, and tenant ``t`` is entry ``t div 2`` of tenant state bank
@@ -163,10 +165,10 @@ cycles. A visit reads its word at the first edge after it falls due at which the
 visit that already waits for the port goes first.
 
 A word whose ``(now - last) mod 2^24`` is ``2^22`` or more when it is visited gets ``aged = 1``, so that its next
-departure takes ``idle = maxidle``. The visit writes this mark at the first edge, two or more after its read, at which
-no departure writes the bank and no bus read of the same word holds the mark off (see Requests that meet). A departure
-of the class before then drops the mark, since it makes the word new. A port is aged in the same way, checked in every
-cycle.
+departure takes ``idle = maxidle``. A reactivation visit marks an old word as an aging visit does. The visit writes
+this mark at the first edge, two or more after its read, at which no departure writes the bank and no bus read of the
+same word holds the mark off (see Requests that meet). A departure of the class before then drops the mark, since it
+makes the word new. A port is aged in the same way, checked in every cycle.
 
 Eligibility and selection
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,11 +190,12 @@ its may-borrow flag has the borrowed bit set.
 Band 0 has the highest priority. The grant presented after edge ``t`` goes to a leaf that was eligible in the flags
 as they stood after edge ``t - 2``, in the highest band that had an eligible leaf then. Within a band, grants rotate
 over the band's leaves in ascending index order, wrapping from the highest index to 0: each grant goes to the first
-eligible leaf after the band's last granted leaf. While the set of eligible leaves of the band being served is
-unchanged for four cycles, that rotation is exact, whichever groups the leaves lie in, and a single eligible leaf
-receives every grant. Right after a change of eligibility a grant may go to any leaf of the band that was eligible
-after edge ``t - 2``, a leaf may receive two grants in a row, and a cycle may pass without a grant although an
-eligible leaf exists. The last happens only within three edges of a change of eligibility in the band being served.
+eligible leaf after the band's last granted leaf. The grant presented after edge ``t`` follows that rotation exactly,
+whichever groups the leaves lie in, when the set of eligible leaves of the band being served was the same after each
+of edges ``t - 5`` to ``t - 2``. A single eligible leaf then receives every grant. After a change of that set, a grant
+may go to any leaf of the band that was eligible after edge ``t - 2``, and a leaf may receive two grants in a row. A
+cycle may pass without a grant although an eligible leaf exists only when that set changed at one of edges ``t - 4``
+to ``t - 2``.
 
 A grant is presented only while the block is running, the credit counter is above zero and no withheld grant is due.
 
@@ -202,7 +205,8 @@ Credits
 The credit counter is 8 bits. Each grant decrements it, and each cycle with ``grant_credit`` high increments it two
 edges later: ``grant_credit`` is sampled at edge ``t``, and the counter changes at edge ``t + 1``. A grant presented
 after edge ``t`` needs the counter, as it stood after edge ``t - 1``, to be above zero. A grant and a returned credit
-in one cycle leave the counter unchanged. The counter saturates at 255. ``CREDIT`` reads the counter.
+in one cycle leave the counter unchanged. The counter saturates at 255. Credits returned while ``event_ready`` is low
+are not counted. ``CREDIT`` reads the counter.
 
 Latency
 ~~~~~~~
@@ -232,18 +236,20 @@ Grants already presented are not recalled.
 AHB-Lite slave
 --------------
 
-The slave takes 32-bit, word-aligned single transfers (``hsize`` = 2). It decodes the address on the ``hclk`` side.
+The slave takes 32-bit, word-aligned single transfers (``hsize`` = 2). Each beat of a burst (``SEQ``) is taken as a
+single transfer, and ``BUSY`` gets a zero-wait OKAY. It decodes the address on the ``hclk`` side.
 An access to an unmapped address, a write to a read-only register, any other ``hsize`` and a misaligned address end
 with the two-cycle ERROR response at once. ``hresp`` is 1 only during an ERROR response. ``hrdata`` holds the data of
 the last completed read, and 0 after ``hresetn``.
 
 Accesses to ``ID`` and ``AHB_STATUS`` end with no wait state. Every other access needs the core. The ``hclk`` side
 passes it to the core through a four-phase request and acknowledge handshake, with address and data held stable, and
-the core works accesses one at a time in the order the bus gave them. A write ends on the bus as soon as the handshake
-has taken it, one wait state when the previous write has finished, and more while it has not: a buffered write is done
-by the core later. A read waits for the core's data, so a read that follows a write to the same word returns the new
-value. While the core is in reset or its initialization pass, an access that needs the core ends with ERROR, and so
-does an access in flight when ``rst_n`` is asserted.
+the core works accesses one at a time in the order the bus gave them. A write ends on the bus as soon as the
+handshake has taken it, and the core does it later. On the bus a write takes one wait state when the handshake of the
+previous access has returned to idle, two or three right after a read, and more while a previous write has not
+finished. A read waits for the core's data, so a read that follows a write to the same word returns the new value.
+While the core is in reset or its initialization pass, an access that needs the core ends with ERROR, and so does an
+access in flight when ``rst_n`` is asserted.
 
 Every access that needs the core ends within 64 cycles of ``hclk``, whatever the departure load, provided that the
 source keeps the 64-cycle report bound.
@@ -266,7 +272,11 @@ Address           Name          Access Contents
                                        revision A)
 0x0018            CREDIT_INIT   RW     [7:0] credit counter start value (reset 32)
 0x001C            CREDIT        RO     [7:0] credit counter
-0x0020            TIME          RW     [23:0] time base. A write loads it, and it counts on from there.
+0x0020            TIME          RW     [23:0] time base. ``rst_n`` clears it, and it counts every cycle from
+                                       the edge ``E`` at which the core leaves reset, initialization
+                                       included, so a report taken at edge ``E + n`` carries
+                                       ``T = (n - 1) mod 2^24``. A write loads it, and it counts on from
+                                       there.
 0x0024            COUNT_CLEAR   WO     a write of any value clears every counter. Reads return 0.
 0x0100 + 8p       PORT_CFG      RW     port p configuration word, p = 0 to 3
 0x0200 + 8p       PORT_STATE    RO     port p state word
@@ -282,7 +292,8 @@ Address           Name          Access Contents
 Each 64-bit word is reached as two registers, the low half at the word's address and the high half 4 bytes above.
 Reads return the stored bits. A write of a low half of a leaf, tenant or port configuration word goes into one
 holding register shared by all configuration words, and a write of a high half stores the whole word, with the low
-half from the holding register. The flag copies (band, may-borrow, port) follow when the word is stored.
+half from the holding register. The holding register is in the core. ``rst_n`` clears it, and ``hresetn`` leaves it
+as it is. The flag copies (band, may-borrow, port) follow when the word is stored.
 
 Configuration word:
 
@@ -290,8 +301,8 @@ Configuration word:
 Bits        Field     Meaning
 ========== ========= ============================================================
 [23:0]      invrate   u12.12 cycles per byte
-[25:24]     band      leaf: band. tenant: port. port word: unused
-[26]        borrow    leaf and tenant: may-borrow. port word: unused
+[25:24]     band      leaf: band. tenant: port. port word: stored, unused
+[26]        borrow    leaf and tenant: may-borrow. port word: stored, unused
 [31:27]     ..        reserved
 [46:32]     minidle   s15
 [47]        ..        reserved
@@ -347,8 +358,8 @@ COUNT_CLEAR and a counted event, one cycle    the clear wins, and the event is n
 TIME write and departures                     reports taken after the core did the write carry the new time.
 CTRL weight write and departures              a departure in flight when the core does the write uses either weight.
                                               Reports taken 16 or more cycles after it use the new one.
-CTRL.enable cleared while running             grants and event acceptance stop at once, and reports taken from then
-                                              on are dropped with their backlogged bit, as while not running.
+CTRL.enable cleared while running             grants and event acceptance stop at once, and reports from then on are
+                                              dropped with their backlogged bit, as while not running.
 ============================================ =========================================================================
 
 Resets
