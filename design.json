@@ -59,6 +59,9 @@
       "+test=aging,mark_read",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=reset_outputs",
+      "+test=core_reset_ahb",
+      "+test=fabric_reset_words",
       "+test=backlog_race,frame_count",
       "+test=idle"
     ]

@@ -82,6 +82,10 @@
       "+test=aging,mark_read",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=reset_outputs",
+      "+test=core_reset_ahb",
+      "+test=fabric_reset_words",
+      "+test=paused_flag_reset",
       "+test=backlog_race,frame_count",
       "+test=idle"
     ]

@@ -126,6 +126,9 @@ module corwen_sch_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // A run may assert rst_n between two edges, so the driver judges each edge by rst_n as it was sampled there
+  always @(posedge clk) rst_at_edge <= rst_n;
+
   // ------------------------------------------------------------------
   // Traffic source: leaf queues, event, report and credit streams
   // ------------------------------------------------------------------
@@ -163,6 +166,8 @@ module corwen_sch_tb;
   bit          credit_seen;
   bit          core_in_reset;
   bit          rst_request;
+  bit          rst_noted;
+  bit          rst_at_edge;
   bit [3:0]    pause_taken;
 
   // Checker state
@@ -350,7 +355,7 @@ module corwen_sch_tb;
     // Inputs that edge t sampled
     took_event = 1'b0;
     took_report = 1'b0;
-    if (!core_in_reset) begin
+    if (!core_in_reset && rst_at_edge) begin
       took_event = drive_event_valid && ready_seen;
       took_report = drive_depart_valid && ready_seen;
       if (took_event) model.take_event(t, drive_event_data);
@@ -397,15 +402,17 @@ module corwen_sch_tb;
       counter_ring[t % 64][2][p] = model.byte_count[p];
     end
 
-    // Core reset requests
-    if (rst_request && rst_n) begin
+    // Core reset requests, also of a run that asserted rst_n itself since the last falling edge
+    if (rst_request && !rst_noted) begin
       rst_n = 1'b0;
+      rst_noted = 1'b1;
       core_in_reset = 1'b1;
       model.reset_all(t);
       pause_taken = 4'b0000;
       for (int b = 0; b < 4; b++) last_granted[b] = -1;
     end else if (!rst_request && !rst_n) begin
       rst_n = 1'b1;
+      rst_noted = 1'b0;
       model.reset_released(t);
     end
     if (rst_n && core_in_reset && t > 0) core_in_reset = 1'b0;
@@ -844,6 +851,7 @@ module corwen_sch_tb;
     join_none
     core_in_reset = 1'b1;
     rst_request = 1'b1;
+    rst_noted = 1'b1;
     event_valid = 1'b0;
     event_data = '0;
     depart_valid = 1'b0;

@@ -18,6 +18,9 @@
       "mark_read":    test_mark_read();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
+      "reset_outputs": test_reset_outputs();
+      "core_reset_ahb": test_core_reset_ahb();
+      "fabric_reset_words": test_fabric_reset_words();
       "backlog_race": test_backlog_race();
       "idle":         test_idle();
       "xcheck":       test_xcheck();
@@ -1822,3 +1825,5 @@
     if (unknown != 0) fail($sformatf("a control output was unknown in %0d of 2000 cycles after start-up", unknown));
     if (grants_seen == 0) fail("no grant in the four-state run");
   endtask
+
+  `include "sch_tb_reset_tests.svh"
