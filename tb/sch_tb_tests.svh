@@ -18,6 +18,9 @@
       "mark_read":    test_mark_read();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
+      "reset_outputs": test_reset_outputs();
+      "core_reset_ahb": test_core_reset_ahb();
+      "fabric_reset_words": test_fabric_reset_words();
       "backlog_race": test_backlog_race();
       "idle":         test_idle();
       "xcheck":       test_xcheck();
@@ -1826,3 +1829,4 @@
   endtask
 
   `include "sch_tb_meet_tests.svh"
+  `include "sch_tb_reset_tests.svh"
