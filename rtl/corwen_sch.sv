@@ -58,6 +58,24 @@ module corwen_sch #(
     .rst_n_out (hrst_sync_n)
   );
 
+  // Core reset at the north pins, apart from the core's reset tree
+  logic port_rst_sync_n;
+
+  sch_reset_sync u_rst_sync_ports (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (port_rst_sync_n)
+  );
+
+  // Core reset as the fabric side sees it
+  logic core_rst_hclk_n;
+
+  sch_reset_sync u_rst_sync_core_hclk (
+    .clk       (hclk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (core_rst_hclk_n)
+  );
+
   // Datapath signals
   logic              init_done;
   logic              backlog_valid;
@@ -98,6 +116,7 @@ module corwen_sch #(
 
   // Control signals
   logic              running;
+  logic              running_gated;
   logic              start;
   logic              grant_run;
   logic [23:0]       now;
@@ -131,7 +150,7 @@ module corwen_sch #(
   sch_datapath #(.LEAVES(LEAVES)) u_datapath (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
-    .running            (running),
+    .running            (running_gated),
     .now                (now),
     .weight_leaf        (weight_leaf),
     .weight_tenant      (weight_tenant),
@@ -180,12 +199,15 @@ module corwen_sch #(
   );
 
   // Backlog events
-  assign event_ready = running;
+  // The running state leaves the pin from the assertion of rst_n, and the intakes take it from the same gate, so
+  // that the core takes no event, report or credit that the pins did not accept.
+  assign running_gated = running & port_rst_sync_n;
+  assign event_ready   = running_gated;
 
   sch_event_intake u_event_intake (
     .clk         (clk),
     .rst_n       (rst_sync_n),
-    .running     (running),
+    .running     (running_gated),
     .event_valid (event_valid),
     .event_data  (event_data),
     .taken       (event_taken),
@@ -236,6 +258,9 @@ module corwen_sch #(
   );
 
   // Grant selection
+  logic        grant_valid_register;
+  logic [13:0] grant_data_register;
+
   sch_selector #(.LEAVES(LEAVES)) u_selector (
     .clk              (clk),
     .rst_n            (rst_sync_n),
@@ -247,14 +272,18 @@ module corwen_sch #(
     .group_backlogged (group_backlogged),
     .grant_allowed    (grant_run & credit_ok & ~withhold_due),
     .grant_fire       (grant_fire),
-    .grant_valid      (grant_valid),
-    .grant_data       (grant_data)
+    .grant_valid      (grant_valid_register),
+    .grant_data       (grant_data_register)
   );
+
+  // Clear the grant at the pins from the assertion of rst_n
+  assign grant_valid = grant_valid_register & port_rst_sync_n;
+  assign grant_data  = grant_data_register & {14{port_rst_sync_n}};
 
   sch_credit u_credit (
     .clk          (clk),
     .rst_n        (rst_sync_n),
-    .running      (running),
+    .running      (running_gated),
     .start        (start),
     .credit_init  (credit_init),
     .grant_credit (grant_credit),
@@ -287,6 +316,7 @@ module corwen_sch #(
     .hreadyout       (hreadyout),
     .hresp           (hresp),
     .core_ready      (init_done),
+    .core_rst_n      (core_rst_hclk_n),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),
@@ -368,8 +398,8 @@ module corwen_sch #(
     .rst_n        (rst_sync_n),
     .scan_en      (scan_en),
     .clear        (count_clear),
-    .grant_valid  (grant_valid),
-    .grant_port   (grant_data[12:11]),
+    .grant_valid  (grant_valid_register),
+    .grant_port   (grant_data_register[12:11]),
     .count_valid  (count_valid),
     .count_port   (count_port),
     .count_length (count_length),

@@ -18,6 +18,7 @@ module sch_ahb_slave #(
   output logic        hresp,
 
   input  logic        core_ready,
+  input  logic        core_rst_n,
   output logic        request,
   output logic        request_write,
   output logic [15:0] request_address,
@@ -43,6 +44,22 @@ module sch_ahb_slave #(
     .d   (acknowledge),
     .q   (acknowledge_sync)
   );
+
+  // Mark the core down from the first edge after its reset until the synchronized core-ready has fallen.
+  // The core reset's synchronizer asserts between edges, so this one flop samples it for the whole state machine,
+  // whose registers could otherwise take the assertion at different edges. The mark outlasts a short rst_n pulse,
+  // whose synchronizer can release before the fall of init_done has come through. It takes no fabric reset,
+  // because it follows the core reset alone.
+  logic core_down;
+  logic core_ok;
+  logic core_ready_now;
+
+  always_ff @(posedge hclk) begin
+    core_down <= ~core_rst_n | (core_down & ready_sync);
+  end
+
+  assign core_ok        = ready_sync & ~core_down;
+  assign core_ready_now = core_ok & core_rst_n;
 
   // Decode the address phase
   logic        transfer;
@@ -124,84 +141,83 @@ module sch_ahb_slave #(
   logic        pending_write;
   logic [15:0] pending_address;
   logic        accept;
+  logic        start_request;
+  logic        hreadyout_register;
+  logic        hresp_register;
 
-  assign accept = transfer & ((state == IDLE) | (state == ERROR_SECOND));
+  assign accept        = transfer & ((state == IDLE) | (state == ERROR_SECOND));
+  assign start_request = (state == WAIT_CORE) & core_ok & handshake_idle;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      state           <= IDLE;
-      hreadyout       <= 1'b1;
-      hresp           <= 1'b0;
-      hrdata          <= '0;
-      pending_write   <= 1'b0;
-      pending_address <= '0;
-      request         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_data    <= '0;
+      state              <= IDLE;
+      hreadyout_register <= 1'b1;
+      hresp_register     <= 1'b0;
+      hrdata             <= '0;
+      pending_write      <= 1'b0;
+      pending_address    <= '0;
+      request            <= 1'b0;
     end else begin
       // Release a request once the core answered, or drop it when the core went into reset
-      if (request && (acknowledge_sync || !ready_sync)) begin
+      if (request && (acknowledge_sync || !core_ok)) begin
         request <= 1'b0;
       end
 
       case (state)
         IDLE, ERROR_SECOND: begin
-          hreadyout <= 1'b1;
-          hresp     <= 1'b0;
-          state     <= IDLE;
+          hreadyout_register <= 1'b1;
+          hresp_register     <= 1'b0;
+          state              <= IDLE;
           if (accept) begin
-            if (bad || (!local_id && !local_status && !ready_sync)) begin
-              state     <= ERROR_FIRST;
-              hreadyout <= 1'b0;
-              hresp     <= 1'b1;
+            if (bad || (!local_id && !local_status && !core_ok)) begin
+              state              <= ERROR_FIRST;
+              hreadyout_register <= 1'b0;
+              hresp_register     <= 1'b1;
             end else if (local_id) begin
               hrdata <= ID_VALUE;
             end else if (local_status) begin
-              hrdata <= {31'd0, ready_sync};
+              hrdata <= {31'd0, core_ready_now};
             end else begin
-              state           <= WAIT_CORE;
-              hreadyout       <= 1'b0;
-              pending_write   <= hwrite;
-              pending_address <= address;
+              state              <= WAIT_CORE;
+              hreadyout_register <= 1'b0;
+              pending_write      <= hwrite;
+              pending_address    <= address;
             end
           end
         end
 
         // Start the request once the previous one has ended
         WAIT_CORE: begin
-          if (!ready_sync) begin
-            state <= ERROR_FIRST;
-            hresp <= 1'b1;
+          if (!core_ok) begin
+            state          <= ERROR_FIRST;
+            hresp_register <= 1'b1;
           end else if (handshake_idle) begin
-            request         <= 1'b1;
-            request_write   <= pending_write;
-            request_address <= pending_address;
-            request_data    <= hwdata;
+            request <= 1'b1;
             if (pending_write) begin
-              state     <= IDLE;
-              hreadyout <= 1'b1;
+              state              <= IDLE;
+              hreadyout_register <= 1'b1;
             end else begin
               state <= READ_WAIT;
             end
           end
         end
 
+        // A read whose data has come still ends with ERROR once the core reset is seen
         READ_WAIT: begin
-          if (request && acknowledge_sync) begin
-            hrdata    <= read_data;
-            state     <= IDLE;
-            hreadyout <= 1'b1;
-          end else if (!ready_sync) begin
-            state <= ERROR_FIRST;
-            hresp <= 1'b1;
+          if (!core_ok) begin
+            state          <= ERROR_FIRST;
+            hresp_register <= 1'b1;
+          end else if (request && acknowledge_sync) begin
+            hrdata             <= read_data;
+            state              <= IDLE;
+            hreadyout_register <= 1'b1;
           end
         end
 
         ERROR_FIRST: begin
-          state     <= ERROR_SECOND;
-          hreadyout <= 1'b1;
-          hresp     <= 1'b1;
+          state              <= ERROR_SECOND;
+          hreadyout_register <= 1'b1;
+          hresp_register     <= 1'b1;
         end
 
         default: begin
@@ -210,5 +226,21 @@ module sch_ahb_slave #(
       endcase
     end
   end
+
+  // Load the held words as one, whatever the fabric reset does at that edge, and keep them through it.
+  // The core may take them up to three core edges after the request rose, and a fabric reset must not change them
+  // meanwhile. The enable leaves out the reset, because the reset synchronizer asserts between edges and could
+  // otherwise load part of a word beside a request that still rises.
+  always_ff @(posedge hclk) begin
+    if (start_request) begin
+      request_write   <= pending_write;
+      request_address <= pending_address;
+      request_data    <= hwdata;
+    end
+  end
+
+  // Idle the bus outputs from the assertion of hresetn
+  assign hreadyout = hreadyout_register | ~rst_n;
+  assign hresp     = hresp_register & rst_n;
 
 endmodule

@@ -55,7 +55,6 @@ module sch_handshake_core (
       state          <= WAIT_LOW;
       request_fell   <= 1'b0;
       acknowledge    <= 1'b0;
-      read_data      <= '0;
       access_start   <= 1'b0;
       access_write   <= 1'b0;
       access_address <= '0;
@@ -88,7 +87,6 @@ module sch_handshake_core (
             request_fell <= 1'b1;
           end
           if (access_done) begin
-            read_data <= access_read_data;
             if (request_fell || !request_sync) begin
               state <= IDLE;
             end else begin
@@ -105,6 +103,15 @@ module sch_handshake_core (
           end
         end
       endcase
+    end
+  end
+
+  // Keep the read data through a core reset until the next access finishes.
+  // The fabric side may still take it after the core reset is asserted, and the enable leaves out the reset so
+  // that an assertion just before an edge loads either the whole word or none of it.
+  always_ff @(posedge state_clk) begin
+    if (state == BUSY && access_done) begin
+      read_data <= access_read_data;
     end
   end
 

@@ -52,7 +52,7 @@ reason = "scan chains are stitched by location after global placement"
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
+reason = "both resets are asserted asynchronously and released through two-flop synchronizers; rst_n has three, one for the core's reset tree, one beside the north pins that clears event_ready and the grant at its assertion, and one on hclk through which the fabric side sees the core reset at once"
 
 # AHB handshake between the fabric and core clocks
 [[crossing]]
@@ -77,13 +77,13 @@ reason = "the core-ready level, which rises once after the memories are cleared 
 scheme = "qualified"
 from = ["u_ahb.request_write", "u_ahb.request_address", "u_ahb.request_data"]
 to = ["u_handshake.access_write", "u_handshake.access_address", "u_handshake.access_data"]
-reason = "loaded before the request rises and held until the acknowledge falls; the core takes them only in the cycle in which its synchronized request is first seen high"
+reason = "loaded at the hclk edge at which the request rises and held, with no reset, until the next request starts, which waits until the acknowledge has fallen; the core takes them only in the cycle in which its synchronized request is first seen high, two or three core edges after the rise"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_handshake.read_data"]
 to = ["u_ahb.hrdata"]
-reason = "loaded in the cycle before the acknowledge rises and held until the next access; the fabric side takes it only once its synchronized acknowledge is high"
+reason = "loaded at the core edge at which the acknowledge rises and held, with no reset, until the next access finishes; the fabric side takes it only once its synchronized acknowledge is high"
 
 # Scan ports in functional mode, where the chains are idle, get half a core period
 [[timing.port]]
