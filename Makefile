@@ -118,7 +118,7 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 bench: $(BENCH_DIR)/passed
 
 # Long bench runs outside the design description, too long for the bench's list, one at a time
-LONG_RUNS ?= +test=aging_load
+LONG_RUNS ?= +test=aging_load,rate_limit,rate_limit_alone
 LONG_DIR ?= build/bench_long
 
 bench-long:

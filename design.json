@@ -51,7 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=estimator",
-      "+test=latency",
+      "+test=latency,rate_limit +rate_window=3000",
       "+test=rotation,pick",
       "+test=borrow",
       "+test=ahb",
@@ -59,7 +59,7 @@
       "+test=aging,mark_read",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=backlog_race,frame_count",
+      "+test=backlog_race,frame_count,stale_backlog",
       "+test=idle"
     ]
   },

@@ -135,6 +135,7 @@ module corwen_sch_tb;
     int          granted;
     int          leaf;
     logic [13:0] length;
+    bit          backlog;
   } report_t;
 
   int          queue_frames [LEAVES];
@@ -146,6 +147,7 @@ module corwen_sch_tb;
   logic [15:0] forced_event [int];
   bit          forced_credit [int];
   int          report_delay;
+  bit          backlog_at_grant;
   int          credit_delay;
   bit          credit_return;
   bit          event_pending;
@@ -207,13 +209,13 @@ module corwen_sch_tb;
     return 14'(64 + $urandom_range(0, 1454));
   endfunction
 
-  // Reports are built when they go out, so the backlogged bit tells the queue as it is then
+  // The backlogged bit tells the queue as it is when the report goes out, or as the grant left it
   function automatic logic [31:0] report_word(report_t r);
     logic [31:0] data;
     data = '0;
     data[10:0] = 11'(r.leaf);
     data[24:11] = r.length;
-    data[25] = queue_frames[r.leaf] > 0;
+    data[25] = backlog_at_grant ? r.backlog : queue_frames[r.leaf] > 0;
     data[31:26] = 6'($urandom);
     return data;
   endfunction
@@ -229,6 +231,7 @@ module corwen_sch_tb;
     end else begin
       r.length = 14'd0;
     end
+    r.backlog = queue_frames[leaf] > 0;
     report_queue.push_back(r);
     if (credit_return) credit_queue.push_back(t + credit_delay);
   endfunction
@@ -271,6 +274,7 @@ module corwen_sch_tb;
     port = data[12:11];
     borrowed = data[13];
     tenant = model.tenant_of(leaf);
+    model.take_grant(t, leaf);
     grants_seen++;
     grants_to[leaf]++;
     if (borrowed) borrowed_grants++;
@@ -860,6 +864,7 @@ module corwen_sch_tb;
     scan_in = '0;
     pause_value = '0;
     report_delay = 6;
+    backlog_at_grant = 1'b0;
     credit_delay = 8;
     credit_return = 1'b1;
     strict_work = 1'b0;

@@ -112,6 +112,12 @@ package sch_ref_model;
     longint average;
     longint previous;
     longint lower;
+    logic [23:0] since;
+    logic [23:0] ahead;
+    bit     passed;
+    longint owed;
+    longint recover;
+    longint offset;
     longint upper;
 
     elapsed = now - s.last;
@@ -124,10 +130,23 @@ package sch_ref_model;
     average = previous + ((idle - previous) >>> weight);
     if (average > upper) average = upper;
     if (average < lower) average = lower;
-    under = average >= 0;
+
+    // Charge the frame in full, on top of what is left of an undertime that has not passed
+    since = now - s.undertime;
+    ahead = s.undertime - now;
+    passed = s.aged || since < 24'h80_0000;
+    owed = passed ? transmit : longint'(ahead) + transmit;
+    recover = transmit + ((longint'(1) << weight) - 1) * -average;
+    under = average >= 0 && passed;
+    if (under) offset = recover;
+    else begin
+      offset = owed < 128 * transmit ? owed : 128 * transmit;
+      if (recover > offset) offset = recover;
+    end
+    if (offset > (longint'(1) << 22)) offset = longint'(1) << 22;
     next.avgidle = 15'(average);
     next.last = now;
-    next.undertime = under ? now : now + 24'(-average);
+    next.undertime = now + 24'(offset);
     next.aged = 1'b0;
     return next;
   endfunction
@@ -164,8 +183,9 @@ package sch_ref_model;
     int       active_list [$];
     int       overlimit_in_bank [18];
 
-    // Exact flags
+    // Exact flags, and the mark of an event newer than the leaf's last grant
     bit       backlogged [LEAVES];
+    bit       newer_event [LEAVES];
     bit       paused [PORTS];
 
     // Eligibility after the cursor edge
@@ -209,6 +229,9 @@ package sch_ref_model;
     localparam int ACTION_CLEAR = 1;
     localparam int ACTION_CLEAR_ALL = 2;
     localparam int ACTION_PAUSE = 3;
+    localparam int ACTION_REPORT_SET = 6;
+    localparam int ACTION_REPORT_CLEAR = 7;
+    localparam int ACTION_GRANT = 8;
     localparam int ACTION_DIRTY_LEAF = 4;
     localparam int ACTION_DIRTY_TENANT = 5;
 
@@ -254,6 +277,7 @@ package sch_ref_model;
       foreach (overlimit_in_bank[b]) overlimit_in_bank[b] = 0;
       for (int l = 0; l < LEAVES; l++) begin
         backlogged[l] = 1'b0;
+        newer_event[l] = 1'b0;
         leaf_possible[l] = 1'b0;
         leaf_definite[l] = 1'b0;
         leaf_band_low[l] = 2'd0;
@@ -365,6 +389,11 @@ package sch_ref_model;
       for (int p = 0; p < PORTS; p++) schedule(cycle, ACTION_PAUSE, p, value[p]);
     endfunction
 
+    // A grant presented after edge t clears the leaf's mark at edge t + 1
+    function void take_grant(int cycle, int leaf);
+      if (leaf < LEAVES) schedule(cycle + 1, ACTION_GRANT, leaf, 1'b0);
+    endfunction
+
     function void ready_rise(int cycle);
       schedule(cycle, ACTION_CLEAR_ALL, 0, 1'b0);
       credit = credit_init;
@@ -379,7 +408,7 @@ package sch_ref_model;
       leaf = data[10:0];
       length = data[24:11];
       if (leaf >= LEAVES) return;
-      schedule(cycle + 1, data[25] ? ACTION_SET : ACTION_CLEAR, leaf, 1'b0);
+      schedule(cycle + 1, data[25] ? ACTION_REPORT_SET : ACTION_REPORT_CLEAR, leaf, 1'b0);
       if (length == 0) return;
       tenant = tenant_of(leaf);
       port = port_of_tenant(tenant);
@@ -425,12 +454,19 @@ package sch_ref_model;
       landing.late = cycle + RESULT_DELAY + queue_slack;
       landing.value = result;
       landing.unknown = state_unknown[c];
-      landing.pass = cycle + int'(-s.avgidle);
+      landing.pass = undertime_cycle(c);
       pending[c].push_back(landing);
       activate(c);
       if (verbose)
         $display("model: cycle %0d class %0d length %0d avgidle %0d under %0d", cycle, c, length,
                  s.avgidle, result);
+    endfunction
+
+    // Edge from which the stored undertime of a class has passed, in the model's time frame
+    function int undertime_cycle(int c);
+      logic [23:0] ahead;
+      ahead = state[c].undertime - 24'(last_cycle[c]);
+      return last_cycle[c] + int'($signed(ahead));
     endfunction
 
     function void activate(int c);
@@ -519,7 +555,15 @@ package sch_ref_model;
       int keep_list [$];
       t = cursor;
       if (actions.exists(t)) begin
-        foreach (actions[t][i]) apply_action(actions[t][i]);
+        bit resolved [int];
+        foreach (actions[t][i]) begin
+          if (is_backlog_input(actions[t][i].kind)) begin
+            if (!resolved.exists(actions[t][i].index)) begin
+              resolved[actions[t][i].index] = 1'b1;
+              resolve_backlog(actions[t][i].index);
+            end
+          end else apply_action(actions[t][i]);
+        end
         actions.delete(t);
       end
       foreach (active_list[i]) begin
@@ -549,18 +593,9 @@ package sch_ref_model;
 
     function void apply_action(action_t a);
       case (a.kind)
-        ACTION_SET: begin
-          backlogged[a.index] = 1'b1;
-          mark_leaf(a.index);
-        end
-        ACTION_CLEAR: begin
-          if (!pending_set(a.index)) begin
-            backlogged[a.index] = 1'b0;
-            mark_leaf(a.index);
-          end
-        end
         ACTION_CLEAR_ALL: begin
           for (int l = 0; l < LEAVES; l++) begin
+            newer_event[l] = 1'b0;
             if (backlogged[l]) begin
               backlogged[l] = 1'b0;
               mark_leaf(l);
@@ -579,12 +614,45 @@ package sch_ref_model;
       endcase
     endfunction
 
-    // A set wins over a clear at the same edge, so a clear checks the same edge's list
-    function bit pending_set(int leaf);
-      if (!actions.exists(cursor)) return 1'b0;
-      foreach (actions[cursor][i])
-        if (actions[cursor][i].kind == ACTION_SET && actions[cursor][i].index == leaf) return 1'b1;
-      return 1'b0;
+    function bit is_backlog_input(int kind);
+      return kind == ACTION_SET || kind == ACTION_CLEAR || kind == ACTION_REPORT_SET ||
+             kind == ACTION_REPORT_CLEAR || kind == ACTION_GRANT;
+    endfunction
+
+    // Flag and mark of one leaf from every event, report and grant that lands at the cursor edge. A set wins over a
+    // clear, and a report's clear needs the mark as it stood after the edge before.
+    function void resolve_backlog(int leaf);
+      bit event_set;
+      bit event_clear;
+      bit report_set;
+      bit report_clear;
+      bit granted;
+      bit flag;
+      event_set = 1'b0;
+      event_clear = 1'b0;
+      report_set = 1'b0;
+      report_clear = 1'b0;
+      granted = 1'b0;
+      foreach (actions[cursor][i]) begin
+        if (actions[cursor][i].index != leaf) continue;
+        case (actions[cursor][i].kind)
+          ACTION_SET: event_set = 1'b1;
+          ACTION_CLEAR: event_clear = 1'b1;
+          ACTION_REPORT_SET: report_set = 1'b1;
+          ACTION_REPORT_CLEAR: report_clear = 1'b1;
+          ACTION_GRANT: granted = 1'b1;
+          default: ;
+        endcase
+      end
+      flag = backlogged[leaf];
+      if (event_set || report_set) flag = 1'b1;
+      else if (event_clear || report_clear && !newer_event[leaf]) flag = 1'b0;
+      if (event_set) newer_event[leaf] = 1'b1;
+      else if (event_clear || granted) newer_event[leaf] = 1'b0;
+      if (flag != backlogged[leaf]) begin
+        backlogged[leaf] = flag;
+        mark_leaf(leaf);
+      end
     endfunction
 
     function void mark_leaf(int leaf);

@@ -18,6 +18,9 @@
       "mark_read":    test_mark_read();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
+      "stale_backlog": test_stale_backlog();
+      "rate_limit":   test_rate_limit();
+      "rate_limit_alone": test_rate_limit_alone();
       "backlog_race": test_backlog_race();
       "idle":         test_idle();
       "xcheck":       test_xcheck();
@@ -110,7 +113,7 @@
 
   task automatic test_estimator();
     int first;
-    limit_cycles = 60000;
+    limit_cycles = 200000;
     first = 3 * LEAVES_PER_TENANT;
     start_up();
     write_config(TENANT_BASE + 3, config_value(14336, 1, 1'b1, -3000, 1500));
@@ -129,7 +132,7 @@
     // One leaf back to back
     note($sformatf("leaf %0d alone", first));
     add_frames(first, 40, 0);
-    settle(20000);
+    settle(60000);
     check_state(first, 1'b1);
     check_state(TENANT_BASE + 3, 1'b1);
     check_state(PORT_BASE + 1, 1'b1);
@@ -137,18 +140,19 @@
     // The tenant's eight leaves in rotation
     note($sformatf("leaves %0d to %0d of tenant 3", first, first + LEAVES_PER_TENANT - 1));
     for (int i = 0; i < LEAVES_PER_TENANT; i++) add_frames(first + i, 12, 0);
-    settle(20000);
+    settle(60000);
     for (int i = 0; i < LEAVES_PER_TENANT; i++) check_state(first + i, 1'b1);
     check_state(TENANT_BASE + 3, 1'b1);
     check_state(PORT_BASE + 1, 1'b1);
 
-    // Long frames on the widest rate, and a long rest
+    // Long frames on the widest rate, and a long rest. Each long frame is charged in full at its class's rate, so
+    // the leaves that may not borrow take up to about 12,000 cycles per frame.
     note("long frames");
-    for (int i = 0; i < LEAVES_PER_TENANT; i++) add_frames(first + i, 6, 16383);
-    settle(20000);
+    for (int i = 0; i < LEAVES_PER_TENANT; i++) add_frames(first + i, 2, 16383);
+    settle(200000);
     wait_cycles(1000);
     for (int i = 0; i < LEAVES_PER_TENANT; i++) add_frames(first + i, 3, 0);
-    settle(20000);
+    settle(200000);
     for (int i = 0; i < LEAVES_PER_TENANT; i++) check_state(first + i, 1'b1);
     check_state(TENANT_BASE + 3, 1'b1);
     check_state(PORT_BASE + 1, 1'b1);
@@ -471,12 +475,13 @@
     end
     drain(4000);
 
-    // Every leaf of group 0 in bands 1 and 2, two at a time beside two leaves of other groups
+    // Every leaf of group 0 in bands 1 and 2, two at a time beside two leaves of other groups. The leaves may borrow,
+    // because those served above still owe for their frames until their undertimes pass.
     for (int b = 1; b <= 2; b++) begin
       int leaves [$];
       note($sformatf("group 0 in band %0d, leaf pairs", b));
       for (int l = 0; l < 64; l++) leaves.push_back(l);
-      write_config_group(leaves, config_value(0, b, 1'b0, 0, 0));
+      write_config_group(leaves, config_value(0, b, 1'b1, 0, 0));
       wait_cycles(70);
       add_frames(band_leaf(b, 5, 0), MANY, 64);
       add_frames(band_leaf(b, 10, 2), MANY, 64);
@@ -949,8 +954,8 @@
       write_config(TENANT_BASE + model.tenant_of(16 * k), config_value(0, k % 4, 1'b0, 0, 0));
       write_config(16 * k, config_value(0, 1, 1'b0, 0, 0));
     end
-    write_config(64, config_value(81920, 1, 1'b0, -800, 0));
-    write_config(100, config_value(40960, 0, 1'b1, -600, 400));
+    write_config(64, config_value(40960, 1, 1'b0, -800, 0));
+    write_config(100, config_value(8192, 0, 1'b1, -600, 400));
     enable_block(0, 4, 4);
     model.queue_slack = QUEUE_DEPTH;
     report_delay = 6;
@@ -968,12 +973,12 @@
     wait_cycles(100);
     for (int offset = -4; offset <= 12; offset++) begin
       int at_edge;
-      pass = model.last_cycle[100] + int'(-model.state[100].avgidle);
-      if (model.state[100].avgidle >= 0) pass = cycle + 700;
+      pass = model.undertime_cycle(100);
+      if (!model.under[100].possible_zero) pass = cycle + 700;
       at_edge = pass + offset - 3 - report_delay;
       while (cycle > at_edge - 4) at_edge += 700;
       wait_until(at_edge - 2);
-      queue_frames[100] = 24;
+      queue_frames[100] = 4;
       queue_length[100] = 64;
       forced_event[at_edge] = make_event(100, 1'b1);
       wait_cycles(120);
@@ -998,8 +1003,8 @@
         long_leaves.push_back(16 * 45 + b);
         for (int e = 36; e < 40; e++) busy_leaves.push_back(16 * e + b);
       end
-      write_config_group(short_leaves, config_value(65536, 0, 1'b0, -200, 0));
-      write_config_group(long_leaves, config_value(24'hFF_FFFF, 0, 1'b0, -3000, 0));
+      write_config_group(short_leaves, config_value(6400, 0, 1'b0, -200, 0));
+      write_config_group(long_leaves, config_value(96000, 0, 1'b0, -3000, 0));
       wait_cycles(70);
       foreach (short_leaves[i]) add_frames(short_leaves[i], MANY, 64);
       foreach (long_leaves[i]) add_frames(long_leaves[i], MANY, 64);
@@ -1040,46 +1045,51 @@
       check_state(long_leaves[13], 1'b1);
     end
 
-    // One overlimit tenant in each tenant bank, whose leaf can borrow from it alone. The leaf stays overlimit for
-    // 16,000 cycles after each frame, so its grants follow the tenant's reactivations.
+    // One overlimit tenant in each tenant bank, whose leaf can borrow from it alone. The leaf's own rate keeps it
+    // overlimit for 16,384 cycles or more after each frame, so its grants follow the tenant's reactivations.
     note("tenants 30 and 31 overlimit in the two tenant banks");
     begin
       int tenants [2];
       int last_grant [2];
       int longest [2];
+      int late [2];
       int bound;
       tenants = '{30, 31};
       foreach (tenants[i]) begin
-        write_config(TENANT_BASE + tenants[i], config_value(65536, 3, 1'b0, -300, 0));
-        write_config(LEAVES_PER_TENANT * tenants[i], config_value(0, 2, 1'b1, -16000, -16000));
+        write_config(TENANT_BASE + tenants[i], config_value(1920, 3, 1'b0, -300, 0));
+        write_config(LEAVES_PER_TENANT * tenants[i], config_value(24'h10_0000, 2, 1'b1, -16000, -16000));
       end
       wait_cycles(70);
       foreach (tenants[i]) add_frames(LEAVES_PER_TENANT * tenants[i], MANY, 64);
       wait_cycles(500);
 
-      // A tenant rests at most 300 cycles past the report of the last grant before it went overlimit, then waits
-      // for the sweep with one overlimit class in its bank
-      bound = report_delay + 300 + 17 * (1 + 2) + RESULT_DELAY + QUEUE_DEPTH + 16;
+      // Each wait of a leaf ends within the sweep bound for one overlimit class in the tenant's bank, counted from
+      // the tenant's undertime or from the report of the leaf's last grant, whichever comes later
+      bound = 17 * (1 + 2) + RESULT_DELAY + QUEUE_DEPTH + 16;
       foreach (tenants[i]) begin
         last_grant[i] = cycle;
         longest[i] = 0;
+        late[i] = 0;
       end
-      for (int c = 0; c < 3000; c++) begin
-        wait_cycles(1);
+      for (int c = 0; c <= 3000; c++) begin
+        if (c < 3000) wait_cycles(1);
         foreach (tenants[i]) begin
-          if (grant_valid && grant_data[10:0] == 11'(LEAVES_PER_TENANT * tenants[i])) begin
+          if (c == 3000 || grant_valid && grant_data[10:0] == 11'(LEAVES_PER_TENANT * tenants[i])) begin
+            int from;
+            from = model.undertime_cycle(TENANT_BASE + tenants[i]);
+            if (from < last_grant[i] + report_delay) from = last_grant[i] + report_delay;
+            if (cycle - from > late[i]) late[i] = cycle - from;
             if (cycle - last_grant[i] > longest[i]) longest[i] = cycle - last_grant[i];
             last_grant[i] = cycle;
           end
         end
       end
       foreach (tenants[i]) begin
-        if (cycle - last_grant[i] > longest[i]) longest[i] = cycle - last_grant[i];
-        note($sformatf("leaf %0d of tenant %0d: longest wait %0d cycles, bound %0d", LEAVES_PER_TENANT * tenants[i],
-                       tenants[i], longest[i], bound));
-        if (longest[i] > bound)
-          fail($sformatf("leaf %0d went %0d cycles without a grant, so its tenant %0d was not reactivated in time",
-                         LEAVES_PER_TENANT * tenants[i], longest[i], tenants[i]));
+        note($sformatf("leaf %0d of tenant %0d: longest wait %0d cycles, at most %0d past the tenant's undertime, bound %0d",
+                       LEAVES_PER_TENANT * tenants[i], tenants[i], longest[i], late[i], bound));
+        if (late[i] > bound)
+          fail($sformatf("leaf %0d waited %0d cycles past the undertime of its tenant %0d, which was not reactivated in time",
+                         LEAVES_PER_TENANT * tenants[i], late[i], tenants[i]));
       end
       drain(20000);
       foreach (tenants[i]) check_state(TENANT_BASE + tenants[i], 1'b1);
@@ -1822,3 +1832,5 @@
     if (unknown != 0) fail($sformatf("a control output was unknown in %0d of 2000 cycles after start-up", unknown));
     if (grants_seen == 0) fail("no grant in the four-state run");
   endtask
+
+  `include "sch_tb_service.svh"

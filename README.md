@@ -82,9 +82,10 @@ The test command of CI is
     make ci
 
 which runs, at full size, the bench, its mutants and coverage through the sign-off command (`signoff run
-signoff/corwen_sch.toml --only lock,design,bench,mutants,coverage`), the long `aging_load` bench run, synthesis, the
-layout flow through the timing ECO, the early sign-off check on the placed DEF, the floorplan and scan check, the
-layout and timing checks of the routed layout with their bad inputs, and equivalence of the last netlist with the RTL.
+signoff/corwen_sch.toml --only lock,design,bench,mutants,coverage`), the long bench runs (`aging_load` and the two
+rate-limit runs), synthesis, the layout flow through the timing ECO, the early sign-off check on the placed DEF, the
+floorplan and scan check, the layout and timing checks of the routed layout with their bad inputs, and equivalence of
+the last netlist with the RTL.
 The sign-off command's own slack, routing, grid, macro and placement checks run in `make signoff` only.
 
 The layout check (`make check-layout`) reads the routed database and the router's violation report. It fails on an
@@ -107,8 +108,8 @@ ci` (function checks 899 s).
 
 Other targets: `make synth`, `make pnr` (floorplan to the timing ECO and GDS), `make picture`, `make views` (GDS, LEF,
 Liberty per corner, netlist, SPEF and SDC in build/views), `make checks` (clock tree, Vt mix, spare cells, scan shift
-simulation and idle power), `make checks-bad-inputs`, `make eq`, `make bench`, `make bench-long` (the long `aging_load` run, 2.2 million
-cycles), `make xcheck` (the four-state run), and
+simulation and idle power), `make checks-bad-inputs`, `make eq`, `make bench`, `make bench-long` (`aging_load`, 2.2 million
+cycles, then `rate_limit` and `rate_limit_alone` at every leaf weight), `make xcheck` (the four-state run), and
 `make stepping-b` (the stepping-B layout in build/pnr_b), `make stepping-b-checks` (its synthesis, equivalence and
 the base-layer comparison), `make stepping-b-bad-input`, and `make signoff`. That rebuilds everything, runs the whole sign-off two checks at a time (`SIGNOFF_JOBS`, since the rtl
 check alone takes about 30 to 34 GB, and at three checks at a time it was killed for memory in two whole runs) and then the project checks. It ends with `make signoff-b`, which builds and signs off stepping B, and with `SIGNOFF_STEPS` set to the other steps it runs revision A alone. `make signoff SIGNOFF_FLAGS=--record` writes the run's
