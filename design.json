@@ -51,21 +51,16 @@
     "plusargs": [
       "+test=workload",
       "+test=estimator",
-      "+test=latency",
+      "+test=latency,rate_limit +rate_window=3000",
       "+test=rotation,pick",
       "+test=borrow",
-      "+test=ahb",
+      "+test=ahb,busy_bank,config_reuse",
       "+test=sweep",
       "+test=aging,mark_read",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=reset_outputs",
-      "+test=core_reset_ahb",
-      "+test=fabric_reset_words",
-      "+test=backlog_race,frame_count",
-      "+test=idle",
-      "+test=busy_bank",
-      "+test=config_reuse"
+      "+test=core_reset,reset_outputs,core_reset_ahb",
+      "+test=fabric_reset,fabric_reset_words",
+      "+test=backlog_race,frame_count,stale_backlog",
+      "+test=idle"
     ]
   },
   "spec": "doc/interface.rst",
