@@ -35,7 +35,9 @@ Port                          Dir   Bits  Clock   Use
 ``scan_out``                  out   16    ..      scan chain outputs
 ============================ ===== ===== ======= ===================================================
 
-All ``clk`` inputs are sampled on the rising edge of ``clk``, and all ``clk`` outputs come straight from registers.
+All ``clk`` inputs are sampled on the rising edge of ``clk``. All ``clk`` outputs come from registers through one gate
+each, which forces them to their reset values from the assertion of ``rst_n`` (see Resets), and so do ``hreadyout``
+and ``hresp`` with ``hresetn``.
 In the timing statements below, "edge ``t``" is a rising edge of ``clk``, and a value "after edge ``t``" is the
 value that a register holds from edge ``t`` to edge ``t + 1``.
 
@@ -50,7 +52,9 @@ event backlogged      [11]      1 when the leaf's queue became non-empty, 0 when
 event reserved        [15:12]   not read
 report leaf           [10:0]    leaf index of the granted leaf
 report length         [24:11]   frame length in bytes, 0 when the granted leaf had no frame
-report backlogged     [25]      1 when the leaf's queue is still non-empty after this frame
+report backlogged     [25]      1 when the leaf's queue is non-empty after the granted frame left
+                                (after an empty grant: at the grant). The source may take it at any
+                                moment from the grant to the report.
 report reserved       [31:26]   not read
 grant leaf            [10:0]    leaf index
 grant port            [12:11]   port of the leaf's tenant
@@ -72,7 +76,7 @@ word to 0. Port state and configuration are registers and take the same values a
 configuration over AHB and sets ``CTRL.enable``. The block is *running* while the initialization pass is done and
 ``CTRL.enable`` is 1, and ``event_ready`` is high exactly while it is running. ``rst_n`` clears ``CTRL.enable``.
 
-In the cycle in which ``event_ready`` rises, every backlogged flag is cleared and the credit counter is loaded with
+In the cycle in which ``event_ready`` rises, every backlogged flag and newer-event mark is cleared and the credit counter is loaded with
 ``CREDIT_INIT``. No grant is decided on flags held before this clear. The rise of ``event_ready`` therefore marks the
 point from which the event source must report every non-empty queue again, and from which the credit source restarts
 with no credit owed.
@@ -86,13 +90,29 @@ Backlog events
 An event is accepted at an edge at which ``event_valid`` and ``event_ready`` are both high. It sets or clears the
 leaf's backlogged flag one edge later. A departure report's backlogged bit is applied to the same flag with the same
 delay, straight from the report's input register, whatever the estimators are doing. When an event and a report name
-the same leaf at the same edge, a set wins over a clear. Between a report and an event taken at different edges, the
-later one wins.
+the same leaf at the same edge, a set wins over a clear.
+
+A report can describe the queue as it stood up to 64 cycles before it arrives, so each leaf also has a newer-event
+mark, which tells that an event has set the flag since the leaf's last grant:
+
+============================================= ==========================================================
+Taken                                          Effect one edge later
+============================================= ==========================================================
+event, backlogged 1, at edge ``t``             sets the flag and the mark
+event, backlogged 0, at edge ``t``             clears the flag and the mark
+grant to the leaf presented after edge ``t``   clears the mark, unless an event of the leaf taken at edge
+                                               ``t`` sets it
+report, backlogged 1, at edge ``t``            sets the flag
+report, backlogged 0, at edge ``t``            clears the flag while the mark, as it stood after edge ``t``,
+                                               is clear, and leaves the flag otherwise
+============================================= ==========================================================
+
+A report that is older than a later event therefore never clears the flag that the event set. The flag then stays
+set until the leaf is granted again, and that grant's report, or a later event, decides it.
 
 The block keeps no count of frames. A leaf stays eligible while its backlogged flag is set, so it is granted until
 the backlogged bit of its report reaches the flag, and the grants after the first may find its queue empty. The
-source answers each grant to an empty queue with a report of length 0 and backlogged bit 0, which changes only the
-flag. A leaf with one frame that is the only eligible leaf of the highest band therefore takes every grant for
+source answers each grant to an empty queue with a report of length 0, which changes only the flag. A leaf with one frame that is the only eligible leaf of the highest band therefore takes every grant for
 ``D + 3`` cycles, where ``D`` is the source's delay from grant to report, and only the first of them carries the
 frame. Revision A keeps the event and report formats as they are (the design review, case S3).
 
@@ -134,15 +154,28 @@ order, with two's-complement arithmetic wide enough that nothing overflows befor
     avg      = avgidle + ((idle - avgidle) >>> w)  signed, arithmetic shift (floor)
     avg      = avg > maxidle ? maxidle : avg
     avg      = avg < minidle ? minidle : avg       the lower bound wins if the bounds cross
-    under    = avg >= 0
+    passed   = aged or ((T - undertime) mod 2^24) < 2^23
+    owed     = passed ? tx : ((undertime - T) mod 2^24) + tx
+    recover  = tx + (2^w - 1) * (-avg)             signed
+    under    = avg >= 0 and passed
+    offset   = under ? recover : max(recover, min(owed, 128 * tx))
+    offset   = min(offset, 2^22)                   signed, below 0 when avg > 0
     avgidle' = avg
     last'    = T
-    undertime' = under ? T : (T + (-avg)) mod 2^24
+    undertime' = (T + offset) mod 2^24
     aged'    = 0
 
 Departures of one class are applied in the order in which their reports were taken, each on the state that all
 earlier departures of that class left, including a departure in the cycle just before. The new ``under`` becomes the
 class's underlimit flag.
+
+``recover`` is the delay after which the next departure brings the average back to 0, as class-based queueing sets
+it (Floyd and Jacobson, Link-sharing and Resource Management Models for Packet Networks).
+``owed`` charges each frame of a class whose undertime has not passed in full at the class's rate, from that
+undertime on. The departures that the pipeline lets through after a class has gone over its limit, up to 75 of them,
+are then paid for at every weight, so a class that may not borrow and is always backlogged departs on average at most
+once every ``tx`` cycles. The charge is capped at 128 frame times, so that a class that has borrowed waits at most
+that long for its own rate once its ancestors can no longer lend.
 
 Reactivation and aging
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +282,9 @@ handshake has taken it, and the core does it later. On the bus a write takes one
 previous access has returned to idle, two or three right after a read, and more while a previous write has not
 finished. A read waits for the core's data, so a read that follows a write to the same word returns the new value.
 While the core is in reset or its initialization pass, an access that needs the core ends with ERROR, and so does an
-access in flight when ``rst_n`` is asserted.
+access in flight when ``rst_n`` is asserted, unless its last data-phase cycle begins at the first rising edge of
+``hclk`` after the assertion or earlier. Such an access ends OKAY, a read with the word's data, and such a write may
+be lost with the reset.
 
 Every access that needs the core ends within 64 cycles of ``hclk``, whatever the departure load, provided that the
 source keeps the 64-cycle report bound.
@@ -369,13 +404,18 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 logic leaves reset at the second rising edge of its clock after the reset input rises.
 
 A reset of ``clk`` alone (``rst_n``) stops grants, drops departure reports, holds ``event_ready`` low, clears
-``CTRL.enable`` and every register of the core, and starts the initialization pass when it ends. An AHB access that
-needs the core ends with ERROR from the assertion until ``AHB_STATUS.core_ready`` is 1 again. The credit counter and
+``CTRL.enable`` and every register of the core, and starts the initialization pass when it ends. From the assertion
+itself, not from the next edge, ``event_ready`` and ``grant_valid`` are 0 and ``grant_data`` is 0, so no event, report
+or credit is taken at an edge at which ``rst_n`` is low. ``AHB_STATUS.core_ready`` reads 0 from the assertion until the
+initialization pass has ended again, and an AHB access that needs the core ends with ERROR over that time, except as
+the AHB-Lite slave section allows for an access whose last data-phase cycle has begun. The credit counter and
 backlogged flags restart when software sets ``CTRL.enable`` again.
 
-A reset of ``hclk`` alone (``hresetn``) returns the AHB side to idle and aborts the transfer on the bus. A core access
-that the core had taken is finished by the core, and its acknowledge is not passed to any later access: the AHB side
-starts a new request only after the core has ended the old one. A write that the bus had ended before the reset is
+A reset of ``hclk`` alone (``hresetn``) returns the AHB side to idle and aborts the transfer on the bus. ``hreadyout``
+is 1 and ``hresp`` 0 from the assertion. A core access that the core had taken is finished by the core with exactly the
+address, data and direction that the bus gave, because the held words have no reset. Its acknowledge is not passed to
+any later access: the AHB side starts a new request only after the core has ended the old one. The core's read data
+has no reset either, and stays as it is until the next access ends. A write that the bus had ended before the reset is
 done. The first transfer accepted after the reset is one whose address phase ends at the third rising edge of
 ``hclk`` after ``hresetn`` rises, or later. Transfers before that are ignored, with ``hreadyout`` high.
 
@@ -412,7 +452,9 @@ returns the flag as it stood before the read and clears it, unless a grant sets 
 write to ``STATUS`` ends with ERROR on the ``hclk`` side and does not reach the flag. ``rst_n`` clears the flag.
 
 When the core takes a read of ``STATUS`` is not visible at the ports, so a grant to a paused port that meets a read of
-``STATUS`` is reported either by that read or by the next one, never by both and never by neither.
+``STATUS`` is reported either by that read or by the next one, never by both and never by neither. The exception is a
+read of ``STATUS`` that a fabric reset aborts after the core has taken it: the core clears the flag, and the grants
+that the read would have returned are reported by no read.
 
 The core decodes a read of ``STATUS`` for the flag from address bits [15:13], [9:8] and [4:2] alone (0, 0 and
 ``101``), which no other mapped word matches. Every other address that the decode takes (0x0034 or 0x1C14, for

@@ -14,10 +14,10 @@ Units
 Unit                                 Work
 =================================== ==========================================================================
 event intake                         registers backlog events and departure reports at their edges. A
-                                     report's backlogged bit goes to the flag at once. A report of length 0
-                                     goes no further.
+                                     report's backlogged bit goes to the flag at once, a clear only while the
+                                     leaf's newer-event mark is clear. A report of length 0 goes no further.
 leaf, tenant and port estimators     one pipeline per level, all three run on each departure (see Pipeline)
-status                               leaf flags (backlogged, underlimit, band, may-borrow), tenant flags
+status                               leaf flags (backlogged, newer-event mark, underlimit, band, may-borrow), tenant flags
                                      (underlimit, may-borrow, port) and port flags (underlimit, paused)
 eligibility                          the rule of the interface specification, evaluated for every leaf in
                                      every cycle
@@ -103,7 +103,7 @@ E3      bank multiplexer and the wire to the estimators
 E4      elapsed time, first half of the 14 x 24 bit multiply
 E5      product, idle time, shift by the weight
 E6      average idle recursion with its clamps, through the forwarding multiplexer
-E7      underlimit decision, undertime, write-back word
+E7      underlimit decision, undertime from the previous undertime, write-back word
 E8      SRAM write, status bus registered near the status flags
 E9      status flags written
 E10     eligibility and the per-group pick registered
@@ -113,10 +113,19 @@ E11     group stage, grant register at the pins
 The estimator result of a report thus reaches the grants 11 cycles after the report, against the requirements'
 limit of 12. A class that departs again while an earlier departure is in flight reads the newest state through
 forwarding: the recursion takes its own result of the cycle before, results in E6 to E8 replace the SRAM word, and the
-departure time of each in-flight departure of the same class (E1 to E8) replaces the stored last departure. A
-departure whose words are all in flight skips its SRAM read, which leaves the read port to the sweep and to AHB.
+departure time of each in-flight departure of the same class (E1 to E8) replaces the stored last departure. The
+undertime of each departure of the same class replaces the stored one as it reaches E7, the nearest last, so that the
+undertime step at E7 starts from the undertime that the previous departure left, one cycle before in the closest case.
+That step is the second single-cycle loop of an estimator. Every compare in it is one sum of the previous undertime
+with values formed from the time, the transmit time and the new average at the start of the cycle, so the loop holds
+one adder and a select. A departure whose words are all in flight skips its SRAM read, which leaves the read port to
+the sweep and to AHB.
 
-The single-cycle loops of the block are the recursion, the credit counter and the selector's round-robin pointers.
+A configuration word that the core writes is read again by the next departure of any class, so the reuse of the word
+of a departure one stage ahead never keeps a word that the bus has replaced.
+
+The single-cycle loops of the block are the recursion and the undertime step, the credit counter and the selector's
+round-robin pointers.
 
 Selector
 ~~~~~~~~
@@ -150,10 +159,13 @@ alone for an aging mark.
 The estimators normally leave a bank idle for an AHB access or a sweep visit. A bank can be busy in every cycle at full
 load, so an access or visit that has waited 16 cycles takes the bank, provided that the four-entry intake queue has a
 free entry. The report that needed the bank then waits in the queue, and the selector withholds one grant for each
-such cycle, so that a gap reaches the report stream and the queue drains. With the source's 64-cycle report bound, a
-full queue frees an entry within about 64 + 12 cycles, and an AHB access that needs the core ends within about
-(16 + 76 + 10) x 0.84 ns = 86 ns of core time, plus two synchronizer delays each way, under the stated 64 cycles of
-``hclk`` (160 ns).
+such cycle. The source need not pass that gap on to the report stream, since it may send its reports at any delay up
+to 64 cycles, so the queue can stay full. While a take has waited 16 cycles and the queue is full, the selector
+withholds every grant. With the source's 64-cycle report bound, the reports then stop within 64 cycles, the queue
+drains and the take follows, so an AHB access that needs the core ends within about (16 + 72 + 10) x 0.84 ns = 82 ns
+of core time, plus two synchronizer delays each way, under the stated 64 cycles of ``hclk`` (160 ns). A queue deep
+enough never to fill would need 64 more entries of 49 bits, which the floorplan has no room for, so a take on a busy
+bank can cost up to about 72 grants.
 
 After ``rst_n`` an initialization pass writes every state and configuration word (256 cycles).
 
@@ -184,9 +196,12 @@ Clock       Period     Mode          Source
 both        10 ns      shift         the same ports, ``scan_en`` = 1
 ========== ========== ============= ============================================
 
-Both resets are asserted asynchronously and released through two-flop synchronizers in their own domain. Every other
-flop has a synchronous reset, because the kit's scan flops have none, or no reset where its value does not matter
-(the synchronizers' own flops). The crossing between ``hclk`` and ``clk`` is a four-phase request and acknowledge
+Both resets are asserted asynchronously and released through two-flop synchronizers in their own domain. ``rst_n``
+has three: one for the core, one that gates the core's output pins so that they take their reset values at the
+assertion, and one on ``hclk`` through which the fabric side sees a core reset at once. ``hresetn`` has one, which
+also gates ``hreadyout`` and ``hresp``. Every other flop has a synchronous reset, because the kit's scan flops have
+none, or no reset where its value does not matter (the synchronizers' own flops) or must survive a reset of the other
+domain (the handshake's held words and the core's read data). The crossing between ``hclk`` and ``clk`` is a four-phase request and acknowledge
 handshake through two-flop synchronizers, with address and data held stable while the request is high. It is bounded
 in the constraints by a maximum delay of one ``clk`` period, not cut.
 
@@ -197,8 +212,8 @@ or register group while nothing in it can change.
 ================= ==============================================================================================
 Unit               Gates
 ================= ==============================================================================================
-status             seven per group (backlogged, underlimit, band and may-borrow, tenant underlimit, tenant
-                   configuration, blocked, pause term), and one for the port flags
+status             eight per group (backlogged, newer-event mark, underlimit, band and may-borrow, tenant underlimit,
+                   tenant configuration, blocked, pause term), and one for the port flags
 selector           one per group pick and per band pointer, and one for the grant register and the pointer copies,
                    open while a group has backlog or a registered pick, or a grant was left in the cycle before
 departure          the intake queue, the stage registers, and the E1, E2 and arithmetic stages of each estimator

@@ -215,6 +215,9 @@ module corwen_sch #(
     .set         (event_set)
   );
 
+  logic        grant_valid_register;
+  logic [13:0] grant_data_register;
+
   // Status flags and eligibility
   sch_status #(.LEAVES(LEAVES)) u_status (
     .clk                (clk),
@@ -228,6 +231,8 @@ module corwen_sch #(
     .backlog_valid      (backlog_valid),
     .backlog_leaf       (backlog_leaf),
     .backlog_set        (backlog_set),
+    .grant_valid        (grant_valid_register),
+    .grant_leaf         (grant_data_register[10:0]),
     .upd_valid          (upd_valid),
     .upd_leaf           (upd_leaf),
     .upd_leaf_under     (upd_leaf_under),
@@ -258,8 +263,6 @@ module corwen_sch #(
   );
 
   // Grant selection
-  logic        grant_valid_register;
-  logic [13:0] grant_data_register;
 
   sch_selector #(.LEAVES(LEAVES)) u_selector (
     .clk              (clk),

@@ -41,6 +41,8 @@ module sch_bank_arbiter #(
   logic [BANKS-1:0]            access_bank_onehot;
   logic                        gap_forced;
   logic                        displaced;
+  logic                        take_due;
+  logic                        blocked;
 
   assign access_bank_onehot = BANKS'(1) << access_bank;
 
@@ -77,12 +79,23 @@ module sch_bank_arbiter #(
     end
   end
 
-  // Withhold one grant for each displaced report
+  // Stop the grants while a take is due and the queue is full. Every grant is reported within 64 cycles, so the
+  // reports then stop and the queue drains. The source may delay the gap that a single withheld grant leaves.
+  always_comb begin
+    take_due = (access_request & access_wait[4]) | (gap_request != '0);
+    for (int s = 0; s < SWEEP_BANKS; s++) begin
+      take_due = take_due | (sweep_request[s] & sweep_wait[s][4]);
+    end
+  end
+
+  assign blocked = take_due & ~queue_free;
+
+  // Withhold one grant for each displaced report, and every grant while blocked
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       withhold <= 1'b0;
     end else begin
-      withhold <= displaced;
+      withhold <= displaced | blocked;
     end
   end
 

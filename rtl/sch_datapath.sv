@@ -91,6 +91,7 @@ module sch_datapath #(
   logic                    leaf_config_hit;
   logic                    tenant_state_hit;
   logic                    tenant_config_hit;
+  logic                    tenant_config_reuse;
 
   logic                    access_request;
   logic [4:0]              access_bank;
@@ -143,12 +144,14 @@ module sch_datapath #(
   logic [14:0]             leaf_memory_avgidle;
   logic [23:0]             leaf_memory_last;
   logic                    leaf_memory_aged;
+  logic [23:0]             leaf_memory_undertime;
   logic [23:0]             leaf_memory_invrate;
   logic [14:0]             leaf_memory_minidle;
   logic [14:0]             leaf_memory_maxidle;
   logic [14:0]             tenant_memory_avgidle;
   logic [23:0]             tenant_memory_last;
   logic                    tenant_memory_aged;
+  logic [23:0]             tenant_memory_undertime;
   logic [23:0]             tenant_memory_invrate;
   logic [14:0]             tenant_memory_minidle;
   logic [14:0]             tenant_memory_maxidle;
@@ -166,6 +169,7 @@ module sch_datapath #(
   logic [3:0][14:0]        port_avgidle;
   logic [3:0][23:0]        port_last;
   logic [3:0]              port_aged;
+  logic [3:0][23:0]        port_undertime;
   logic [3:0][23:0]        port_invrate;
   logic [3:0][14:0]        port_minidle;
   logic [3:0][14:0]        port_maxidle;
@@ -307,7 +311,8 @@ module sch_datapath #(
     .e2_bank           (stage_leaf[2][3:0]),
     .memory_avgidle    (leaf_memory_avgidle),
     .memory_last       (leaf_memory_last),
-    .memory_aged       (leaf_memory_aged)
+    .memory_aged       (leaf_memory_aged),
+    .memory_undertime  (leaf_memory_undertime)
   );
 
   sch_leaf_config u_leaf_config (
@@ -352,7 +357,8 @@ module sch_datapath #(
     .e2_bank           (stage_leaf[2][TENANT_SHIFT]),
     .memory_avgidle    (tenant_memory_avgidle),
     .memory_last       (tenant_memory_last),
-    .memory_aged       (tenant_memory_aged)
+    .memory_aged       (tenant_memory_aged),
+    .memory_undertime  (tenant_memory_undertime)
   );
 
   sch_tenant_config u_tenant_config (
@@ -381,15 +387,18 @@ module sch_datapath #(
     .weight          (weight_leaf),
     .candidate_valid (candidate_valid),
     .issue_match     (candidate_leaf_match),
+    .config_written  (cfg_leaf_valid),
     .state_hit       (leaf_state_hit),
     .config_hit      (leaf_config_hit),
-    .stage_valid     (stage_valid[6:1]),
-    .stage_leaf      (stage_leaf[6:1]),
+    .e2_config_reuse (),
+    .stage_valid     (stage_valid[7:1]),
+    .stage_leaf      (stage_leaf[7:1]),
     .stage_time      (stage_time),
     .e3_length       (e3_length_leaf),
     .memory_avgidle  (leaf_memory_avgidle),
     .memory_last     (leaf_memory_last),
     .memory_aged     (leaf_memory_aged),
+    .memory_undertime (leaf_memory_undertime),
     .memory_invrate  (leaf_memory_invrate),
     .memory_minidle  (leaf_memory_minidle),
     .memory_maxidle  (leaf_memory_maxidle),
@@ -404,15 +413,18 @@ module sch_datapath #(
     .weight          (weight_tenant),
     .candidate_valid (candidate_valid),
     .issue_match     (candidate_tenant_match),
+    .config_written  (cfg_tenant_valid),
     .state_hit       (tenant_state_hit),
     .config_hit      (tenant_config_hit),
-    .stage_valid     (stage_valid[6:1]),
-    .stage_leaf      (stage_leaf[6:1]),
+    .e2_config_reuse (tenant_config_reuse),
+    .stage_valid     (stage_valid[7:1]),
+    .stage_leaf      (stage_leaf[7:1]),
     .stage_time      (stage_time),
     .e3_length       (e3_length_tenant),
     .memory_avgidle  (tenant_memory_avgidle),
     .memory_last     (tenant_memory_last),
     .memory_aged     (tenant_memory_aged),
+    .memory_undertime (tenant_memory_undertime),
     .memory_invrate  (tenant_memory_invrate),
     .memory_minidle  (tenant_memory_minidle),
     .memory_maxidle  (tenant_memory_maxidle),
@@ -429,11 +441,11 @@ module sch_datapath #(
     .stage_time   (stage_time),
     .e3_length    (e3_length_port),
     .memory_port  (tenant_memory_port),
-    .e2_tenant    (stage_leaf[2][TENANT_SHIFT +: 8]),
-    .e3_tenant    (stage_leaf[3][TENANT_SHIFT +: 8]),
+    .e2_config_hit (tenant_config_reuse),
     .port_avgidle (port_avgidle),
     .port_last    (port_last),
     .port_aged    (port_aged),
+    .port_undertime (port_undertime),
     .port_invrate (port_invrate),
     .port_minidle (port_minidle),
     .port_maxidle (port_maxidle),
@@ -467,6 +479,7 @@ module sch_datapath #(
     .port_avgidle        (port_avgidle),
     .port_last           (port_last),
     .port_aged           (port_aged),
+    .port_undertime      (port_undertime),
     .port_invrate        (port_invrate),
     .port_minidle        (port_minidle),
     .port_maxidle        (port_maxidle),

@@ -12,10 +12,14 @@ module sch_estimator_math #(
   input  logic               e4_valid,
   input  logic               e5_valid,
   input  logic               e6_valid,
+  input  logic               e7_valid,
   input  logic [ID_BITS-1:0] e3_id,
   input  logic [ID_BITS-1:0] e4_id,
   input  logic [ID_BITS-1:0] e5_id,
+  input  logic [ID_BITS-1:0] e6_id,
+  input  logic [ID_BITS-1:0] e7_id,
   input  logic [23:0]        e3_time,
+  input  logic [23:0]        e5_time,
   input  logic [23:0]        e6_time,
 
   // Departure and class words at E3
@@ -23,6 +27,7 @@ module sch_estimator_math #(
   input  logic [14:0]        e3_avgidle,
   input  logic [23:0]        e3_last,
   input  logic               e3_aged,
+  input  logic [23:0]        e3_undertime,
   input  logic [23:0]        e3_invrate,
   input  logic [14:0]        e3_minidle,
   input  logic [14:0]        e3_maxidle,
@@ -119,7 +124,47 @@ module sch_estimator_math #(
   logic                e5_within;
 
   logic                e6_under;
+  logic [23:0]         e4_undertime;
+  logic [23:0]         e5_undertime;
   logic [23:0]         e6_undertime;
+  logic                e6_from_e7;
+  logic [37:0]         e4_tx_full;
+  logic [23:0]         e5_tx;
+  logic                e5_aged;
+  logic                e6_aged;
+  logic [7:0]          e5_scale_undertime;
+  logic [7:0]          e6_scale;
+  logic [23:0]         e6_tx;
+  logic [30:0]         e6_tx_127;
+  logic [23:0]         e6_time_tx;
+  logic [23:0]         e6_time_cap;
+  logic [23:0]         e6_time_clamp;
+  logic                e6_cap_never;
+  logic                e6_cap_big;
+  logic [23:0]         e6_owed_limit;
+  logic                e6_owed_never;
+  logic [23:0]         e6_avgidle_scaled;
+  logic [23:0]         e6_avgidle_wide;
+  logic [23:0]         e6_recover_part;
+  logic [30:0]         e6_recover;
+  logic                e6_recover_big;
+  logic                e6_recover_cap;
+  logic [23:0]         e6_time_recover;
+  logic [23:0]         e6_time_passed;
+  logic [23:0]         e6_undertime_old;
+  logic [23:0]         e6_behind;
+  logic                e6_passed;
+  logic [23:0]         e6_cap_sum;
+  logic                e6_over_cap;
+  logic [23:0]         e6_owed_sum;
+  logic                e6_owed_big;
+  logic [23:0]         e6_part_sum;
+  logic                e6_over_part;
+  logic [23:0]         e6_time_owed;
+  logic                e6_take_owed;
+  logic                e6_take_cap;
+  logic                e6_take_recover;
+  logic [23:0]         e6_undertime_new;
 
   // Gate the arithmetic while no departure is in flight
   sch_clock_gate u_clock_gate (
@@ -216,6 +261,7 @@ module sch_estimator_math #(
     e5_minidle        <= e4_minidle;
     e5_scale_previous <= e4_scale;
     e5_scale_quotient <= e4_scale;
+    e5_scale_undertime <= e4_scale;
   end
 
   // Load the previous average idle from this cycle's result when the same class follows, so that the recursion
@@ -275,15 +321,94 @@ module sch_estimator_math #(
 
   always_ff @(posedge gated_clk) begin
     e6_avgidle <= e5_result;
+    e6_scale   <= e5_scale_undertime;
   end
 
-  // Underlimit decision and undertime
-  assign e6_under     = !e6_avgidle[14];
-  assign e6_undertime = e6_under ? e6_time : e6_time - {{9{e6_avgidle[14]}}, e6_avgidle};
+  // Undertime left by the class's previous departure. A departure of the same class that reaches E7 while this one
+  // is on its way replaces the stored value, the nearest one last.
+  always_ff @(posedge gated_clk) begin
+    e4_undertime <= (e7_valid && e7_id == e3_id) ? e7_undertime : e3_undertime;
+    e5_undertime <= (e7_valid && e7_id == e4_id) ? e7_undertime : e4_undertime;
+    e6_undertime <= (e7_valid && e7_id == e5_id) ? e7_undertime : e5_undertime;
+    e6_from_e7   <= e6_valid && e6_id == e5_id;
+  end
+
+  // Transmit time in full, saturated at 2^23, far enough above the 2^22 limit of the undertime offset that the
+  // saturation changes no result
+  assign e4_tx_full = {12'd0, e4_tx_sum} + {12'd0, e4_tx_carry} + {37'd0, e4_tx_round};
+
+  always_ff @(posedge gated_clk) begin
+    e5_tx   <= (e4_tx_full > 38'h80_0000) ? 24'h80_0000 : e4_tx_full[23:0];
+    e6_tx   <= e5_tx;
+    e5_aged <= e4_aged;
+    e6_aged <= e5_aged;
+  end
+
+  // Recovery delay tx + (2^w - 1) * (-avgidle), with R = (2^w - 1) * (-avgidle), which the next departure needs to
+  // bring the average back to zero
+  always_comb begin
+    e6_avgidle_scaled = '0;
+    for (int k = 0; k < 8; k++) begin
+      e6_avgidle_scaled |= e6_scale[k] ? ({{9{e6_avgidle[14]}}, e6_avgidle} << k) : '0;
+    end
+  end
+
+  assign e6_avgidle_wide = {{9{e6_avgidle[14]}}, e6_avgidle};
+  assign e6_recover_part = e6_avgidle_wide - e6_avgidle_scaled;
+  assign e6_recover      = {{7{e6_recover_part[23]}}, e6_recover_part} + {7'd0, e6_tx};
+  assign e6_recover_big  = $signed(e6_recover) > $signed(31'h40_0000);
+  assign e6_recover_cap  = $signed({{7{e6_recover_part[23]}}, e6_recover_part}) >= $signed(e6_tx_127);
+  assign e6_time_recover = e6_time_tx + e6_recover_part;
+  assign e6_time_passed  = e6_recover_big ? e6_time_clamp : e6_time_recover;
+
+  // Thresholds of the compares below, from the time and the transmit time. With a = (undertime - T) mod 2^24 and
+  // K below 2^23, a > K exactly when bit 23 of undertime + ~T + ~K + 1 is 0, since a stays within 2^23 whenever the
+  // undertime has not passed.
+  assign e6_tx_127     = ({7'd0, e6_tx} << 7) - {7'd0, e6_tx};
+  assign e6_cap_never  = e6_tx_127 >= 31'h80_0000;
+  assign e6_cap_big    = e6_tx > 24'h8000;
+  assign e6_owed_limit = 24'h40_0000 - e6_tx;
+  assign e6_owed_never = e6_tx > 24'h40_0000;
+  assign e6_time_tx    = e6_time + e6_tx;
+  assign e6_time_cap   = e6_time + (e6_tx << 7);
+  assign e6_time_clamp = e6_time + 24'h40_0000;
+
+  // Undertime left by the class's previous departure, from the departure one stage ahead when it is of the same
+  // class. It closes a loop of one cycle, so each compare is one sum of it with values known early.
+  assign e6_undertime_old = e6_from_e7 ? e7_undertime : e6_undertime;
+
+  assign e6_behind    = e6_time - e6_undertime_old;
+  assign e6_passed    = e6_aged | !e6_behind[23];
+  assign e6_cap_sum   = e6_undertime_old + ~e6_time + ~e6_tx_127[23:0] + 24'd1;
+  assign e6_over_cap  = !e6_cap_never & !e6_cap_sum[23];
+  assign e6_owed_sum  = e6_undertime_old + ~e6_time + ~e6_owed_limit + 24'd1;
+  assign e6_owed_big  = e6_owed_never | !e6_owed_sum[23];
+  assign e6_part_sum  = e6_undertime_old + ~e6_time + e6_avgidle_scaled + ~e6_avgidle_wide + 24'd1;
+  assign e6_over_part = e6_recover_part[23] | !e6_part_sum[23];
+  assign e6_time_owed = e6_undertime_old + e6_tx;
+
+  // Take the later of the recovery time and the owed frames, capped at 128 frame times, and limit the offset to 2^22
+  always_comb begin
+    e6_take_owed    = !e6_passed && !e6_over_cap && e6_over_part && !e6_owed_big;
+    e6_take_cap     = !e6_passed && e6_over_cap && !e6_recover_cap && !e6_cap_big;
+    e6_take_recover = e6_passed || (e6_over_cap ? e6_recover_cap : !e6_over_part);
+    if (e6_take_owed) begin
+      e6_undertime_new = e6_time_owed;
+    end else if (e6_take_cap) begin
+      e6_undertime_new = e6_time_cap;
+    end else if (e6_take_recover) begin
+      e6_undertime_new = e6_time_passed;
+    end else begin
+      e6_undertime_new = e6_time_clamp;
+    end
+  end
+
+  // Underlimit decision
+  assign e6_under = !e6_avgidle[14] && e6_passed;
 
   always_ff @(posedge gated_clk) begin
     e7_avgidle   <= e6_avgidle;
-    e7_undertime <= e6_undertime;
+    e7_undertime <= e6_undertime_new;
     e7_under     <= e6_under;
   end
 

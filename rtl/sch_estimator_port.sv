@@ -10,15 +10,15 @@ module sch_estimator_port (
   input  logic [7:1][23:0] stage_time,
   input  logic [13:0]      e3_length,
 
-  // Port field of the tenant configuration at E2
+  // Port field of the tenant configuration at E2, unless the tenant's word is reused from E3
   input  logic [1:0]       memory_port,
-  input  logic [7:0]       e2_tenant,
-  input  logic [7:0]       e3_tenant,
+  input  logic             e2_config_hit,
 
   // Port words held in registers
   input  logic [3:0][14:0] port_avgidle,
   input  logic [3:0][23:0] port_last,
   input  logic [3:0]       port_aged,
+  input  logic [3:0][23:0] port_undertime,
   input  logic [3:0][23:0] port_invrate,
   input  logic [3:0][14:0] port_minidle,
   input  logic [3:0][14:0] port_maxidle,
@@ -34,7 +34,6 @@ module sch_estimator_port (
 
   logic        gated_clk;
   logic [7:4]  e3_match;
-  logic        e2_config_hit;
   logic [1:0]  e2_port;
   logic        e7_under;
   logic [23:0] e3_invrate;
@@ -45,10 +44,10 @@ module sch_estimator_port (
   logic [14:0] e6_avgidle;
   logic [23:0] e3_last;
   logic        e3_aged;
+  logic [23:0] e3_undertime;
 
   // Port of the departure, or of the same tenant one stage ahead
-  assign e2_config_hit = stage_valid[3] && e3_tenant == e2_tenant;
-  assign e2_port       = e2_config_hit ? stage_port[3] : memory_port;
+  assign e2_port = e2_config_hit ? stage_port[3] : memory_port;
 
   sch_clock_gate u_clock_gate (
     .clk         (clk),
@@ -87,6 +86,10 @@ module sch_estimator_port (
     end
   end
 
+  // Take the undertime of a departure at E7, else the stored word. A nearer departure in flight replaces it in the
+  // arithmetic as it reaches E7.
+  assign e3_undertime = e3_match[7] ? e7_undertime : port_undertime[e3_port];
+
   // Take the newest average idle already computed, else the stored word
   always_comb begin
     if (e3_match[6]) begin
@@ -107,15 +110,20 @@ module sch_estimator_port (
     .e4_valid     (stage_valid[4]),
     .e5_valid     (stage_valid[5]),
     .e6_valid     (stage_valid[6]),
+    .e7_valid     (stage_valid[7]),
     .e3_id        (stage_port[3]),
     .e4_id        (stage_port[4]),
     .e5_id        (stage_port[5]),
+    .e6_id        (stage_port[6]),
+    .e7_id        (stage_port[7]),
     .e3_time      (stage_time[3]),
+    .e5_time      (stage_time[5]),
     .e6_time      (stage_time[6]),
     .e3_length    (e3_length),
     .e3_avgidle   (e3_avgidle),
     .e3_last      (e3_last),
     .e3_aged      (e3_aged),
+    .e3_undertime (e3_undertime),
     .e3_invrate   (e3_invrate),
     .e3_minidle   (e3_minidle),
     .e3_maxidle   (e3_maxidle),

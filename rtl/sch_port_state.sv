@@ -31,6 +31,7 @@ module sch_port_state (
   output logic [3:0][14:0] port_avgidle,
   output logic [3:0][23:0] port_last,
   output logic [3:0]       port_aged,
+  output logic [3:0][23:0] port_undertime,
   output logic [3:0][23:0] port_invrate,
   output logic [3:0][14:0] port_minidle,
   output logic [3:0][14:0] port_maxidle,
@@ -145,6 +146,7 @@ module sch_port_state (
       port_maxidle[p] = config_maxidle[p];
       config_data[p]  = {1'b0, config_maxidle[p], 1'b0, config_minidle[p], 5'd0, config_low[p]};
       state_data[p]   = {port_aged[p], undertime[p], port_last[p], port_avgidle[p]};
+      port_undertime[p] = undertime[p];
     end
   end
 

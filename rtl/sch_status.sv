@@ -16,6 +16,8 @@ module sch_status #(
   input  logic                  backlog_valid,
   input  logic [10:0]           backlog_leaf,
   input  logic                  backlog_set,
+  input  logic                  grant_valid,
+  input  logic [10:0]           grant_leaf,
 
   input  logic                  upd_valid,
   input  logic [10:0]           upd_leaf,
@@ -73,6 +75,15 @@ module sch_status #(
 
   assign port_under_change = port_under_next != port_under;
 
+  // Decode the granted leaf's place in its group once for all groups
+  logic [63:0] grant_line;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      grant_line[i] = grant_leaf[5:0] == 6'(i);
+    end
+  end
+
   // Ignore events for leaves beyond the configured count
   logic event_hit;
 
@@ -105,6 +116,7 @@ module sch_status #(
     // Decode the writers that touch this group
     logic event_here;
     logic backlog_here;
+    logic grant_here;
     logic upd_here;
     logic react_here;
     logic cfg_here;
@@ -114,6 +126,7 @@ module sch_status #(
 
     assign event_here        = event_hit & (event_leaf[GROUP_BITS+5:6] == group_index);
     assign backlog_here      = backlog_valid & (backlog_leaf[GROUP_BITS+5:6] == group_index);
+    assign grant_here        = grant_valid & (grant_leaf[GROUP_BITS+5:6] == group_index);
     assign upd_here          = upd_valid & (upd_leaf[GROUP_BITS+5:6] == group_index);
     assign react_here        = react_leaf_valid & (react_leaf[GROUP_BITS+5:6] == group_index);
     assign cfg_here          = cfg_leaf_valid & (cfg_leaf[GROUP_BITS+5:6] == group_index);
@@ -125,6 +138,7 @@ module sch_status #(
                                (cfg_tenant[7:8-GROUP_BITS] == group_index);
 
     logic [63:0]                  backlogged_q;
+    logic [63:0]                  newer_q;
     logic [63:0]                  under_q;
     logic [127:0]                 band_q;
     logic [63:0]                  borrow_q;
@@ -139,6 +153,7 @@ module sch_status #(
 
     // Gate each flag group while nothing writes it
     logic backlog_clk;
+    logic newer_clk;
     logic under_clk;
     logic cfg_clk;
     logic tenant_under_clk;
@@ -149,6 +164,13 @@ module sch_status #(
       .enable      (event_here | backlog_here | start | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (backlog_clk)
+    );
+
+    sch_clock_gate u_gate_newer (
+      .clk         (clk),
+      .enable      (event_here | grant_here | start | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (newer_clk)
     );
 
     sch_clock_gate u_gate_under (
@@ -180,8 +202,10 @@ module sch_status #(
     );
 
     // Next values of the leaf flags, a set of backlog winning over a clear and the estimator
-    // over the sweep
+    // over the sweep. A report's clear is ignored while an event has set the flag since the leaf's last grant,
+    // because the report can describe the queue before the frame that the event announced.
     logic [63:0]  backlogged_next;
+    logic [63:0]  newer_next;
     logic [63:0]  under_next;
     logic [127:0] band_next;
     logic [63:0]  borrow_next;
@@ -190,10 +214,14 @@ module sch_status #(
       for (int i = 0; i < 64; i++) begin
         logic sets;
         logic clears;
-        sets   = (event_here & (event_leaf[5:0] == 6'(i)) & event_set) |
-                 (backlog_here & (backlog_leaf[5:0] == 6'(i)) & backlog_set);
-        clears = (event_here & (event_leaf[5:0] == 6'(i)) & ~event_set) |
-                 (backlog_here & (backlog_leaf[5:0] == 6'(i)) & ~backlog_set);
+        logic event_sets;
+        logic event_clears;
+        logic granted;
+        event_sets   = event_here & (event_leaf[5:0] == 6'(i)) & event_set;
+        event_clears = event_here & (event_leaf[5:0] == 6'(i)) & ~event_set;
+        granted      = grant_here & grant_line[i];
+        sets   = event_sets | (backlog_here & (backlog_leaf[5:0] == 6'(i)) & backlog_set);
+        clears = event_clears | (backlog_here & (backlog_leaf[5:0] == 6'(i)) & ~backlog_set & ~newer_q[i]);
         if (start) begin
           backlogged_next[i] = 1'b0;
         end else if (sets) begin
@@ -202,6 +230,17 @@ module sch_status #(
           backlogged_next[i] = 1'b0;
         end else begin
           backlogged_next[i] = backlogged_q[i];
+        end
+
+        // Mark an event newer than the leaf's last grant
+        if (start) begin
+          newer_next[i] = 1'b0;
+        end else if (event_sets) begin
+          newer_next[i] = 1'b1;
+        end else if (event_clears || granted) begin
+          newer_next[i] = 1'b0;
+        end else begin
+          newer_next[i] = newer_q[i];
         end
 
         if (upd_here && upd_leaf[5:0] == 6'(i)) begin
@@ -228,6 +267,15 @@ module sch_status #(
         backlogged_q <= '0;
       end else begin
         backlogged_q <= backlogged_next;
+      end
+    end
+
+    // Newer-event marks
+    always_ff @(posedge newer_clk) begin
+      if (!rst_n) begin
+        newer_q <= '0;
+      end else begin
+        newer_q <= newer_next;
       end
     end
 

@@ -28,7 +28,8 @@ module sch_tenant_state (
   input  logic             e2_bank,
   output logic [14:0]      memory_avgidle,
   output logic [23:0]      memory_last,
-  output logic             memory_aged
+  output logic             memory_aged,
+  output logic [23:0]      memory_undertime
 );
 
   localparam logic [63:0] INIT_WORD = 64'h8000_0000_0000_0000;
@@ -119,5 +120,6 @@ module sch_tenant_state (
   assign memory_avgidle = read_data[e2_bank][14:0];
   assign memory_last    = read_data[e2_bank][38:15];
   assign memory_aged    = read_data[e2_bank][63];
+  assign memory_undertime = read_data[e2_bank][62:39];
 
 endmodule

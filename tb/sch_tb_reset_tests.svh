@@ -250,7 +250,8 @@
         end
       join
 
-      // Judge the read by where its last data-phase cycle began
+      // Judge the read by where its last data-phase cycle began. One that began at the first hclk edge after the
+      // assertion, or earlier, may end OKAY with the word.
       last_start = end_time - hclk_period;
       if (aborted) begin
         fail($sformatf("read of %s aborted", what));
@@ -260,14 +261,15 @@
         trials++;
         if (error) begin
           ended_error++;
-        end else if (last_start < assert_time && value === expected) begin
+        end else if (last_start < assert_time + hclk_period && value === expected) begin
           okay_before++;
         end else begin
           if (value !== expected) okay_wrong++;
-          if (last_start >= assert_time) okay_late++;
+          if (last_start >= assert_time + hclk_period) okay_late++;
           fail($sformatf("read of %s with rst_n asserted %0d ps into its data phase ended OKAY %0.3f ns after it with %h (expected %h%s)",
                          what, offset_ps, end_time - assert_time, value, expected,
-                         last_start >= assert_time ? ", or ERROR since its last data-phase cycle began after rst_n" : ""));
+                         last_start >= assert_time + hclk_period ?
+                           ", or ERROR since its last data-phase cycle began after the first hclk edge after rst_n" : ""));
         end
       end
 
@@ -275,7 +277,7 @@
       rst_request = 1'b0;
       wait_core_ready();
     end
-    note($sformatf("%0d reads in flight at rst_n: %0d ERROR, %0d OKAY from a last cycle begun before it, %0d OKAY later, %0d OKAY with other data; %0d ended before it",
+    note($sformatf("%0d reads in flight at rst_n: %0d ERROR, %0d OKAY from a last cycle begun by the first hclk edge after it, %0d OKAY later, %0d OKAY with other data; %0d ended before it",
                    trials, ended_error, okay_before, okay_late, okay_wrong, ended_first));
     if (trials < 24) fail($sformatf("only %0d reads were in flight at rst_n", trials));
     $display("FIGURE core_reset_ahb_reads %0d", trials);
