@@ -175,7 +175,9 @@ it (Floyd and Jacobson, Link-sharing and Resource Management Models for Packet N
 undertime on. The departures that the pipeline lets through after a class has gone over its limit, up to 75 of them,
 are then paid for at every weight, so a class that may not borrow and is always backlogged departs on average at most
 once every ``tx`` cycles. The charge is capped at 128 frame times, so that a class that has borrowed waits at most
-that long for its own rate once its ancestors can no longer lend.
+that long for its own rate once its ancestors can no longer lend. The stored undertime outlives a change of the class's
+configuration word, so a class whose rate is raised still waits out what it owed at its old rate, at most 128 of its
+old frame times and at most 2^22 cycles.
 
 Reactivation and aging
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -183,8 +185,9 @@ Reactivation and aging
 A leaf or tenant whose underlimit flag is 0 is overlimit. Once ``(now - undertime) mod 2^24`` is below ``2^23``, its
 undertime has passed, and the sweep sets its underlimit flag. The sweep reads state words only in cycles in which the
 estimators leave a bank's read port idle, unless a visit has waited 16 cycles (see Requests that meet). A leaf or
-tenant whose undertime has passed is made underlimit within ``17 * (n + 2)`` cycles, where ``n`` is the number of
-overlimit classes in its state bank, unless it departs meanwhile. A sweep result for a class that has a departure in
+tenant whose undertime has passed is made underlimit within ``17 * (n + 2)`` cycles while the intake queue has a free
+entry at each visit of its bank that is forced, and within ``89 * (n + 2)`` cycles in any case, where ``n`` is the
+number of overlimit classes in its state bank, unless it departs meanwhile. A sweep result for a class that has a departure in
 the estimator pipeline is dropped, and the class is visited again later. The four ports are checked in every cycle,
 and a port whose undertime has passed is made underlimit within 8 cycles, unless it departs meanwhile. A port check
 that meets a departure of the port in flight may act or be dropped, and the departure's result wins.
@@ -193,8 +196,8 @@ Every leaf and tenant state word is also visited for aging, on a schedule that T
 entry ``l div 16`` of leaf state bank ``l mod 16``, and tenant ``t`` is entry ``t div 2`` of tenant state bank
 ``t mod 2``. The visits of entry ``n`` (0 to 127) of every bank fall due at edge ``E + 258 + 8192 * n`` and again every
 ``2^20`` cycles, where ``E`` is the edge at which the core leaves reset, so every word is visited once every ``2^20``
-cycles. A visit reads its word at the first edge after it falls due at which the bank's read port is free, and at the
-17th edge at the latest while the intake queue has a free entry. In a bank with overlimit classes, a reactivation
+cycles. A visit reads its word at the first edge after it falls due at which the bank's read port is free, at the
+17th edge at the latest while the intake queue has a free entry, and within 88 edges in any case. In a bank with overlimit classes, a reactivation
 visit that already waits for the port goes first.
 
 A word whose ``(now - last) mod 2^24`` is ``2^22`` or more when it is visited gets ``aged = 1``, so that its next
@@ -377,6 +380,10 @@ AHB access or sweep visit on a busy bank      it takes the bank at the 17th edge
                                               take, and the grant presented after the second edge after the take is
                                               withheld. An access that waits when a visit takes the bank in this way
                                               takes it in the visit's place, and the visit takes it at the next edge.
+                                              While the queue is full at the 17th edge, no grant is presented from
+                                              then until the take. Every grant is reported within 64 cycles, so the
+                                              reports stop, the queue drains and the take follows within 88 edges of
+                                              the request.
 AHB read and an aging mark of one state word  the core holds the read from the edge at which it asks for the bank to
                                               the edge at which the read takes it. No mark of that word is written at
                                               those edges after the first, so the read returns the word without a mark
