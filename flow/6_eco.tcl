@@ -104,11 +104,12 @@ foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $pnr_dir/6_eco.spef
 }
 
-# Give slack back as leakage: swap SLVT logic to LVT in rounds of falling slack, then take back each swap on a path
-# that fell under the margin
-# The flavors share their pins and outlines, so a swap leaves every wire in place. SLVT logic is about two thirds of
-# the leakage at TT. A cell whose loads see slow edges keeps SLVT: an LVT scan-enable buffer left 234 ps at its loads
-# here and 367 ps in sign-off, over the 320 ps limit.
+# Give slack back as leakage: swap cells to a higher threshold one at a time, highest leakage at SS first, trying RVT
+# before LVT, and keep a swap only while every pin of the cell and of its inputs' drivers keeps the margin
+# The flavors share their pins and outlines, so a swap leaves every wire in place. At SS, 100 C the SLVT cells hold most
+# of the idle leakage. Rounds that swapped many cells at once and took back those on failing paths kept about a third
+# of what this order keeps, since cells on one path blocked each other. A cell whose loads see slow edges keeps its
+# flavor: an LVT scan-enable buffer left 234 ps at its loads here and 367 ps in sign-off, over the 320 ps limit.
 proc load_slew {cell} {
     set slew 0.0
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -123,9 +124,18 @@ proc load_slew {cell} {
     }
     return $slew
 }
-proc slack_through {cell} {
+proc watched_pins {cell} {
+    set pins [get_pins -of_objects $cell]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        foreach net [get_nets -quiet -of_objects $pin] {
+            lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+        }
+    }
+    return $pins
+}
+proc least_slack {pins} {
     set slack 1e12
-    foreach pin [get_pins -of_objects $cell] {
+    foreach pin $pins {
         set pin_slack [get_property $pin slack_max]
         if {[string is double -strict $pin_slack]} {
             set slack [expr {min($slack, $pin_slack)}]
@@ -133,58 +143,65 @@ proc slack_through {cell} {
     }
     return $slack
 }
-set swappable {}
+
+# Candidates: logic, repair buffers and registers, never the clock network, the synchronizers or the spares
+set flavors {SL L R}
+set leakage_corner [sta::find_corner ss]
+set candidates {}
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set name [get_full_name $cell]
-    if {![string match *_SL $master] || [string match {[SD]DF*} $master] || [string match ICG* $master]
-        || [string match clkbuf* $name] || [string match macro_clock* $name]
-        || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavor] || [string match ICG* $master]
+        || [string match FILLER* $master] || [string match TAPCELL* $master] || [string match DECAP* $master]
+        || [string match clkbuf* $name] || [string match clock_* $name] || [string match macro_clock* $name]
+        || [string match spare_* $name] || [string match *$synchronizer_pattern* $name]
+        || [string match {*rst_sync*} $name] || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
         continue
     }
-    set lvt [string range $master 0 end-2]L
-    if {[llength [get_lib_cells -quiet */$lvt]] > 0} {
-        lappend swappable [list $cell $master $lvt]
-    }
-}
-set swapped {}
-foreach threshold $leakage_recovery_rounds {
-    set round {}
-    foreach entry $swappable {
-        lassign $entry cell slvt lvt
-        if {[get_property $cell ref_name] eq $slvt && [slack_through $cell] > $threshold
-            && [load_slew $cell] < $leakage_recovery_slew} {
-            lappend round $entry
+    set clocked 0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach net [get_nets -quiet -of_objects $pin] {
+            if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+                set clocked 1
+            }
         }
     }
-    foreach entry $round {
-        replace_cell [lindex $entry 0] [lindex $entry 2]
+    if {$clocked} {
+        continue
     }
-    set swapped [concat $swapped $round]
-    puts "ECO: [llength $round] cells to LVT where the slack exceeds $threshold ps"
+    set leakage [lindex [sta::instance_power $cell $leakage_corner] 2]
+    lappend candidates [list $cell $base $flavor $leakage]
 }
-for {set pass 0} {$pass < 8} {incr pass} {
-    set taken_back 0
-    foreach entry $swapped {
-        lassign $entry cell slvt lvt
-        if {[get_property $cell ref_name] eq $lvt && ([slack_through $cell] < $leakage_recovery_margin
-            || [load_slew $cell] > $leakage_recovery_slew)} {
-            replace_cell $cell $slvt
-            incr taken_back
+set candidates [lsort -real -decreasing -index 3 $candidates]
+puts "ECO: [llength $candidates] SLVT and LVT cells are candidates for a higher threshold"
+
+set moved [dict create]
+foreach entry $candidates {
+    lassign $entry cell base flavor leakage
+    set pins [watched_pins $cell]
+    if {[least_slack $pins] < $leakage_recovery_margin} {
+        continue
+    }
+    set kept ""
+    foreach higher [lreverse [lrange $flavors [expr {[lsearch $flavors $flavor] + 1}] end]] {
+        if {[llength [get_lib_cells -quiet */$base$higher]] == 0} {
+            continue
+        }
+        replace_cell $cell $base$higher
+        if {[least_slack $pins] >= $leakage_recovery_margin && [load_slew $cell] <= $leakage_recovery_slew} {
+            set kept $higher
+            break
         }
     }
-    puts "ECO: $taken_back swaps taken back"
-    if {$taken_back == 0} {
-        break
+    if {$kept eq ""} {
+        replace_cell $cell $base$flavor
+        continue
     }
+    dict incr moved "$flavor to $kept"
 }
-set kept 0
-foreach entry $swapped {
-    if {[get_property [lindex $entry 0] ref_name] eq [lindex $entry 2]} {
-        incr kept
-    }
+dict for {step count} $moved {
+    puts "ECO: $count cells from $step"
 }
-puts "ECO: $kept of [llength $swappable] SLVT logic cells now LVT"
 
 # Save the stage, with a netlist that leaves out the physical cells
 write_db $pnr_dir/6_eco.odb

@@ -16,10 +16,10 @@ if {[info exists ::env(THREADS)]} {
 }
 
 # Read the layout at the power corner, with the tree's constraints
-# Both traces are judged at the typical corner, which is also sign-off's power corner. At SS the kit's leakage alone
-# came to 3.9 mW, a fifth of the full load's standard-cell power.
+# Both traces are judged at SS, the corner of the requirements' targets. POWER_CORNER=TT gives the typical figure
+# beside it, which is sign-off's power corner.
 read_layout $check $::env(CHECK_DB)
-read_corner_liberty $check [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
+read_corner_liberty $check [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "SS"}]
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]

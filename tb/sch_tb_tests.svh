@@ -1797,7 +1797,7 @@
     int earlier;
     int cycles;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 3000;
-    limit_cycles = cycles + 20000;
+    limit_cycles = cycles + 80000;
     start_up();
     for (int tn = 0; tn < 16; tn++) write_config(TENANT_BASE + tn, config_value(4096, tn % 4, 1'b1, -2000, 1000));
     for (int l = 0; l < 128; l += 9) write_config(l, config_value(16384, l % 4, 1'b1, -2000, 1000));
@@ -1805,6 +1805,21 @@
     for (int l = 0; l < 128; l++) add_frames(l, 20, 64);
     wait_cycles(3000);
     drain(20000);
+
+    // Wait until every class is underlimit again, so that the window holds no reactivation visits. Frames are
+    // charged in full at a class's rate, so the last undertime can lie 128 frame times after the drain.
+    begin
+      int start;
+      bit over;
+      start = cycle;
+      do begin
+        wait_cycles(100);
+        over = 1'b0;
+        for (int c = 0; c < CLASSES; c++) if (model.under[c].possible_zero) over = 1'b1;
+      end while (over && cycle - start < 60000);
+      if (over) fail("a class is still overlimit 60,000 cycles after the drain");
+      note($sformatf("every class underlimit %0d cycles after the drain", cycle - start));
+    end
     earlier = grants_seen;
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     wait_cycles(cycles);
