@@ -86,7 +86,7 @@ set place_density 0.62
 # Gates per tap, whose clock pins one tap buffer drives
 set clock_gates_per_tap 24
 # Gates of groups wider than this (half perimeter, um) stay amid their registers and hang on the trunk's branches
-set clock_wide_gate_span 100
+set clock_wide_gate_span 130
 set spare_fraction 0.015
 # The kit has no two-input mux, so an AO22 serves as one with the group's inverter on its select
 set spare_cells {NAND2x1 NOR2x1 XOR2x1 INVx1 AO22x1 SDFHx1}
@@ -107,7 +107,7 @@ set clock_gate_master ICGx1_ASAP7_75t_SL
 set clock_trunk_branches 3
 set clock_trunk_segment 100
 # A tap's buffer is sized by its gate count, up to the first bound that holds
-set clock_tap_buffers {10 BUFx4_ASAP7_75t_SL 20 BUFx8_ASAP7_75t_SL 1000 BUFx12_ASAP7_75t_SL}
+set clock_tap_buffers {10 BUFx8_ASAP7_75t_SL 1000 BUFx12_ASAP7_75t_SL}
 set clock_free_root_buffer BUFx4_ASAP7_75t_L
 set clock_free_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # Delay cells, longest first, with a first estimate of one cell's delay (ps, SS), learned again each round
@@ -134,11 +134,10 @@ set route_threads $thread_count
 
 # Final
 set last_stage [setting_from_env LAYOUT_STAGE 6_eco]
-# Slack above each round's threshold (ps, SS) is given to leakage, and a swap is taken back below the margin, which
-# keeps the flow's worst slack clear of sign-off's few ps of difference
-# Cells whose loads see edges slower than the slew bound (ps, SS) keep SLVT, since sign-off reads slews up to half
-# again as slow as the flow does
-set leakage_recovery_rounds {150 100 70 50 35}
+# A threshold swap is kept only while its paths keep the margin (ps, SS), which keeps the flow's worst slack clear of
+# sign-off's few ps of difference
+# Cells whose loads see edges slower than the slew bound (ps, SS) keep their flavor, since sign-off reads slews up to
+# half again as slow as the flow does
 set leakage_recovery_margin 20
 set leakage_recovery_slew 150
 # Decaps after routing can break spacing to the wires, so only plain fillers are used
