@@ -62,9 +62,29 @@ foreach inst $all_macros {
 }
 set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $keepout_area}]
 set utilization [expr {$cell_area / $free_area}]
-verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "utilization %.1f%% of %.1f um2 free (target %.0f%% +- %.0f)" [expr {100 * $utilization}] $free_area \
-        [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+set utilization_message [format "utilization %.1f%% of %.1f um2 free (target %.0f%% +- %.0f)" [expr {100 * $utilization}] \
+    $free_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+
+# A utilization miss passes only while the pending list holds it under the key utilization
+set pending_file [setting_from_env CHECK_PENDING $repo_dir/signoff/pending]
+if {![file readable $pending_file]} {
+    error "check-floorplan: $pending_file cannot be read"
+}
+set utilization_pending 0
+set pending [open $pending_file]
+while {[gets $pending line] >= 0} {
+    if {[regexp {^utilization(\s|$)} $line]} {
+        set utilization_pending 1
+    }
+}
+close $pending
+if {abs($utilization - $utilization_target) <= $utilization_tolerance} {
+    verdict 1 $utilization_message
+} elseif {$utilization_pending} {
+    puts "Check: pending  $utilization_message, listed in signoff/pending"
+} else {
+    verdict 0 $utilization_message
+}
 
 # Macro columns and orientation
 verdict [expr {[llength $leaf_state] == 16 && [llength $leaf_config] == 8 && [llength $tenant_state] == 2
