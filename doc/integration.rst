@@ -85,14 +85,17 @@ Clock        Port          Function  Scan shift  Uncertainty   Insertion at SS  
 
 The two clocks are asynchronous to each other. The insertion and skew were measured by ``scripts/clock_tree.tcl`` at
 SS with the 5% late derate over every register and macro clock pin, on the layout of ``295d8dc`` (run d18) in its
-whole sign-off run. The block's
+whole sign-off run, which is release 1.0's. The layout of the current, repaired RTL is not closed yet, and its
+figures stand in the README; the views of this page are release 1.0's. The block's
 constraints bound its own crossings between ``clk`` and ``hclk`` by one ``clk`` period, so you need no constraint on
 them at the top. Your clock tree must allow for the block's own insertion, which the Liberty views give as clock
 tree paths.
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both are active low. Each can be asserted at
 any time, asynchronously, and is released inside the block through a two-flop synchronizer in its own domain, so
-you can release it without regard to the clock. The wire from the west edge to the synchronizers is bounded by one
+you can release it without regard to the clock. From the assertion itself, ``event_ready``, ``grant_valid`` and
+``grant_data`` are 0, and ``hreadyout`` is 1 and ``hresp`` 0, because each of these outputs passes one gate behind
+its register. The wire from the west edge to the synchronizers is bounded by one
 ``clk`` period and has no hold check. You can reset either domain alone, and the interface specification, Resets,
 gives what each does.
 
@@ -198,12 +201,12 @@ Macro                                Count    Each (mW)      Total (mW)
 all macros                           27                      36.0
 =================================== ======== ============== ===========
 
-Sign-off's power figure in the release run of ``1b03de4`` is 62.13 mW (62.49 mW for stepping B) at TT on the bench's full-load workload, most of
-it in the macros by their typical Liberty. The project's idle power check, on traces of its own at TT, reads 16.99 mW
-of standard-cell power at full load and 2.68 mW idle (15.8%, against the target of 15%). In idle the clock runs in
-the trunk to the gate taps, in the trees of the free-running registers and in the ``hclk`` tree (the design plan,
-Clocks, resets and test). Stepping B reads 2.69 mW idle against 17.54 mW at full load (15.3%, layout sb16 in the release
-run), by the same check on its own layout and bench.
+Sign-off's power figure in the release run of ``1b03de4`` is 62.13 mW (62.49 mW for stepping B) at TT on the bench's
+full-load workload, most of it in the macros by their typical Liberty. The project's idle power check judges its own
+traces at SS, the corner of the requirements' targets. On the repaired RTL's layout r1 it reads 19.99 mW of
+standard-cell power at full load and 5.94 mW idle (29.7%, against the target of 15%), and 14.7% at TT. At SS
+about two thirds of the idle power is leakage. In idle the clock runs in the trunk to the gate taps, in the trees of
+the free-running registers and in the ``hclk`` tree (the design plan, Clocks, resets and test).
 
 Stepping B and spare cells
 --------------------------
@@ -213,6 +216,10 @@ Spare groups are placed over the whole core, 228 of them, each with a ``NAND2x1`
 1,596 spare cells take 1.27% of the cell area. The 56 spare flops at the read multiplexer and the departure intake
 are on free-running leaves, and the others on gated leaves outside the datapath, so a change that needs a register
 on the free clock must take one of those 56. The ``AO22`` stands in for a two-input mux, which the kit lacks.
+
+The spare-cell figures below are release 1.0's (layouts d18 and sb16). Stepping B's patches apply to the repaired RTL,
+but its change script has not been run on the repaired layout, and its paused-grant flag is still cleared by a read of
+``STATUS`` that a fabric reset aborts (the interface specification, Paused-grant flag).
 
 Stepping B is built by the change script ``flow/7_stepping_b.tcl`` (``make stepping-b``) on revision A's routed
 database, and the interface specification, Stepping B, gives its two changes. It rewires 30 spare cells for the
@@ -248,5 +255,6 @@ power view beyond it. These figures therefore rest on that model and are estimat
 - the IR drop, which takes the SRAMs at the specification's estimates of 1.5 mW and 1.0 mW
 
 Both revisions passed the sign-off command in the release run of ``1b03de4``, and both miss the idle power target of
-the requirements (15.8% and 15.3% against 15%). The README gives the status, and the run records give the run behind
+the requirements (15.8% and 15.3% at TT against 15%, about 31% at SS). The repaired RTL has not been through the
+sign-off command. The README gives the status, and the run records give the run behind
 each figure.

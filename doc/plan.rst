@@ -41,7 +41,7 @@ Corrected size
 ~~~~~~~~~~~~~~
 
 The specification's figure of about 80,000 placed cells is an estimate, and the block is larger. At ``LEAVES`` =
-1,024 it has 105,026 synthesized and 127,294 placed standard cells, besides the 27 macros. The table counts them by
+1,024 it has 117,286 synthesized and 145,742 placed standard cells, besides the 27 macros. The table counts them by
 top-level unit from the instance names, with the cells that layout adds in rows of their own. Flops are the cells
 with an inverted output ``QN``, and the inverters on ``QN`` are those whose input is such an output.
 
@@ -49,31 +49,32 @@ with an inverted output ``QN``, and the inverters on ``QN`` are those whose inpu
 Unit                               Synthesized  Flops   Inverters     Placed
                                                         on ``QN``
 ================================= ============ ======= ============= ==========
-``u_selector``                     33,971       927     704           31,625
-``u_status``                       33,364       7,428   717           32,733
-``u_datapath``                     29,498       5,378   2,853         29,139
-``u_counters``                     2,037        384     332           2,009
-``u_regs``                         488          104     6             482
-``u_ahb``                          312          107     23            311
-``u_handshake``                    224          87      34            224
-``u_time``                         97           24      0             97
-``u_credit``                       72           10      3             53
-``u_event_intake``                 28           13      0             28
-reset synchronizers                6            4       2             10
-top-level logic                    4,929        0       3,451         4,701
-spare cells                        ..           ..      ..            1,596
-clock tree buffers                 ..           ..      ..            1,725
-hold buffers                       ..           ..      ..            6,827
-timing repair (rebuffer, remap)    ..           ..      ..            11,003
-slew, load and port buffers        ..           ..      ..            3,624
-scan enable and scan out buffers   ..           ..      ..            1,107
-total                              105,026      14,466  8,125         127,294
+``u_status``                       42,068       8,452   2,122         41,689
+``u_datapath``                     34,555       5,939   3,213         33,956
+``u_selector``                     33,965       927     860           32,693
+``u_counters``                     1,869        384     209           1,856
+``u_regs``                         574          104     45            571
+``u_ahb``                          312          108     21            311
+``u_handshake``                    211          87      19            211
+``u_time``                         101          24      0             101
+``u_credit``                       69           10      6             54
+``u_event_intake``                 27           13      0             27
+reset synchronizers                12           8       4             20
+top-level logic                    3,523        0       2,107         4,053
+spare cells                        ..           ..      ..            1,778
+clock tree buffers                 ..           ..      ..            1,944
+hold buffers                       ..           ..      ..            9,213
+timing repair (rebuffer, remap)    ..           ..      ..            11,557
+slew, load and port buffers        ..           ..      ..            4,599
+scan enable and scan out buffers   ..           ..      ..            1,109
+total                              117,286      16,056  8,606         145,742
 ================================= ============ ======= ============= ==========
 
-The figures were counted by ``scripts/cells_by_unit.py`` (commit ``6f796ae``) in the synthesized netlist of commit
-``9a676df`` (``make synth``) and the routed netlist of revision A's layout of the same commit. Their totals equal
-those of the whole sign-off run of ``f82eb6a``. Fillers and taps are not counted, and the spare cells include their
-228 tie cells.
+The figures were counted by ``scripts/cells_by_unit.py`` in the synthesized netlist of commit ``b5eef65`` (``make
+synth``) and the routed netlist of its layout (run r1, not closed, runs/rtl-repairs.rst). The repairs of the status
+flags and of the undertime step made the status unit 8,704 cells larger and the three estimators 4,824 larger than in
+release 1.0, whose netlist had 105,026 cells. Fillers and taps are not counted, and the spare cells include their
+254 tie cells.
 
 The size differs from 80,000 for three reasons:
 

@@ -49,10 +49,15 @@ sb15 (inverted copies)   1,024  fc6d001 eco   +5.2     0.0      +7.8      ..    
 sb16 (escaped names)     1,024  fc6d001 eco   +5.2     0.0      +7.8      ..       0               28,321     stepping-b
 release 1b03de4 (d18)    1,024  fc6d001 eco   +7.3     0.0      +7.8      0        0               28,321     signoff-release
 release 1b03de4 (sb16)   1,024  fc6d001 eco   +5.2     0.0      +7.8      ..       0               28,321     signoff-release
+r0 (repaired RTL)        1,024  b008158 eco   -21.3    -0.60    +7.8      0        0               ..         rtl-repairs
+v3 (marks' own gate)     1,024  ..      eco   -1.5     -0.007   +7.9      0        0               30,346     rtl-repairs
+e2 (tap buffers)         1,024  ..      eco   -11.6    -0.31    +7.6      0        0               30,177     rtl-repairs
+r1 (flow of b5eef65)     1,024  842bba4 eco   -11.6    -0.31    +7.6      0        0               30,177     rtl-repairs
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,
-clock-tree and idle-power. The trial synthesis at both ends of ``LEAVES`` is in synthesis-sizing. The bench's
+clock-tree and idle-power. The layouts of the repaired RTL, none of them signed off, are in rtl-repairs, with the
+trials that are not rows here. The trial synthesis at both ends of ``LEAVES`` is in synthesis-sizing. The bench's
 answers to the mutant survivors of the release run, and its check of tenant aging, are in bench-mutants.
 
 The stepping-B rows are runs of the change script on layout d18, at the script's own extraction; the RTL column

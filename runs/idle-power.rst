@@ -206,3 +206,41 @@ a layout. Leakage at TT is about 0.24 mW by the kit's tables (the mean of each c
 the routed layout's cells), 0.20 mW of it in SLVT cells: the gated trees' buffers and the logic on paths that the
 leakage rounds left with less than 35 ps. Swapping Vt therefore cannot close the 0.14 mW that revision A lacks
 without giving up setup.
+
+At SS
+-----
+
+The requirements give every target at SS, 0.63 V, 100 C, and idle power among them, while the check had judged both
+traces at TT since a fourth attempt. On a rebuild of release 1.0's layout (d18, same commit, same traces) the check
+reads at both corners:
+
+====== ============ ============ ======
+Corner  Idle (mW)    Load (mW)    Ratio
+====== ============ ============ ======
+TT      2.68         16.99        15.8%
+SS      5.22         16.90        30.9%
+====== ============ ============ ======
+
+At SS idle leakage is 3.40 mW of the 5.22 mW: 2.74 mW in 22,433 SLVT cells, 0.52 mW in LVT and 0.14 mW in RVT. By
+kind, logic leaks 1.49 mW, the gated trees' SLVT buffers 0.74 mW, flops 0.58 mW and repair buffers 0.48 mW. The
+remaining 1.82 mW is the idle clock: the trunk and taps, the gates' clock pins, and the free-running flops and their
+trees.
+
+Threshold swaps on copies of that routed database, each kept only while the cell's paths keep a margin at SS:
+
+============================================= ======== ========= =========== ===========
+Trial                                          Margin   SS ratio  Setup (SS)  Hold (FF)
+============================================= ======== ========= =========== ===========
+as built (rounds of SLVT to LVT)               20 ps    30.9%     +7.2 ps     +7.8 ps
+rounds to RVT                                  20 ps    30.5%     +7.6 ps     +7.8 ps
+cell by cell, logic and flops                  20 ps    28.1%     +7.2 ps     +9.1 ps
+cell by cell, logic and flops                  5 ps     27.2%     +3.6 ps     +9.1 ps
+gated trees' buffers to LVT                    ..       29.7%     -1.0 ps     +7.8 ps
+============================================= ======== ========= =========== ===========
+
+The cell-by-cell order, highest leakage first, keeps about three times as many swaps as the rounds, whose cells on one
+path block each other, and it is now the flow's ECO stage. Swaps in the clock trees cut full-load power as much as
+idle power and broke the insertion limit. Even with every idle clock stopped, the leakage left after the best swap is
+15.9% of full load, so 15% at SS needs both a gated idle clock (enables one cycle ahead, in the RTL) and most of the
+remaining SLVT leakage removed, which needs setup slack that the design does not have. On the repaired RTL's layout
+r1 the check reads 29.7% at SS and 14.7% at TT (runs/rtl-repairs.rst).

@@ -8,72 +8,80 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
 ![Placed corwen_sch (layout d18, commit 295d8dc): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
-**Status: both revisions signed off by the sign-off command; not closed at every target of the requirements.**
-Revision A (layout d18) and stepping B (layout sb16) each ended in `SIGNOFF PASS` in a whole run from a clean clone of
-`1b03de4`: revision A with 27 checks passed in `make signoff`, stepping B with 28 passed in `make signoff-b`
-(runs/signoff-release.rst, Release run of `1b03de4` and Stepping B in the release run of `1b03de4`). The two parts ran
-in two clones of that commit, since a restart of the machine stopped the first clone's run during stepping B's part. Both miss the
-requirements' idle-power target, which the sign-off command does not judge: 15.8% of full load in revision A and 15.3%
-in stepping B, against at most 15%, so `make signoff` and `make signoff-b` each exit with a failure on that project
-check alone.
+**Status: the RTL carries repairs of six faults since release 1.0, and its layout is not closed; nothing of the
+current RTL has been through the sign-off command.** Release 1.0 (`1b03de4`, below) is the last design that passed
+sign-off, and it has the faults. The current RTL repairs them (doc/interface.rst states the behaviour): a report's
+stale backlogged bit no longer clears a newer event's flag, the undertime charges every frame of an overlimit class in
+full, an access or sweep visit is no longer locked out of a busy bank, a class that departs in every cycle takes a
+rewritten configuration word, the pins and the bus outputs take their reset values at a reset's assertion, and the
+register handshake keeps its words through a reset of either domain. The bench passes 12 of 12 entries and the long
+runs; its new runs fail on release 1.0's RTL.
+
+The repaired layout (run r1, [runs/rtl-repairs.rst](runs/rtl-repairs.rst)) routes clean but misses setup by
+11.6 ps at SS on the flow's extraction, on the paths from the `pause` pins to the status groups' pause terms, and
+the clock tree check (insertion 389.9 ps against 380 ps). Its utilization is 61.9% of the free area
+against 56% +- 2, since the repairs add 11% of standard-cell area to an outline that the locked die area fixes. Idle
+power is now judged at SS, the corner of the requirements' targets: 29.7% of full load (14.7% at TT), against
+15%.
+
+Stepping B's patches apply to the repaired RTL and its bench passes 11 of 12 entries. The paused-grant flag is still
+cleared by a read of STATUS that a fabric reset aborts (bench run `paused_flag_reset` fails): the mend needs a
+register in the `hclk` domain, and change (b) already takes its 30 gates. The stepping-B layout was not built on the
+repaired layout.
 
 ## Release 1.0
 
 Tag `v1.0` is commit `1b03de4`, the commit of the release run. It holds revision A's frozen RTL, constraints, layout
 flow and sign-off configuration, stepping B as patches in eco/stepping_b with its change script, the bench, the
 project's checks and the run records. Its verdicts: revision A `SIGNOFF PASS` (27 checks), stepping B `SIGNOFF PASS`
-(28 checks), both from clean clones of `1b03de4` with two checks at a time. The records of that run, and this README,
-were committed after the tag and do not change what it builds. The pending rows that remain open are idle power
-(both revisions) and review case S3, the frame count (below).
+(28 checks), both from clean clones of `1b03de4` with two checks at a time. It misses idle power (15.8% and 15.3%
+at TT; about 30.9% at SS) and has the six faults above.
 
 What is open stands in [signoff/pending](signoff/pending) with its figure:
 
-* idle power, 15.8% in revision A and 15.3% in stepping B, after a fourth attempt, which designed the clock structure
-  for it (runs/idle-power.rst, which also gives where the rest goes and why a gate at the taps needs new enables),
+* the slack and the clock tree of the repaired layout (above),
+* utilization,
+* idle power at SS, where leakage is about two thirds of idle power ([runs/idle-power.rst](runs/idle-power.rst), At
+  SS),
+* stepping B's paused-grant flag under a fabric reset,
 * review case S3, decided against a fix in revision A and measured by the bench's `frame_count` run.
 
-The frozen RTL is unchanged since `f82eb6a`. Stepping B is kept as patches in eco/stepping_b, which make applies to
-a copy of the sources (doc/plan.rst, Stepping B).
-
-**Stepping B** (the wire-rate length and the paused-grant flag, doc/interface.rst, Stepping B) is built on revision
-A's routed layout by `make stepping-b`, which rewires 30 spare cells for each change and adds, moves or resizes none
-(layout sb16 in [runs/stepping-b.rst](runs/stepping-b.rst)). It meets setup by 5.2 ps at SS and hold by 7.8 ps at FF on
-the flow's extraction, and by 9.5 ps and 7.8 ps in sign-off; the equivalence checker proves its netlist equal to the
-stepping-B RTL, and the layer comparison of the two GDS finds no difference below V1 (and fails on a copy with one
-cell moved by a site).
-Sign-off's frozen check holds no M1 wires, because it counts a new V1 via as an M1 change, so M1 is held instead by
-the layer comparison of the two GDS, which compares M1 as merged shapes.
+Stepping B is kept as patches in eco/stepping_b, which make applies to a copy of the sources (doc/plan.rst, Stepping
+B), and is built on revision A's routed layout by `make stepping-b`, which rewires spare cells for each change and
+adds, moves or resizes none (release 1.0: layout sb16 in [runs/stepping-b.rst](runs/stepping-b.rst), 30 spare cells
+for each change).
 
 ## Targets and results
 
-Revision A's figures come from the release run of commit `1b03de4` (runs/signoff-release.rst), whose layout is run
-"d18" in [runs/](runs/README.rst), unless the row says otherwise. Stepping B's come from layout sb16 in the release
-run of the same commit (runs/signoff-release.rst, Stepping B in the release run of `1b03de4`), unless the row says
+The current RTL's figures come from commit `842bba4`: the bench and synthesis from that commit, the layout
+figures from run r1 of its flow ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)), on the flow's own extraction;
+no sign-off run was made on it. Release 1.0's figures come from the release run of commit `1b03de4`
+(runs/signoff-release.rst), whose layouts are runs "d18" and "sb16" in [runs/](runs/README.rst), unless the row says
 otherwise.
 
-| Target | Limit | Revision A | Stepping B (sb16) | Source |
-|---|---|---|---|---|
-| Core clock | 840 ps (1.19 GHz) | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | func +9.5 ps at SS, +93.9 at TT, +140.5 at FF; shift +554.1 ps at SS, +657.5 at TT, +697.3 at FF | sign-off `slack` |
-| Hold | 8 ps uncertainty, SS to FF | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | sign-off `slack` |
-| Slew | 320 ps at SS | 13 of 13 items pass | 13 of 13 items pass | sign-off `electrical` |
-| Throughput | 1.0 grants per cycle | 1.0000 (6,000 grants in 6,000 cycles) | 1 grant per cycle (sign-off figure), bench 16 of 16 | bench run `workload` |
-| Departure to grant | 12 cycles | 11 cycles | bench passes | bench run `latency` (asserted) |
-| Aging bound | every word visited within 2^21 cycles | met under back-to-back departures of one leaf (classes 16 and 1028 aged after 2,162,714 and 2,162,741 cycles) | not run | `make bench-long` |
-| Cells | about 80,000 placed (an estimate) | 105,026 synthesized, 130,937 placed; the estimate is corrected by unit in the design plan, Corrected size | same cells, 58 rewired | sign-off figures, scripts/vt_mix.py |
-| Leaf classes | 1,024 to 2,048 | 1,024 | 1,024 | doc/plan.rst, Size |
-| Outline | 3:2, long edge north; die at most 43,126 um2 | die 254.34 x 169.56 um (43,126 um2), core 250.02 x 165.24 um (41,313 um2) | unchanged | sign-off `goals`, floorplan check |
-| Utilization | 56% of the area macros and halos leave free | 55.4% of 27,038 um2 at the floorplan | unchanged | floorplan check |
-| SLVT share | at most 32% of cells | 17.13% (22,433 of 130,937 cells) | not run on its layout (the same cells: sign-off `frozen`, 0 placement changes beyond the renamed spares) | scripts/vt_mix.py |
-| Router violations | 0 | 0 | 0 | routing and ECO stages, sign-off `routing` |
-| Power | | 62.1 mW at TT on the workload, most of it in the macros | 62.5 mW at TT on the workload | sign-off `power` |
-| DRC (kit deck) | no class beyond a stock block's | 0 beyond the stock markers (89 of 442 windows) | 0 beyond the stock markers (89 of 442 windows) | sign-off `drc` |
-| LVS | clean | 7 of 7 | 7 of 7 | sign-off `lvs` |
-| Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 374.3 ps, 49.4 ps at SS over 14,612 sinks; hclk: 98.8 ps, 1.5 ps | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | scripts/clock_tree.tcl |
-| IR drop | 3% per rail | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | 0.92% (6.5 mV) on VSS, 0.90% (6.3 mV) on VDD | sign-off `ir` |
-| Idle power | at most 15% of full load | 15.8% at TT (2.68 mW against 16.99 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
-| Spare cells | about 1.5% of cell area | 1.27%, a group in every grid cell | 30 and 30 taken | scripts/spare_cells.tcl |
-| Coverage | 90% of lines and branches | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | 99.07% of lines, 97.22% of branches | sign-off `coverage` |
-| Mutants | 85% caught, 70% of control mutants | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | 100% (30 of 30), control 100% (20 of 20) | sign-off `mutants` |
+| Target | Limit | Current RTL | Release 1.0, revision A | Release 1.0, stepping B (sb16) | Source |
+|---|---|---|---|---|---|
+| Core clock | 840 ps (1.19 GHz) | func -11.6 ps at SS, +65.5 at TT, +108.1 at FF (flow extraction, run r1, the timing check); no sign-off run | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | func +9.5 ps at SS, +93.9 at TT, +140.5 at FF; shift +554.1 ps at SS, +657.5 at TT, +697.3 at FF | sign-off `slack` |
+| Hold | 8 ps uncertainty, SS to FF | func +20.2 ps at SS, +11.9 at TT, +7.6 at FF (flow extraction, run r1); no sign-off run | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | sign-off `slack` |
+| Slew | 320 ps at SS | not run | 13 of 13 items pass | 13 of 13 items pass | sign-off `electrical` |
+| Throughput | 1.0 grants per cycle | 1.0000 (bench run `workload`) | 1.0000 (6,000 grants in 6,000 cycles) | 1 grant per cycle (sign-off figure), bench 16 of 16 | bench run `workload` |
+| Departure to grant | 12 cycles | 11 cycles (bench run `latency`) | 11 cycles | bench passes | bench run `latency` (asserted) |
+| Aging bound | every word visited within 2^21 cycles | met (`make bench-long`, aging_load) | met under back-to-back departures of one leaf (classes 16 and 1028 aged after 2,162,714 and 2,162,741 cycles) | not run | `make bench-long` |
+| Cells | about 80,000 placed (an estimate) | 117,313 synthesized, 145,742 placed | 105,026 synthesized, 130,937 placed; the estimate is corrected by unit in the design plan, Corrected size | same cells, 58 rewired | sign-off figures, scripts/vt_mix.py |
+| Leaf classes | 1,024 to 2,048 | 1,024 | 1,024 | 1,024 | doc/plan.rst, Size |
+| Outline | 3:2, long edge north; die at most 43,126 um2 | unchanged | die 254.34 x 169.56 um (43,126 um2), core 250.02 x 165.24 um (41,313 um2) | unchanged | sign-off `goals`, floorplan check |
+| Utilization | 56% of the area macros and halos leave free | 61.2% of 27,038 um2 at the floorplan, 61.9% placed, open | 55.4% of 27,038 um2 at the floorplan | unchanged | floorplan check |
+| SLVT share | at most 32% of cells | 19.45% (28,350 of 145,742 cells) | 17.13% (22,433 of 130,937 cells) | not run on its layout (the same cells: sign-off `frozen`, 0 placement changes beyond the renamed spares) | scripts/vt_mix.py |
+| Router violations | 0 | 0 (routing and ECO stages) | 0 | 0 | routing and ECO stages, sign-off `routing` |
+| Power | | not run | 62.1 mW at TT on the workload, most of it in the macros | 62.5 mW at TT on the workload | sign-off `power` |
+| DRC (kit deck) | no class beyond a stock block's | not run | 0 beyond the stock markers (89 of 442 windows) | 0 beyond the stock markers (89 of 442 windows) | sign-off `drc` |
+| LVS | clean | not run | 7 of 7 | 7 of 7 | sign-off `lvs` |
+| Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 389.9 ps, 48.8 ps at SS over 16,225 sinks, open; hclk: 108.1 ps, 1.5 ps | clk: 374.3 ps, 49.4 ps at SS over 14,612 sinks; hclk: 98.8 ps, 1.5 ps | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | scripts/clock_tree.tcl |
+| IR drop | 3% per rail | not run | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | 0.92% (6.5 mV) on VSS, 0.90% (6.3 mV) on VDD | sign-off `ir` |
+| Idle power | at most 15% of full load | 29.7% at SS (5.94 mW against 19.99 mW), open; 14.7% at TT (2.95 mW against 20.09 mW) | 15.8% at TT (2.68 mW against 16.99 mW), 30.9% at SS (5.22 mW against 16.90 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
+| Spare cells | about 1.5% of cell area | 1.27%, 254 groups | 1.27%, a group in every grid cell | 30 and 30 taken | scripts/spare_cells.tcl |
+| Coverage | 90% of lines and branches | COVERAGE_FIGURE | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | 99.07% of lines, 97.22% of branches | sign-off `coverage` |
+| Mutants | 85% caught, 70% of control mutants | MUTANT_FIGURE | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | 100% (30 of 30), control 100% (20 of 20) | sign-off `mutants` |
 
 ## Building and testing
 
