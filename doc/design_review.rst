@@ -56,6 +56,39 @@ R12    A one-domain reset loses the handshake's   high     A four-phase handshak
                                                            own reset.
 ===== ========================================== ======== ============================================== ============================
 
+Faults found after release 1.0
+------------------------------
+
+Verification of release 1.0 found the faults below in its RTL and plan. The current RTL carries the fixes, and each
+covering run fails on release 1.0's RTL.
+
+===== ========================================== ======== ============================================== ============================
+Case   Failing case                              Severity Fix                                             Covered by
+===== ========================================== ======== ============================================== ============================
+V1     A frame arrives while grants to the empty  high     A newer-event mark per leaf. A report's        ``stale_backlog``
+       queue are in flight. Their reports, with            backlogged bit 0 clears the flag only while
+       backlogged 0, clear the flag that the               no event has set it since the leaf's last
+       frame's event set, and the frame waits.             grant.
+V2     A rate-limited class that may not borrow   high     The undertime charges the frame in full,       ``rate_limit``,
+       departs at twice its rate, and 15 times             carries what an undertime not yet passed       ``rate_limit_alone``
+       when alone in its band.                             owes, and a class is underlimit only after
+                                                           its previous undertime.
+V3     A source that sends its reports at any     high     Grants stop while a take has waited 16         ``busy_bank``
+       delay keeps the intake queue full, and an           cycles and the queue is full, so the reports
+       access or visit never takes a busy bank.            stop and the queue drains.
+V4     A class that departs in every cycle keeps  medium   No departure reuses the configuration word     ``config_reuse``
+       reusing its old configuration word.                 in the cycle after a configuration write.
+V5     The pins take a transfer at the edge       high     The pins and bus outputs are gated by reset    ``reset_outputs``
+       after a reset's assertion.                          synchronizers, so they change at the
+                                                           assertion.
+V6     A core reset ends reads OKAY with cleared  high     The fabric side sees a core reset at once,     ``core_reset_ahb``,
+       data, and a fabric reset changes the held           and the held words and the read data have no   ``fabric_reset_words``
+       words under the core.                               reset.
+V7     A fabric reset that aborts a read of       medium   Open in stepping B: the mend needs a register  ``paused_flag_reset`` (fails)
+       ``STATUS`` loses the paused-grant flag.             in the ``hclk`` domain beyond change (b)'s 30
+                                                           gates.
+===== ========================================== ======== ============================================== ============================
+
 Second set of cases
 -------------------
 

@@ -34,17 +34,17 @@ Each trial starts at placement from the same netlist. Slack is the flow's own at
 ECO stage; the clock tree figures are the clock tree check's at SS, and the target is the latest tree arrival to which
 the clock tree stage balanced.
 
-====== ========================================================= ========= ======== ======== ========= ============
-Run     Change                                                    Setup     Hold     Target   Insertion Skew
-====== ========================================================= ========= ======== ======== ========= ============
-r0      flow of b008158                                           -21.3     +7.8     369.8    424.0     61.3
-v1      wide-gate span 130 um, 20 gates a tap                      -9.3     +7.0     386.3    428.2     44.6
-v2      wide-gate span 130 um                                      -42.7    -0.4     361.7    401.8     45.0
-v3      span 130 um, marks on a gate of their own                  -1.5     +7.9     351.5    391.8     50.6
-e1      as v3, four trunk branches, cell-by-cell Vt recovery       -13.6    +1.6     353.2    ..        ..
-e2      as v3, tap buffers from BUFx8, cell-by-cell Vt recovery    -11.6    +7.6     351.4    389.9     48.8
-e3      as v3, a trunk repeater every 70 um, Vt recovery           -24.1    +1.0     358.5    398.5     46.3
-====== ========================================================= ========= ======== ======== ========= ============
+=== ======================================================= ===== ==== ====== ========= ====
+Run Change                                                  Setup Hold Target Insertion Skew
+=== ======================================================= ===== ==== ====== ========= ====
+r0  flow of b008158                                         -21.3 +7.8 369.8  424.0     61.3
+v1  wide-gate span 130 um, 20 gates a tap                   -9.3  +7.0 386.3  428.2     44.6
+v2  wide-gate span 130 um                                   -42.7 -0.4 361.7  401.8     45.0
+v3  span 130 um, marks on a gate of their own               -1.5  +7.9 351.5  391.8     50.6
+e1  as v3, four trunk branches, cell-by-cell Vt recovery    -13.6 +1.6 353.2  ..        ..
+e2  as v3, tap buffers from BUFx8, cell-by-cell Vt recovery -11.6 +7.6 351.4  389.9     48.8
+e3  as v3, a trunk repeater every 70 um, Vt recovery        -24.1 +1.0 358.5  398.5     46.3
+=== ======================================================= ===== ==== ====== ========= ====
 
 Runs e4 and e5 (placement density 0.66 and 0.58 on e2's settings) were stopped after routing at -50.7 and -41.5 ps.
 The runs differ by 10 to 40 ps in setup for small changes, since repair lands differently each time. The failing
