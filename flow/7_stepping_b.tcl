@@ -6,6 +6,7 @@ source $repo_dir/flow/clock_query.tcl
 set revision_a_dir [setting_from_env REVISION_A_DIR $repo_dir/build/pnr]
 read_db $revision_a_dir/6_eco.odb
 set block [ord::get_db_block]
+set dbu_per_um [$block getDbUnitsPerMicron]
 
 # Count port budgets from the tree's mean arrival
 set ::clock_tree_built 1
@@ -17,6 +18,7 @@ foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $revision_a_dir/6_eco.spef
 }
 set tap_margins {40.0 25.0 10.0}
+set tap_wire_cost 1.0
 
 # Note each cell's master and place, to prove at the end that none changed
 proc cell_state {inst} {
@@ -122,8 +124,11 @@ proc net_slack {net} {
     }
     return $slack
 }
-proc signal_net {signal point {min_depth 0} {max_depth 1000}} {
-    global copies_of tap_margins
+proc signal_net {signal point {min_depth 0} {wire_cost ""}} {
+    global copies_of tap_margins tap_wire_cost dbu_per_um
+    if {$wire_cost eq ""} {
+        set wire_cost $tap_wire_cost
+    }
     lassign $signal root inverted
     set key [$root getName]
     if {![info exists copies_of($key)]} {
@@ -132,6 +137,7 @@ proc signal_net {signal point {min_depth 0} {max_depth 1000}} {
 
     # Take the nearest copy whose loads keep the margin, else the nearest that keeps a smaller one, else the copy with
     # the most slack; a far copy with more slack costs more in wire than the margin it keeps
+    # A copy must also keep about 1 ps for each um of new wire, which is what the wire costs a small driver's loads.
     set fallback ""
     set fallback_slack -1e18
     set best ""
@@ -139,7 +145,7 @@ proc signal_net {signal point {min_depth 0} {max_depth 1000}} {
         set best_distance 1e18
         foreach copy $copies_of($key) {
             lassign $copy net copy_inverted depth
-            if {$copy_inverted != $inverted || $depth < $min_depth || $depth > $max_depth} {
+            if {$copy_inverted != $inverted || $depth < $min_depth} {
                 continue
             }
             set slack [net_slack $net]
@@ -147,10 +153,10 @@ proc signal_net {signal point {min_depth 0} {max_depth 1000}} {
                 set fallback $net
                 set fallback_slack $slack
             }
-            if {$slack < $margin} {
+            set copy_distance [distance [net_point $net] $point]
+            if {$slack < $margin + $wire_cost * $copy_distance / $dbu_per_um} {
                 continue
             }
-            set copy_distance [distance [net_point $net] $point]
             if {$copy_distance < $best_distance} {
                 set best $net
                 set best_distance $copy_distance
@@ -302,11 +308,12 @@ proc spare_gate {change kind role inputs {loads {}} {near {}}} {
 # Track the nets whose pins change from here on, for the incremental global route
 global_route -start_incremental
 
-# Give a signal that has only one polarity a spare inverter, whose net then counts as a copy
-proc add_inverted_copy {change signal} {
+# Give a signal a spare inverter from a copy of its complement, whose net then counts as a copy
+proc add_inverted_copy {change signal {near {}}} {
     global copies_of
     set source [complement $signal]
-    set net [spare_gate $change inv [string map {[ _ ] _ . _ \$ _} [[lindex $signal 0] getName]]_copy [list $source]]
+    set net [spare_gate $change inv [string map {[ _ ] _ . _ \$ _} [[lindex $signal 0] getName]]_copy [list $source] {} \
+        $near]
     lappend copies_of([[lindex $signal 0] getName]) [list $net [lindex $signal 1] 1]
 }
 
@@ -339,10 +346,10 @@ proc polarity_slack {signal} {
 }
 
 # The same, returning the net and whether it holds the true value or the complement, whichever costs no inverter
-# A term whose own polarity keeps less than the first margin, while a copy of its complement keeps it, is taken
-# through a spare inverter from that copy: a tap on a short copy such as a register's QN costs about 8 ps per fF
-# there, and the inverter keeps the tree's shape. The first level pairs the terms tightest first and puts each gate
-# beside its tighter term when that keeps less than the first margin.
+# A term whose own polarity keeps less than the first margin, while a copy of its complement keeps it, enters a NOR
+# level as that complement: a tap on a short copy such as a register's QN costs about 8 ps per fF there, and the
+# complement costs no gate. The first level pairs the terms tightest first and puts each gate beside its tighter
+# term when that keeps less than the first margin.
 proc and_tree_any {change role terms} {
     global tap_margins
     set margin [lindex $tap_margins 0]
@@ -355,12 +362,10 @@ proc and_tree_any {change role terms} {
         set slack [polarity_slack $term]
         set complement_slack [polarity_slack [complement $term]]
         if {$slack > -1e18 && $slack < $margin && $complement_slack >= $margin} {
-            puts [format "Stepping B: %s term %s keeps %.1f ps, so a spare inverter takes it from a copy of its\
-                complement, which keeps %.1f ps" $role [[lindex $term 0] getName] $slack $complement_slack]
-            add_inverted_copy $change $term
-            set slack $complement_slack
-        }
-        if {$slack > -1e18} {
+            puts [format "Stepping B: %s term %s keeps %.1f ps, so the tree takes its complement, which keeps %.1f ps" \
+                $role [[lindex $term 0] getName] $slack $complement_slack]
+            lappend entries [list [complement $term] 0 $complement_slack]
+        } elseif {$slack > -1e18} {
             lappend entries [list $term 1 $slack]
         } else {
             lappend entries [list [complement $term] 0 $complement_slack]
@@ -512,61 +517,108 @@ set carry_13_n [spare_gate a nand2 carry_13_n [list $carry_9 $high_9_12] {} $sta
 spare_gate a xor2 sum_13 [list [length_bit 2 13 0] $carry_13_n] [copy_pins 13] $stage_2
 
 # Change b: the paused-grant flag in a spare register, read as STATUS bit 7 and cleared by that read
-# The read decode takes the address bits that tell STATUS from the other mapped words, then the core's access start
-# and released reset, which arrive late and so join at the last gate.
-set address_terms {}
+# The read decode ANDs the address bits that tell STATUS from the other mapped words with the core's access start.
+# Reset joins the flag's own terms instead, in its next value and in its read.
+set status_terms {}
 foreach bit {2 3 4 8 9 13 14 15} {
     set one [expr {(0x0014 >> $bit) & 1}]
-    lappend address_terms [register_signal "u_handshake.access_address\[$bit\]\$_SDFFE_PP0P_" $one]
+    lappend status_terms [register_signal "u_handshake.access_address\[$bit\]\$_SDFFE_PP0P_" $one]
 }
-set start [register_signal {u_handshake.access_start$_SDFF_PP0_} 1]
+lappend status_terms [register_signal {u_handshake.access_start$_SDFF_PP0_} 1]
+set status_read [and_tree b status $status_terms]
 set reset_released [register_signal {u_rst_sync_clk.rst_n_out$_DFF_PN0_} 1]
 set reset_asserted [register_signal {u_rst_sync_clk.rst_n_out$_DFF_PN0_} 0]
 set read_register [$block findInst {u_regs.access_read_data[7]$_SDFFE_PP0P_}]
-lassign [and_tree_any b address $address_terms] address_net address_true
-if {$address_true} {
-    set start_n [spare_gate b nand2 access_n [list $address_net $start]]
-    set status_read [spare_gate b nor2 status_read [list $start_n $reset_asserted]]
-} else {
-    set access_n [spare_gate b nand2 access_n [list $start $reset_released]]
-    set status_read [spare_gate b nor2 status_read [list $address_net $access_n]]
-}
-
-# Sample the pause pins in spare registers halfway to the STATUS read register, each through a spare AO22 used as a
-# buffer beside the pin's input buffer. The input buffer alone leaves the sample short of hold at FF, so the AO22
-# and the wire that it drives give the delay, and the halfway point keeps both x1 drivers' wires within the slew
-# limit. The samples still have most of the cycle left after the pins' input delay.
-set flag_point [inst_point $read_register]
-set pause_sampled_n {}
-foreach port {0 1 2 3} {
-    set pin [port_signal "pause\[$port\]" 1]
-    lassign [signal_point $pin] pin_x pin_y
-    set sample_point [centre [list [list $pin_x $pin_y] $flag_point]]
-    set sample [odb::dbNet_create $block stepping_b_b_sample_$port]
-    lappend pause_sampled_n [spare_register b pause_$port $sample_point $sample "u_regs.pause_sampled\[$port\]\$_DFF_P_"]
-    set buffered [signal_net $pin [list $pin_x $pin_y] 1 1]
-    set delayed [spare_gate b ao22 pause_$port [list $buffered $buffered tie tie] {} [net_point $buffered]]
-    foreach load [$sample getITerms] {
-        move_pin $load $delayed
+set next_driver ""
+foreach pin [[[$read_register findITerm D] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+        set next_driver [$pin getInst]
     }
-    dict unset touched_nets [$sample getName]
-    odb::dbNet_destroy $sample
 }
+if {$next_driver eq "" || ![string match AO21x* [[$next_driver getMaster] getName]]} {
+    error "the next value of [$read_register getName] does not come from an AO21"
+}
+set read_point [inst_point $next_driver]
+
+# Put the flag register at the free spare flop nearest the middle between the pause pins and the grant registers
+# Its set path runs from both, while its read enters the read data register off that register's late input.
 set port_low_1 [register_signal {u_selector.grant_data[11]$_SDFF_PP0_} 0]
 set port_high_1 [register_signal {u_selector.grant_data[11]$_SDFF_PP0_} 1]
 set port_low_2 [register_signal {u_selector.grant_data[12]$_SDFF_PP0_} 0]
 set port_high_2 [register_signal {u_selector.grant_data[12]$_SDFF_PP0_} 1]
+set valid_n [register_signal {u_selector.grant_valid$_SDFF_PP0_} 0]
+set pause_points [lmap port {0 1 2 3} {signal_point [port_signal "pause\[$port\]" 1]}]
+set grant_points [lmap signal [list $port_low_1 $port_low_2 $valid_n] {signal_point $signal}]
+set flag_next [odb::dbNet_create $block stepping_b_b_flag_next]
+set flag_n [spare_register b paused_grant [centre [list [centre $pause_points] [centre $grant_points]]] $flag_next \
+    {u_regs.paused_grant$_SDFF_PP0_}]
+set flag_point [inst_point [$block findInst {u_regs.paused_grant$_SDFF_PP0_}]]
+puts "Stepping B: paused-grant flag at [lmap value $flag_point {expr {double($value) / $dbu_per_um}}] um"
+
+# Sample each pause pin in the free spare flop nearest the loads of the pin's first copy that keeps the margin
+# The status groups' pause terms behind the input buffers are short of setup in revision A, so no tap goes on them.
+# A copy whose loads keep the direct margin drives the sample register itself. Any other gets two spare inverters,
+# the first beside its loads and the second halfway to the register, since a single x1 gate over the 80 um or more
+# to the free flops leaves the sample short of setup at SS.
+set direct_margin 60.0
+set pause_sampled_n {}
+foreach port {0 1 2 3} {
+    set pin [port_signal "pause\[$port\]" 1]
+    set copy [signal_net $pin [signal_point $pin] 1 0]
+    set load_points {}
+    foreach load [$copy getITerms] {
+        if {[$load isInputSignal]} {
+            lappend load_points [inst_point [$load getInst]]
+        }
+    }
+    set load_point [centre $load_points]
+    set sample [odb::dbNet_create $block stepping_b_b_sample_$port]
+    lappend pause_sampled_n [spare_register b pause_$port $load_point $sample "u_regs.pause_sampled\[$port\]\$_DFF_P_"]
+    set sample_pins [$sample getITerms]
+    if {[net_slack $copy] >= $direct_margin} {
+        set driver $copy
+    } else {
+        set relay_point [centre [list $load_point [inst_point [[lindex $sample_pins 0] getInst]]]]
+        set relay_n [spare_gate b inv pause_${port}_n [list $copy] {} $load_point]
+        set driver [spare_gate b inv pause_${port}_relay [list $relay_n] {} $relay_point]
+    }
+    foreach load $sample_pins {
+        move_pin $load $driver
+    }
+    dict unset touched_nets [$sample getName]
+    odb::dbNet_destroy $sample
+}
+
+# Take a grant bit whose own polarity keeps less than the first margin through a spare inverter beside the flag
+# The inverter reads a copy of the complement that keeps the margin, so that the copy's own driver carries the long
+# wire from the grant registers and the inverter drives only the select.
+foreach signal [list $port_low_1 $port_high_1 $port_low_2 $port_high_2 $valid_n] {
+    set slack [polarity_slack $signal]
+    set complement_slack [polarity_slack [complement $signal]]
+    if {$slack < [lindex $tap_margins 0] && $complement_slack >= [lindex $tap_margins 0]} {
+        puts [format "Stepping B: %s keeps %.1f ps in its polarity, so a spare inverter takes it from a copy of its\
+            complement, which keeps %.1f ps" [[lindex $signal 0] getName] $slack $complement_slack]
+        add_inverted_copy b $signal $flag_point
+    }
+}
+
 # Select the granted port's sample, as complements, and AND it with the grant's valid bit
-set pause_01_n [spare_gate b ao22 pause_01_n [list [lindex $pause_sampled_n 0] $port_low_1 [lindex $pause_sampled_n 1] $port_high_1] {} $flag_point]
-set pause_23_n [spare_gate b ao22 pause_23_n [list [lindex $pause_sampled_n 2] $port_low_1 [lindex $pause_sampled_n 3] $port_high_1] {} $flag_point]
-set granted_pause_n [spare_gate b ao22 granted_pause_n [list $pause_01_n $port_low_2 $pause_23_n $port_high_2] {} $flag_point]
-set paused_grant [spare_gate b nor2 paused_grant_set [list [register_signal {u_selector.grant_valid$_SDFF_PP0_} 0] $granted_pause_n] {} $flag_point]
+set pause_01_n [spare_gate b ao22 pause_01_n [list [lindex $pause_sampled_n 0] $port_low_1 [lindex $pause_sampled_n 1] \
+    $port_high_1] {} $flag_point]
+set pause_23_n [spare_gate b ao22 pause_23_n [list [lindex $pause_sampled_n 2] $port_low_1 [lindex $pause_sampled_n 3] \
+    $port_high_1] {} $flag_point]
+set granted_pause_n [spare_gate b ao22 granted_pause_n [list $pause_01_n $port_low_2 $pause_23_n $port_high_2] {} \
+    $flag_point]
+set paused_grant [spare_gate b nor2 paused_grant_set [list $valid_n $granted_pause_n] {} $flag_point]
 
 # Set on a paused grant, keep until the read, clear in reset
-set flag_next [odb::dbNet_create $block stepping_b_b_flag_next]
-set flag_n [spare_register b paused_grant $flag_point $flag_next {u_regs.paused_grant$_SDFF_PP0_}]
-set keep [spare_gate b nor2 keep [list $flag_n $status_read] {} $flag_point]
-set flag_driver [spare_gate b ao22 flag_next_gate [list $paused_grant $reset_released $keep $reset_released] {} $flag_point]
+# The read decode stands beside the address registers, far from the flag, so a spare inverter halfway brings its
+# complement, which the hold term needs, and keeps both wires short enough for an x1 driver.
+set status_read_n [spare_gate b inv status_read_n [list $status_read] {} [centre [list [net_point $status_read] \
+    $flag_point]]]
+set flag_released [spare_gate b nor2 flag_released [list $flag_n $reset_asserted] {} $flag_point]
+set flag_driver [spare_gate b ao22 flag_next_gate [list $paused_grant $reset_released $flag_released $status_read_n] \
+    {} $flag_point]
 foreach pin [$flag_next getITerms] {
     move_pin $pin $flag_driver
 }
@@ -574,22 +626,16 @@ dict unset touched_nets [$flag_next getName]
 odb::dbNet_destroy $flag_next
 
 # Put the flag into the read data register's next value when STATUS is read
-# The register's next value comes from an OAI21 whose B input is late, so the read term enters on A1 and A2, each
-# through an AND: D = ~((A1 | A2) & B) becomes D | (read & flag) when both A inputs carry ~(read & flag) ANDed in.
-set flag_value [spare_gate b inv flag [list $flag_n]]
-set read_n [spare_gate b nand2 flag_read_n [list $status_read $flag_value]]
-set next_driver ""
-foreach pin [[[$read_register findITerm D] getNet] getITerms] {
-    if {[$pin isOutputSignal]} {
-        set next_driver [$pin getInst]
-    }
-}
-if {$next_driver eq "" || ![string match OAI21x* [[$next_driver getMaster] getName]]} {
-    error "the next value of [$read_register getName] does not come from an OAI21"
-}
+# The register's next value comes from an AO21 whose B input is late, so the read term enters on A1 and A2, each
+# through an OR (an AO22 with both A inputs on the old net): D = (A1 & A2) | B becomes D | (read & flag & reset
+# released) when both A inputs carry that term ORed in. A spare AO22 used as a buffer halfway carries the flag to
+# the read data register.
+set flag_read [spare_gate b ao22 flag_relay [list $flag_released $flag_released tie tie] {} \
+    [centre [list $flag_point $read_point]]]
 foreach pin_name {A1 A2} {
     set pin [$next_driver findITerm $pin_name]
-    spare_gate b ao22 read_and_[string tolower $pin_name] [list [$pin getNet] $read_n tie tie] [list $pin]
+    set net [$pin getNet]
+    spare_gate b ao22 read_or_[string tolower $pin_name] [list $net $net $status_read $flag_read] [list $pin] $read_point
 }
 
 # Check the budget of each change and that no cell was added, moved, resized or removed
