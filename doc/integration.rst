@@ -217,8 +217,9 @@ Spare groups are placed over the whole core, 228 of them, each with a ``NAND2x1`
 are on free-running leaves, and the others on gated leaves outside the datapath, so a change that needs a register
 on the free clock must take one of those 56. The ``AO22`` stands in for a two-input mux, which the kit lacks.
 
-The spare-cell figures below are release 1.0's (layouts d18 and sb16). Stepping B's patches apply to the repaired RTL,
-but its change script has not been run on the repaired layout, and its paused-grant flag is still cleared by a read of
+The spare-cell figures below are release 1.0's (layouts d18 and sb16). Stepping B's patches apply to the repaired RTL.
+On the repaired layout (r1) the change script runs, but the paused-grant flag misses setup, since the free-clock spare
+flops of that layout lie far from the pause pins and the grant registers. The flag is still cleared by a read of
 ``STATUS`` that a fabric reset aborts (the interface specification, Paused-grant flag).
 
 Stepping B is built by the change script ``flow/7_stepping_b.tcl`` (``make stepping-b``) on revision A's routed

@@ -263,3 +263,30 @@ shift     +554.1 ps    +657.5 ps    +697.3 ps    +20.5 ps     +12.1 ps     +7.8 
 
 The same run measured idle power with the same script and bench runs as revision A (``make stepping-b-idle-power``):
 2.6850 mW idle against 17.5394 mW at full load, 15.3%, over the 15% target, as in sb15.
+
+Stepping B on layout r1
+-----------------------
+
+On the repaired RTL's layout r1 the change script first stopped where it enters the flag into the STATUS read data,
+since the next value of ``u_regs.access_read_data[7]`` now comes from an AO21 with a late B input rather than an
+OAI21. The script of ``4873acb`` ORs the read term into that AO21's A inputs through two spare AO22s, decodes STATUS
+in one tree of 8 gates, puts the reset into the flag's own next value, and takes the pause samples only from copies
+beyond revision A's failing pause paths. It runs in under a minute at six threads, and ``make stepping-b-checks``
+passes: the changed netlist is equal to the stepping-B RTL, and the two GDS differ in no polygon below V1.
+
+Change a takes 30 gates and keeps +109.4 ps at SS. Change b takes 28 gates and misses setup:
+
+.. code-block:: text
+
+   pause_sampled[0]              +131.1 ps
+   pause_sampled[3]               +60.4 ps
+   pause_sampled[1]               -44.1 ps
+   pause_sampled[2]               -96.2 ps
+   grant_data[12] to the flag    -418.3 ps
+   read path to access_read_data[7]  -106.3 ps
+
+The only spare flops on free clock leaves stand in two groups (around x 82 to 107, y 36 to 60 um, and the south-west
+corner), 84 um or more from the pause pins' copies and 170 to 200 um from the grant registers, and x1 spare gates
+cannot carry the signals that far in a cycle. Long taps on grant-bit copies also reach 340 to 727 ps of slew, and one
+scan input of ``u_status`` misses by 119.3 ps. Closing change b needs free-clock spare flops near the pause pins and
+the grant registers in revision A's layout.

@@ -26,8 +26,10 @@ power is now judged at SS, the corner of the requirements' targets: 29.7% of ful
 
 Stepping B's patches apply to the repaired RTL and its bench passes 11 of 12 entries. The paused-grant flag is still
 cleared by a read of STATUS that a fabric reset aborts (bench run `paused_flag_reset` fails): the mend needs a
-register in the `hclk` domain, and change (b) already takes its 30 gates. The stepping-B layout was not built on the
-repaired layout.
+register in the `hclk` domain, and change (b) already takes its 30 gates. On the repaired layout the change script
+runs to the end and equivalence and the base-layer comparison pass, but change (b) misses setup by 418 ps, since the
+layout's free-clock spare flops lie far from the pause pins and the grant registers
+([runs/stepping-b.rst](runs/stepping-b.rst), Stepping B on layout r1).
 
 ## Release 1.0
 
@@ -80,8 +82,8 @@ otherwise.
 | IR drop | 3% per rail | not run | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | 0.92% (6.5 mV) on VSS, 0.90% (6.3 mV) on VDD | sign-off `ir` |
 | Idle power | at most 15% of full load | 29.7% at SS (5.94 mW against 19.99 mW), open; 14.7% at TT (2.95 mW against 20.09 mW) | 15.8% at TT (2.68 mW against 16.99 mW), 30.9% at SS (5.22 mW against 16.90 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
 | Spare cells | about 1.5% of cell area | 1.27%, 254 groups | 1.27%, a group in every grid cell | 30 and 30 taken | scripts/spare_cells.tcl |
-| Coverage | 90% of lines and branches | COVERAGE_FIGURE | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | 99.07% of lines, 97.22% of branches | sign-off `coverage` |
-| Mutants | 85% caught, 70% of control mutants | MUTANT_FIGURE | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | 100% (30 of 30), control 100% (20 of 20) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.68% of lines, 98.58% of branches (CI of 1f5680a) | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | 99.07% of lines, 97.22% of branches | sign-off `coverage` |
+| Mutants | 85% caught, 70% of control mutants | 100% (30 of 30), control 100% (20 of 20) (CI of 1f5680a) | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | 100% (30 of 30), control 100% (20 of 20) | sign-off `mutants` |
 
 ## Building and testing
 
@@ -111,8 +113,8 @@ results it reads, so the function checks and the long bench run beside the layou
 passed in N s` (or `FAILED`), and the run ends with `ci: N passed, N failed in N s`. `.ci/run` installs what it needs
 and calls it. A clean clone of `8f91e15` with an empty `HOME` took 804 s in `.ci/run` and passed 11 of 11 steps,
 within the aim of 30 minutes. The function checks set that time (801 s, most of it the mutant check), beside the
-layout chain. A clean clone of `b51c9df`, after the release run's records, passed 11 of 11 steps in 900 s of `make
-ci` (function checks 899 s).
+layout chain. A clean clone of `1f5680a`, the repaired RTL with its first layout records, passed 11 of 11 steps in 1,389 s of
+`.ci/run` with an empty `HOME` (function checks 1,388 s, layout to the ECO stage 819 s).
 
 Other targets: `make synth`, `make pnr` (floorplan to the timing ECO and GDS), `make picture`, `make views` (GDS, LEF,
 Liberty per corner, netlist, SPEF and SDC in build/views), `make checks` (clock tree, Vt mix, spare cells, scan shift
