@@ -45,7 +45,7 @@ What is open stands in [signoff/pending](signoff/pending) with its figure:
 * utilization,
 * idle power at SS, where leakage is about two thirds of idle power ([runs/idle-power.rst](runs/idle-power.rst), At
   SS),
-* stepping B's paused-grant flag under a fabric reset,
+* stepping B's paused-grant flag under a fabric reset, and change (b)'s setup on the repaired layout,
 * review case S3, decided against a fix in revision A and measured by the bench's `frame_count` run.
 
 Stepping B is kept as patches in eco/stepping_b, which make applies to a copy of the sources (doc/plan.rst, Stepping
