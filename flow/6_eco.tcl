@@ -159,11 +159,10 @@ foreach cell [get_cells *] {
         continue
     }
     set clocked 0
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        foreach net [get_nets -quiet -of_objects $pin] {
-            if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-                set clocked 1
-            }
+    foreach pin [[sta::sta_to_db_inst $cell] getITerms] {
+        set net [$pin getNet]
+        if {[$pin isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set clocked 1
         }
     }
     if {$clocked} {

@@ -47,6 +47,12 @@ e3  as v3, a trunk repeater every 70 um, Vt recovery        -24.1 +1.0 358.5  39
 === ======================================================= ===== ==== ====== ========= ====
 
 Runs e4 and e5 (placement density 0.66 and 0.58 on e2's settings) were stopped after routing at -50.7 and -41.5 ps.
+Three more trials on the flow of ``b5eef65`` gave: four trunk branches (x1) -5.5 ps setup, +7.5 ps hold, a target of
+353.5 ps and 401.8 ps of insertion with 51.0 ps of skew; a wide-gate span of 160 um (x2) -25.5 ps, +1.1 ps and a
+target of 375.1 ps; a placement density of 0.645 (x3) -17.6 ps and +2.9 ps. None brings the insertion under 380 ps.
+Trial x3 first stopped in the ECO stage, where a net of the timer could not be turned into a database net while the
+candidates were sorted out; the stage now reads each cell's output nets from the database (``flow/6_eco.tcl``), and
+run r1 repeats with it to the last figure.
 The runs differ by 10 to 40 ps in setup for small changes, since repair lands differently each time. The failing
 endpoints are the pause terms of the status groups in every run (for example ``-11.6 pause[2] ->
 u_status.g_group[5].tenant_closed[15]``), and in a fresh timing session of e3 also the paths from those terms to the
