@@ -113,8 +113,9 @@ results it reads, so the function checks and the long bench run beside the layou
 passed in N s` (or `FAILED`), and the run ends with `ci: N passed, N failed in N s`. `.ci/run` installs what it needs
 and calls it. A clean clone of `8f91e15` with an empty `HOME` took 804 s in `.ci/run` and passed 11 of 11 steps,
 within the aim of 30 minutes. The function checks set that time (801 s, most of it the mutant check), beside the
-layout chain. A clean clone of `1f5680a`, the repaired RTL with its first layout records, passed 11 of 11 steps in 1,389 s of
-`.ci/run` with an empty `HOME` (function checks 1,388 s, layout to the ECO stage 819 s).
+layout chain. A clean clone of `3fc8415`, the repaired RTL with its layout r1, passed 11 of 11 steps in 1,357 s of `.ci/run`
+with an empty `HOME` (function checks 1,356 s, layout to the ECO stage 813 s), with the same coverage and mutant
+figures as the CI of `1f5680a` that the table gives.
 
 Other targets: `make synth`, `make pnr` (floorplan to the timing ECO and GDS), `make picture`, `make views` (GDS, LEF,
 Liberty per corner, netlist, SPEF and SDC in build/views), `make checks` (clock tree, Vt mix, spare cells, scan shift
