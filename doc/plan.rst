@@ -201,8 +201,9 @@ Both resets are asserted asynchronously and released through two-flop synchroniz
 has three: one for the core, one that gates the core's output pins so that they take their reset values at the
 assertion, and one on ``hclk`` through which the fabric side sees a core reset at once. ``hresetn`` has one, which
 also gates ``hreadyout`` and ``hresp``. Every other flop has a synchronous reset, because the kit's scan flops have
-none, or no reset where its value does not matter (the synchronizers' own flops) or must survive a reset of the other
-domain (the handshake's held words and the core's read data). The crossing between ``hclk`` and ``clk`` is a four-phase request and acknowledge
+none, or no reset where its value does not matter (the synchronizers' own flops, and the status groups' pause terms,
+which are loaded at every edge of a reset and read only through a blocked flag that an event has cleared) or must
+survive a reset of the other domain (the handshake's held words and the core's read data). The crossing between ``hclk`` and ``clk`` is a four-phase request and acknowledge
 handshake through two-flop synchronizers, with address and data held stable while the request is high. It is bounded
 in the constraints by a maximum delay of one ``clk`` period, not cut.
 

@@ -357,6 +357,9 @@ module sch_status #(
     // inverted, so that the kit's inverting flop outputs feed that gate directly.
     // The term matters only while a leaf of the group is backlogged, so its clock runs at every
     // edge after which one is. An enable formed from the pause pins missed their budget by 118 ps.
+    // It has no reset: its clock runs at every edge of a reset, and after one it is read only through
+    // a blocked flag that an event has cleared, at an edge that loaded the term as well. A reset term
+    // put a gate between the pins and the mux, and the pause paths of layout r1 missed by 8 to 12 ps.
     logic                         closed_clk;
     logic [TENANTS_PER_GROUP-1:0] tenant_closed;
 
@@ -369,11 +372,7 @@ module sch_status #(
 
     always_ff @(posedge closed_clk) begin
       for (int j = 0; j < TENANTS_PER_GROUP; j++) begin
-        if (!rst_n) begin
-          tenant_closed[j] <= 1'b0;
-        end else begin
-          tenant_closed[j] <= pause[tenant_port_next[2*j +: 2]];
-        end
+        tenant_closed[j] <= pause[tenant_port_next[2*j +: 2]];
       end
     end
 
