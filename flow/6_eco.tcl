@@ -104,6 +104,168 @@ foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $pnr_dir/6_eco.spef
 }
 
+# Useful skew behind the clock gates: where a gated tree's registers miss setup at their inputs while their outputs
+# keep more slack, slow the tree's delay cells one flavor at a time, nearest the gate first, while the smaller of the
+# two slacks grows and hold at the tree's registers keeps its margin. A flavor swap keeps the cell's outline and pins,
+# so no wire moves. No tree is delayed past the insertion goal, or past its own latest register if that is later.
+# The status groups' pause terms sit between the west-edge pins and the group picks: on layout y2 the far groups
+# missed their input budget by up to 3.1 ps while their outputs kept 6 to 19 ps.
+proc tree_below {root} {
+    set registers {}
+    set pads {}
+    set nets {}
+    foreach pin [$root getITerms] {
+        if {[$pin isOutputSignal]} {
+            lappend nets [$pin getNet]
+        }
+    }
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            set master [$inst getMaster]
+            if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                if {[string match clock_pad* [$inst getName]]} {
+                    lappend pads $inst
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } elseif {![$master isBlock]} {
+                lappend registers [$inst getName]
+            }
+        }
+    }
+    return [list $registers $pads]
+}
+proc tree_slacks {registers} {
+    set data_in 1e12
+    set data_out 1e12
+    set hold 1e12
+    set latest 0.0
+    foreach name $registers {
+        foreach pin [get_pins -quiet $name/*] {
+            set pin_name [get_property $pin lib_pin_name]
+            set direction [get_property $pin direction]
+            if {$pin_name eq "CLK"} {
+                set arrival [get_property $pin arrival_max_rise]
+                if {[string is double -strict $arrival]} {
+                    set latest [expr {max($latest, $arrival)}]
+                }
+                continue
+            }
+            if {$pin_name in {SE SI}} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {![string is double -strict $setup]} {
+                continue
+            }
+            set pin_hold [get_property $pin slack_min]
+            if {[string is double -strict $pin_hold]} {
+                set hold [expr {min($hold, $pin_hold)}]
+            }
+            if {$direction eq "input"} {
+                set data_in [expr {min($data_in, $setup)}]
+            } else {
+                set data_out [expr {min($data_out, $setup)}]
+            }
+        }
+    }
+    return [list $data_in $data_out $hold $latest]
+}
+set skewed 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    lassign [tree_below $gate] registers pads
+    if {[llength $registers] == 0 || [llength $pads] == 0} {
+        continue
+    }
+    lassign [tree_slacks $registers] data_in data_out hold latest
+    if {$data_in >= $skew_margin || $data_out <= $data_in} {
+        continue
+    }
+    set start [format "%.1f and %.1f ps" $data_in $data_out]
+    set swaps 0
+    foreach pad $pads {
+        while {[regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$pad getMaster] getName] -> base flavor]} {
+            set slower [expr {$flavor eq "SL" ? "L" : "R"}]
+            set cell [get_cells [$pad getName]]
+            replace_cell $cell $base$slower
+            lassign [tree_slacks $registers] new_in new_out new_hold new_latest
+            if {min($new_in, $new_out) <= min($data_in, $data_out) || $new_hold < min($hold, $hold_margin)
+                || $new_latest > max($clock_insertion_goal, $latest)} {
+                replace_cell $cell $base$flavor
+                break
+            }
+            lassign [list $new_in $new_out $new_hold] data_in data_out hold
+            incr swaps
+        }
+    }
+    if {$swaps > 0} {
+        incr skewed
+        puts [format "ECO: %s, inputs and outputs from %s to %.1f and %.1f ps in %d swaps" [$gate getName] $start \
+            $data_in $data_out $swaps]
+    }
+}
+puts "ECO: $skewed gated trees delayed"
+
+# Bring the latest trees back under the insertion goal: speed their delay cells one flavor at a time, nearest the root
+# first, while setup at the tree's registers keeps the skew margin, or what it had, and hold keeps its margin.
+# Padding balances the trees to the latest one at placement, and routing moved some of them 10 to 30 ps later: on
+# layout y3 the latest register was 382.9 ps from the clock pin, over the 380 ps limit of the clock tree.
+set roots {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clock_tap_*_free [$inst getName]]} {
+        lappend roots $inst
+    }
+}
+set hastened 0
+foreach root $roots {
+    lassign [tree_below $root] registers pads
+    if {[llength $registers] == 0 || [llength $pads] == 0} {
+        continue
+    }
+    lassign [tree_slacks $registers] data_in data_out hold latest
+    if {$latest <= $clock_insertion_goal} {
+        continue
+    }
+    set start $latest
+    set swaps 0
+    foreach pad $pads {
+        while {$latest > $clock_insertion_goal
+               && [regexp {^(.*_ASAP7_75t_)(R|L)$} [[$pad getMaster] getName] -> base flavor]} {
+            set faster [expr {$flavor eq "R" ? "L" : "SL"}]
+            set cell [get_cells [$pad getName]]
+            replace_cell $cell $base$faster
+            lassign [tree_slacks $registers] new_in new_out new_hold new_latest
+            if {$new_in < min($data_in, $skew_margin) || $new_out < min($data_out, $skew_margin)
+                || $new_hold < min($hold, $hold_margin)} {
+                replace_cell $cell $base$flavor
+                break
+            }
+            lassign [list $new_in $new_out $new_hold $new_latest] data_in data_out hold latest
+            incr swaps
+        }
+    }
+    if {$swaps > 0} {
+        incr hastened
+        puts [format "ECO: %s, latest register from %.1f to %.1f ps in %d swaps" [$root getName] $start $latest $swaps]
+    }
+}
+puts "ECO: $hastened trees hastened towards [format %.0f $clock_insertion_goal] ps"
+
 # Give slack back as leakage: swap cells to a higher threshold one at a time, highest leakage at SS first, trying RVT
 # before LVT, and keep a swap only while every pin of the cell and of its inputs' drivers keeps the margin
 # The flavors share their pins and outlines, so a swap leaves every wire in place. At SS, 100 C the SLVT cells hold most

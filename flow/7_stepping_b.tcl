@@ -535,10 +535,37 @@ foreach pin [[[$read_register findITerm D] getNet] getITerms] {
         set next_driver [$pin getInst]
     }
 }
-if {$next_driver eq "" || ![string match AO21x* [[$next_driver getMaster] getName]]} {
-    error "the next value of [$read_register getName] does not come from an AO21"
+if {$next_driver eq "" || ![regexp {^AO(\d)(\d)x} [[$next_driver getMaster] getName] -> a_width b_width]} {
+    error "the next value of [$read_register getName] does not come from an AND-OR cell"
 }
 set read_point [inst_point $next_driver]
+
+# The read term goes into the AND group whose inputs keep more slack, through one OR for each net of the group
+proc group_nets {inst prefix width} {
+    set nets [dict create]
+    for {set index 1} {$index <= $width} {incr index} {
+        set pin [$inst findITerm $prefix$index]
+        dict lappend nets [$pin getNet] $pin
+    }
+    return $nets
+}
+proc group_slack {nets} {
+    set slack 1e12
+    dict for {net pins} $nets {
+        foreach pin $pins {
+            set pin_slack [get_property [sta::db_to_sta_pin $pin] slack_max]
+            if {[string is double -strict $pin_slack]} {
+                set slack [expr {min($slack, $pin_slack)}]
+            }
+        }
+    }
+    return $slack
+}
+set a_nets [group_nets $next_driver A $a_width]
+set b_nets [group_nets $next_driver B $b_width]
+set read_group [expr {[group_slack $a_nets] >= [group_slack $b_nets] ? $a_nets : $b_nets}]
+puts [format "Stepping B: read data bit 7 from %s, A inputs keep %.1f ps, B inputs %.1f ps" \
+    [[$next_driver getMaster] getName] [group_slack $a_nets] [group_slack $b_nets]]
 
 # Put the flag register at the free spare flop nearest the middle between the pause pins and the grant registers
 # Its set path runs from both, while its read enters the read data register off that register's late input.
@@ -626,16 +653,16 @@ dict unset touched_nets [$flag_next getName]
 odb::dbNet_destroy $flag_next
 
 # Put the flag into the read data register's next value when STATUS is read
-# The register's next value comes from an AO21 whose B input is late, so the read term enters on A1 and A2, each
-# through an OR (an AO22 with both A inputs on the old net): D = (A1 & A2) | B becomes D | (read & flag & reset
-# released) when both A inputs carry that term ORed in. A spare AO22 used as a buffer halfway carries the flag to
+# The register's next value comes from an AND-OR cell (an AO32 on layout y3, an AO21 on r1), so the read term enters
+# the AND group whose inputs keep more slack, through an OR on each of its nets (an AO22 with both A inputs on the
+# old net): D = (A1 & A2 & A3) | (B1 & B2) becomes D | (read & flag & reset released) when every A input carries
+# that term ORed in. A spare AO22 used as a buffer halfway carries the flag to
 # the read data register.
 set flag_read [spare_gate b ao22 flag_relay [list $flag_released $flag_released tie tie] {} \
     [centre [list $flag_point $read_point]]]
-foreach pin_name {A1 A2} {
-    set pin [$next_driver findITerm $pin_name]
-    set net [$pin getNet]
-    spare_gate b ao22 read_or_[string tolower $pin_name] [list $net $net $status_read $flag_read] [list $pin] $read_point
+set index 0
+dict for {net pins} $read_group {
+    spare_gate b ao22 read_or_[incr index] [list $net $net $status_read $flag_read] $pins $read_point
 }
 
 # Check the budget of each change and that no cell was added, moved, resized or removed

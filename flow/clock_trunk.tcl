@@ -142,7 +142,7 @@ proc trunk_wire {input_net x0 y0 x1 y1 name} {
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {[$pin_box yMin] / double($dbu)}]
-set trunk_master [$db findMaster $clock_root_buffer]
+set trunk_master [$db findMaster $clock_trunk_buffer]
 # Size a tap's buffer by the number of gate clock pins that it drives
 proc tap_buffer {count} {
     global db clock_tap_buffers

@@ -100,6 +100,9 @@ set scan_enable_upper_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M5
 # The tree is built of SLVT buffers and gates, since at LVT its eight to nine levels came to 425 ps at SS
 set clock_root_buffer BUFx12_ASAP7_75t_SL
+# The trunk's root, repeaters and branch buffers drive up to 70 fF: at BUFx12 the taps drove 12 to 22 ps later and
+# the tree's insertion came to 389.8 ps (layout y1), against 373.8 ps at BUFx16f (layout y2)
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_gate_master ICGx1_ASAP7_75t_SL
 # Trunk from the clock pin to the taps, with a repeater every segment (um), and the tolerance (ps, SS) to which the
@@ -107,7 +110,7 @@ set clock_gate_master ICGx1_ASAP7_75t_SL
 set clock_trunk_branches 3
 set clock_trunk_segment 100
 # A tap's buffer is sized by its gate count, up to the first bound that holds
-set clock_tap_buffers {10 BUFx8_ASAP7_75t_SL 1000 BUFx12_ASAP7_75t_SL}
+set clock_tap_buffers {10 BUFx8_ASAP7_75t_SL 20 BUFx12_ASAP7_75t_SL 1000 BUFx16f_ASAP7_75t_SL}
 set clock_free_root_buffer BUFx4_ASAP7_75t_L
 set clock_free_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # Delay cells, longest first, with a first estimate of one cell's delay (ps, SS), learned again each round
@@ -140,6 +143,11 @@ set last_stage [setting_from_env LAYOUT_STAGE 6_eco]
 # half again as slow as the flow does
 set leakage_recovery_margin 20
 set leakage_recovery_slew 150
+# A gated tree whose registers' inputs keep less setup slack (ps) than this may be delayed in the ECO stage
+set skew_margin 10
+# The ECO stage speeds the delay cells of trees whose latest register comes later than this (ps at SS from the clock
+# pin), under the clock tree's insertion limit of 380 ps
+set clock_insertion_goal 372
 # Decaps after routing can break spacing to the wires, so only plain fillers are used
 set filler_cells {FILLER FILLERxp5}
 

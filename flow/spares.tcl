@@ -47,6 +47,12 @@ proc port_centroid {pattern direction} {
 set intake [port_centroid depart_* load]
 set read_mux [port_centroid hrdata* driver]
 puts [format "Spares: departure intake near %.1f %.1f, read multiplexer near %.1f %.1f" {*}$intake {*}$read_mux]
+# A change that registers the pause pins or the grant, as stepping B's paused-grant flag does, needs free-clock flops
+# beside them: on layout r1 the nearest ones stood 84 um from the pause pins' buffers and 170 um from the grant
+# registers, and change b missed setup by 418 ps for it.
+set pause_pins [port_centroid pause* load]
+set grant_pins [port_centroid grant_* driver]
+puts [format "Spares: pause pins' buffers near %.1f %.1f, grant outputs near %.1f %.1f" {*}$pause_pins {*}$grant_pins]
 
 # Keep every site off the macros and their halos, with a row of room
 set macro_boxes {}
@@ -97,8 +103,11 @@ set channels [pin_channels [macro_columns $all_macros] [expr {2.0 * $pin_channel
 
 # Lay out the sites: a cluster at each of those two, some along the pin channels, the rest on a grid over the core
 set cluster_count [expr {$group_count / 8}]
+set port_cluster_count [expr {max(4, $group_count / 32)}]
+set free_count [expr {2 * $cluster_count + 2 * $port_cluster_count}]
 set channel_count [expr {$group_count / 8 / [llength $channels]}]
-set sites [concat [cluster_sites $intake $cluster_count 4.0] [cluster_sites $read_mux $cluster_count 4.0]]
+set sites [concat [cluster_sites $intake $cluster_count 4.0] [cluster_sites $read_mux $cluster_count 4.0] \
+    [cluster_sites $pause_pins $port_cluster_count 4.0] [cluster_sites $grant_pins $port_cluster_count 4.0]]
 foreach channel $channels {
     lassign $channel x0 y0 x1 y1
     for {set index 0} {$index < $channel_count} {incr index} {
@@ -132,13 +141,13 @@ while {1} {
 for {set index 0} {$index < $centre_count} {incr index} {
     lappend sites [lindex $free [expr {$index * [llength $free] / $centre_count}]]
 }
-puts [format "Spares: %d sites near the units, %d on channels, %d on a %d by %d grid" \
-    [expr {2 * $cluster_count}] [expr {$channel_count * [llength $channels]}] $centre_count $columns $rows]
+puts [format "Spares: %d sites near the units and ports, %d on channels, %d on a %d by %d grid" \
+    $free_count [expr {$channel_count * [llength $channels]}] $centre_count $columns $rows]
 
 # Collect the core clock's leaves for the spare flops, free and gated apart
-# The groups at the departure intake and the read multiplexer keep a free clock, for a register change that must
-# capture in any cycle. Every other spare flop takes the clock of the nearest register behind a gate outside the
-# datapath, so that it stops with its neighbours in idle. Behind the datapath's gates, 66 spare flops were left with
+# The groups at the departure intake, the read multiplexer, the pause pins and the grant outputs keep a free clock,
+# for a register change that must capture in any cycle. Every other spare flop takes the clock of the nearest
+# register behind a gate outside the datapath, so that it stops with its neighbours in idle. Behind the datapath's gates, 66 spare flops were left with
 # next states that sign-off's equivalence check could not decide, and an undecided point fails.
 set free_leaves {}
 set gated_leaves {}
@@ -178,7 +187,7 @@ set spare_gates {}
 set group 0
 foreach site $sites {
     lassign $site x y
-    set leaves [expr {$group < 2 * $cluster_count ? $free_leaves : $gated_leaves}]
+    set leaves [expr {$group < $free_count ? $free_leaves : $gated_leaves}]
     set tie [odb::dbInst_create $block [dict get $group_masters $spare_tie] spare_${group}_tie]
     set tie_net [odb::dbNet_create $block spare_${group}_low]
     [$tie findITerm L] connect $tie_net
