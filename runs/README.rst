@@ -53,6 +53,10 @@ r0 (repaired RTL)        1,024  b008158 eco   -21.3    -0.60    +7.8      0     
 v3 (marks' own gate)     1,024  ..      eco   -1.5     -0.007   +7.9      0        0               30,346     rtl-repairs
 e2 (tap buffers)         1,024  ..      eco   -11.6    -0.31    +7.6      0        0               30,177     rtl-repairs
 r1 (flow of b5eef65)     1,024  842bba4 eco   -11.6    -0.31    +7.6      0        0               30,177     rtl-repairs
+y2 (BUFx16f trunk)       1,024  790d5fb eco   -5.4     -0.005   +8.3      0        0               30,529     rtl-repairs
+y3 (useful skew)         1,024  790d5fb eco   +1.4     0.0      +8.2      0        0               30,601     rtl-repairs
+y4 (flow of 80d3f90)     1,024  790d5fb eco   +1.4     0.0      +8.2      0        0               30,601     rtl-repairs
+y4 stepping B            1,024  790d5fb eco   -363.3   -21.1    +8.1      ..       0               30,601     rtl-repairs
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

@@ -93,8 +93,82 @@ The first SS figure on e3, 54.2%, came from an idle window in which the sweep st
 each frame charged in full, the last undertimes lay up to a few thousand cycles after the drain. The idle run now
 waits until every class is underlimit (4,000 cycles in this run) before its window.
 
+Closing the layout (y1 to y4)
+-----------------------------
+
+The miss of r1 lay on the paths from the ``pause`` pins to the status groups' pause terms. Each term is a 4-to-1 choice
+of the pins by its tenant's port, and its reset put an AND of each pin with the reset between the pins and the
+multiplexer (AND2, AO33 and OR2 after the pins' buffers). Commit ``790d5fb`` drops that reset: the term is loaded at
+every edge of a reset and read only through a blocked flag that an event has cleared. Layouts from then on:
+
+=== ============================================================ ===== ==== ========= ==== ==========
+Run Change                                                        Setup Hold Insertion Skew Sign-off
+=== ============================================================ ===== ==== ========= ==== ==========
+y1  no reset on the pause terms, flow of ``842bba4``              +4.0  +5.8 389.8     48.5 ..
+y2  as y1, trunk and large taps of BUFx16f                        -5.4  +8.3 373.8     42.5 ..
+y3  as y2, free-clock spares at the pause pins and grant outputs, +1.4  +8.2 382.9     52.9 +6.0, +7.3
+    useful skew in the ECO stage
+y4  as y3, insertion trim in the ECO stage (commit ``80d3f90``)   +1.4  +8.2 382.9     52.9 ..
+=== ============================================================ ===== ==== ========= ==== ==========
+
+Setup is at SS and hold at FF, on the flow's extraction with both corners loaded; y1's figure is the routed one before
+the ECO stage, which was stopped during its threshold recovery. Insertion and skew are the clock tree check's at SS.
+The sign-off column is the sign-off command's slack check alone (``--only slack``) on y3: 42 of 42 timing items
+passed, setup +6.0 ps at SS (``u_status.g_group[7].band_q[37]`` to ``u_selector.g_group[7].u_pick.first_data[2]``)
+and hold +7.3 ps; the pause paths kept +6.9 ps there. Its one failure was the pending row for setup, which the
+command wants removed once nothing fails under it.
+
+- **Trunk (y2):** the trunk's BUFx12 buffers drove up to 70 fF, and the taps drove their gates 140 to 200 ps from the
+  clock pin. At BUFx16f they drive 12 to 22 ps earlier, and the balance target fell from 358.6 ps to 342.1 ps.
+- **Useful skew (y2, y3):** y2 ended at -5.4 ps, on ``u_selector.g_band[2].leaf_above_q[62]`` launched at 348.7 ps
+  and captured at 292.0 ps, and on two pause terms of group 7. Measured per group, each pause-term group's input and
+  output slacks summed to 7.6 ps or more. The ECO stage now slows the delay cells behind a gate by one threshold
+  flavor at a time while the tree's registers' inputs keep less than 10 ps and their outputs more. On y2's routed
+  database this took setup from -5.4 ps to +4.0 ps in 21 trees and 9 s; on y3 it swapped cells in 34 trees.
+- **Insertion (y4):** padding balances every gated tree to the latest tree's arrival at placement, and routing leaves
+  some of them 10 to 30 ps later. The ECO stage now speeds the delay cells of trees whose latest register comes after
+  372 ps while setup and hold keep their margins. It brought four trees under 372 ps, but the latest register,
+  ``u_selector.g_group[7].u_pick.band_hot[0]`` at 382.9 ps, sits behind a gate whose registers' inputs keep 1.5 ps,
+  so the clock tree check still fails by 2.9 ps.
+- **Timing sessions:** the port budgets count from the register whose clock arrival lies nearest the mean. A flow
+  session with both corners, a session of the flow's tool at SS alone, and the sign-off command each pick their own
+  register: on y3 the first read +1.4 ps, the second -8.8 ps, and the sign-off command +6.0 ps. The flow keeps its
+  two-corner session.
+
+Layout y4 has 150,711 cells (120,052 synthesized), SLVT 19.83%, 0 router violations, and utilization 63.0% of the
+free area when placed. Its ECO stage moved 5,342 cells from SLVT to RVT, 8,133 from SLVT to LVT and 9,030 from LVT to
+RVT.
+
+Stepping B on y3 and y4
+-----------------------
+
+The change script first stopped on y3, since the read data bit's next value now comes from an AO32. It now ORs the
+read term into whichever AND group keeps more slack (the A group, 206.8 ps against 100.6 ps). With the flag at the
+free flop nearest the middle between the pause pins and the grant registers, which is now in the pause pins' group,
+both changes route, change a takes 30 gates and change b 28, and setup misses at SS on y4:
+
+.. code-block:: text
+
+   worst -363.3 ps, TNS -21.1 ns: u_selector.grant_data[11] to u_counters.g_port[0].grants_q[27]
+   b paused_grant set path        -263.3 ps
+   b pause samples 3 and 1        -84.5 ps, -54.7 ps (samples 0 and 2: +8.8 ps, +65.0 ps)
+   b read path (flag_relay)       -44.3 ps
+   a carry ripple into bit 12     -158.6 ps (r1: +109.4 ps)
+
+The worst path is revision A's own: the taps that carry the port bits about 130 um to the flag load the grant
+register's output. With the flag at the free flop nearest the grant registers instead (a trial on y3), the set path
+shortened but the status decode and the read path missed by 272.3 ps and 538.8 ps, since the read data register and
+the address registers lie in the south-west corner, 130 to 250 um from the grant registers. The change script keeps
+the middle.
+
+A mend of the paused-grant flag under a fabric reset was tried in the stepping-B RTL: the read moves the flag into
+a reported bit, which is given back to the flag if ``hresetn``, taken into ``clk`` by two flops, is seen before the
+acknowledge has fallen for one edge. The stepping-B bench passed 12 of 12 entries with it, and ``paused_flag_reset``
+kept the flag in 24 of 24 aborted reads. It needs four more spare flops and about eight more gates than change b's 28
+of 30, so the patches do not carry it.
+
 What was not run
 ----------------
 
-No sign-off run was made on the repaired RTL. Stepping B was built only as RTL and bench (11 of 12 bench entries
-pass; paused_flag_reset fails).
+Up to layout r1, no sign-off run was made on the repaired RTL; on y3 the sign-off command's slack check ran alone.
+The whole sign-off runs of y4 and its stepping B are in signoff-release.
