@@ -41,7 +41,7 @@ Corrected size
 ~~~~~~~~~~~~~~
 
 The specification's figure of about 80,000 placed cells is an estimate, and the block is larger. At ``LEAVES`` =
-1,024 it has 117,286 synthesized and 145,742 placed standard cells, besides the 27 macros. The table counts them by
+1,024 it has 120,025 synthesized and 150,711 placed standard cells, besides the 27 macros. The table counts them by
 top-level unit from the instance names, with the cells that layout adds in rows of their own. Flops are the cells
 with an inverted output ``QN``, and the inverters on ``QN`` are those whose input is such an output.
 
@@ -49,32 +49,32 @@ with an inverted output ``QN``, and the inverters on ``QN`` are those whose inpu
 Unit                               Synthesized  Flops   Inverters     Placed
                                                         on ``QN``
 ================================= ============ ======= ============= ==========
-``u_status``                       42,068       8,452   2,122         41,689
-``u_datapath``                     34,555       5,939   3,213         33,956
-``u_selector``                     33,965       927     860           32,693
-``u_counters``                     1,869        384     209           1,856
-``u_regs``                         574          104     45            571
-``u_ahb``                          312          108     21            311
-``u_handshake``                    211          87      19            211
-``u_time``                         101          24      0             101
-``u_credit``                       69           10      6             54
-``u_event_intake``                 27           13      0             27
-reset synchronizers                12           8       4             20
-top-level logic                    3,523        0       2,107         4,053
-spare cells                        ..           ..      ..            1,778
-clock tree buffers                 ..           ..      ..            1,944
-hold buffers                       ..           ..      ..            9,213
-timing repair (rebuffer, remap)    ..           ..      ..            11,557
-slew, load and port buffers        ..           ..      ..            4,599
+``u_status``                       41,417       8,452   2,097         41,046
+``u_selector``                     37,525       927     492           35,209
+``u_datapath``                     34,356       5,939   3,206         33,670
+``u_counters``                     2,002        384     347           1,975
+``u_regs``                         537          104     25            535
+``u_ahb``                          318          108     24            317
+``u_handshake``                    221          87      28            219
+``u_time``                         99           24      0             99
+``u_credit``                       68           10      9             61
+``u_event_intake``                 28           13      0             28
+reset synchronizers                12           8       4             19
+top-level logic                    3,442        0       2,005         4,050
+spare cells                        ..           ..      ..            1,806
+clock tree buffers                 ..           ..      ..            1,735
+hold buffers                       ..           ..      ..            10,335
+timing repair (rebuffer, remap)    ..           ..      ..            13,902
+slew, load and port buffers        ..           ..      ..            4,596
 scan enable and scan out buffers   ..           ..      ..            1,109
-total                              117,286      16,056  8,606         145,742
+total                              120,025      16,056  8,237         150,711
 ================================= ============ ======= ============= ==========
 
-The figures were counted by ``scripts/cells_by_unit.py`` in the synthesized netlist of commit ``b5eef65`` (``make
-synth``) and the routed netlist of its layout (run r1, not closed, runs/rtl-repairs.rst). The repairs of the status
-flags and of the undertime step made the status unit 8,704 cells larger and the three estimators 4,824 larger than in
-release 1.0, whose netlist had 105,026 cells. Fillers and taps are not counted, and the spare cells include their
-254 tie cells.
+The figures were counted by ``scripts/cells_by_unit.py`` in the synthesized netlist of commit ``790d5fb`` (``make
+synth``) and the routed netlist of its layout y4 (runs/rtl-repairs.rst). The repairs of the status flags and of the
+undertime step made the status unit 8,053 cells larger and the datapath, which holds the three estimators, 4,625 larger
+than in release 1.0, whose netlist had 105,026 cells; the selector, whose RTL did not change, came out 3,560 cells larger from the
+same synthesis settings. Fillers and taps are not counted, and the spare cells include their 258 tie cells.
 
 The size differs from 80,000 for three reasons:
 
