@@ -211,16 +211,19 @@ the free-running registers and in the ``hclk`` tree (the design plan, Clocks, re
 Stepping B and spare cells
 --------------------------
 
-Spare groups are placed over the whole core, 228 of them, each with a ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``INVx1``,
+Spare groups are placed over the whole core, 258 of them, each with a ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``INVx1``,
 ``AO22x1`` and an ``SDFHx1`` on an existing clock leaf and scan chain, and a ``TIELOx1`` that ties their inputs. The
-1,596 spare cells take 1.27% of the cell area. The 56 spare flops at the read multiplexer and the departure intake
-are on free-running leaves, and the others on gated leaves outside the datapath, so a change that needs a register
-on the free clock must take one of those 56. The ``AO22`` stands in for a two-input mux, which the kit lacks.
+1,806 spare cells take 1.27% of the cell area (layout y4). The 80 spare flops at the read multiplexer, the departure
+intake, the pause pins' buffers and the grant outputs are on free-running leaves, and the others on gated leaves
+outside the datapath, so a change that needs a register on the free clock must take one of those 80. The ``AO22``
+stands in for a two-input mux, which the kit lacks.
 
 The spare-cell figures below are release 1.0's (layouts d18 and sb16). Stepping B's patches apply to the repaired RTL.
-On the repaired layout (r1) the change script runs, but the paused-grant flag misses setup, since the free-clock spare
-flops of that layout lie far from the pause pins and the grant registers. The flag is still cleared by a read of
-``STATUS`` that a fabric reset aborts (the interface specification, Paused-grant flag).
+On the repaired layout (y4) the change script runs, but both changes miss setup: the paused-grant flag's taps carry
+the grant's port bits about 130 um and slow revision A's own paths from the grant registers, and the pause pins, the
+grant registers and the read data register lie 130 to 250 um apart, more than x1 spare gates carry in a cycle
+(runs/rtl-repairs.rst, Stepping B on y3 and y4). The flag is still cleared by a read of ``STATUS`` that a fabric reset
+aborts (the interface specification, Paused-grant flag).
 
 Stepping B is built by the change script ``flow/7_stepping_b.tcl`` (``make stepping-b``) on revision A's routed
 database, and the interface specification, Stepping B, gives its two changes. It rewires 30 spare cells for the
