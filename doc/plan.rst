@@ -350,12 +350,12 @@ clock tree                        insertion at most 380 ps, skew at most 60 ps
 cells                             105,026 synthesized and 127,294 placed at ``LEAVES`` = 1,024 (see Corrected
                                   size), against the specification's estimate of about 80,000 placed
 Vt                                LVT and RVT, SLVT only on critical paths, at most 32% of cells. After
-                                  the timing ECO each SLVT logic cell with more than 35 ps of setup slack
-                                  at SS through it goes to LVT, and back where its path falls under 20 ps
+                                  the timing ECO, logic cells move to a higher threshold one at a time,
+                                  highest leakage at SS first, while their pins keep 20 ps of setup slack
 IR drop                           static drop at most 3% per rail at the block's M9 pins, with the SRAMs at
                                   1.5 mW (register file) and 1.0 mW (single port). The block is one level, so
                                   the chip's grid above its pins must hold its own share apart
-idle power                        standard-cell idle power at most 15% of full load
+idle power                        standard-cell idle power at most 15% of full load, at SS like every target
 spare cells                       about 1.5% of cell area. Each stepping-B change takes at most 30 spare gates
 ================================ ==============================================================================
 
