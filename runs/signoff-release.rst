@@ -383,3 +383,47 @@ Both revisions of ``1b03de4`` are thus signed off by the sign-off command, each 
 that commit: revision A in the run above, stepping B in this one. The two parts ran in two clones, not in one
 ``make signoff``, because the machine's restart came between them. Idle power, which the sign-off command does not
 judge, stays open in both (15.8% and 15.3% against 15%).
+
+Release run of 6c5fd5a (repaired RTL, layout y4)
+------------------------------------------------
+
+Two clean clones of commit ``6c5fd5a`` ran side by side: revision A with ``make signoff THREADS=4
+SIGNOFF_FLAGS=--record SIGNOFF_STEPS="synth pnr signoff-run eq xcheck checks"``, and stepping B with ``make signoff-b
+THREADS=4 SIGNOFF_FLAGS=--record``, started 32 minutes later so that their rtl checks would not meet. Both rebuilt
+synthesis (43 s and 34 s) and the layout (1,311 s and 1,261 s), whose DEF equals run y4's byte for byte; stepping B's
+equals the trial of the change script on y4.
+
+Revision A's sign-off command passed 12 checks and was then killed for memory, 5,531 s in, while stepping B's
+checks, its rtl check (which ended 31 minutes later) among them, ran beside it:
+
+.. code-block:: text
+
+   PASS  size 2 of 2, structure 7 of 7, design 14 of 14, placement 4 of 4, grid 7 of 7, crossings 8 of 8
+   PASS  equiv 6 of 6, rtl 7 of 7 (3,169 s), lvs 7 of 7, power 4 of 4, macros 11 of 11, bench 16 of 16
+   make[1]: *** [Makefile:195: signoff-run] Killed
+
+The rest of its ``make signoff`` ran: equivalence of the routed netlist with the RTL passed (36 s), the four-state
+run passed, and the project checks passed three of five:
+
+.. code-block:: text
+
+   clock tree: clk has 16229 sinks, insertion 382.9 ps (u_selector.g_group[7].u_pick.band_hot[0]), skew 52.9 ps
+   CLOCK TREE FAIL; VT MIX PASS (SLVT 19.83 %); SPARE CELLS PASS (1.27 %, 258 groups); SCAN CHAINS PASS
+   idle power: full load 20.0000 mW, idle 6.0409 mW of standard cells, 30.2 %
+   IDLE POWER FAIL
+
+Stepping B's sign-off command judged 15 checks in 7,109 s and was then stopped, so that revision A's could run
+alone:
+
+.. code-block:: text
+
+   PASS  size, structure, design, frozen 8 of 8, equiv 6 of 6, placement, grid, lvs 7 of 7, crossings 8 of 8
+   PASS  parasitics, corners 11 of 11, rtl 7 of 7, macros 11 of 11, power 4 of 4
+   FAIL  slack 40 of 42: setup/func/SS -334.0 ps, u_selector.grant_data[11] to u_counters.g_port[0].grants_q[27],
+         134 of 35,778 endpoints; output_setup/func/SS -85.9 ps at grant_data[12]
+   FAIL  electrical 9 of 13: slew/func/SS 43 pins over, worst spare_67_ao22/B1 583.2 ps (at most 320 ps)
+   FAIL  bench 15 of 16: paused_flag_reset; ERROR coverage (the same bench run)
+
+Before it, ``make stepping-b-checks`` passed: the changed netlist is equivalent to the stepping-B RTL, and the two GDS
+differ in no polygon below V1. The slack misses are those of the flow (runs/rtl-repairs.rst, Stepping B on y3 and y4):
+change b's taps load the grant register's outputs, and its long wires run on x1 spare gates.

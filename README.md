@@ -6,30 +6,37 @@ port, borrowing from the nearest underlimit ancestor, strict priority over four 
 It issues one grant per cycle of its 1.19 GHz core clock and is configured over AHB-Lite on a 400 MHz fabric clock.
 The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
-![Placed corwen_sch (layout d18, commit 295d8dc): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
+![Placed corwen_sch (layout y4, commit 6c5fd5a): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
-**Status: the RTL carries repairs of six faults since release 1.0, and its layout is not closed; nothing of the
-current RTL has been through the sign-off command.** Release 1.0 (`1b03de4`, below) is the last design that passed
-sign-off, and it has the faults. The current RTL repairs them (doc/interface.rst states the behaviour): a report's
-stale backlogged bit no longer clears a newer event's flag, the undertime charges every frame of an overlimit class in
-full, an access or sweep visit is no longer locked out of a busy bank, a class that departs in every cycle takes a
-rewritten configuration word, the pins and the bus outputs take their reset values at a reset's assertion, and the
-register handshake keeps its words through a reset of either domain. The bench passes 12 of 12 entries and the long
-runs; its new runs fail on release 1.0's RTL.
+**Status: the RTL carries repairs of six faults since release 1.0, and its layout (y4) is closed for timing; its
+whole sign-off run had not ended when this was written, and stepping B is not closed.** Release 1.0 (`1b03de4`,
+below) is the last design with a `SIGNOFF PASS`, and it has the faults. The current RTL repairs them
+(doc/interface.rst states the behaviour): a report's stale backlogged bit no longer clears a newer event's flag, the
+undertime charges every frame of an overlimit class in full, an access or sweep visit is no longer locked out of a
+busy bank, a class that departs in every cycle takes a rewritten configuration word, the pins and the bus outputs
+take their reset values at a reset's assertion, and the register handshake keeps its words through a reset of either
+domain. The bench passes 12 of 12 entries and the long runs; its new runs fail on release 1.0's RTL.
 
-The repaired layout (run r1, [runs/rtl-repairs.rst](runs/rtl-repairs.rst)) routes clean but misses setup by
-11.6 ps at SS on the flow's extraction, on the paths from the `pause` pins to the status groups' pause terms, and
-the clock tree check (insertion 389.9 ps against 380 ps). Its utilization is 61.9% of the free area
-against 56% +- 2, since the repairs add 11% of standard-cell area to an outline that the locked die area fixes. Idle
-power is now judged at SS, the corner of the requirements' targets: 29.7% of full load (14.7% at TT), against
-15%.
+Revision A's layout y4 ([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Closing the layout) routes clean and meets
+setup and hold on the flow's extraction (+1.4 ps and +8.2 ps; the timing check reads +0.9 ps at SS). The sign-off
+command's slack check on the layout before it, y3, which differs only in a few delay cells of the clock tree, passed
+42 of 42 timing items at +6.0 ps setup and +7.3 ps hold. `make signoff` from a clean clone of `6c5fd5a` passed
+the first 12 checks it reached, among them rtl, equiv, lvs, crossings, placement, grid, macros, power and bench,
+before the machine ran out of memory with stepping B's run beside it and stopped it; a second whole run of the
+sign-off command on the same build had not ended when this was written
+([runs/signoff-release.rst](runs/signoff-release.rst), Release run of 6c5fd5a). Equivalence and the four-state run
+passed in that `make signoff`. The project checks fail on two targets: the clock tree's insertion (382.9 ps against
+380 ps) and idle power, 30.2% of full load at SS against 15%, which leakage dominates. Utilization is 63.0% of the
+free area against 56% +- 2, since the repairs add 11% of standard-cell area to an outline that the locked die area
+fixes.
 
 Stepping B's patches apply to the repaired RTL and its bench passes 11 of 12 entries. The paused-grant flag is still
-cleared by a read of STATUS that a fabric reset aborts (bench run `paused_flag_reset` fails): the mend needs a
-register in the `hclk` domain, and change (b) already takes its 30 gates. On the repaired layout the change script
-runs to the end and equivalence and the base-layer comparison pass, but change (b) misses setup by 418 ps, since the
-layout's free-clock spare flops lie far from the pause pins and the grant registers
-([runs/stepping-b.rst](runs/stepping-b.rst), Stepping B on layout r1).
+cleared by a read of STATUS that a fabric reset aborts (bench run `paused_flag_reset` fails): a mend passed the
+stepping-B bench in RTL, but it needs four spare flops and about eight gates more than change (b)'s 28 of 30. On
+layout y4 the change script runs, equivalence and the base-layer comparison pass, and the frozen check passes, but
+both changes miss setup (the sign-off command: -334.0 ps at SS, and 43 pins over the slew limit), since the pause
+pins, the grant registers and the read data register lie 130 to 250 um apart, more than x1 spare gates carry in a
+cycle. Its sign-off run was stopped after 15 checks to let revision A's run finish.
 
 ## Release 1.0
 
@@ -41,11 +48,12 @@ at TT; about 30.9% at SS) and has the six faults above.
 
 What is open stands in [signoff/pending](signoff/pending) with its figure:
 
-* the slack and the clock tree of the repaired layout (above),
+* the clock tree's insertion on the repaired layout (above),
 * utilization,
 * idle power at SS, where leakage is about two thirds of idle power ([runs/idle-power.rst](runs/idle-power.rst), At
   SS),
-* stepping B's paused-grant flag under a fabric reset, and change (b)'s setup on the repaired layout,
+* stepping B's paused-grant flag under a fabric reset, and both changes' setup and change (b)'s slew on the repaired
+  layout,
 * review case S3, decided against a fix in revision A and measured by the bench's `frame_count` run.
 
 Stepping B is kept as patches in eco/stepping_b, which make applies to a copy of the sources (doc/plan.rst, Stepping
@@ -55,35 +63,36 @@ for each change).
 
 ## Targets and results
 
-The current RTL's figures come from commit `842bba4`: the bench and synthesis from that commit, the layout
-figures from run r1 of its flow ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)), on the flow's own extraction;
-no sign-off run was made on it. Release 1.0's figures come from the release run of commit `1b03de4`
-(runs/signoff-release.rst), whose layouts are runs "d18" and "sb16" in [runs/](runs/README.rst), unless the row says
-otherwise.
+The current RTL's figures come from a clean clone of commit `6c5fd5a`: synthesis, the layout (identical to run y4,
+[runs/rtl-repairs.rst](runs/rtl-repairs.rst)), equivalence, the four-state run and the project checks of its `make
+signoff`, and the checks of the sign-off command that its runs reached (runs/signoff-release.rst, Release run of
+6c5fd5a); flow figures are on the flow's own extraction. Release 1.0's figures come from the release run of commit
+`1b03de4` (runs/signoff-release.rst), whose layouts are runs "d18" and "sb16" in [runs/](runs/README.rst), unless
+the row says otherwise.
 
-| Target | Limit | Current RTL | Release 1.0, revision A | Release 1.0, stepping B (sb16) | Source |
+| Target | Limit | Current RTL (layout y4) | Release 1.0, revision A | Release 1.0, stepping B (sb16) | Source |
 |---|---|---|---|---|---|
-| Core clock | 840 ps (1.19 GHz) | func -11.6 ps at SS, +65.5 at TT, +108.1 at FF (flow extraction, run r1, the timing check); no sign-off run | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | func +9.5 ps at SS, +93.9 at TT, +140.5 at FF; shift +554.1 ps at SS, +657.5 at TT, +697.3 at FF | sign-off `slack` |
-| Hold | 8 ps uncertainty, SS to FF | func +20.2 ps at SS, +11.9 at TT, +7.6 at FF (flow extraction, run r1); no sign-off run | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | sign-off `slack` |
-| Slew | 320 ps at SS | not run | 13 of 13 items pass | 13 of 13 items pass | sign-off `electrical` |
-| Throughput | 1.0 grants per cycle | 1.0000 (bench run `workload`) | 1.0000 (6,000 grants in 6,000 cycles) | 1 grant per cycle (sign-off figure), bench 16 of 16 | bench run `workload` |
+| Core clock | 840 ps (1.19 GHz) | func +1.4 ps at SS on the flow's extraction (timing check +0.9 ps; +76.2 at TT, +116.2 at FF); sign-off `slack` on y3: +6.0 ps at SS, 42 of 42 items | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | func +9.5 ps at SS, +93.9 at TT, +140.5 at FF; shift +554.1 ps at SS, +657.5 at TT, +697.3 at FF | sign-off `slack` |
+| Hold | 8 ps uncertainty, SS to FF | +8.2 ps at FF on the flow's extraction (timing check: +23.4 at SS, +13.6 at TT, +8.2 at FF); sign-off `slack` on y3: +7.3 ps | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | sign-off `slack` |
+| Slew | 320 ps at SS | not reached (stepping B: 43 pins over on change b's spares) | 13 of 13 items pass | 13 of 13 items pass | sign-off `electrical` |
+| Throughput | 1.0 grants per cycle | 1.0000 (bench run `workload`); sign-off `bench` 16 of 16 | 1.0000 (6,000 grants in 6,000 cycles) | 1 grant per cycle (sign-off figure), bench 16 of 16 | bench run `workload` |
 | Departure to grant | 12 cycles | 11 cycles (bench run `latency`) | 11 cycles | bench passes | bench run `latency` (asserted) |
 | Aging bound | every word visited within 2^21 cycles | met (`make bench-long`, aging_load) | met under back-to-back departures of one leaf (classes 16 and 1028 aged after 2,162,714 and 2,162,741 cycles) | not run | `make bench-long` |
-| Cells | about 80,000 placed (an estimate) | 117,313 synthesized, 145,742 placed | 105,026 synthesized, 130,937 placed; the estimate is corrected by unit in the design plan, Corrected size | same cells, 58 rewired | sign-off figures, scripts/vt_mix.py |
+| Cells | about 80,000 placed (an estimate) | 120,025 synthesized, 150,711 placed; the design plan, Corrected size | 105,026 synthesized, 130,937 placed; the estimate is corrected by unit in the design plan, Corrected size | same cells, 58 rewired | sign-off figures, scripts/vt_mix.py |
 | Leaf classes | 1,024 to 2,048 | 1,024 | 1,024 | 1,024 | doc/plan.rst, Size |
-| Outline | 3:2, long edge north; die at most 43,126 um2 | unchanged | die 254.34 x 169.56 um (43,126 um2), core 250.02 x 165.24 um (41,313 um2) | unchanged | sign-off `goals`, floorplan check |
-| Utilization | 56% of the area macros and halos leave free | 61.2% of 27,038 um2 at the floorplan, 61.9% placed, open | 55.4% of 27,038 um2 at the floorplan | unchanged | floorplan check |
-| SLVT share | at most 32% of cells | 19.45% (28,350 of 145,742 cells) | 17.13% (22,433 of 130,937 cells) | not run on its layout (the same cells: sign-off `frozen`, 0 placement changes beyond the renamed spares) | scripts/vt_mix.py |
+| Outline | 3:2, long edge north; die at most 43,126 um2 | unchanged (floorplan check) | die 254.34 x 169.56 um (43,126 um2), core 250.02 x 165.24 um (41,313 um2) | unchanged | sign-off `goals`, floorplan check |
+| Utilization | 56% of the area macros and halos leave free | 62.7% of 27,038 um2 at the floorplan, 63.0% placed, open | 55.4% of 27,038 um2 at the floorplan | unchanged | floorplan check |
+| SLVT share | at most 32% of cells | 19.83% (29,893 of 150,711 cells) | 17.13% (22,433 of 130,937 cells) | not run on its layout (the same cells: sign-off `frozen`, 0 placement changes beyond the renamed spares) | scripts/vt_mix.py |
 | Router violations | 0 | 0 (routing and ECO stages) | 0 | 0 | routing and ECO stages, sign-off `routing` |
-| Power | | not run | 62.1 mW at TT on the workload, most of it in the macros | 62.5 mW at TT on the workload | sign-off `power` |
-| DRC (kit deck) | no class beyond a stock block's | not run | 0 beyond the stock markers (89 of 442 windows) | 0 beyond the stock markers (89 of 442 windows) | sign-off `drc` |
-| LVS | clean | not run | 7 of 7 | 7 of 7 | sign-off `lvs` |
-| Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 389.9 ps, 48.8 ps at SS over 16,225 sinks, open; hclk: 108.1 ps, 1.5 ps | clk: 374.3 ps, 49.4 ps at SS over 14,612 sinks; hclk: 98.8 ps, 1.5 ps | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | scripts/clock_tree.tcl |
-| IR drop | 3% per rail | not run | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | 0.92% (6.5 mV) on VSS, 0.90% (6.3 mV) on VDD | sign-off `ir` |
-| Idle power | at most 15% of full load | 29.7% at SS (5.94 mW against 19.99 mW), open; 14.7% at TT (2.95 mW against 20.09 mW) | 15.8% at TT (2.68 mW against 16.99 mW), 30.9% at SS (5.22 mW against 16.90 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
-| Spare cells | about 1.5% of cell area | 1.27%, 254 groups | 1.27%, a group in every grid cell | 30 and 30 taken | scripts/spare_cells.tcl |
-| Coverage | 90% of lines and branches | 99.68% of lines, 98.58% of branches (CI of 1f5680a) | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | 99.07% of lines, 97.22% of branches | sign-off `coverage` |
-| Mutants | 85% caught, 70% of control mutants | 100% (30 of 30), control 100% (20 of 20) (CI of 1f5680a) | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | 100% (30 of 30), control 100% (20 of 20) | sign-off `mutants` |
+| Power | | sign-off `power` passed (4 of 4) | 62.1 mW at TT on the workload, most of it in the macros | 62.5 mW at TT on the workload | sign-off `power` |
+| DRC (kit deck) | no class beyond a stock block's | not reached | 0 beyond the stock markers (89 of 442 windows) | 0 beyond the stock markers (89 of 442 windows) | sign-off `drc` |
+| LVS | clean | 7 of 7 | 7 of 7 | 7 of 7 | sign-off `lvs` |
+| Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 382.9 ps, 52.9 ps at SS over 16,229 sinks, open; hclk: 107.3 ps, 0.8 ps | clk: 374.3 ps, 49.4 ps at SS over 14,612 sinks; hclk: 98.8 ps, 1.5 ps | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | scripts/clock_tree.tcl |
+| IR drop | 3% per rail | not reached | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | 0.92% (6.5 mV) on VSS, 0.90% (6.3 mV) on VDD | sign-off `ir` |
+| Idle power | at most 15% of full load | 30.2% at SS (6.04 mW against 20.00 mW), open | 15.8% at TT (2.68 mW against 16.99 mW), 30.9% at SS (5.22 mW against 16.90 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
+| Spare cells | about 1.5% of cell area | 1.27%, 258 groups | 1.27%, a group in every grid cell | 30 and 30 taken | scripts/spare_cells.tcl |
+| Coverage | 90% of lines and branches | 99.68% of lines, 98.58% of branches (CI of 59d96f8) | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | 99.07% of lines, 97.22% of branches | sign-off `coverage` |
+| Mutants | 85% caught, 70% of control mutants | 100% (30 of 30), control 100% (20 of 20) (CI of 59d96f8) | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | 100% (30 of 30), control 100% (20 of 20) | sign-off `mutants` |
 
 ## Building and testing
 
@@ -113,9 +122,9 @@ results it reads, so the function checks and the long bench run beside the layou
 passed in N s` (or `FAILED`), and the run ends with `ci: N passed, N failed in N s`. `.ci/run` installs what it needs
 and calls it. A clean clone of `8f91e15` with an empty `HOME` took 804 s in `.ci/run` and passed 11 of 11 steps,
 within the aim of 30 minutes. The function checks set that time (801 s, most of it the mutant check), beside the
-layout chain. A clean clone of `3fc8415`, the repaired RTL with its layout r1, passed 11 of 11 steps in 1,357 s of `.ci/run`
-with an empty `HOME` (function checks 1,356 s, layout to the ECO stage 813 s), with the same coverage and mutant
-figures as the CI of `1f5680a` that the table gives.
+layout chain. A clean clone of `59d96f8`, the repaired RTL with the flow of layout y4, passed 11 of 11 steps in 1,425 s of
+`.ci/run` with an empty `HOME` (function checks 1,378 s, layout to the ECO stage 1,199 s beside them); the table
+gives its coverage and mutant figures.
 
 Other targets: `make synth`, `make pnr` (floorplan to the timing ECO and GDS), `make picture`, `make views` (GDS, LEF,
 Liberty per corner, netlist, SPEF and SDC in build/views), `make checks` (clock tree, Vt mix, spare cells, scan shift
@@ -123,7 +132,7 @@ simulation and idle power), `make checks-bad-inputs`, `make eq`, `make bench`, `
 cycles, then `rate_limit` and `rate_limit_alone` at every leaf weight), `make xcheck` (the four-state run), and
 `make stepping-b` (the stepping-B layout in build/pnr_b), `make stepping-b-checks` (its synthesis, equivalence and
 the base-layer comparison), `make stepping-b-bad-input`, and `make signoff`. That rebuilds everything, runs the whole sign-off two checks at a time (`SIGNOFF_JOBS`, since the rtl
-check alone takes about 30 to 34 GB, and at three checks at a time it was killed for memory in two whole runs) and then the project checks. It ends with `make signoff-b`, which builds and signs off stepping B, and with `SIGNOFF_STEPS` set to the other steps it runs revision A alone. `make signoff SIGNOFF_FLAGS=--record` writes the run's
+check alone takes about 30 to 34 GB, and at three checks at a time it was killed for memory in two whole runs) and then the project checks. It ends with `make signoff-b`, which builds and signs off stepping B, and with `SIGNOFF_STEPS` set to the other steps it runs revision A alone. Two whole runs side by side (revision A and stepping B in two clones) ran the machine out of memory. `make signoff SIGNOFF_FLAGS=--record` writes the run's
 figures to runs/signoff.csv. Each stage is redone when the content of its inputs changes. `build/` may be a link to a
 cache folder.
 
