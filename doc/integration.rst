@@ -203,8 +203,8 @@ all macros                           27                      36.0
 
 Sign-off's power figure in the release run of ``1b03de4`` is 62.13 mW (62.49 mW for stepping B) at TT on the bench's
 full-load workload, most of it in the macros by their typical Liberty. The project's idle power check judges its own
-traces at SS, the corner of the requirements' targets. On the repaired RTL's layout r1 it reads 19.99 mW of
-standard-cell power at full load and 5.94 mW idle (29.7%, against the target of 15%), and 14.7% at TT. At SS
+traces at SS, the corner of the requirements' targets. On the repaired RTL's layout y4 it reads 20.00 mW of
+standard-cell power at full load and 6.04 mW idle (30.2%, against the target of 15%); layout r1 read 14.7% at TT. At SS
 about two thirds of the idle power is leakage. In idle the clock runs in the trunk to the gate taps, in the trees of
 the free-running registers and in the ``hclk`` tree (the design plan, Clocks, resets and test).
 

@@ -243,4 +243,5 @@ path block each other, and it is now the flow's ECO stage. Swaps in the clock tr
 idle power and broke the insertion limit. Even with every idle clock stopped, the leakage left after the best swap is
 15.9% of full load, so 15% at SS needs both a gated idle clock (enables one cycle ahead, in the RTL) and most of the
 remaining SLVT leakage removed, which needs setup slack that the design does not have. On the repaired RTL's layout
-r1 the check reads 29.7% at SS and 14.7% at TT (runs/rtl-repairs.rst).
+r1 the check reads 29.7% at SS and 14.7% at TT, and on layout y4, in the checks of ``make signoff`` on a clean clone
+of ``6c5fd5a``, 30.2% at SS (runs/rtl-repairs.rst).

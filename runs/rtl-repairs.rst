@@ -87,8 +87,10 @@ e3      SS           6.00         19.94        30.1%
 e3      TT           3.04         20.05        15.1%
 r1      SS           5.94         19.99        29.7%
 r1      TT           2.95         20.09        14.7%
+y4      SS           6.04         20.00        30.2%
 ====== ============ ============ ============ ===========
 
+The y4 row comes from the checks of ``make signoff`` on a clean clone of ``6c5fd5a`` (runs/signoff-release.rst).
 The first SS figure on e3, 54.2%, came from an idle window in which the sweep still visited overlimit classes: with
 each frame charged in full, the last undertimes lay up to a few thousand cycles after the drain. The idle run now
 waits until every class is underlimit (4,000 cycles in this run) before its window.
