@@ -427,3 +427,10 @@ alone:
 Before it, ``make stepping-b-checks`` passed: the changed netlist is equivalent to the stepping-B RTL, and the two GDS
 differ in no polygon below V1. The slack misses are those of the flow (runs/rtl-repairs.rst, Stepping B on y3 and y4):
 change b's taps load the grant register's outputs, and its long wires run on x1 spare gates.
+
+After the stop, ``make stepping-b-idle-power`` in the same clone measured stepping B's idle power at SS:
+
+.. code-block:: text
+
+   idle power: full load 20.4469 mW, idle 6.0394 mW of standard cells, 29.5 %
+   IDLE POWER FAIL
