@@ -60,8 +60,9 @@ y4 stepping B            1,024  790d5fb eco   -363.3   -21.1    +8.1      ..    
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,
-clock-tree and idle-power. The layouts of the repaired RTL, none of them signed off, are in rtl-repairs, with the
-trials that are not rows here. The trial synthesis at both ends of ``LEAVES`` is in synthesis-sizing. The bench's
+clock-tree and idle-power; the sign-off runs of the repaired RTL's layout y4 (revision A passed, stepping B stopped
+after 15 checks) are in signoff-release. The layouts of the repaired RTL are in rtl-repairs, with the trials that are
+not rows here. The trial synthesis at both ends of ``LEAVES`` is in synthesis-sizing. The bench's
 answers to the mutant survivors of the release run, and its check of tenant aging, are in bench-mutants.
 
 The stepping-B rows are runs of the change script on layout d18, at the script's own extraction; the RTL column

@@ -434,3 +434,24 @@ After the stop, ``make stepping-b-idle-power`` in the same clone measured steppi
 
    idle power: full load 20.4469 mW, idle 6.0394 mW of standard cells, 29.5 %
    IDLE POWER FAIL
+
+A second whole run of the sign-off command on the same build of revision A, alone on the machine and three checks at
+a time (``make signoff SIGNOFF_STEPS=signoff-run SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record``), took 8,451 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS corwen_sch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack 42 of 42: setup func SS +6.0 ps (u_status.g_group[7].band_q[37] to
+         u_selector.g_group[7].u_pick.first_data[2]), TT +81.6 ps, FF +123.3 ps; hold SS +22.3 ps, TT +12.9 ps,
+         FF +7.3 ps; the pause paths at TT and FF end at u_status.g_group[13].tenant_closed[14]
+   PASS  electrical 13 of 13 (worst slew 290.1 ps at SS), drc 3 of 3, lvs 7 of 7, ir 2 of 2 (1.39 % and 1.58 %)
+   PASS  rtl 7 of 7, equiv 6 of 6, crossings 8 of 8, gatesim 24 of 24, bench 16 of 16, routing 6 of 6
+   PASS  coverage 3 of 3 (99.676 % of lines, 98.575 % of branches), mutants 2 of 2 (30 of 30, control 20 of 20)
+   PASS  power 4 of 4 (64.21 mW at TT on the workload), clocks 16 of 16, sdc 21 of 21, constrained 19 of 19
+   figures: synth_cells=1.2002e+05 cell_area_um2=19026 wire_length_um=1.585e+06 setup_slack_ns=0.005961
+            hold_slack_ns=0.007313
+
+Its figures are in runs/signoff.csv. The project checks of the first run stand for this build: clock tree and idle
+power fail (above). Revision A of the repaired RTL is thus signed off by the sign-off command on layout y4, in a run
+that was not one ``make signoff``: synthesis, layout, equivalence, the four-state run and the project checks came from
+the first run's ``make signoff`` in the same clone, and the sign-off command's whole run from the second.

@@ -8,9 +8,9 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
 ![Placed corwen_sch (layout y4, commit 6c5fd5a): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
-**Status: the RTL carries repairs of six faults since release 1.0, and its layout (y4) is closed for timing; its
-whole sign-off run had not ended when this was written, and stepping B is not closed.** Release 1.0 (`1b03de4`,
-below) is the last design with a `SIGNOFF PASS`, and it has the faults. The current RTL repairs them
+**Status: revision A of the repaired RTL is signed off: the sign-off command gives `SIGNOFF PASS` (27 checks) on its
+layout y4, built from a clean clone of `6c5fd5a`. Two of the project's targets stay open (clock insertion and idle
+power), and stepping B is not closed.** Release 1.0 (`1b03de4`, below) has the faults that the current RTL repairs
 (doc/interface.rst states the behaviour): a report's stale backlogged bit no longer clears a newer event's flag, the
 undertime charges every frame of an overlimit class in full, an access or sweep visit is no longer locked out of a
 busy bank, a class that departs in every cycle takes a rewritten configuration word, the pins and the bus outputs
@@ -18,17 +18,14 @@ take their reset values at a reset's assertion, and the register handshake keeps
 domain. The bench passes 12 of 12 entries and the long runs; its new runs fail on release 1.0's RTL.
 
 Revision A's layout y4 ([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Closing the layout) routes clean and meets
-setup and hold on the flow's extraction (+1.4 ps and +8.2 ps; the timing check reads +0.9 ps at SS). The sign-off
-command's slack check on the layout before it, y3, which differs only in a few delay cells of the clock tree, passed
-42 of 42 timing items at +6.0 ps setup and +7.3 ps hold. `make signoff` from a clean clone of `6c5fd5a` passed
-the first 12 checks it reached, among them rtl, equiv, lvs, crossings, placement, grid, macros, power and bench,
-before the machine ran out of memory with stepping B's run beside it and stopped it; a second whole run of the
-sign-off command on the same build had not ended when this was written
-([runs/signoff-release.rst](runs/signoff-release.rst), Release run of 6c5fd5a). Equivalence and the four-state run
-passed in that `make signoff`. The project checks fail on two targets: the clock tree's insertion (382.9 ps against
-380 ps) and idle power, 30.2% of full load at SS against 15%, which leakage dominates. Utilization is 63.0% of the
-free area against 56% +- 2, since the repairs add 11% of standard-cell area to an outline that the locked die area
-fixes.
+setup and hold: the sign-off command reads +6.0 ps setup at SS and +7.3 ps hold at FF
+([runs/signoff-release.rst](runs/signoff-release.rst), Release run of 6c5fd5a). `make signoff` in that clone built
+synthesis and layout, and its equivalence, four-state run and project checks ran; its sign-off command was killed for
+memory after 12 passed checks, since stepping B's run ran beside it, and a second whole run of the command on the same
+build passed. So the pass comes from one clone and one build, but not from one `make signoff`. The project checks
+fail on two targets: the clock tree's insertion (382.9 ps against 380 ps; skew 52.9 ps passes) and idle power, 30.2%
+of full load at SS against 15%, which leakage dominates. Utilization is 63.0% of the free area against 56% +- 2, since
+the repairs add 11% of standard-cell area to an outline that the locked die area fixes.
 
 Stepping B's patches apply to the repaired RTL and its bench passes 11 of 12 entries. The paused-grant flag is still
 cleared by a read of STATUS that a fabric reset aborts (bench run `paused_flag_reset` fails): a mend passed the
@@ -66,16 +63,16 @@ for each change).
 
 The current RTL's figures come from a clean clone of commit `6c5fd5a`: synthesis, the layout (identical to run y4,
 [runs/rtl-repairs.rst](runs/rtl-repairs.rst)), equivalence, the four-state run and the project checks of its `make
-signoff`, and the checks of the sign-off command that its runs reached (runs/signoff-release.rst, Release run of
-6c5fd5a); flow figures are on the flow's own extraction. Release 1.0's figures come from the release run of commit
+signoff`, and the sign-off command's second whole run on that build, which passed (runs/signoff-release.rst,
+Release run of 6c5fd5a); flow figures are on the flow's own extraction. Release 1.0's figures come from the release run of commit
 `1b03de4` (runs/signoff-release.rst), whose layouts are runs "d18" and "sb16" in [runs/](runs/README.rst), unless
 the row says otherwise.
 
 | Target | Limit | Current RTL (layout y4) | Release 1.0, revision A | Release 1.0, stepping B (sb16) | Source |
 |---|---|---|---|---|---|
-| Core clock | 840 ps (1.19 GHz) | func +1.4 ps at SS on the flow's extraction (timing check +0.9 ps; +76.2 at TT, +116.2 at FF); sign-off `slack` on y3: +6.0 ps at SS, 42 of 42 items | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | func +9.5 ps at SS, +93.9 at TT, +140.5 at FF; shift +554.1 ps at SS, +657.5 at TT, +697.3 at FF | sign-off `slack` |
-| Hold | 8 ps uncertainty, SS to FF | +8.2 ps at FF on the flow's extraction (timing check: +23.4 at SS, +13.6 at TT, +8.2 at FF); sign-off `slack` on y3: +7.3 ps | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | sign-off `slack` |
-| Slew | 320 ps at SS | not reached (stepping B: 43 pins over on change b's spares) | 13 of 13 items pass | 13 of 13 items pass | sign-off `electrical` |
+| Core clock | 840 ps (1.19 GHz) | func +6.0 ps at SS, +81.6 at TT, +123.3 at FF (flow: +1.4 at SS) | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | func +9.5 ps at SS, +93.9 at TT, +140.5 at FF; shift +554.1 ps at SS, +657.5 at TT, +697.3 at FF | sign-off `slack` |
+| Hold | 8 ps uncertainty, SS to FF | +22.3 ps at SS, +12.9 at TT, +7.3 at FF | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | sign-off `slack` |
+| Slew | 320 ps at SS | 13 of 13 items pass (worst 290.1 ps at SS) | 13 of 13 items pass | 13 of 13 items pass | sign-off `electrical` |
 | Throughput | 1.0 grants per cycle | 1.0000 (bench run `workload`); sign-off `bench` 16 of 16 | 1.0000 (6,000 grants in 6,000 cycles) | 1 grant per cycle (sign-off figure), bench 16 of 16 | bench run `workload` |
 | Departure to grant | 12 cycles | 11 cycles (bench run `latency`) | 11 cycles | bench passes | bench run `latency` (asserted) |
 | Aging bound | every word visited within 2^21 cycles | met (`make bench-long`, aging_load) | met under back-to-back departures of one leaf (classes 16 and 1028 aged after 2,162,714 and 2,162,741 cycles) | not run | `make bench-long` |
@@ -84,16 +81,16 @@ the row says otherwise.
 | Outline | 3:2, long edge north; die at most 43,126 um2 | unchanged (floorplan check) | die 254.34 x 169.56 um (43,126 um2), core 250.02 x 165.24 um (41,313 um2) | unchanged | sign-off `goals`, floorplan check |
 | Utilization | 56% of the area macros and halos leave free | 62.7% of 27,038 um2 at the floorplan, 63.0% placed, open | 55.4% of 27,038 um2 at the floorplan | unchanged | floorplan check |
 | SLVT share | at most 32% of cells | 19.83% (29,893 of 150,711 cells) | 17.13% (22,433 of 130,937 cells) | not run on its layout (the same cells: sign-off `frozen`, 0 placement changes beyond the renamed spares) | scripts/vt_mix.py |
-| Router violations | 0 | 0 (routing and ECO stages) | 0 | 0 | routing and ECO stages, sign-off `routing` |
-| Power | | sign-off `power` passed (4 of 4) | 62.1 mW at TT on the workload, most of it in the macros | 62.5 mW at TT on the workload | sign-off `power` |
-| DRC (kit deck) | no class beyond a stock block's | not reached | 0 beyond the stock markers (89 of 442 windows) | 0 beyond the stock markers (89 of 442 windows) | sign-off `drc` |
+| Router violations | 0 | 0 (routing and ECO stages; sign-off `routing` 6 of 6) | 0 | 0 | routing and ECO stages, sign-off `routing` |
+| Power | | 64.2 mW at TT on the workload | 62.1 mW at TT on the workload, most of it in the macros | 62.5 mW at TT on the workload | sign-off `power` |
+| DRC (kit deck) | no class beyond a stock block's | 3 of 3 pass (89 of 442 windows) | 0 beyond the stock markers (89 of 442 windows) | 0 beyond the stock markers (89 of 442 windows) | sign-off `drc` |
 | LVS | clean | 7 of 7 | 7 of 7 | 7 of 7 | sign-off `lvs` |
 | Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 382.9 ps, 52.9 ps at SS over 16,229 sinks, open; hclk: 107.3 ps, 0.8 ps | clk: 374.3 ps, 49.4 ps at SS over 14,612 sinks; hclk: 98.8 ps, 1.5 ps | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | scripts/clock_tree.tcl |
-| IR drop | 3% per rail | not reached | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | 0.92% (6.5 mV) on VSS, 0.90% (6.3 mV) on VDD | sign-off `ir` |
+| IR drop | 3% per rail | 1.39% (9.7 mV) and 1.58% (11.1 mV) on the two rails | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | 0.92% (6.5 mV) on VSS, 0.90% (6.3 mV) on VDD | sign-off `ir` |
 | Idle power | at most 15% of full load | 30.2% at SS (6.04 mW against 20.00 mW), open | 15.8% at TT (2.68 mW against 16.99 mW), 30.9% at SS (5.22 mW against 16.90 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
 | Spare cells | about 1.5% of cell area | 1.27%, 258 groups | 1.27%, a group in every grid cell | 30 and 30 taken | scripts/spare_cells.tcl |
-| Coverage | 90% of lines and branches | 99.68% of lines, 98.58% of branches (CI of 59d96f8) | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | 99.07% of lines, 97.22% of branches | sign-off `coverage` |
-| Mutants | 85% caught, 70% of control mutants | 100% (30 of 30), control 100% (20 of 20) (CI of 59d96f8) | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | 100% (30 of 30), control 100% (20 of 20) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.68% of lines, 98.58% of branches (sign-off `coverage`) | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | 99.07% of lines, 97.22% of branches | sign-off `coverage` |
+| Mutants | 85% caught, 70% of control mutants | 100% (30 of 30), control 100% (20 of 20) (sign-off `mutants`) | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | 100% (30 of 30), control 100% (20 of 20) | sign-off `mutants` |
 
 ## Building and testing
 
