@@ -81,8 +81,9 @@ In the cycle in which ``event_ready`` rises, every backlogged flag and newer-eve
 point from which the event source must report every non-empty queue again, and from which the credit source restarts
 with no credit owed.
 
-A configuration word of all zeros has a zero inverse rate and idle bounds of 0, so an unconfigured class is always
-underlimit, has band 0 and may not borrow.
+A configuration word of all zeros has a zero inverse rate and idle bounds of 0, so an unconfigured class has band 0,
+may not borrow and is underlimit. The exception is a write of ``TIME`` that moves the time base back: from the class's
+first departure after it, the class is overlimit until the sweep sets its flag again.
 
 Backlog events
 ~~~~~~~~~~~~~~
