@@ -455,15 +455,20 @@ Paused-grant flag
 ``STATUS`` gains bit [7], the paused-grant flag, which reads 0 in revision A. The grant presented after edge ``t``
 to port ``p`` sets the flag at edge ``t + 2`` when ``pause[p]`` was sampled high at edge ``t``: a grant that is
 presented while its port is paused. The paused grant is registered at edge ``t + 1`` and reaches the flag one edge
-later. By the Pause rules, these are the grants after edges ``t`` and ``t + 1`` when
-``pause[p]`` is first sampled high at edge ``t``. The flag stays set until the core takes a read of ``STATUS``. That read
-returns the flag as it stood before the read and clears it, unless a grant sets it at the same edge, which wins. A
-write to ``STATUS`` ends with ERROR on the ``hclk`` side and does not reach the flag. ``rst_n`` clears the flag.
+later. By the Pause rules, these are the grants after edges ``t`` and ``t + 1`` when ``pause[p]`` is first sampled
+high at edge ``t``.
 
-When the core takes a read of ``STATUS`` is not visible at the ports, so a grant to a paused port that meets a read of
-``STATUS`` is reported either by that read or by the next one, never by both and never by neither. The exception is a
-read of ``STATUS`` that a fabric reset aborts after the core has taken it: the core clears the flag, and the grants
-that the read would have returned are reported by no read.
+A read of ``STATUS`` reports the grants that set the flag. Unless ``rst_n`` clears them first, each grant is reported
+by exactly one read whose data reaches the bus. A read's data reaches the bus when its data phase ends at a rising edge of ``hclk`` at which
+``hresetn`` is high. The core takes the flag into a read of ``STATUS`` when it takes the read, and clears the flag,
+unless a grant sets it at the same edge, which wins. If a fabric reset aborts the read, so that its data does not
+reach the bus, the grants that it carried set the flag again at the edge at which the core takes its next access, of
+any kind, and the next read of ``STATUS`` returns them.
+``rst_n`` clears the flag and the grants of a read in flight, and no read reports them.
+
+When the core takes a read of ``STATUS`` is not visible at the ports, so a grant to a paused port that meets a read
+of ``STATUS`` is reported by that read or by the next one whose data reaches the bus. A write to ``STATUS`` ends with
+ERROR on the ``hclk`` side and does not reach the flag.
 
 The core decodes a read of ``STATUS`` for the flag from address bits [15:13], [9:8] and [4:2] alone (0, 0 and
 ``101``), which no other mapped word matches. Every other address that the decode takes (0x0034 or 0x1C14, for

@@ -582,7 +582,18 @@ module corwen_sch_tb;
         @(negedge hclk);
       end
     end
-    if (done) @(posedge hclk);
+    if (done) begin
+      @(posedge hclk);
+
+      // Count the transfer done only if hresetn is still high at the rising edge that ends it. A reset asserted after
+      // the falling edge at which hreadyout was seen high aborts it, because a master in reset completes nothing.
+      if (!hresetn) begin
+        done = 1'b0;
+        aborted = 1'b1;
+        error = 1'b0;
+        rdata = '0;
+      end
+    end
     if (!write && done && !error) begin
       hrdata_expected = rdata;
       hrdata_known = 1'b1;
