@@ -214,35 +214,36 @@ Stepping B and spare cells
 
 Spare groups are placed over the whole core, 258 of them, each with a ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``INVx1``,
 ``AO22x1`` and an ``SDFHx1`` on an existing clock leaf and scan chain, and a ``TIELOx1`` that ties their inputs. The
-1,806 spare cells take 1.27% of the cell area (layout y4). The 80 spare flops at the read multiplexer, the departure
-intake, the pause pins' buffers and the grant outputs are on free-running leaves, and the others on gated leaves
-outside the datapath, so a change that needs a register on the free clock must take one of those 80. The ``AO22``
-stands in for a two-input mux, which the kit lacks.
+1,806 spare cells take 1.27% of the cell area (layout y7). The 80 spare flops at the read multiplexer, the departure
+intake, the pause pins' buffers and the grant outputs are on free-running leaves, 8 of them at the read multiplexer
+on ``hclk`` leaves in scan chain 0 and the other 72 on the core clock. The remaining spare flops are on gated leaves
+outside the datapath, so a change that needs a register on the free core clock must take one of those 72. The
+``AO22`` stands in for a two-input mux, which the kit lacks.
 
 Stepping B is built by the change script ``flow/7_stepping_b.tcl`` (``make stepping-b``) on revision A's routed
-database, and the interface specification, Stepping B, gives its two changes. It rewires 30 spare cells for the
-wire-rate length and 24 for the paused-grant flag, adds, moves and resizes no cell, keeps the clock tree, and routes
-only on M2 and above. The eight spare flops that it takes are renamed after their RTL registers, in place. After it,
-these spares stay free for a later change (layout y4 and its stepping B, sb23):
+database, and the interface specification, Stepping B, gives its two changes. The wire-rate length takes 28 spare
+gates and 2 spare registers, and the paused-grant flag 29 gates and 12 registers, 2 of them on ``hclk``. The
+requirements' limit of 30 applies to the gates. The script adds, moves and resizes no cell, keeps the clock tree, and
+routes only on M2 and above. The spare flops that it takes are renamed after their RTL registers, in place. After it,
+these spares stay free for a later change (layout y7 and its stepping B, sb30):
 
 ============ ======= ======= ========
 Spare cell    Total   Taken   Free
 ============ ======= ======= ========
-``NAND2x1``   258     17      241
-``NOR2x1``    258     9       249
+``NAND2x1``   258     18      240
+``NOR2x1``    258     14      244
 ``XOR2x1``    258     11      247
-``INVx1``     258     2       256
-``AO22x1``    258     7       251
-``SDFHx1``    258     8       250
+``INVx1``     258     3       255
+``AO22x1``    258     11      247
+``SDFHx1``    258     14      244
 ============ ======= ======= ========
 
-Of the 80 spare flops on free-running leaves, 72 stay free. ``make stepping-b-checks`` proves the changed netlist
-equal to the stepping-B RTL and compares the two GDS, which must hold no difference below V1. On y4, stepping B meets
-setup and hold in the flow's timing, but each of change a's sum gates drives the three multiplier copies of its
-length bit, which lie up to 110 um apart, and seven of these x1 outputs exceed the 320 ps slew limit at SS by up to
-45 ps (runs/stepping-b.rst, Stepping B on layout y4). The paused-grant flag is still cleared by a read of ``STATUS``
-that a fabric reset aborts (the interface specification, Paused-grant flag). Stepping B has the same pins, outline,
-clock tree and scan chains as revision A, so you can swap its views in without other changes.
+Of the 72 spare flops on free-running leaves of the core clock, 60 stay free, and 6 of the 8 on ``hclk``. ``make
+stepping-b-checks`` proves the changed netlist equal to the stepping-B RTL and compares the two GDS, which must hold
+no difference below V1. On y7, stepping B meets setup and hold in the flow's timing, but each of change a's sum gates
+drives the three multiplier copies of its length bit, which lie up to 110 um apart, and some of these x1 outputs
+exceed the 320 ps slew limit at SS (runs/stepping-b.rst, Stepping B on layout y4). Stepping B has the same pins,
+outline, clock tree and scan chains as revision A, so you can swap its views in without other changes.
 
 Estimates
 ---------

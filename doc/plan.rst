@@ -233,7 +233,9 @@ budget. A leaf that is not backlogged is blocked, so an older pause term is neve
 A few flops stay on the free clock. These are the time base, its copy for the port compares and the aging count, the
 input registers of events and reports with the report time (a gate enable formed from the pins misses their input
 budget), the read-pending flags, the credit counter, the run state, the synchronizers, the register interface on
-``hclk`` and the spare flops at the read multiplexer and the departure intake. The event and report registers load
+``hclk`` and the spare flops at the read multiplexer and the departure intake. One in four spare groups at the read
+multiplexer takes its flop's clock from an ``hclk`` leaf instead, for a change of the fabric side. The event and
+report registers load
 only with their valid bit, so that the values driven between transfers do not reach the status decoders and the read
 addresses. The other spare flops take the clock of the nearest gated register outside the datapath. Behind the
 datapath's gates, sign-off's equivalence check left 66 spare flops with undecided next states, and an undecided point
@@ -393,14 +395,23 @@ paused-grant flag (b)             each pause pin is sampled in a free spare regi
                                   trees' copies passes, between the selector and the grant counters. The granted
                                   port's sample is selected beside the counters, which already receive the port
                                   and valid bits, and registered, and the registered paused grant sets the flag
-                                  beside the STATUS read register one edge later. A core read of STATUS clears
-                                  the flag. The decode compares only the address bits that tell STATUS from the
-                                  other mapped words, since the fabric side ends every other access with ERROR.
-                                  The flag enters the read data register's next value through the AND group of
-                                  its AND-OR cell whose inputs keep more slack. 18 gates and 6 registers
+                                  beside the STATUS read register one edge later. A core read of STATUS returns
+                                  the flag, clears it and holds what it returned. On ``hclk``, a record without
+                                  reset is set when a data phase with wait states ends at an edge with the fabric
+                                  out of reset and no request up, and cleared while a request is up. Two flops take
+                                  it into the core clock, and its rise drops the held grants. Grants that no rise
+                                  dropped return with the next access that the core takes. The rise comes at most
+                                  four core cycles after the read's last ``hclk`` edge (the crossing's 840 ps bound
+                                  and three core edges), and the next access at least eight core cycles after it,
+                                  because the fabric side raises a request only after the acknowledge has fallen.
+                                  The decode compares only the address bits that tell STATUS from the other mapped
+                                  words, since the fabric side ends every other access with ERROR. The flag
+                                  enters the read data register's next value through the AND group of its AND-OR
+                                  cell whose inputs keep more slack. 29 gates and 12 registers
 ================================ ==============================================================================
 
-Each change takes at most 30 spare cells, registers included. The script takes each signal from the copy in its
+Each change takes at most 30 spare gates, as the requirements set, and the spare registers that it takes are
+counted apart. The script takes each signal from the copy in its
 buffer tree nearest the spare that reads it, among the copies whose loads (output ports included) keep 40 ps of setup
 slack, else 25 ps, else 10 ps, so that the added load slows no path of revision A into a miss. Three kinds of signal
 are taken otherwise, each for a reason found on layout y4: a stage-2 length bit in its inverted polarity comes from
@@ -409,7 +420,8 @@ the grant bits come from their copies nearest the flag, which are the grant coun
 takes the pin's copy, three or more cells deep, that passes nearest a free spare flop near the select, among those
 that keep 5 ps plus 1 ps for each um of the tap. The gates on change a's two carry chains are placed before the
 other gates of the change, so that they take the spare groups nearest the stage-2 registers. The script takes spare
-flops only from free-running leaves, since the changed registers run on the free clock. Each spare register that a
+flops only from free-running leaves of the clock that the register runs on, the core clock for all but change b's
+two record registers, which take spare flops on ``hclk`` leaves. Each spare register that a
 change takes is renamed after its RTL register, in place, so that equivalence pairs the two by name.
 runs/stepping-b.rst records the runs that led to this arrangement.
 

@@ -364,6 +364,91 @@ dict for {step count} $moved {
     puts "ECO: $count cells from $step"
 }
 
+# Put the spare flops of every fourth group at the read multiplexer on the fabric clock
+# A change of the fabric side's handshake, such as stepping B's record of whether a read's data reached the bus, needs
+# spare flops on hclk, and a metal-only change cannot move a clock pin. Each such flop takes the leaf and the place in
+# scan chain 0 of the nearest hclk register, ahead of it, and its old chain closes over the gap. This is done here, on
+# the routed database, because the same move at placement gave other trees to the core clock: layouts with it missed
+# setup by 14.5 and 47.7 ps where this flow otherwise meets it.
+source $repo_dir/flow/clock_query.tcl
+set fabric_stride 4
+set groups 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_tie [$inst getName]]} {
+        incr groups
+    }
+}
+set cluster [expr {$groups / 8}]
+set fabric_registers {}
+foreach flop [scan_flops] {
+    if {[clock_source [$flop findITerm CLK]] eq "hclk" && ![string match spare_* [$flop getName]]} {
+        lappend fabric_registers $flop
+    }
+}
+set rewired {}
+for {set group $cluster} {$group < 2 * $cluster} {incr group $fabric_stride} {
+    set spare [$block findInst spare_${group}_sdfh]
+    if {$spare eq "NULL"} {
+        error "no spare flop in group $group"
+    }
+    lassign [inst_centre $spare] x y
+    set nearest ""
+    set nearest_distance 1e18
+    foreach flop $fabric_registers {
+        lassign [inst_centre $flop] flop_x flop_y
+        set flop_distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$flop_distance < $nearest_distance} {
+            set nearest $flop
+            set nearest_distance $flop_distance
+        }
+    }
+
+    # Close the old chain over the spare
+    set scan_in [[$spare findITerm SI] getNet]
+    set scan_out [[$spare findITerm QN] getNet]
+    foreach pin [$scan_out getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin disconnect
+            $pin connect $scan_in
+        }
+    }
+    foreach port [$scan_out getBTerms] {
+        error "spare [$spare getName] ends a scan chain"
+    }
+
+    # Clock the spare from the register's leaf and put it ahead of the register in chain 0
+    set clock_pin [$spare findITerm CLK]
+    set old_leaf [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm CLK] getNet]
+    set register_in [$nearest findITerm SI]
+    set chain_net [$register_in getNet]
+    [$spare findITerm SI] disconnect
+    [$spare findITerm SI] connect $chain_net
+    $register_in disconnect
+    $register_in connect $scan_out
+    lappend rewired $old_leaf [$clock_pin getNet] $scan_in $scan_out $chain_net
+    puts [format "ECO: spare %s on hclk ahead of %s, %.1f um away" [$spare getName] [$nearest getName] \
+        $nearest_distance]
+}
+
+# Route the rewired nets again and time the result
+global_route -start_incremental
+foreach net [lsort -unique $rewired] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $pnr_dir/6_eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/6_eco.spef
+foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $pnr_dir/6_eco.spef
+}
+
 # Save the stage, with a netlist that leaves out the physical cells
 write_db $pnr_dir/6_eco.odb
 write_def $pnr_dir/6_eco.def

@@ -202,26 +202,33 @@ proc complement {signal} {
 }
 
 # Take spares by kind, nearest first; a spare is free while its inputs sit on its tie net
-# The changed registers run on the free clock, so only spare flops on free leaves serve them.
+# The changed registers run on the free core clock or on the fabric clock, so only spare flops on free leaves serve
+# them, and those of the fabric clock are a kind of their own.
 set free_spares [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_\d+_(nand2|nor2|xor2|inv|ao22|sdfh)$} [$inst getName] -> kind]} {
         continue
     }
-    if {$kind eq "sdfh" && [clock_path_gated [$inst findITerm CLK]]} {
-        continue
+    if {$kind eq "sdfh"} {
+        set clock_pin [$inst findITerm CLK]
+        if {[clock_source $clock_pin] eq "hclk"} {
+            set kind sdfh_hclk
+        } elseif {[clock_path_gated $clock_pin]} {
+            continue
+        }
     }
-    set pin [expr {$kind eq "sdfh" ? "D" : ($kind eq "ao22" ? "A1" : "A")}]
+    set pin [expr {[string match sdfh* $kind] ? "D" : ($kind eq "ao22" ? "A1" : "A")}]
     if {[string match spare_*_low [[[$inst findITerm $pin] getNet] getName]]} {
         dict lappend free_spares $kind $inst
     }
 }
-foreach kind {nand2 nor2 xor2 inv ao22 sdfh} {
+foreach kind {nand2 nor2 xor2 inv ao22 sdfh sdfh_hclk} {
     puts "Stepping B: [llength [dict get $free_spares $kind]] free spare $kind cells"
 }
 set touched_nets [dict create]
 set used_spares {}
 array set gate_count {}
+array set register_count {}
 proc take_spare {kind point} {
     global free_spares
     set best ""
@@ -416,14 +423,24 @@ proc and_tree_any {change role terms} {
 
 set renamed [dict create]
 
-# Take a spare register on a leaf of clk near a point, with its D from a net; its QN net is returned
+# Hand the loads of a placeholder net, made for a register's next value before its logic, to the net that drives it
+proc replace_placeholder {placeholder net} {
+    global touched_nets
+    foreach pin [$placeholder getITerms] {
+        move_pin $pin $net
+    }
+    dict unset touched_nets [$placeholder getName]
+    odb::dbNet_destroy $placeholder
+}
+
+# Take a spare register on a free leaf of a clock near a point, with its D from a net; its QN net is returned
 # The register takes the name that synthesis gives the RTL register, so that equivalence pairs the two by name.
-proc spare_register {change role point next rtl_name} {
-    global used_spares gate_count
-    set inst [take_spare sdfh $point]
+proc spare_register {change role point next rtl_name {clock clk}} {
+    global used_spares register_count
+    set inst [take_spare [expr {$clock eq "clk" ? "sdfh" : "sdfh_$clock"}] $point]
     set clock_pin [$inst findITerm CLK]
-    if {[clock_source $clock_pin] ne "clk" || [clock_path_gated $clock_pin]} {
-        error "spare register [$inst getName] is not on a free leaf of clk"
+    if {[clock_source $clock_pin] ne $clock || [clock_path_gated $clock_pin]} {
+        error "spare register [$inst getName] is not on a free leaf of $clock"
     }
     move_pin [$inst findITerm D] $next
     set spare_name [$inst getName]
@@ -435,7 +452,7 @@ proc spare_register {change role point next rtl_name} {
     dict set ::renamed $rtl_name $spare_name
     $inst setDoNotTouch 1
     lappend used_spares [list $change [$inst getName] $role $spare_name]
-    incr gate_count($change)
+    incr register_count($change)
     set output [[$inst findITerm QN] getNet]
     touch $output
     return $output
@@ -531,13 +548,8 @@ set high_56_n [spare_gate a nand2 early_56_n [list [length_bit 1 5 1] [length_bi
 set high_78_n [spare_gate a nand2 early_78_n [list [length_bit 1 7 1] [length_bit 1 8 1]] {} $stage_1]
 set high_58 [spare_gate a nor2 early_58 [list $high_56_n $high_78_n] {} $stage_1]
 set carry_9_n [spare_gate a nand2 early_carry_9_n [list $carry_5 $high_58] {} $stage_1]
-foreach {placeholder net} [list $carry_5_next $carry_5 $carry_9_next $carry_9_n] {
-    foreach pin [$placeholder getITerms] {
-        move_pin $pin $net
-    }
-    dict unset touched_nets [$placeholder getName]
-    odb::dbNet_destroy $placeholder
-}
+replace_placeholder $carry_5_next $carry_5
+replace_placeholder $carry_9_next $carry_9_n
 
 # Change b: the paused-grant flag in a spare register, read as STATUS bit 7 and cleared by that read
 # The read decode ANDs the address bits that tell STATUS from the other mapped words with the core's access start.
@@ -597,6 +609,10 @@ set flag_next [odb::dbNet_create $block stepping_b_b_flag_next]
 set flag_n [spare_register b paused_grant $read_point $flag_next {u_regs.paused_grant$_SDFF_PP0_}]
 set flag_point [inst_point [$block findInst {u_regs.paused_grant$_SDFF_PP0_}]]
 puts "Stepping B: paused-grant flag at [lmap value $flag_point {expr {double($value) / $dbu_per_um}}] um"
+
+# Hold the grants that a read of STATUS returned in the free spare flop nearest the flag
+set offered_next [odb::dbNet_create $block stepping_b_b_offered_next]
+set offered_n [spare_register b paused_offered $flag_point $offered_next {u_regs.paused_offered$_SDFF_PP0_}]
 
 # Give the read decode its other polarity beside the flag
 if {$status_is_true} {
@@ -746,15 +762,51 @@ set hit [spare_register b paused_hit_n [centre [list $select_point $flag_point]]
 puts "Stepping B: paused-grant register at [lmap value [inst_point [$block findInst {u_regs.paused_hit_n$_SDFF_PP1_}]] \
     {expr {double($value) / $dbu_per_um}}] um"
 
-# Set on a registered paused grant, keep until the read, clear in reset
+# Record on the fabric side whether the last read's data reached the bus
+# The record's two registers take the fabric clock's spare flops nearest the bus-state registers. The record is kept
+# as its complement: undelivered = request | (undelivered & ~(ready & waited & fabric reset released)), where waited
+# is the complement of the ended register, which holds ready | error from the edge before.
+set ready_register {u_ahb.hreadyout_register$_SDFFE_PP1P_}
+set fabric_point [inst_point [$block findInst $ready_register]]
+set ready_n [register_signal $ready_register 0]
+set ended_next [spare_gate b nand2 ended_next [list $ready_n [register_signal {u_ahb.hresp_register$_SDFFE_PP0P_} 0]] \
+    {} $fabric_point]
+set waited [spare_register b ended_before $fabric_point $ended_next {u_ahb.ended_before$_SDFF_PP1_} hclk]
+set fabric_released [spare_gate b nor2 fabric_ready [list $ready_n \
+    [register_signal {u_rst_sync_hclk.rst_n_out$_DFF_PN0_} 0]] {} $fabric_point]
+set read_ended [spare_gate b ao22 read_ended [list $fabric_released $waited $fabric_released $waited] {} $fabric_point]
+set undelivered_next [odb::dbNet_create $block stepping_b_b_undelivered_next]
+set delivered [spare_register b undelivered $fabric_point $undelivered_next {u_ahb.undelivered$_DFF_P_} hclk]
+set record_point [inst_point [$block findInst {u_ahb.undelivered$_DFF_P_}]]
+puts "Stepping B: read record at [lmap value $record_point {expr {double($value) / $dbu_per_um}}] um"
+set undelivered_kept [spare_gate b nor2 undelivered_kept [list $delivered $read_ended] {} $record_point]
+set request [register_signal {u_ahb.request$_SDFFE_PP0P_} 1]
+replace_placeholder $undelivered_next [spare_gate b ao22 undelivered_next_gate \
+    [list $request $request $undelivered_kept $undelivered_kept] {} $record_point]
+
+# Take the record into the core clock beside it, then mark its rise beside the flag
+# A spare flop has only an inverted output, so the synchronizer's second stage takes its true value through an
+# inverter, as synthesis builds the other synchronizers.
+set stage_1_n [spare_register b delivered_stage_1 $record_point $delivered {u_regs.u_sync_delivered.stage1$_DFF_P_}]
+set stage_1_point [inst_point [$block findInst {u_regs.u_sync_delivered.stage1$_DFF_P_}]]
+set stage_1 [spare_gate b inv delivered_stage_1 [list $stage_1_n] {} $stage_1_point]
+set synced_n [spare_register b delivered_synced $stage_1_point $stage_1 {u_regs.u_sync_delivered.q$_DFF_P_}]
+set synced_before [spare_register b delivered_before $flag_point $synced_n {u_regs.delivered_before_n$_DFF_P_}]
+set delivered_rose [spare_gate b nor2 delivered_rose [list $synced_n $synced_before] {} $flag_point]
+
+# Set the flag on a registered paused grant and keep it until the read; hold the grants that a read returned until
+# the record rises, and return them with the next access that the core takes; clear both in reset
+# unread = flag | (access start & offered), both with the reset released, feeds the flag, the hold and the read.
 set flag_released [spare_gate b nor2 flag_released [list $flag_n $reset_asserted] {} $flag_point]
-set flag_driver [spare_gate b ao22 flag_next_gate [list $hit $reset_released $flag_released $status_read_n] {} \
+set offered_released [spare_gate b nor2 offered_released [list $offered_n $reset_asserted] {} $flag_point]
+set access_start [register_signal {u_handshake.access_start$_SDFF_PP0_} 1]
+set unread [spare_gate b ao22 unread [list $flag_released $flag_released $access_start $offered_released] {} \
     $flag_point]
-foreach pin [$flag_next getITerms] {
-    move_pin $pin $flag_driver
-}
-dict unset touched_nets [$flag_next getName]
-odb::dbNet_destroy $flag_next
+replace_placeholder $flag_next [spare_gate b ao22 flag_next_gate [list $hit $reset_released $unread $status_read_n] \
+    {} $flag_point]
+set offered_kept [spare_gate b nor2 offered_kept [list $access_start $delivered_rose] {} $flag_point]
+replace_placeholder $offered_next [spare_gate b ao22 offered_next_gate \
+    [list $offered_released $offered_kept $status_read $unread] {} $flag_point]
 
 # Put the flag into the read data register's next value when STATUS is read
 # The register's next value comes from an AND-OR cell (an AO32 on layout y3, an AO21 on r1), so the read term enters
@@ -763,13 +815,14 @@ odb::dbNet_destroy $flag_next
 # that term ORed in.
 set index 0
 dict for {net pins} $read_group {
-    spare_gate b ao22 read_or_[incr index] [list $net $net $status_read $flag_released] $pins $read_point
+    spare_gate b ao22 read_or_[incr index] [list $net $net $status_read $unread] $pins $read_point
 }
 
 # Check the budget of each change and that no cell was added, moved, resized or removed
+# The limit counts spare gates; the spare registers that a change takes are counted apart.
 set spare_gate_limit 30
 foreach change {a b} {
-    puts "Stepping B: change $change takes $gate_count($change) spare gates"
+    puts "Stepping B: change $change takes $gate_count($change) spare gates and $register_count($change) spare registers"
     if {$gate_count($change) > $spare_gate_limit} {
         error "change $change takes $gate_count($change) spare gates, more than $spare_gate_limit"
     }
@@ -835,7 +888,10 @@ set report [open $pnr_dir/7_stepping_b.spares.rpt w]
 foreach entry $used_spares {
     lassign $entry change inst role
     set cell [sta::db_inst_to_sta [$block findInst $inst]]
-    set path [find_timing_paths -path_delay max -through [get_pins -of_objects $cell] -corner ss]
+    set path [lindex [find_timing_paths -path_delay max -through [get_pins -of_objects $cell] -corner ss] 0]
+    if {$path eq ""} {
+        error "no timed path through spare $inst ($role)"
+    }
     puts $report [format "%s %-22s %-18s %8.1f" $change $role $inst [get_property $path slack]]
 }
 close $report
