@@ -60,6 +60,10 @@ y4 stepping B            1,024  790d5fb eco   -363.3   -21.1    +8.1      ..    
 sb17 (paused grant reg.) 1,024  97067b0 eco   -470.6   -10.7    -15.8     ..       0               30,601     stepping-b
 sb22 (chains first)      1,024  97067b0 eco   -14.9    -0.040   +8.2      ..       0               30,601     stepping-b
 sb23 (register outputs)  1,024  97067b0 eco   +0.9     0.0      +8.2      ..       0               30,601     stepping-b
+y5 (hclk spares, XOR2x2) 1,024  790d5fb eco   -47.7    -0.94    +3.2      0        0               30,539     stepping-b
+y6 (hclk spares, placed) 1,024  790d5fb eco   -14.5    -0.82    +7.9      0        0               30,639     stepping-b
+y7 (hclk spares, ECO)    1,024  790d5fb eco   +1.4     0.0      +8.2      0        0               30,601     stepping-b
+sb30 (read record)       1,024  790d5fb eco   +0.9     0.0      +8.2      ..       0               30,601     stepping-b
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

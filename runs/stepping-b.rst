@@ -395,3 +395,52 @@ None of these is in the script, which stays at sb23.
 Revision A's layout decides this miss: the port copy of each length bit and the other two sit at opposite ends of
 the datapath, and every spare cell is x1. Closing it takes either a second driver for four sums, beyond the 30 cells
 of change a, or a revision A layout that keeps the three copies of each bit within about 80 um of each other.
+
+Paused-grant flag under a fabric reset (y5 to y7, sb30)
+-------------------------------------------------------
+
+The core cleared the paused-grant flag when it took a read of ``STATUS``. A fabric reset that aborted the read after
+that point, so that its data never reached the bus, lost the report, and nothing on the core side could tell such a
+read from one that ended. The mend keeps what a read returned in the core (``paused_offered``) until the fabric side
+shows that the read's data reached the bus. That side keeps a record without reset in two ``hclk`` registers
+(``ended_before`` and ``undelivered``), set when a data phase with wait states ends at an edge with the fabric out of
+reset and no request up, and cleared while a request is up. Two core flops take it over, and its rise drops the held
+grants. Grants that no rise dropped return with the next access that the core takes. The rise comes within four core
+cycles of the read's last ``hclk`` edge and the next access eight or more cycles after it, so the two never meet.
+
+The bench's ``paused_flag_reset`` run now puts ``hresetn`` in every wait state of a ``STATUS`` read, in its last cycle
+before and after the falling edge, 0 to 30 ps before and after the rising edge that ends it, and in the cycles after
+it, 40 trials in all, and fails a report that is lost or given twice. The bench's AHB master counts a transfer done
+only if ``hresetn`` is still high at that rising edge.
+
+============================== ============ ========== =============
+RTL                             Judged        Lost       Given twice
+============================== ============ ========== =============
+stepping B of ``baa9e57``       40            27         0
+stepping B of ``5a3bc32``       40            0          0
+============================== ============ ========== =============
+
+Both benches pass all 12 runs with the mend, revision A's with the changed master.
+
+The record needs two spare flops on ``hclk``, and every spare flop of layout y4 is on the core clock. The same
+placement with every fourth spare flop at the read multiplexer on an ``hclk`` leaf, and with the sum gates of change a
+at ``XOR2x2``, missed setup by 47.7 ps (y5), and without the wider gate by 14.5 ps (y6). The spare groups and the scan
+chains differ, and from the clock tree on these layouts were different ones: y6 read -44.9 ps after the tree against
++2.6 ps for y4. Layout y7 leaves stages 1 to 5 of y4 as they were and moves the same eight flops at the end of the ECO
+stage, each onto the leaf and into scan chain 0 ahead of its nearest ``hclk`` register. It reads y4's +1.42 ps setup
+and +8.22 ps hold.
+
+======== ======================================================================== ========== ========= ===========
+Run      Change                                                                   Setup (ps) Hold (ps) Gates a/b
+======== ======================================================================== ========== ========= ===========
+sb30     the record, its synchronizer and the held grants on layout y7            +0.89      +8.21     28/29
+======== ======================================================================== ========== ========= ===========
+
+Change b now takes 29 spare gates and 12 spare registers (10 on the core clock, 2 on ``hclk``), and change a 28 gates
+and 2 registers. The script's budget check counts gates, the unit of the requirements, and counts registers apart;
+until ``2bba1ee`` it counted both against the 30. ``make stepping-b-checks`` passed on sb30: the changed netlist is
+equivalent to the stepping-B RTL of ``5a3bc32``, and the two GDS differ in no polygon below V1.
+
+Change a is the same on y7 as on y4, so its slews stay over the limit. The flow's timing session reads the sums of
+bits 5 and 10 at 363.6 and 361.4 ps at their copies' inputs, of bit 12 at 341.4 ps and of bits 11 and 4 at 335.9 ps
+(on sb23 the same session read these sums 9 to 36 ps above the sign-off command).
