@@ -444,3 +444,19 @@ equivalent to the stepping-B RTL of ``5a3bc32``, and the two GDS differ in no po
 Change a is the same on y7 as on y4, so its slews stay over the limit. The flow's timing session reads the sums of
 bits 5 and 10 at 363.6 and 361.4 ps at their copies' inputs, of bit 12 at 341.4 ps and of bits 11 and 4 at 335.9 ps
 (on sb23 the same session read these sums 9 to 36 ps above the sign-off command).
+
+With registers counted apart, change a has two spare gates in hand, so two arrangements that give the longest sums a
+second gate for the port copy were run on y7 (the script of sb30 otherwise, the same timing session):
+
+====== ====================================================================== ========== ==============================
+Run     Change                                                                 Setup (ps) Slew over 320 ps (session)
+====== ====================================================================== ========== ==============================
+sb31    carry into bit 13 from the carry into bit 11 (two gates, not four),    -132.1     ..
+        a port gate for the sums of bits 10, 5, 11 and 4
+sb32    a port gate for the sums of bits 10 and 5                              -51.1      sums 4, 11, 12, 13 (to 350.3)
+====== ====================================================================== ========== ==============================
+
+In sb31 the carry into bit 11 drove the next ripple gate and the new carry gate, and the ripple's x1 gates, 126 to
+192 ps each over their wires, missed by 132 ps. In sb32 the second gates loaded the carries and stage bits of bits 10
+and 5, and the sums placed after them took groups farther away, so bits 4 and 11 got worse. Neither is in the script,
+which stays at sb30.
