@@ -255,6 +255,6 @@ power view beyond it. These figures therefore rest on that model and are estimat
 - the macros' 52.89 mW of the power figure
 - the IR drop, which takes the SRAMs at the specification's estimates of 1.5 mW and 1.0 mW
 
-Revision A passed the sign-off command on layout y4 in the release run of ``6c5fd5a``. Stepping B did not, and the
+Revision A passed the sign-off command on layout y7 in the release run of ``eecccae``. Stepping B did not, and the
 README lists its open checks. Both miss the idle power target of the requirements (about 30% at SS against 15%). The
 README gives the status, and the run records give the run behind each figure.

@@ -497,3 +497,79 @@ signoff/corwen_sch_b.toml --only slack,electrical,bench,coverage,mutants,gatesim
    PASS  slack 42 of 42
    OPEN  electrical 11 of 13, bench 15 of 16, coverage 1 of 2, mutants 0 of 1, gatesim 22 of 24
    SIGNOFF PARTIAL corwen_sch_b (not signed off): 1 passed; open: bench, coverage, mutants, gatesim, electrical
+
+Release run of eecccae (layout y7)
+----------------------------------
+
+Layout y7 is y4 with the spare flops of eight groups at the read multiplexer moved onto ``hclk`` at the end of the ECO
+stage (runs/stepping-b.rst, Paused-grant flag under a fabric reset). ``make signoff THREADS=4 SIGNOFF_JOBS=3
+SIGNOFF_FLAGS=--record SIGNOFF_STEPS="synth pnr signoff-run eq xcheck checks"`` ran in a clean clone of ``eecccae``,
+alone on the machine for its first 40 minutes, and then beside parts of stepping B's run (below) and, at its end, a CI run. Its build folder held the synthesis and layout folders of the working
+tree at the same commit, whose stamps matched, and make left both as they were. The sign-off command took 9,648 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS corwen_sch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack 42 of 42: setup func SS +5.96 ps (u_status.g_group[7].band_q[37] to
+         u_selector.g_group[7].u_pick.first_data[2]), TT +81.6 ps, FF +123.3 ps; hold SS +22.3 ps, TT +12.9 ps,
+         FF +7.3 ps
+   PASS  electrical 13 of 13 (worst slew 290.1 ps at SS), drc 3 of 3, lvs 7 of 7, ir 2 of 2 (1.39 % and 1.58 %)
+   PASS  rtl 7 of 7 (2,379 s), equiv 6 of 6, crossings 8 of 8, gatesim 24 of 24, bench 16 of 16, routing 6 of 6
+   PASS  coverage 3 of 3 (99.676 % of lines, 98.575 % of branches), mutants 2 of 2 (30 of 30, control 20 of 20)
+   PASS  power 4 of 4 (64.20 mW at TT on the workload), clocks 16 of 16, sdc 21 of 21, constrained 19 of 19
+   figures: synth_cells=1.2002e+05 cell_area_um2=19026 wire_length_um=1.5852e+06 setup_slack_ns=0.005961
+            hold_slack_ns=0.007313
+
+The rest of the run: equivalence of the routed netlist with the RTL passed (37 s), the four-state run passed, and the
+project checks passed three of five:
+
+.. code-block:: text
+
+   clock tree: clk has 16221 sinks, insertion 382.9 ps (u_selector.g_group[7].u_pick.band_hot[0]), skew 52.9 ps
+   clock tree: hclk has 120 sinks, insertion 112.8 ps (spare_60_sdfh), skew 6.2 ps
+   CLOCK TREE FAIL; VT MIX PASS (SLVT 19.83 %); SPARE CELLS PASS (258 groups); SCAN CHAINS PASS
+   idle power: full load 19.9937 mW, idle 6.0344 mW of standard cells, 30.2 %
+   IDLE POWER FAIL
+
+Revision A is thus signed off on layout y7 by one ``make signoff`` of its steps, with the figures of y4 but for the
+wire length (1,585,240 um against 1,585,010 um) and power (64.20 mW against 64.21 mW), from the rewired clock and scan
+nets of the eight flops. Its figures are in runs/signoff.csv.
+
+Stepping B on layout sb30
+-------------------------
+
+Stepping B's checks ran in a second clean clone of ``eecccae``, whose build folder held the working tree's synthesis,
+layout y7, stepping B's sources, synthesis, layout sb30 and equivalence folders at the same commit. Two whole runs of
+the sign-off command do not fit in 48 GB side by side (revision A's command held 34 GB after its rtl check, and an rtl
+check reads near 34 GB), and one after the other they would not have ended within this session. So the command ran on
+stepping B's configuration in parts beside revision A's run, each with ``--only`` and its own ``--out``: the function
+and logic checks (``-j 2``), the timing checks (``-j 1``, stopped after four checks to make room for the third part's
+rtl check, then run again at ``-j 2``), the layout checks with rtl, equivalence and the goals (``-j 2``), and the
+bench with the goals again (``-j 4``), since one goal reads the bench's figure and the other the layout's. ``make
+stepping-b-idle-power`` ran in the same clone. The second timing part's clocks, sdc, constrained and exceptions
+checks had not finished after 75 minutes, when the session ended, and were stopped; revision A's whole run reported
+those four together after 8,986 s.
+
+.. code-block:: text
+
+   PASS  size, design, structure, frozen 8 of 8 (0 changes beyond the 14 renamed spare registers), crossings 9 of 9
+         (synchroniser/u_ahb.undelivered: 1 crossing)
+   PASS  bench 16 of 16, gatesim 24 of 24 (paused_flag_reset on the synthesized and final netlists from four starts)
+   PASS  coverage 3 of 3 (99.682 % of lines, 98.353 % of branches), mutants 2 of 2 (30 of 30, control 20 of 20)
+   PASS  slack 42 of 42: setup func SS +6.0 ps, TT +82.1 ps, FF +121.9 ps; hold SS +22.3 ps, TT +12.9 ps, FF +7.3 ps
+   PASS  parasitics, corners 11 of 11
+   OPEN  electrical 11 of 13: slew/func/SS and slew/shift/SS 12 pins over, worst
+         u_datapath.u_estimator_pipe.e3_length_leaf[10]/D 342.2 ps (sums of bits 10, 12, 5 and 11)
+   PASS  placement, lvs 7 of 7, equiv 6 of 6, grid 7 of 7, power 4 of 4 (64.63 mW at TT), rtl 7 of 7 (1,966 s)
+   PASS  macros 11 of 11, ir 2 of 2 (1.39 % and 1.59 %), routing 6 of 6, drc 3 of 3
+   PASS  goals, item by item in the part that measured its figure: die area 43,126 um2 (at most 43,126) in the
+         layout part, 1 grant per cycle (at least 1) in the bench part; each part's goals check fails on the item
+         whose figure it lacks
+   STOPPED clocks, sdc, constrained, exceptions (not finished)
+   idle power: full load 20.4356 mW, idle 6.0329 mW of standard cells, 29.5 %
+   IDLE POWER FAIL
+
+The paused-grant flag's mend passes the bench, gate simulation, coverage and mutants, and its synchronizer is
+recognized by the crossing check. Change a is the same as on sb23, and its slews stay open; the set of sums over the
+limit moved with the spare flops that change b now takes. A whole run of the command on stepping B, and its clocks,
+sdc, constrained and exceptions checks, remain to be run. The parts' figures are not in runs/signoff.csv.
