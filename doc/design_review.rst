@@ -84,9 +84,12 @@ V5     The pins take a transfer at the edge       high     The pins and bus outp
 V6     A core reset ends reads OKAY with cleared  high     The fabric side sees a core reset at once,     ``core_reset_ahb``,
        data, and a fabric reset changes the held           and the held words and the read data have no   ``fabric_reset_words``
        words under the core.                               reset.
-V7     A fabric reset that aborts a read of       medium   Open in stepping B: the mend needs a register  ``paused_flag_reset`` (fails)
-       ``STATUS`` loses the paused-grant flag.             in the ``hclk`` domain beyond change (b)'s 30
-                                                           gates.
+V7     A fabric reset that aborts a read of       medium   In stepping B the core holds the grants that  ``paused_flag_reset``
+       ``STATUS`` loses the paused-grant flag.             a read of ``STATUS`` returned until a record
+                                                           on ``hclk``, taken into ``clk`` by two flops,
+                                                           shows that the read's data reached the bus,
+                                                           and gives them back to the flag at the next
+                                                           access otherwise.
 ===== ========================================== ======== ============================================== ============================
 
 Second set of cases

@@ -255,5 +255,6 @@ power view beyond it. These figures therefore rest on that model and are estimat
 - the macros' part of the power figure
 - the IR drop, which takes the SRAMs at the specification's estimates of 1.5 mW and 1.0 mW
 
-Revision A passed the sign-off command on layout y7 in the release run of ``eecccae``, and stepping B on layout sb40 in the run of ``db99c23``. Both miss the idle power target of the requirements (about 30% at SS against 15%). The
-README gives the status, and the run records give the run behind each figure.
+Revision A passed the sign-off command on layout y7 in the release run of ``eecccae``, and stepping B on layout sb40
+in the run of ``db99c23``. Both miss three targets of the requirements (clock insertion, utilization and idle power),
+whose figures stand in the README's target table.

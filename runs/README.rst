@@ -79,6 +79,13 @@ answers to the mutant survivors of the release run, and its check of tenant agin
 The stepping-B rows are runs of the change script on layout d18, at the script's own extraction; the RTL column
 names revision A's RTL, and the stepping-B RTL is that RTL with the patches of eco/stepping_b.
 
-CI is timed apart from the layout runs. ``.ci/run`` from a clean clone of ``8f91e15``, with an empty ``HOME``, took
-804 s and passed 11 of 11 steps, against 2,826 s for the clone of ``bd0caec`` while the sign-off command's slack and
-routing checks of the routed layout were part of it.
+CI is timed apart from the layout runs, each time from a clean clone with an empty ``HOME``:
+
+=========== ======================================================= ======= ======== =============== =============
+Commit      Contents                                                .ci/run Steps    Function checks Layout to ECO
+=========== ======================================================= ======= ======== =============== =============
+``bd0caec`` CI with the sign-off command's slack and routing checks 2,826 s ..       ..              ..
+``8f91e15`` release 1.0's RTL and layout flow                       804 s   11 of 11 801 s           ..
+``59d96f8`` repaired RTL, flow of layout y4                         1,425 s 11 of 11 1,378 s         1,199 s
+``ee0ecef`` layout y7 and the mended stepping B                     1,415 s 11 of 11 1,309 s         1,216 s
+=========== ======================================================= ======= ======== =============== =============

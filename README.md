@@ -8,14 +8,11 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
 ![Placed corwen_sch (layout y4, commit 6c5fd5a; layout y7 places every cell as y4 does): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
-**Status: revision A of the repaired RTL is signed off on layout y7: `make signoff` of its steps on a clean clone of
-`eecccae` gave `SIGNOFF PASS` (27 checks). Two of the project's targets stay open (clock insertion and idle power).
-Stepping B (layout sb40) reports each paused grant exactly once across a fabric reset, and change (a) now keeps within
-the slew limit. One whole `make signoff-b` on a clean clone of `a240396` passed every check of the design and failed
-only the record check, because runs/signoff.csv held stepping B's figures of an older run. A run with `--record` on a
-clean clone of `9e5b1da` wrote stepping B's figures to runs/signoff.csv and lost only its rtl check, whose reader was
-killed for memory at three checks at a time. Stepping B is signed off on layout sb40: `make signoff-b` at three checks
-at a time, with swap on the machine, on a clean clone of `db99c23` gave `SIGNOFF PASS` (29 checks), its idle power open as in revision A.**
+**Status: revision A is signed off on layout y7, where `make signoff` on a clean clone of `eecccae` gave `SIGNOFF
+PASS` (27 checks). Stepping B is signed off on layout sb40, where `make signoff-b` on a clean clone of `db99c23` gave
+`SIGNOFF PASS` (29 checks). Three of the requirements' targets are open in both revisions: clock insertion (382.9 ps
+against 380 ps), utilization (63.0% of the free area against 56% +- 2) and idle power (about 30% of full load at SS
+against 15%).**
 Release 1.0 (`1b03de4`, below) has the faults that the current RTL repairs (doc/interface.rst states the behaviour): a
 report's stale backlogged bit no longer clears a newer event's flag, the undertime charges every frame of an
 overlimit class in full, an access or sweep visit is no longer locked out of a busy bank, a class that departs in
@@ -24,34 +21,25 @@ assertion, the register handshake keeps its words through a reset of either doma
 STATUS that a fabric reset aborts no longer loses the paused-grant report. The bench passes 12 of 12 entries and the
 long runs; its new runs fail on release 1.0's RTL.
 
-Revision A's layout y7 is layout y4 ([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Closing the layout) with the spare
-flops of eight spare groups at the read multiplexer moved onto `hclk` at the end of the ECO stage, for stepping B's
-record of reads that reached the bus ([runs/stepping-b.rst](runs/stepping-b.rst), Paused-grant flag under a fabric
-reset). It routes clean and meets setup and hold: the sign-off command reads +6.0 ps setup at SS and +7.3 ps hold at
-FF ([runs/signoff-release.rst](runs/signoff-release.rst), Release run of eecccae). That `make signoff` built nothing
-anew (the working tree's synthesis and layout at the same commit were in its build folder, with matching stamps),
-ran the whole sign-off command three checks at a time, then equivalence, the four-state run and the project checks.
-The project checks fail on two targets: the clock tree's insertion (382.9 ps against 380 ps; skew 52.9 ps passes)
-and idle power, 30.2% of full load at SS against 15%, which leakage dominates. Utilization is 63.0% of the free area
-against 56% +- 2, since the repairs add 11% of standard-cell area to an outline that the locked die area fixes.
+Revision A's layout y7 routes clean and meets setup and hold. The sign-off command reads +6.0 ps setup at SS and
++7.3 ps hold at FF ([runs/signoff-release.rst](runs/signoff-release.rst), Release run of eecccae). The flops of eight
+spare groups at the read multiplexer are on `hclk`, for stepping B's record of reads that reached the bus. The project
+checks fail on clock insertion (382.9 ps against 380 ps, with 52.9 ps of skew) and idle power (30.2% of full load at
+SS, most of it leakage). Utilization is 63.0% of the free area, because the repairs add 11% of standard-cell area to
+an outline that the locked die area fixes.
 
-Stepping B's change (b) now holds the grants that a read of STATUS returned until a record on the `hclk` side, taken
-into the core clock by two flops, shows that the read's data reached the bus, and returns them with the next access
+Stepping B's change (b) holds the grants that a read of STATUS returned until a record on the `hclk` side, taken into
+the core clock by two flops, shows that the read's data reached the bus, and returns them with the next access
 otherwise (doc/interface.rst, Paused-grant flag; doc/plan.rst, Stepping B). The bench run `paused_flag_reset` judges
-40 fabric resets over the whole data phase and after it: the old RTL loses 27 reports, the new one none, and none is
-given twice. Change (a)'s x1 sum gates each drove three copies of a length bit up to 110 um apart, and on layout sb30 four sums
-were over the 320 ps slew limit (worst 342.2 ps). On sb40 the sums of bits 4, 5, 10, 11 and 12 drive their leaf and
-tenant copies and a spare AND-OR beside them, wired as a buffer, which drives the port copy; the carry into bit 4 is
-registered from stage 1 and the carry into bit 13 taken from the carry into bit 11, which frees the gates for them
-([runs/stepping-b.rst](runs/stepping-b.rst), Change a within the slew limit). Change (a) takes 30 spare gates and 3
-registers and change (b) 29 gates and 12 registers; the requirements' limit of 30 is read as gates, and registers are
-counted apart. `make stepping-b-checks` passes (equivalence with the stepping-B RTL, no difference below V1). In the
-whole run of `a240396` ([runs/signoff-release.rst](runs/signoff-release.rst), Stepping B on layout sb40) the
-electrical check passed 13 of 13 items (worst slew 293.9 ps, at the port copy of bit 13), slack 42 of 42 (+5.96 ps
-setup at SS, +7.3 ps hold at FF), and the record check failed on runs/signoff.csv's older stepping-B row (9 figures
-missing, 364 excepted endpoints recorded against 368). The run of `db99c23` compared the figures that the run of
-`9e5b1da` recorded and gave `SIGNOFF PASS` with the same figures ([runs/signoff-release.rst](runs/signoff-release.rst),
-Stepping B's runs of db99c23). Its idle power is 29.5% of full load at SS.
+40 fabric resets over the whole data phase and after it. The RTL of release 1.0 loses 27 reports, the current one
+none, and none is given twice. In change (a) the sums of length bits 4, 5, 10, 11 and 12 drive their leaf and tenant
+copies and a spare AND-OR beside them, wired as a buffer, which drives the port copy. This keeps every sum within the
+slew limit ([runs/stepping-b.rst](runs/stepping-b.rst), Change a within the slew limit). Change (a) takes 30 spare
+gates and 3 registers and change (b) 29 gates and 12 registers. The requirements' limit of 30 is read as gates, and
+registers are counted apart. `make stepping-b-checks` passes (equivalence with the stepping-B RTL, no difference
+below V1). The sign-off command reads a worst slew of 293.9 ps, +6.0 ps setup at SS and +7.3 ps hold at FF on sb40
+([runs/signoff-release.rst](runs/signoff-release.rst), Stepping B's runs of db99c23), and idle power is 29.5% of full
+load at SS.
 
 ## Release 1.0
 
@@ -133,22 +121,20 @@ does not list under the sign-off command's key, such as `corwen_sch:slack` or `c
 Each step is a make target. They run with `-k`, up to eight at a time, and a step waits only for the steps whose
 results it reads, so the function checks and the long bench run beside the layout. Every step prints a line `ci: STEP
 passed in N s` (or `FAILED`), and the run ends with `ci: N passed, N failed in N s`. `.ci/run` installs what it needs
-and calls it. A clean clone of `8f91e15` with an empty `HOME` took 804 s in `.ci/run` and passed 11 of 11 steps,
-within the aim of 30 minutes. The function checks set that time (801 s, most of it the mutant check), beside the
-layout chain. A clean clone of `59d96f8`, the repaired RTL with the flow of layout y4, passed 11 of 11 steps in 1,425 s of
-`.ci/run` with an empty `HOME` (function checks 1,378 s, layout to the ECO stage 1,199 s beside them). A clean clone
-of `ee0ecef`, with layout y7 and the mended stepping B, passed 11 of 11 steps in 1,415 s of `.ci/run` with an empty
-`HOME` (function checks 1,309 s, layout to the ECO stage 1,216 s), beside parts of the sign-off runs.
+and calls it. A clean clone of `ee0ecef` (layout y7 and the mended stepping B) passed 11 of 11 steps in 1,415 s of `.ci/run` with
+an empty `HOME`, within the aim of 30 minutes. The function checks (1,309 s, most of it the mutant check) set that
+time, beside the layout chain to the ECO stage (1,216 s).
 
 Other targets: `make synth`, `make pnr` (floorplan to the timing ECO and GDS), `make picture`, `make views` (GDS, LEF,
 Liberty per corner, netlist, SPEF and SDC in build/views), `make checks` (clock tree, Vt mix, spare cells, scan shift
 simulation and idle power), `make checks-bad-inputs`, `make eq`, `make bench`, `make bench-long` (`aging_load`, 2.2 million
 cycles, then `rate_limit` and `rate_limit_alone` at every leaf weight), `make xcheck` (the four-state run), and
 `make stepping-b` (the stepping-B layout in build/pnr_b), `make stepping-b-checks` (its synthesis, equivalence and
-the base-layer comparison), `make stepping-b-bad-input`, and `make signoff`. That rebuilds everything, runs the whole sign-off two checks at a time (`SIGNOFF_JOBS`, since the rtl
-check alone takes about 30 to 34 GB, and at three checks at a time it was killed for memory in two whole runs) and then the project checks. It ends with `make signoff-b`, which builds and signs off stepping B, and with `SIGNOFF_STEPS` set to the other steps it runs revision A alone. Two whole runs side by side (revision A and stepping B in two clones) ran the machine out of memory, and in stepping
-B's runs of `db99c23` the rtl check's reader was killed at two checks at a time as well; with a swap file of 40 GB on
-the machine, three at a time served. `make signoff SIGNOFF_FLAGS=--record` writes the run's
+the base-layer comparison), `make stepping-b-bad-input`, and `make signoff`. That rebuilds everything, runs the whole sign-off command and then the project checks, and ends
+with `make signoff-b`, which builds and signs off stepping B. With `SIGNOFF_STEPS` set to the other steps it runs
+revision A alone. `SIGNOFF_JOBS` sets how many checks run at a time (two by default). The rtl check alone takes about
+33 GB, so on a machine of 47 GB a whole run needs swap: both signed-off runs ran three checks at a time with a swap
+file of 40 GB. Run one whole sign-off at a time. `make signoff SIGNOFF_FLAGS=--record` writes the run's
 figures to runs/signoff.csv. Each stage is redone when the content of its inputs changes. `build/` may be a link to a
 cache folder.
 
