@@ -42,9 +42,11 @@ foreach net [$block getNets] {
 }
 
 # Repair setup, then hold, on the routed database
+# Setup is repaired to a margin (ps, SS) that the insertion trim below may spend on the latest trees.
+set eco_setup_margin 8
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
@@ -222,15 +224,16 @@ foreach gate [$block getInsts] {
 puts "ECO: $skewed gated trees delayed"
 
 # Bring the latest trees back under the insertion goal: speed their delay cells one flavor at a time, nearest the root
-# first, while setup at the tree's registers keeps the skew margin, or what it had, and hold keeps its margin.
-# Padding balances the trees to the latest one at placement, and routing moved some of them 10 to 30 ps later: on
-# layout y3 the latest register was 382.9 ps from the clock pin, over the 380 ps limit of the clock tree.
+# first, while setup at the tree's registers keeps the trim margin (ps, SS), or what it had, and hold keeps its margin.
+# Padding balances the trees to the latest one at placement, and routing moves some of them 10 to 30 ps later. The
+# latest tree is a group pick whose inputs bind, so the repair above leaves setup slack for this step to spend.
 set roots {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] || [string match clock_tap_*_free [$inst getName]]} {
         lappend roots $inst
     }
 }
+set trim_margin 3
 set hastened 0
 foreach root $roots {
     lassign [tree_below $root] registers pads
@@ -250,7 +253,7 @@ foreach root $roots {
             set cell [get_cells [$pad getName]]
             replace_cell $cell $base$faster
             lassign [tree_slacks $registers] new_in new_out new_hold new_latest
-            if {$new_in < min($data_in, $skew_margin) || $new_out < min($data_out, $skew_margin)
+            if {$new_in < min($data_in, $trim_margin) || $new_out < min($data_out, $trim_margin)
                 || $new_hold < min($hold, $hold_margin)} {
                 replace_cell $cell $base$flavor
                 break
