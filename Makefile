@@ -263,7 +263,8 @@ stepping-b-patches:
 STEPPING_B_SYNTH_DIR ?= build/synth_b
 STEPPING_B_EQ_DIR ?= build/eq_b
 
-stepping-b-checks: stepping-b
+# The comparison reads revision A's GDS, which must be streamed from its last database first.
+stepping-b-checks: stepping-b $(LAYOUT_GDS)
 	$(MAKE) --no-print-directory synth DESIGN=$(STEPPING_B_DESIGN) SYNTH_DIR=$(STEPPING_B_SYNTH_DIR)
 	$(MAKE) --no-print-directory eq DESIGN=$(STEPPING_B_DESIGN) SYNTH_DIR=$(STEPPING_B_SYNTH_DIR) \
 		EQ_DIR=$(STEPPING_B_EQ_DIR) EQ_NETLIST=$(STEPPING_B_DIR)/7_stepping_b.v
