@@ -68,6 +68,13 @@ sb33 (port XOR gates)    1,024  790d5fb eco   -133.7   -0.210   +8.2      ..    
 sb35 (port AND-OR)       1,024  790d5fb eco   -89.0    -0.104   +8.2      ..       0               30,601     stepping-b
 sb36 (stage-bit copies)  1,024  790d5fb eco   +0.9     0.0      +8.2      ..       0               30,601     stepping-b
 sb40 (five port drivers) 1,024  790d5fb eco   +0.9     0.0      +8.2      ..       0               30,601     stepping-b
+s1 (high effort synth.)  1,024  790d5fb eco   -15.5    -0.49    +5.7      0        0               30,306     rtl-repairs
+c1 (larger clock leaves) 1,024  790d5fb eco   -0.07    -0.0001  +8.2      0        0               30,602     rtl-repairs
+c2 (c1, setup margin 3)  1,024  790d5fb eco   +2.9     0.0      +7.9      0        0               30,603     rtl-repairs
+c3 (leaves moved up)     1,024  790d5fb eco   +1.5     0.0      +3.9      0        0               30,601     rtl-repairs
+c4 (margin 5, trim)      1,024  790d5fb eco   +1.6     0.0      +8.2      0        0               30,601     rtl-repairs
+y8 (margin 8, trim)      1,024  790d5fb eco   +2.9     0.0      +8.2      0        0               30,603     rtl-repairs
+sb41 (stepping B on y8)  1,024  790d5fb eco   +2.4     0.0      +8.2      ..       0               30,603     stepping-b
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

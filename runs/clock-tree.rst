@@ -18,14 +18,14 @@ them by 30 ps at FF, for their 50 ps input hold. At SS that lead grew to about 1
 Three layout runs on the netlist of ``c727073`` followed, each from the floorplan, with the changes of ``025efb5``
 brought in one step at a time:
 
-======== ====================================================== ========== ======== ======== ========= ============
+========= ====================================================== ========== ======== ======== ========= ============
 Run       Change                                                 Insertion  Skew     ECO WNS  ECO hold  Hold buffers
-======== ====================================================== ========== ======== ======== ========= ============
+========= ====================================================== ========== ======== ======== ========= ============
 mesh 10.8 LVT tree, macros 30 ps early at FF                     424.6 ps   167.6 ps +0.5 ps  +6.9 ps   ..
 ct1       SLVT buffers and gates, builder skew 15 ps, lead 10 ps 321.6 ps   73.0 ps  +2.0 ps  +7.2 ps   2,837 + 874
 ct2       macros aimed at their registers' median (no lead)      327.8 ps   61.6 ps  +1.8 ps  +7.4 ps   3,073 + 892
 ct3       delay buffer below the leaf for a macro still early    329.6 ps   59.0 ps  +2.0 ps  +7.0 ps   3,115 + 865
-======== ====================================================== ========== ======== ======== ========= ============
+========= ====================================================== ========== ======== ======== ========= ============
 
 Insertion and skew are from ``make check-clock-tree`` on the routed database with its SPEF, at SS with the 5% late
 derate. The hold buffers are those of the tree stage's two repair rounds, then of the ECO stage. In ct2 the tenant configuration macro was

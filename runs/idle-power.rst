@@ -12,14 +12,14 @@ register groups (arbiter wait counters, initialization counter, the core side of
 sweep its own gated copy of the time base, and let both sweeps share one aging count. A second level of gates, one
 per unit ahead of its group gates, was tried and taken out again.
 
-====== ============================================ ========== ======== ============ ============ ==========
+====== ============================================= ========== ======== ============ ============ ==========
 Layout  Clock gating                                 Insertion  Skew     Idle (mW)    Load (mW)    Idle share
-====== ============================================ ========== ======== ============ ============ ==========
+====== ============================================= ========== ======== ============ ============ ==========
 ct3     gates at the leaves (RTL of c727073)         329.6 ps   59.0 ps  9.21         19.73        46.7%
 m1      unit gates ahead of the group gates          445.7 ps   93.8 ps  5.07         18.04        28.1%
 m2      one level, group gates beside the unit gates 359.0 ps   70.8 ps  6.11         17.99        34.0%
 m3      as m2, macro clock level chosen anew         357.1 ps   59.4 ps  ..           ..           ..
-====== ============================================ ========== ======== ============ ============ ==========
+====== ============================================= ========== ======== ============ ============ ==========
 
 Insertion and skew are at SS from the clock tree check, idle and load are at TT. In m1 the tree builder went from nine
 to twelve levels (CTS latency 362 to 381 ps against 264 to 279 ps in ct3) to balance the gated units against the
@@ -51,16 +51,16 @@ in the 29 macro clock buffers, 0.50 mW in the 256 pause-term flops, 0.34 mW in t
 143 leaf and 110 upper tree buffers that ran, many of them for those flops alone. Leakage was 0.67 mW, 0.62 mW of it
 in SLVT cells. Four layouts followed, on one synthesis each of the changed RTL:
 
-====== ======================================================== ========== ======== ========== ========== ==========
+====== ========================================================= ========== ======== ========== ========== ==========
 Layout  Change                                                   Insertion  Skew     Idle (mW)  Load (mW)  Idle share
-====== ======================================================== ========== ======== ========== ========== ==========
+====== ========================================================= ========== ======== ========== ========== ==========
 g1      a gate per macro clock pin, pause terms gated by backlog 340.7 ps   48.3 ps  4.62       17.03      27.1%
 g2      as g1, spare flops on gated leaves but at two clusters   336.5 ps   40.5 ps  3.58       15.68      22.8%
 g3      as g2, intake spares gated, LVT swap after the ECO       379.9 ps   120.9 ps 3.46       16.04      21.6%
 g4      one gate per macro, tap buffers at the branch drivers    327.9 ps   52.7 ps  3.36       15.97      21.0%
 g5      as g4, every spare flop on the free clock again          358.8 ps   76.5 ps  4.44       17.00      26.1%
 g6      as g5, the tree builder balancing the macro gates        322.1 ps   36.4 ps  4.26       16.90      25.2%
-====== ======================================================== ========== ======== ========== ========== ==========
+====== ========================================================= ========== ======== ========== ========== ==========
 
 Gating the macros also takes their own power at full load from 183.7 mW to 27.3 mW (g4), which the ratio does not
 count. In g1 to g3 the gates were wired straight onto the branch nets that the level search chose. In g3 twelve gates
@@ -109,15 +109,15 @@ Judged after the clock tree on the placer's wires (``CHECK_SPEF=placement``, a 5
 check), the flow of ``9a676df`` reads 26.4% (4.48 mW idle, 16.98 mW full load), and its idle report splits as
 follows.
 
-====================================== ======== ==========
+======================================= ======== ==========
 Class (flow of 9a676df, after the tree) Active   Idle (mW)
-====================================== ======== ==========
+======================================= ======== ==========
 leaf clock buffers (of 1,454)           154      2.04
 upper clock buffers (of 271)            52       0.71
 flops                                   576      0.83
 clock gates                             228      0.19
 other cells, mostly leakage             311      0.72
-====================================== ======== ==========
+======================================= ======== ==========
 
 The tree builder gives each gate its own arrival, from the depth of the tree behind it, so gates next to each other
 still take separate leaves: after the gates were gathered at taps (d1, d2), 80 leaf buffers still drove gate clock

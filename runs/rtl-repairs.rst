@@ -103,15 +103,15 @@ of the pins by its tenant's port, and its reset put an AND of each pin with the 
 multiplexer (AND2, AO33 and OR2 after the pins' buffers). Commit ``790d5fb`` drops that reset: the term is loaded at
 every edge of a reset and read only through a blocked flag that an event has cleared. Layouts from then on:
 
-=== ============================================================ ===== ==== ========= ==== ==========
+=== ============================================================= ===== ==== ========= ==== ==========
 Run Change                                                        Setup Hold Insertion Skew Sign-off
-=== ============================================================ ===== ==== ========= ==== ==========
+=== ============================================================= ===== ==== ========= ==== ==========
 y1  no reset on the pause terms, flow of ``842bba4``              +4.0  +5.8 389.8     48.5 ..
 y2  as y1, trunk and large taps of BUFx16f                        -5.4  +8.3 373.8     42.5 ..
 y3  as y2, free-clock spares at the pause pins and grant outputs, +1.4  +8.2 382.9     52.9 +6.0, +7.3
     useful skew in the ECO stage
 y4  as y3, insertion trim in the ECO stage (commit ``80d3f90``)   +1.4  +8.2 382.9     52.9 ..
-=== ============================================================ ===== ==== ========= ==== ==========
+=== ============================================================= ===== ==== ========= ==== ==========
 
 Setup is at SS and hold at FF, on the flow's extraction with both corners loaded; y1's figure is the routed one before
 the ECO stage, which was stopped during its threshold recovery. Insertion and skew are the clock tree check's at SS.
@@ -140,6 +140,69 @@ command wants removed once nothing fails under it.
 Layout y4 has 150,711 cells (120,052 synthesized), SLVT 19.83%, 0 router violations, and utilization 63.0% of the
 free area when placed. Its ECO stage moved 5,342 cells from SLVT to RVT, 8,133 from SLVT to LVT and 9,030 from LVT to
 RVT.
+
+Clock insertion on layout y8
+----------------------------
+
+On y7 the clock tree check failed by 2.9 ps on four registers of one group pick:
+
+.. code-block:: text
+
+   clock tree: clk has 16221 sinks, insertion 382.9 ps (u_selector.g_group[7].u_pick.band_hot[0]$_SDFF_PP0_/CLK),
+               earliest 329.9 ps (u_status.g_group[7].blocked_q[59]$_SDFF_PP1_/CLK), skew 52.9 ps
+
+The pick's tree spans 92 um. Its level-1 buffer (BUFx12) drives five leaves on a 43 fF net, and the two west leaves,
+BUFx4 cells 40 um away, receive the clock with an 89 ps edge after 23.5 ps of wire. Their four ``band_hot`` registers
+keep 53 ps of setup, but the tree's delay cells also clock ``first_data`` and ``second_data``, whose inputs kept
+1.5 ps in the flow. The insertion trim held each tree's input slack at the skew margin (10 ps) or at what it had, so
+it could not speed this tree at all. Each trial below starts from y7's routed database (``5_final``) and runs the ECO
+stage again.
+
+=== ========================================== ===== ===== ========= ==== ============
+Run Change in the ECO stage                    Setup Hold  Insertion Skew Timing check
+=== ========================================== ===== ===== ========= ==== ============
+c1  late clock leaves one size up (21 leaves), -0.07 +8.19 379.1     49.2 -0.6
+    before the repair
+c2  as c1, setup repaired to a 3 ps margin     +2.89 +7.89 384.5     54.6 ..
+c3  late leaves moved above their parent,      +1.53 +3.94 397.3     76.3 ..
+    setup margin 3
+c4  setup margin 5, trim may spend slack       +1.57 +8.22 382.9     53.0 ..
+    down to 3 ps
+y8  setup margin 8, trim may spend slack       +2.94 +8.22 377.0     47.1 +2.5
+    down to 3 ps
+=== ========================================== ===== ===== ========= ==== ============
+
+Setup (SS) and hold (FF) are the flow's own after the ECO stage. Insertion and skew are the clock tree check's at SS,
+and the timing check is ``make check-timing`` (setup at SS). The sign-off command's slack and electrical checks alone
+(``--only slack,electrical``) on c1 read +5.7 ps of setup and +7.3 ps of hold, with 42 of 42 timing items and 13 of
+13 electrical items passed.
+
+- **Leaf sizes (c1, c2):** a larger leaf took only 1 to 1.7 ps off, since most of the delay lies in the parent's wire.
+  The resized leaves' nets were routed again, and the pick's tree came out at 379.1 ps in c1 and 384.5 ps in c2.
+- **Moved leaves (c3):** driving five late leaves from the net above their parent took the pick's west registers to
+  321 ps, but the added load and the new routes made the rest of those trees later, up to 397.3 ps.
+- **Trim margin (c4, y8):** the repair now leaves setup slack, and the trim may spend it down to 3 ps. At a margin of
+  5 ps the pick's inputs kept too little to spend. At 8 ps the trim took one delay cell of the pick's tree from RVT to
+  LVT (382.9 to 377.0 ps) and one of group 11's pause-term tree (379.0 to 372.9 ps). Eight trees were sped up and 29
+  delayed. No clock net was routed again, so the check reads what the stage computed.
+
+Layout y8 has 0 router violations, and ``make check-layout`` passes its 13 checks. Its latest registers are the
+pick's ``band_hot`` at 377.0 ps, and its earliest are status flags of group 7 at 329.9 ps.
+
+Area at high synthesis effort
+-----------------------------
+
+Synthesis at high effort (run s1, otherwise the flow of ``b21594e``) gave 111,958 cells and 14,423 um2 of standard
+cells, against 120,025 cells and 14,903 um2 at medium effort, 3.2% less. The placed utilization fell from 63.0% to
+61.2%, still over 58%. After the clock tree stage the layout missed setup by 60.3 ps on the pause paths, because the
+balance target rose from 338.9 to 352.1 ps with the status groups placed differently. After the ECO stage it missed
+setup by 15.5 ps (TNS -0.49 ns), and the clock insertion reached 406.1 ps at the newer-event marks of group 6. At
+max effort the area was 14,418 um2. The flow stays at medium effort.
+
+To reach 58%, the placed cell area must fall by about 1,350 um2 from 17,034 um2. The largest parts are the scan flops
+(5,930 um2), the group picks' trees (3,518 um2), the status groups' next-state logic (2,975 um2, about 32 cells a
+leaf) and the buffers that placement adds for slew (about 570 um2). That takes a change of the RTL and a new layout,
+which was not started.
 
 Stepping B on y3 and y4
 -----------------------

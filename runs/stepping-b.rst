@@ -9,9 +9,9 @@ script's own extraction (SS setup, FF hold). The RTL of each run is the RTL that
 Runs
 ----
 
-====== ====================================================================== ========== ========= ==========
+====== ======================================================================= ========== ========= ==========
 Run     Change                                                                 Setup (ps) Hold (ps) Cells a/b
-====== ====================================================================== ========== ========= ==========
+====== ======================================================================= ========== ========= ==========
 sb1     ripple add of 20 from stage 2 alone, flag and pause select near the    -542.8     +8.4      21/25
         middle of their inputs
 sb2     carries into bits 5 and 9 from stage 1 in spare registers, flag at the -531.6     +8.4      27/27
@@ -29,7 +29,7 @@ sb9     the AO22 beside the input buffer, register 80 um into the core         +
 sb10    the sample registers halfway to the STATUS read register               +7.0       +8.4      27/28
 sb11    spare registers renamed after their RTL registers, decode polarity     +6.1       +8.4      27/28
         fixed
-====== ====================================================================== ========== ========= ==========
+====== ======================================================================= ========== ========= ==========
 
 Revision A reads +7.3 ps setup and +8.4 ps hold on the same extraction.
 
@@ -155,16 +155,16 @@ a free leaf, takes spare flops only from free leaves, counts an output port as a
 and takes the nearest copy that keeps 40 ps, else 25 ps, else 10 ps. Before the last change it took the second
 grant-bit copy from the net to the ``grant_data[11]`` pin, 300 um from the flag, and missed by 132.6 ps.
 
-=============== ================================================ ========== ======== ============== =====
+=============== ================================================ ========== ========= ============== =====
 Layout           Change                                           Setup      Hold     Spare gates    DRC
-=============== ================================================ ========== ======== ============== =====
+=============== ================================================ ========== ========= ============== =====
 sb11             on the release layout of f82eb6a                 +6.1 ps    +8.4 ps  27 and 28      0
 sb12 (first)     on d18, grant bit taken from the pin's net       -132.6 ps  +7.8 ps  27 and 28      0
 sb12             on d18, copies judged with ports and by tiers    -39.2 ps   +7.8 ps  27 and 28      0
 sb13             as sb12, carry into bit 13 from bits 9 to 12      -6.5 ps    +7.8 ps  30 and 28      0
 sb14             as sb13, tight address bits by their complement   -57.3 ps   +7.8 ps  30 and 28      0
 sb15             as sb13, tight address bits through inverters     +5.2 ps    +7.8 ps  30 and 30      0
-=============== ================================================ ========== ======== ============== =====
+=============== ================================================ ========== ========= ============== =====
 
 Change b meets setup in sb12. Change a misses on the carry ripple into bit 13: the carry register, a spare flop on
 a free-running tree, is clocked at 354.0 ps and the stage-2 registers that capture the sum at 303.0 ps at SS, so the
@@ -298,9 +298,9 @@ On layout y4 of the repaired RTL the change script of ``0c1f500`` missed setup b
 Stepping B on y3 and y4). Each run below is one run of the change script on the same y4 database, with the flow's
 extraction (two corners in one session, SS setup and FF hold), at four or eight threads.
 
-====== ====================================================================== ========== ========= ==========
+====== ====================================================================== =========== ========= ==========
 Run     Change                                                                 Setup (ps) Hold (ps) Cells a/b
-====== ====================================================================== ========== ========= ==========
+====== ====================================================================== =========== ========= ==========
 sb17    paused grant registered, select beside the grant registers, samples    -470.6     -15.8     30/28
         two cells from the pins, a spare inverter halfway on each sample
 sb18    select beside the grant counters, samples from inverted copies three   -167.6     +8.2      30/23
@@ -312,7 +312,7 @@ sb22    both chains' carry gates in turn, sums after them                      -
 sb23    stage-2 bits of inverted polarity from the registers' own outputs      +0.9       +8.2      30/24
 sb24    as sb23, sum nets routed at twice the spacing                          +0.9       +8.2      30/24
 sb25    as sb23, M2 to M5 at 85% of their capacity for the rerouted nets       +0.9       +8.2      30/24
-====== ====================================================================== ========== ========= ==========
+====== ====================================================================== =========== ========= ==========
 
 Revision A reads +1.4 ps setup and +8.2 ps hold on the same extraction. The worst path of sb23 is revision A's own.
 
@@ -374,9 +374,9 @@ Routing those nets at twice the spacing (sb24) made the detours longer and the w
 capacity of M2 to M5 for the rerouted nets (sb25) gave 380.7 ps. Three more arrangements were run after the sign-off
 run of sb23 had measured the slews (below), each with the timing session above:
 
-====== ====================================================================== ========== ==============
+====== ====================================================================== =========== ==============
 Run     Change                                                                 Setup (ps) Worst slew (ps)
-====== ====================================================================== ========== ==============
+====== ====================================================================== =========== ==============
 sb26    each sum gate inside the box of its three copies where one is free     +0.8       370.0 (sum 5)
 sb27    the sum drives revision A's buffer or inverter pair to the port copy,  -436.7     ..
         and the counters' copy moves to the raw bit
@@ -384,7 +384,7 @@ sb28    as sb27, only where those cells drive nothing else                     -
 sb29    carry into bit 13 from the carry into bit 11 (two gates, not four),    +0.9       407.8 (sum 5)
         the two cells saved doubling the sums of longest span, sb27 on bits
         3 and 4, sum gates inside the boxes
-====== ====================================================================== ========== ==============
+====== ====================================================================== =========== ==============
 
 In sb27 some of the rewired cells also drove stage-2 bits that chain gates read, so those gates read sums in place
 of stage bits, and sb28 rewires only cells that drive nothing else. In sb28 the two inverters of revision A on the
@@ -448,13 +448,13 @@ bits 5 and 10 at 363.6 and 361.4 ps at their copies' inputs, of bit 12 at 341.4 
 With registers counted apart, change a has two spare gates in hand, so two arrangements that give the longest sums a
 second gate for the port copy were run on y7 (the script of sb30 otherwise, the same timing session):
 
-====== ====================================================================== ========== ==============================
+====== ====================================================================== =========== ==============================
 Run     Change                                                                 Setup (ps) Slew over 320 ps (session)
-====== ====================================================================== ========== ==============================
+====== ====================================================================== =========== ==============================
 sb31    carry into bit 13 from the carry into bit 11 (two gates, not four),    -132.1     ..
         a port gate for the sums of bits 10, 5, 11 and 4
 sb32    a port gate for the sums of bits 10 and 5                              -51.1      sums 4, 11, 12, 13 (to 350.3)
-====== ====================================================================== ========== ==============================
+====== ====================================================================== =========== ==============================
 
 In sb31 the carry into bit 11 drove the next ripple gate and the new carry gate, and the ripple's x1 gates, 126 to
 192 ps each over their wires, missed by 132 ps. In sb32 the second gates loaded the carries and stage bits of bits 10
@@ -470,10 +470,10 @@ to 0.97 of the flow's capacitance (the two SPEF files of the clean clone of ``ee
 reads their slews a few percent high. Each run below is one run of the change script on layout y7, with that session;
 the slew column is the worst on change a's nets.
 
-====== ====================================================================== ========== ========== ============ =======
+====== ====================================================================== =========== ========== ============ =======
 Run     Change                                                                 Setup (ps) Change a   Slew (ps)    Gates
                                                                                           (ps)                    a/b
-====== ====================================================================== ========== ========== ============ =======
+====== ====================================================================== =========== ========== ============ =======
 sb33    a second XOR beside the sums of bits 10 and 12 drives their port       -133.7     -133.7     374.5 (5)    30/29
         copies, and every sum takes the free XOR nearest the box of its loads
 sb34    second XORs for bits 5, 10, 11 and 12, the carry into bit 13 from the  -135.4     -135.4     360.5 (3)    30/29
@@ -487,7 +487,7 @@ sb37    as sb36, the carry into bit 4 registered from stage 1, and bit 4's     +
 sb38    as sb37, the sums of bits 3 and 13 inside the box of their copies      +0.90      +81.7      332.1 (13)   30/29
 sb39    as sb38, the buffers on bits 4, 8, 11, 12 and 13 instead               -135.9     -135.9     410.9 (5)    30/29
 sb40    as sb38, a um outside the box weighed 20 times a um from the inputs    +0.89      +84.0      311.5 (3)    30/29
-====== ====================================================================== ========== ========== ============ =======
+====== ====================================================================== =========== ========== ============ =======
 
 Hold stayed at +8.2 ps in every run, and revision A reads +1.42 ps setup on the same extraction, so a setup figure of
 +0.9 ps is revision A's own path.
@@ -532,3 +532,21 @@ with the 320 ps limit on every pin lists 14 pins on both revision A (y7) and ste
 write-data inputs of revision A, which the sign-off command judged within their limits on y7. ``make
 stepping-b-checks`` passes on sb40 (equivalence with the stepping-B RTL of ``c8921e6``, no difference below V1), and
 stepping B's bench passes 12 of 12 runs on that RTL.
+
+Stepping B on layout y8 (sb41)
+------------------------------
+
+Layout y8 differs from y7 in its ECO stage alone (runs/rtl-repairs.rst, Clock insertion on layout y8), so the change
+script of sb40 ran on it unchanged, at four threads, in a clean clone of ``ce0f35b`` with y8's build folders:
+
+.. code-block:: text
+
+   Stepping B: change a takes 30 spare gates and 3 spare registers
+   Stepping B: change b takes 29 spare gates and 12 spare registers
+   Stepping B: 178 nets to route again
+   worst slack max 2.42
+   worst slack min 8.21
+
+``make stepping-b-checks`` passes: the equivalence checker proves the changed netlist equal to the stepping-B RTL,
+and the comparison with y8's GDS finds no difference below V1.
+
