@@ -49,25 +49,25 @@ pins, a clock-to-output arc on every output and setup and hold checks on the inp
 clock-to-output of every output falls from SS to TT and from TT to FF. ``make views-bad-input`` shows it failing on a
 fast view that carries the slow delays.
 
-The views below were built and checked by ``make views`` at ``8d9eae2``, from revision A's layout y7 and the
-stepping-B change script run on it (run "sb40" in the run records). Layout y7 ends the flow at +1.42 ps of setup and
-+8.22 ps of hold, the change script at +0.89 ps and +8.20 ps. Both folders passed the check.
+The views below were built and checked by ``make views`` at ``ce0f35b``, from revision A's layout y8 and the
+stepping-B change script run on it (run "sb41" in the run records). Layout y8 ends the flow at +2.94 ps of setup and
++8.22 ps of hold, the change script at +2.42 ps and +8.21 ps. Both folders passed the check.
 
-==================================== =============== =============== ===============
-Figure of the views (both revisions)  SS              TT              FF
-==================================== =============== =============== ===============
-``clk`` minimum period               838.5           635.2           532.2
-``clk`` clock tree path, min to max   279.0 to 343.4  213.2 to 270.3  171.3 to 231.1
-``hclk`` minimum period (A / B)       604.5 / 604.8   407.5 / 407.7   301.3 / 301.5
-``hclk`` clock tree path, min to max  79.6 to 89.0    58.7 to 65.6    46.8 to 52.3
-``grant_valid`` clock-to-output       597.0           430.9           337.1
-``hreadyout`` clock-to-output (A / B) 309.9 / 341.8   215.5 / 235.4   160.1 / 173.6
-==================================== =============== =============== ===============
+===================================== ============== ============== ==============
+Figure of the views (both revisions)  SS             TT             FF
+===================================== ============== ============== ==============
+``clk`` minimum period (A / B)        836.3 / 836.3  628.7 / 628.4  522.9 / 522.8
+``clk`` clock tree path, min to max   279.0 to 337.7 213.2 to 267.1 171.2 to 229.1
+``hclk`` minimum period (A / B)       604.5 / 604.8  407.5 / 407.7  301.3 / 301.5
+``hclk`` clock tree path, min to max  79.6 to 89.0   58.7 to 65.6   46.8 to 52.3
+``grant_valid`` clock-to-output       597.0          430.9          337.2
+``hreadyout`` clock-to-output (A / B) 309.9 / 341.8  215.5 / 235.4  160.1 / 173.6
+===================================== ============== ============== ==============
 
 All figures are in ps. The clock tree paths are read at the smallest input transition of the table, and the
-clock-to-output is the smallest of the late rise and fall tables. Apart from the ``hclk`` minimum period, the
-``hclk`` tree's maximum (up to 0.05 ps later in stepping B) and ``hreadyout``, the two revisions give the same figures
-to 0.1 ps. In stepping B the record of delivered reads reads the ``hreadyout`` register's output, which adds 14 to
+clock-to-output is the smallest of the late rise and fall tables. Apart from the minimum periods, the ``hclk``
+tree's maximum (up to 0.1 ps later in stepping B) and ``hreadyout``, the two revisions give the same figures to
+0.1 ps. In stepping B the record of delivered reads reads the ``hreadyout`` register's output, which adds 14 to
 32 ps to that clock-to-output. The view's ``clk`` clock tree path is the timer's arrival without the 5% derate of
 the clock tree check, and so lies below the insertion in the table of clocks.
 
@@ -77,16 +77,15 @@ Clocks and resets
 =========== ============= ========= =========== ============= ==================== ===========
 Clock        Port          Function  Scan shift  Uncertainty   Insertion at SS      Skew at SS
 =========== ============= ========= =========== ============= ==================== ===========
-``clk``      north edge,   840 ps    10 ns       setup 25 ps,  382.9 ps over        52.9 ps
+``clk``      north edge,   840 ps    10 ns       setup 25 ps,  377.0 ps over        47.1 ps
              centre                              hold 8 ps     16,221 sinks
 ``hclk``     west edge     2.5 ns    10 ns       setup 25 ps,  112.8 ps over 120    6.2 ps
                                                  hold 8 ps     sinks
 =========== ============= ========= =========== ============= ==================== ===========
 
 The two clocks are asynchronous to each other. The insertion and skew were measured by ``scripts/clock_tree.tcl`` at
-SS with the 5% late derate over every register and macro clock pin, on layout y7 in the project checks of the
-release run of ``eecccae``. The ``clk`` insertion is 2.9 ps over the requirements' 380 ps, which the README lists
-as open. The block's constraints bound its own crossings between ``clk`` and ``hclk`` by one ``clk`` period, so you need no constraint on
+SS with the 5% late derate over every register and macro clock pin, on layout y8 in the project checks of the
+release run of ``f118250``. The block's constraints bound its own crossings between ``clk`` and ``hclk`` by one ``clk`` period, so you need no constraint on
 them at the top. Your clock tree must allow for the block's own insertion, which the Liberty views give as clock
 tree paths.
 
@@ -171,7 +170,7 @@ Chain     Clock     Flops  Inversions  Output
 15        ``clk``   1,080  1,344       as shifted in
 ======== ========= ====== =========== =========================
 
-The table was traced by ``scripts/scan_chains.py`` in the routed netlists of layout y7 and of stepping B (sb40),
+The table was traced by ``scripts/scan_chains.py`` in the routed netlists of layout y8 and of stepping B (sb41),
 which give the same chains but for the names of the fifteen spare flops that stepping B renames. ``make
 check-scan-chains`` shifts a pattern through every chain of the routed netlist in
 simulation.
@@ -224,7 +223,7 @@ database, and the interface specification, Stepping B, gives its two changes. Th
 gates and 3 spare registers, and the paused-grant flag 29 gates and 12 registers, 2 of them on ``hclk``. The
 requirements' limit of 30 applies to the gates. The script adds, moves and resizes no cell, keeps the clock tree, and
 routes only on M2 and above. The spare flops that it takes are renamed after their RTL registers, in place. After it,
-these spares stay free for a later change (layout y7 and its stepping B, sb40):
+these spares stay free for a later change (layout y8 and its stepping B, sb41):
 
 ============ ======= ======= ========
 Spare cell    Total   Taken   Free

@@ -272,8 +272,9 @@ balance                        10 ps        trees end within 10 ps below and 12 
 routing and derate             30 ps        5% late derate and routed wires: 374.3 ps insertion, 49.4 ps skew
 ============================= ============ =====================================================================
 
-The repaired RTL's layout y7 ends at 382.9 ps of insertion and 52.9 ps of skew over 16,221 sinks, 2.9 ps over the
-380 ps cap, because routing moves some trees 10 to 30 ps past the balance (runs/rtl-repairs.rst).
+The repaired RTL's layout y8 ends at 377.0 ps of insertion and 47.1 ps of skew over 16,221 sinks. Routing moves
+some trees 10 to 30 ps past the balance, so the ECO stage repairs setup to an 8 ps margin and then speeds the delay
+cells of the trees that end after 372 ps while their registers keep 3 ps of setup (runs/rtl-repairs.rst).
 
 The first gate structure put a second level of gates, one per unit, ahead of the group gates. The tree builder
 balanced it by adding three levels, which took insertion to 446 ps, and with one level the tree above the gates still

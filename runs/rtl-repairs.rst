@@ -189,8 +189,8 @@ and the timing check is ``make check-timing`` (setup at SS). The sign-off comman
 Layout y8 has 0 router violations, and ``make check-layout`` passes its 13 checks. Its latest registers are the
 pick's ``band_hot`` at 377.0 ps, and its earliest are status flags of group 7 at 329.9 ps.
 
-Area at high synthesis effort
------------------------------
+Cell area trials
+----------------
 
 Synthesis at high effort (run s1, otherwise the flow of ``b21594e``) gave 111,958 cells and 14,423 um2 of standard
 cells, against 120,025 cells and 14,903 um2 at medium effort, 3.2% less. The placed utilization fell from 63.0% to
@@ -201,8 +201,18 @@ max effort the area was 14,418 um2. The flow stays at medium effort.
 
 To reach 58%, the placed cell area must fall by about 1,350 um2 from 17,034 um2. The largest parts are the scan flops
 (5,930 um2), the group picks' trees (3,518 um2), the status groups' next-state logic (2,975 um2, about 32 cells a
-leaf) and the buffers that placement adds for slew (about 570 um2). That takes a change of the RTL and a new layout,
-which was not started.
+leaf) and the buffers that placement adds for slew (about 570 um2).
+
+A synthesis study of RTL changes on ``3f7623e`` measured what the RTL can give without a gate more on the pick path or
+the pause paths. Three changes together took 331.9 um2 (2.2%) and 320 registers off the synthesized netlist: the
+selector decodes its per-band "leaf above" and "group above" masks from the pointer registers instead of keeping 320
+copies, each leaf's band copy gets a clock gate of its own in place of its hold multiplexer (1,024 gates more on the
+tree), and the port counters share one adder for each count. Nine bench entries passed on that RTL. The two status
+changes are proved equivalent module by module, and the selector's change was not proved (the checker ran out of its
+budget with no difference found). Storing status flags inverted saved nothing, because each flop's hold loop needs one
+inversion whatever it stores. Moving the group pick's payload bits out of its tree would take about 290 um2 more but
+puts a 64-to-1 multiplexer behind the tree on the critical path. With the 480 um2 of synthesis effort, these changes
+reach about 850 to 880 of the 1,350 um2. None of them is in the RTL, and no layout was made of them.
 
 Stepping B on y3 and y4
 -----------------------
