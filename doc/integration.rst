@@ -84,8 +84,8 @@ Clock        Port          Function  Scan shift  Uncertainty   Insertion at SS  
 =========== ============= ========= =========== ============= ==================== ===========
 
 The two clocks are asynchronous to each other. The insertion and skew were measured by ``scripts/clock_tree.tcl`` at
-SS with the 5% late derate over every register and macro clock pin, on layout y8 in the project checks of the
-release run of ``f118250``. The block's constraints bound its own crossings between ``clk`` and ``hclk`` by one ``clk`` period, so you need no constraint on
+SS with the 5% late derate over every register and macro clock pin, on layout y8 in the project checks (``make
+checks`` in a clean clone of ``ce0f35b`` with y8's build folders). The block's constraints bound its own crossings between ``clk`` and ``hclk`` by one ``clk`` period, so you need no constraint on
 them at the top. Your clock tree must allow for the block's own insertion, which the Liberty views give as clock
 tree paths.
 
@@ -186,7 +186,7 @@ power, and its signals use M2 to M7.
 The specification's limit of static IR drop is 3% per rail, and in a hierarchy that limit is shared out between the
 levels, since their drops add. This block takes 2% of each rail (14 mV at the nominal 0.70 V) from its M9 straps to
 its cells, which covers the 1.58% on ``VSS`` (11.1 mV) and 1.39% on ``VDD`` (9.73 mV) that sign-off measured with a
-source on every strap on layout y7, in the release run of ``eecccae`` (stepping B: 1.59% and 1.39%). Your grid from
+source on every strap on layout y8, in the release run of ``f118250`` (stepping B on sb40: 1.59% and 1.39%). Your grid from
 the bumps to the block's straps must therefore hold its own drop within the remaining 1% (7 mV).
 
 The SRAMs have no power model of their own for the drop analysis. It takes each at the specification's estimate:
@@ -212,7 +212,7 @@ Stepping B and spare cells
 
 Spare groups are placed over the whole core, 258 of them, each with a ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``INVx1``,
 ``AO22x1`` and an ``SDFHx1`` on an existing clock leaf and scan chain, and a ``TIELOx1`` that ties their inputs. The
-1,806 spare cells take 1.27% of the cell area (layout y7). The 80 spare flops at the read multiplexer, the departure
+1,806 spare cells take 1.27% of the cell area (layout y8). The 80 spare flops at the read multiplexer, the departure
 intake, the pause pins' buffers and the grant outputs are on free-running leaves, 8 of them at the read multiplexer
 on ``hclk`` leaves in scan chain 0 and the other 72 on the core clock. The remaining spare flops are on gated leaves
 outside the datapath, so a change that needs a register on the free core clock must take one of those 72. The
@@ -238,10 +238,10 @@ Spare cell    Total   Taken   Free
 
 Of the 72 spare flops on free-running leaves of the core clock, 59 stay free, and 6 of the 8 on ``hclk``. ``make
 stepping-b-checks`` proves the changed netlist equal to the stepping-B RTL and compares the two GDS, which must hold
-no difference below V1. On y7, stepping B meets setup and hold in the flow's timing. The multiplier copies of a length bit lie up
-to 110 um apart, so the sums of five bits drive the port copy through a spare AND-OR wired as a buffer, and the
-worst slew on change a's nets is 311.5 ps at SS against the 320 ps limit (runs/stepping-b.rst, Change a within the
-slew limit). Stepping B has the same pins,
+no difference below V1. On y8, stepping B meets setup and hold in the flow's timing (sb41: +2.42 ps and +8.21 ps). The multiplier copies of a length bit lie up
+to 110 um apart, so the sums of five bits drive the port copy through a spare AND-OR wired as a buffer. The sign-off
+command's worst slew on sb41 is 295.5 ps at SS, at the port copy of bit 13, against the 320 ps limit (runs/stepping-b.rst,
+Stepping B on layout y8). Stepping B has the same pins,
 outline, clock tree and scan chains as revision A, so you can swap its views in without other changes.
 
 Estimates

@@ -550,3 +550,15 @@ script of sb40 ran on it unchanged, at four threads, in a clean clone of ``ce0f3
 ``make stepping-b-checks`` passes: the equivalence checker proves the changed netlist equal to the stepping-B RTL,
 and the comparison with y8's GDS finds no difference below V1.
 
+The sign-off command's slack and electrical checks alone (``signoff run signoff/corwen_sch_b.toml --only
+slack,electrical``) passed on sb41, beside revision A's whole run:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed (slew/func/SS: 0 pins over; worst
+         u_datapath.u_estimator_pipe.e3_length_port[13]$_DFF_P_/D 0.2955 ns, at most 0.32)
+   PASS  slack        42 of 42 items passed
+   figures: period_ns=0.84 setup_slack_ns=0.009359 hold_slack_ns=0.007303
+
+The whole sign-off run of stepping B on sb41 has not been made.
+

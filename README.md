@@ -9,10 +9,12 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 ![Placed corwen_sch (layout y4, commit 6c5fd5a; layout y7 places every cell as y4 does): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
 **Status: revision A is signed off on layout y7, where `make signoff` on a clean clone of `eecccae` gave `SIGNOFF
-PASS` (27 checks). Stepping B is signed off on layout sb40, where `make signoff-b` on a clean clone of `db99c23` gave
-`SIGNOFF PASS` (29 checks). Three of the requirements' targets are open in both revisions: clock insertion (382.9 ps
-against 380 ps), utilization (63.0% of the free area against 56% +- 2) and idle power (about 30% of full load at SS
-against 15%).**
+PASS` (27 checks). Its current flow (`f118250`) builds layout y8, which meets the clock tree target (377.0 ps of
+insertion, 47.1 ps of skew) and whose whole sign-off run was under way at this commit. Stepping B is signed off on
+layout sb40 on y7, where `make signoff-b` on a clean clone of `db99c23` gave `SIGNOFF PASS` (29 checks), and is
+rebuilt on y8 as sb41, which passes its own checks and the sign-off command's slack and electrical checks. Two of
+the requirements' targets are open: utilization (63.0% of the free area against 56% +- 2) and idle power (about 30%
+of full load at SS against 15%).**
 Release 1.0 (`1b03de4`, below) has the faults that the current RTL repairs (doc/interface.rst states the behaviour): a
 report's stale backlogged bit no longer clears a newer event's flag, the undertime charges every frame of an
 overlimit class in full, an access or sweep visit is no longer locked out of a busy bank, a class that departs in
