@@ -84,8 +84,8 @@ Clock        Port          Function  Scan shift  Uncertainty   Insertion at SS  
 =========== ============= ========= =========== ============= ==================== ===========
 
 The two clocks are asynchronous to each other. The insertion and skew were measured by ``scripts/clock_tree.tcl`` at
-SS with the 5% late derate over every register and macro clock pin, on layout y8 in the project checks (``make
-checks`` in a clean clone of ``ce0f35b`` with y8's build folders). The block's constraints bound its own crossings between ``clk`` and ``hclk`` by one ``clk`` period, so you need no constraint on
+SS with the 5% late derate over every register and macro clock pin, on layout y8 in the project checks of the
+release run of ``f118250``. The block's constraints bound its own crossings between ``clk`` and ``hclk`` by one ``clk`` period, so you need no constraint on
 them at the top. Your clock tree must allow for the block's own insertion, which the Liberty views give as clock
 tree paths.
 
@@ -199,11 +199,11 @@ Macro                                Count    Each (mW)      Total (mW)
 all macros                           27                      36.0
 =================================== ======== ============== ===========
 
-Sign-off's power figure on layout y7 in the release run of ``eecccae`` is 64.20 mW (64.63 mW for stepping B on sb40,
+Sign-off's power figure on layout y8 in the release run of ``f118250`` is 64.2 mW (64.63 mW for stepping B on sb40,
 in the run of ``a240396``) at TT on the bench's full-load workload, most of it in the macros by their typical
 Liberty. The project's idle power check judges its own traces at SS, the corner of the requirements' targets. On
-layout y7 it reads 19.99 mW of standard-cell power at full load and 6.03 mW idle (30.2%, against the target of 15%),
-and on stepping B 20.44 mW and 6.03 mW (29.5%); layout r1 read 14.7% at TT. At SS
+layout y8 it reads 19.96 mW of standard-cell power at full load and 6.00 mW idle (30.0%, against the target of 15%),
+and on stepping B (sb40) 20.44 mW and 6.03 mW (29.5%); layout r1 read 14.7% at TT. At SS
 about two thirds of the idle power is leakage. In idle the clock runs in the trunk to the gate taps, in the trees of
 the free-running registers and in the ``hclk`` tree (the design plan, Clocks, resets and test).
 
@@ -254,6 +254,7 @@ power view beyond it. These figures therefore rest on that model and are estimat
 - the macros' part of the power figure
 - the IR drop, which takes the SRAMs at the specification's estimates of 1.5 mW and 1.0 mW
 
-Revision A passed the sign-off command on layout y7 in the release run of ``eecccae``, and stepping B on layout sb40
-in the run of ``db99c23``. Both miss three targets of the requirements (clock insertion, utilization and idle power),
-whose figures stand in the README's target table.
+Revision A passed the sign-off command on layout y8 in the release run of ``f118250``, and stepping B on layout sb40
+(on y7) in the run of ``db99c23``. Stepping B on y8 (sb41) has passed the command's slack and electrical checks
+alone. Both revisions miss two targets of the requirements (utilization and idle power), whose figures stand in the
+README's target table.

@@ -535,6 +535,46 @@ Revision A is thus signed off on layout y7 by one ``make signoff`` of its steps,
 wire length (1,585,240 um against 1,585,010 um) and power (64.20 mW against 64.21 mW), from the rewired clock and scan
 nets of the eight flops. Its figures are in runs/signoff.csv.
 
+Release run of f118250 (layout y8)
+----------------------------------
+
+Layout y8 is y7 with the ECO stage's setup margin and insertion trim of ``f118250`` (runs/rtl-repairs.rst, Clock
+insertion on layout y8). ``make signoff THREADS=4 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record SIGNOFF_STEPS="synth pnr
+signoff-run eq xcheck checks"`` ran in a clean clone of ``f118250`` with swap on the machine. Its build folder held
+the synthesis and layout folders of a working tree of the trial runs, whose ECO script differed from the commit's in
+comments, so make ran the ECO stage again (1,345 s). The database it wrote is the same as the trial's, DEF for DEF.
+For part of the run, stepping B's build, checks and views and the sign-off command's slack and electrical checks on
+sb41 ran beside it in a second clone. The sign-off command took 15,831 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS corwen_sch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack 42 of 42: setup func SS +9.36 ps (u_status.g_group[7].band_q[119] to
+         u_selector.g_group[7].u_pick.first_data[2]), TT +81.2 ps, FF +121.3 ps; hold SS +17.9 ps, TT +12.9 ps,
+         FF +7.3 ps
+   PASS  electrical 13 of 13 (worst slew 290.4 ps at SS), drc 3 of 3, lvs 7 of 7, ir 2 of 2 (1.39 % and 1.58 %)
+   PASS  rtl 7 of 7 (2,992 s), equiv 6 of 6, crossings 8 of 8, gatesim 24 of 24, bench 16 of 16, routing 6 of 6
+   PASS  coverage 3 of 3 (99.676 % of lines, 98.575 % of branches), mutants 2 of 2 (30 of 30, control 20 of 20)
+   PASS  power 4 of 4 (64.2 mW at TT on the workload), clocks 16 of 16, sdc 21 of 21, constrained 19 of 19
+   figures: synth_cells=1.2002e+05 cell_area_um2=19028 wire_length_um=1.585e+06 setup_slack_ns=0.009359
+            hold_slack_ns=0.007314 excepted_endpoints=364
+
+The rest of the run: equivalence of the routed netlist with the RTL passed (57 s), the four-state run passed, and the
+project checks passed four of five:
+
+.. code-block:: text
+
+   clock tree: clk has 16221 sinks, insertion 377.0 ps (u_selector.g_group[7].u_pick.band_hot[0]), skew 47.1 ps
+   clock tree: hclk has 120 sinks, insertion 112.8 ps (spare_60_sdfh), skew 6.2 ps
+   CLOCK TREE PASS; VT MIX PASS (SLVT 19.45 %); SPARE CELLS PASS (258 groups, 1.27 %); SCAN CHAINS PASS
+   idle power: full load 19.9613 mW, idle 5.9964 mW of standard cells, 30.0 %
+   IDLE POWER FAIL
+
+Revision A is thus signed off on layout y8 by one ``make signoff`` of its steps, and its clock tree meets the target.
+The run wrote its figures to runs/signoff.csv, which the next commit holds. The sign-off command took 15,831 s against
+9,648 s for y7, most of the difference in its timing audits (5,561 s after the drop analysis), with the machine's
+memory full and the second clone's runs beside it.
+
 Stepping B on layout sb30
 -------------------------
 

@@ -36,19 +36,19 @@ corwen_sch,bench_stale_backlog_wait_d44,4
 corwen_sch,bench_stale_backlog_wait_d52,4
 corwen_sch,bench_stale_backlog_wait_d60,4
 corwen_sch,bench_useful_grants_per_cycle,0.6667
-corwen_sch,cell_area_um2,19026.1
+corwen_sch,cell_area_um2,19028.3
 corwen_sch,core_area_um2,41313.3
 corwen_sch,die_area_um2,43125.9
 corwen_sch,excepted_endpoints,364
 corwen_sch,exceptions,14
-corwen_sch,hold_slack_ns,0.007313
+corwen_sch,hold_slack_ns,0.007314
 corwen_sch,max_delays_ns,0.84
 corwen_sch,period_ns,0.84
-corwen_sch,power_mw,64.2043
-corwen_sch,setup_slack_ns,0.005961
+corwen_sch,power_mw,64.1998
+corwen_sch,setup_slack_ns,0.009359
 corwen_sch,synth_cells,120025
 corwen_sch,timed_endpoints,71690
-corwen_sch,wire_length_um,1.58524e+06
+corwen_sch,wire_length_um,1.58501e+06
 corwen_sch_b,bench_busy_bank_config_read_wait,33
 corwen_sch_b,bench_busy_bank_reactivation_cycles,59
 corwen_sch_b,bench_busy_bank_state_read_wait,26

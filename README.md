@@ -6,15 +6,14 @@ port, borrowing from the nearest underlimit ancestor, strict priority over four 
 It issues one grant per cycle of its 1.19 GHz core clock and is configured over AHB-Lite on a 400 MHz fabric clock.
 The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
-![Placed corwen_sch (layout y4, commit 6c5fd5a; layout y7 places every cell as y4 does): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
+![Placed corwen_sch (layout y4, commit 6c5fd5a; layouts y7 and y8 keep its placement): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
-**Status: revision A is signed off on layout y7, where `make signoff` on a clean clone of `eecccae` gave `SIGNOFF
-PASS` (27 checks). Its current flow (`f118250`) builds layout y8, which meets the clock tree target (377.0 ps of
-insertion, 47.1 ps of skew) and whose whole sign-off run was under way at this commit. Stepping B is signed off on
-layout sb40 on y7, where `make signoff-b` on a clean clone of `db99c23` gave `SIGNOFF PASS` (29 checks), and is
-rebuilt on y8 as sb41, which passes its own checks and the sign-off command's slack and electrical checks. Two of
-the requirements' targets are open: utilization (63.0% of the free area against 56% +- 2) and idle power (about 30%
-of full load at SS against 15%).**
+**Status: revision A is signed off on layout y8, where `make signoff` on a clean clone of `f118250` gave `SIGNOFF
+PASS` (27 checks) and its clock tree meets the target (377.0 ps of insertion, 47.1 ps of skew). Stepping B is rebuilt
+on y8 as sb41, which passes its own checks and the sign-off command's slack and electrical checks, but has not had a
+whole sign-off run. The last stepping B signed off is sb40 on layout y7, where `make signoff-b` on a clean clone of
+`db99c23` gave `SIGNOFF PASS` (29 checks). Two of the requirements' targets are open: utilization (63.0% of the free
+area against 56% +- 2) and idle power (about 30% of full load at SS against 15%).**
 Release 1.0 (`1b03de4`, below) has the faults that the current RTL repairs (doc/interface.rst states the behaviour): a
 report's stale backlogged bit no longer clears a newer event's flag, the undertime charges every frame of an
 overlimit class in full, an access or sweep visit is no longer locked out of a busy bank, a class that departs in
@@ -23,12 +22,16 @@ assertion, the register handshake keeps its words through a reset of either doma
 STATUS that a fabric reset aborts no longer loses the paused-grant report. The bench passes 12 of 12 entries and the
 long runs; its new runs fail on release 1.0's RTL.
 
-Revision A's layout y7 routes clean and meets setup and hold. The sign-off command reads +6.0 ps setup at SS and
-+7.3 ps hold at FF ([runs/signoff-release.rst](runs/signoff-release.rst), Release run of eecccae). The flops of eight
-spare groups at the read multiplexer are on `hclk`, for stepping B's record of reads that reached the bus. The project
-checks fail on clock insertion (382.9 ps against 380 ps, with 52.9 ps of skew) and idle power (30.2% of full load at
-SS, most of it leakage). Utilization is 63.0% of the free area, because the repairs add 11% of standard-cell area to
-an outline that the locked die area fixes.
+Revision A's layout y8 routes clean and meets setup, hold and the clock tree target. The sign-off command reads
++9.4 ps setup at SS and +7.3 ps hold at FF ([runs/signoff-release.rst](runs/signoff-release.rst), Release run of
+f118250). Its ECO stage repairs setup to an 8 ps margin and spends it on the gated trees that end late, which took
+the latest group pick from 382.9 ps (layout y7) to 377.0 ps ([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Clock
+insertion on layout y8). The flops of eight spare groups at the read multiplexer are on `hclk`, for stepping B's
+record of reads that reached the bus. The project checks fail on idle power (30.0% of full load at SS, most of it
+leakage). Utilization is 63.0% of the free area, because the repairs add 11% of standard-cell area to an outline that
+the locked die area fixes. Synthesis at high effort and a study of RTL changes that keep the critical paths as they
+are take off about 5% together, not the 8% that the target needs ([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Cell
+area trials).
 
 Stepping B's change (b) holds the grants that a read of STATUS returned until a record on the `hclk` side, taken into
 the core clock by two flops, shows that the read's data reached the bus, and returns them with the next access
@@ -41,7 +44,8 @@ gates and 3 registers and change (b) 29 gates and 12 registers. The requirements
 registers are counted apart. `make stepping-b-checks` passes (equivalence with the stepping-B RTL, no difference
 below V1). The sign-off command reads a worst slew of 293.9 ps, +6.0 ps setup at SS and +7.3 ps hold at FF on sb40
 ([runs/signoff-release.rst](runs/signoff-release.rst), Stepping B's runs of db99c23), and idle power is 29.5% of full
-load at SS.
+load at SS. On sb41 its slack and electrical checks read +9.4 ps setup, +7.3 ps hold and a worst slew of 295.5 ps
+([runs/stepping-b.rst](runs/stepping-b.rst), Stepping B on layout y8).
 
 ## Release 1.0
 
@@ -53,7 +57,6 @@ at TT; about 30.9% at SS) and has the seven faults above.
 
 What is open stands in [signoff/pending](signoff/pending) with its figure:
 
-* the clock tree's insertion on the repaired layout (above),
 * utilization,
 * idle power at SS, where leakage is about two thirds of idle power ([runs/idle-power.rst](runs/idle-power.rst), At
   SS),
@@ -62,22 +65,22 @@ What is open stands in [signoff/pending](signoff/pending) with its figure:
 Stepping B is kept as patches in eco/stepping_b, which make applies to a copy of the sources (doc/plan.rst, Stepping
 B), and is built on revision A's routed layout by `make stepping-b`, which rewires spare cells for each change and
 adds, moves or resizes none (release 1.0: layout sb16 in [runs/stepping-b.rst](runs/stepping-b.rst), 30 spare cells
-for each change; on layout y7: sb40, 30 gates and 3 registers, 29 gates and 12 registers).
+for each change; on layout y8: sb41, 30 gates and 3 registers, 29 gates and 12 registers, as sb40 on y7).
 
 ## Targets and results
 
-Revision A's figures for the current RTL come from `make signoff` of its steps on a clean clone of commit `eecccae`
-(layout y7; runs/signoff-release.rst, Release run of eecccae). Stepping B's figures for the current RTL come from `make signoff-b` on a clean
-clone of `db99c23` (layout sb40; runs/signoff-release.rst, Stepping B's runs of db99c23), which gave the same
-figures as the run of `a240396`. Flow figures are on the flow's own extraction. Release 1.0's figures come from the release run of commit
+Revision A's figures for the current RTL come from `make signoff` of its steps on a clean clone of commit `f118250`
+(layout y8; runs/signoff-release.rst, Release run of f118250). Stepping B's figures for the current RTL come from
+`make signoff-b` on a clean clone of `db99c23` (layout sb40 on y7; runs/signoff-release.rst, Stepping B's runs of
+db99c23). Flow figures are on the flow's own extraction. Release 1.0's figures come from the release run of commit
 `1b03de4` (runs/signoff-release.rst), whose layouts are runs "d18" and "sb16" in [runs/](runs/README.rst), unless
 the row says otherwise.
 
-| Target | Limit | Current RTL, revision A (layout y7) | Current RTL, stepping B (sb40) | Release 1.0, revision A | Release 1.0, stepping B (sb16) | Source |
+| Target | Limit | Current RTL, revision A (layout y8) | Current RTL, stepping B (sb40, on layout y7) | Release 1.0, revision A | Release 1.0, stepping B (sb16) | Source |
 |---|---|---|---|---|---|---|
-| Core clock | 840 ps (1.19 GHz) | func +6.0 ps at SS, +81.6 at TT, +123.3 at FF (flow: +1.4 at SS) | func +6.0 ps at SS, +82.1 at TT, +121.9 at FF; shift passes (flow: +0.9 at SS) | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | func +9.5 ps at SS, +93.9 at TT, +140.5 at FF; shift +554.1 ps at SS, +657.5 at TT, +697.3 at FF | sign-off `slack` |
-| Hold | 8 ps uncertainty, SS to FF | +22.3 ps at SS, +12.9 at TT, +7.3 at FF | +22.3 ps at SS, +12.9 at TT, +7.3 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | sign-off `slack` |
-| Slew | 320 ps at SS | 13 of 13 items pass (worst 290.1 ps at SS) | 13 of 13 items pass (worst 293.9 ps at SS) | 13 of 13 items pass | 13 of 13 items pass | sign-off `electrical` |
+| Core clock | 840 ps (1.19 GHz) | func +9.4 ps at SS, +81.2 at TT, +121.3 at FF (flow: +2.9 at SS) | func +6.0 ps at SS, +82.1 at TT, +121.9 at FF; shift passes (flow: +0.9 at SS) | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | func +9.5 ps at SS, +93.9 at TT, +140.5 at FF; shift +554.1 ps at SS, +657.5 at TT, +697.3 at FF | sign-off `slack` |
+| Hold | 8 ps uncertainty, SS to FF | +17.9 ps at SS, +12.9 at TT, +7.3 at FF | +22.3 ps at SS, +12.9 at TT, +7.3 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | sign-off `slack` |
+| Slew | 320 ps at SS | 13 of 13 items pass (worst 290.4 ps at SS) | 13 of 13 items pass (worst 293.9 ps at SS) | 13 of 13 items pass | 13 of 13 items pass | sign-off `electrical` |
 | Throughput | 1.0 grants per cycle | 1.0000 (bench run `workload`); sign-off `bench` 16 of 16 | 1 grant per cycle (sign-off figure); bench 16 of 16 | 1.0000 (6,000 grants in 6,000 cycles) | 1 grant per cycle (sign-off figure), bench 16 of 16 | bench run `workload` |
 | Departure to grant | 12 cycles | 11 cycles (bench run `latency`) | bench passes that run | 11 cycles | bench passes | bench run `latency` (asserted) |
 | Aging bound | every word visited within 2^21 cycles | met (`make bench-long`, aging_load) | not run | met under back-to-back departures of one leaf (classes 16 and 1028 aged after 2,162,714 and 2,162,741 cycles) | not run | `make bench-long` |
@@ -85,14 +88,14 @@ the row says otherwise.
 | Leaf classes | 1,024 to 2,048 | 1,024 | 1,024 | 1,024 | 1,024 | doc/plan.rst, Size |
 | Outline | 3:2, long edge north; die at most 43,126 um2 | unchanged (floorplan check) | unchanged | die 254.34 x 169.56 um (43,126 um2), core 250.02 x 165.24 um (41,313 um2) | unchanged | sign-off `goals`, floorplan check |
 | Utilization | 56% of the area macros and halos leave free | 62.7% of 27,038 um2 at the floorplan, 63.0% placed, open | unchanged | 55.4% of 27,038 um2 at the floorplan | unchanged | floorplan check |
-| SLVT share | at most 32% of cells | 19.83% (29,893 of 150,711 cells) | not run on its layout (the same cells: sign-off `frozen`) | 17.13% (22,433 of 130,937 cells) | not run on its layout (the same cells: sign-off `frozen`, 0 placement changes beyond the renamed spares) | scripts/vt_mix.py |
+| SLVT share | at most 32% of cells | 19.45% (29,306 of 150,711 cells) | not run on its layout (the same cells: sign-off `frozen`) | 17.13% (22,433 of 130,937 cells) | not run on its layout (the same cells: sign-off `frozen`, 0 placement changes beyond the renamed spares) | scripts/vt_mix.py |
 | Router violations | 0 | 0 (routing and ECO stages; sign-off `routing` 6 of 6) | 0 (sign-off `routing` 6 of 6) | 0 | 0 | routing and ECO stages, sign-off `routing` |
 | Power |  | 64.2 mW at TT on the workload | 64.6 mW at TT on the workload | 62.1 mW at TT on the workload, most of it in the macros | 62.5 mW at TT on the workload | sign-off `power` |
 | DRC (kit deck) | no class beyond a stock block's | 3 of 3 pass (89 of 442 windows) | 3 of 3 pass (89 of 442 windows) | 0 beyond the stock markers (89 of 442 windows) | 0 beyond the stock markers (89 of 442 windows) | sign-off `drc` |
 | LVS | clean | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | sign-off `lvs` |
-| Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 382.9 ps, 52.9 ps at SS over 16,221 sinks, open; hclk: 112.8 ps, 6.2 ps over 120 sinks | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | clk: 374.3 ps, 49.4 ps at SS over 14,612 sinks; hclk: 98.8 ps, 1.5 ps | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | scripts/clock_tree.tcl |
+| Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 377.0 ps, 47.1 ps at SS over 16,221 sinks; hclk: 112.8 ps, 6.2 ps over 120 sinks | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | clk: 374.3 ps, 49.4 ps at SS over 14,612 sinks; hclk: 98.8 ps, 1.5 ps | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | scripts/clock_tree.tcl |
 | IR drop | 3% per rail | 1.39% (9.73 mV) and 1.58% (11.1 mV) on the two rails | 1.39% (9.75 mV) and 1.59% (11.1 mV) | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | 0.92% (6.5 mV) on VSS, 0.90% (6.3 mV) on VDD | sign-off `ir` |
-| Idle power | at most 15% of full load | 30.2% at SS (6.03 mW against 19.99 mW), open | 29.5% at SS (6.03 mW against 20.44 mW), open | 15.8% at TT (2.68 mW against 16.99 mW), 30.9% at SS (5.22 mW against 16.90 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
+| Idle power | at most 15% of full load | 30.0% at SS (6.00 mW against 19.96 mW), open | 29.5% at SS (6.03 mW against 20.44 mW), open | 15.8% at TT (2.68 mW against 16.99 mW), 30.9% at SS (5.22 mW against 16.90 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
 | Spare cells | about 1.5% of cell area | 1.27%, 258 groups, 8 of their flops on `hclk` | 30 gates and 3 registers, 29 gates and 12 registers taken | 1.27%, a group in every grid cell | 30 and 30 taken | scripts/spare_cells.tcl |
 | Coverage | 90% of lines and branches | 99.68% of lines, 98.58% of branches (sign-off `coverage`) | 99.68% of lines, 98.35% of branches (sign-off `coverage`) | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | 99.07% of lines, 97.22% of branches | sign-off `coverage` |
 | Mutants | 85% caught, 70% of control mutants | 100% (30 of 30), control 100% (20 of 20) (sign-off `mutants`) | 100% (30 of 30), control 100% (20 of 20) (sign-off `mutants`) | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | 100% (30 of 30), control 100% (20 of 20) | sign-off `mutants` |
