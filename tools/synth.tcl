@@ -31,9 +31,11 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
     read_liberty $lib_dir/$macro.lib
 }
 
-# Bar cells that layout bars, and flops without a scan twin
+# Bar the delay cells, the weakest size of a cell that has a stronger one of the same area, and flops without a scan
+# twin; the small inverting cells stay free, though layout bars them for the cells that its repairs add
 # DFFASRHQNx1 stays free for the reset synchronizers, the only flops with an asynchronous reset.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* HB*_ASAP7* SDF*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*}
+set_dont_use {HB*_ASAP7* NAND2xp33_ASAP7* INVxp33_ASAP7* AOI21xp33_ASAP7* OAI21xp33_ASAP7* AOI22xp33_ASAP7*
+    OAI22xp33_ASAP7* SDF*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*}
 
 # Keep every register of the RTL, uncomplemented
 set_register_policy keep
