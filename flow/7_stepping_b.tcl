@@ -18,7 +18,8 @@ foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $revision_a_dir/6_eco.spef
 }
 set tap_margins {40.0 25.0 10.0}
-set tap_wire_cost 1.0
+# What each um of a tap's wire costs the loads of an x1 driver at SS, in ps
+set tap_wire_cost 1.5
 
 # Note each cell's master and place, to prove at the end that none changed
 proc cell_state {inst} {
@@ -124,6 +125,25 @@ proc net_slack {net} {
     }
     return $slack
 }
+# The drive strength of a net's driver against an x1 cell, from the size in its name (xp33 is a third, x1p5 one and a
+# half); a tap's wire costs its loads about the wire cost per um divided by this
+proc net_drive {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set master [[[$pin getInst] getMaster] getName]
+            if {[regexp {x(\d+)p(\d+)_} $master -> whole fraction]} {
+                return "$whole.$fraction"
+            }
+            if {[regexp {xp(\d+)_} $master -> fraction]} {
+                return "0.$fraction"
+            }
+            if {[regexp {x(\d+)[a-z]*_} $master -> whole]} {
+                return $whole
+            }
+        }
+    }
+    return 1
+}
 proc signal_net {signal point {min_depth 0} {wire_cost ""}} {
     global copies_of tap_margins tap_wire_cost dbu_per_um
     if {$wire_cost eq ""} {
@@ -135,9 +155,10 @@ proc signal_net {signal point {min_depth 0} {wire_cost ""}} {
         set copies_of($key) [signal_copies $root]
     }
 
-    # Take the nearest copy whose loads keep the margin, else the nearest that keeps a smaller one, else the copy with
-    # the most slack; a far copy with more slack costs more in wire than the margin it keeps
-    # A copy must also keep about 1 ps for each um of new wire, which is what the wire costs a small driver's loads.
+    # Take the nearest copy whose loads keep the margin, else the nearest that keeps a smaller one, else the copy that
+    # keeps most after the cost of its wire
+    # A copy must also keep the wire cost for each um of new wire, divided by its driver's strength: an INVx1 that
+    # drove a 62 um tap on layout y9 lost 107 ps, 1.7 ps a um.
     set fallback ""
     set fallback_slack -1e18
     set best ""
@@ -149,12 +170,13 @@ proc signal_net {signal point {min_depth 0} {wire_cost ""}} {
                 continue
             }
             set slack [net_slack $net]
-            if {$slack > $fallback_slack} {
-                set fallback $net
-                set fallback_slack $slack
-            }
             set copy_distance [distance [net_point $net] $point]
-            if {$slack < $margin + $wire_cost * $copy_distance / $dbu_per_um} {
+            set wire_delay [expr {$wire_cost * $copy_distance / $dbu_per_um / [net_drive $net]}]
+            if {$slack - $wire_delay > $fallback_slack} {
+                set fallback $net
+                set fallback_slack [expr {$slack - $wire_delay}]
+            }
+            if {$slack < $margin + $wire_delay} {
                 continue
             }
             if {$copy_distance < $best_distance} {
@@ -171,8 +193,8 @@ proc signal_net {signal point {min_depth 0} {wire_cost ""}} {
         }
     }
     if {$best eq "" && $fallback ne ""} {
-        puts [format "Stepping B: no copy of %s keeps %.0f ps, taking %s at %.1f ps" $key [lindex $tap_margins end] \
-            [$fallback getName] $fallback_slack]
+        puts [format "Stepping B: no copy of %s keeps %.0f ps, taking %s at %.1f ps after its wire" $key \
+            [lindex $tap_margins end] [$fallback getName] $fallback_slack]
         set best $fallback
     }
     if {$best eq ""} {
@@ -291,6 +313,19 @@ proc spare_gate {change kind role inputs {loads {}} {near {}}} {
             add_inverted_copy $change $input
         }
     }
+
+    # A signal whose copies would all miss setup after the wire to the gate, while a copy of its complement keeps the
+    # last margin there, gets a spare inverter beside the gate
+    global tap_margins
+    set target [centre $points]
+    foreach input $inputs {
+        if {$input ne "tie" && [llength $input] == 2 && [term_score [term_copies $input] $target] < 0
+            && [term_score [term_copies [complement $input]] $target] >= [lindex $tap_margins end]} {
+            puts [format "Stepping B: %s keeps %.1f ps after the wire to %s, takes an inverter of the complement" \
+                [[lindex $input 0] getName] [term_score [term_copies $input] $target] $role]
+            add_inverted_copy $change $input $target
+        }
+    }
     set inst [take_spare $kind [centre $points]]
     set here [inst_point $inst]
     set pin_names [dict get {nand2 {A B} nor2 {A B} xor2 {A B} inv {A} ao22 {A1 A2 B1 B2}} $kind]
@@ -335,6 +370,51 @@ proc and_tree {change role terms {want_true 1}} {
     return $net
 }
 
+# Where a gate of two terms goes: at the copy of either term from which both terms keep most slack after the wire of
+# their taps, so that a long wire, if any, is the gate's own output rather than a tap on a copy that other paths need
+proc term_copies {term} {
+    global copies_of
+    if {[llength $term] == 1} {
+        return [list $term]
+    }
+    lassign $term root inverted
+    set key [$root getName]
+    if {![info exists copies_of($key)]} {
+        set copies_of($key) [signal_copies $root]
+    }
+    set nets {}
+    foreach copy $copies_of($key) {
+        if {[lindex $copy 1] == $inverted} {
+            lappend nets [lindex $copy 0]
+        }
+    }
+    return $nets
+}
+proc term_score {nets point} {
+    global tap_wire_cost dbu_per_um
+    set score -1e18
+    foreach net $nets {
+        set wire_delay [expr {$tap_wire_cost * [distance [net_point $net] $point] / $dbu_per_um / [net_drive $net]}]
+        set score [expr {max($score, [net_slack $net] - $wire_delay)}]
+    }
+    return $score
+}
+proc pair_point {first second} {
+    set first_nets [term_copies $first]
+    set second_nets [term_copies $second]
+    set best_point ""
+    set best_score -1e18
+    foreach net [concat $first_nets $second_nets] {
+        set point [net_point $net]
+        set score [expr {min([term_score $first_nets $point], [term_score $second_nets $point])}]
+        if {$best_point eq "" || $score > $best_score} {
+            set best_point $point
+            set best_score $score
+        }
+    }
+    return $best_point
+}
+
 # The most slack that a copy of a signal in its polarity keeps, or -1e18 when it has no copy in that polarity
 proc polarity_slack {signal} {
     global copies_of
@@ -355,8 +435,24 @@ proc polarity_slack {signal} {
 # The same, returning the net and whether it holds the true value or the complement, whichever costs no inverter
 # A term whose own polarity keeps less than the first margin, while a copy of its complement keeps it, enters a NOR
 # level as that complement: a tap on a short copy such as a register's QN costs about 8 ps per fF there, and the
-# complement costs no gate. The first level pairs the terms tightest first and puts each gate beside its tighter
-# term when that keeps less than the first margin.
+# complement costs no gate. The first level pairs the terms tightest first, and each gate goes where both of its
+# terms keep most slack after their taps.
+proc tree_gate_count {true_count complement_count} {
+    set gates 0
+    while {$true_count + $complement_count > 1} {
+        if {$true_count == 1 && $complement_count == 1} {
+            incr gates
+            set true_count 2
+            set complement_count 0
+        }
+        set nand_count [expr {$true_count / 2}]
+        set nor_count [expr {$complement_count / 2}]
+        incr gates [expr {$nand_count + $nor_count}]
+        set true_count [expr {$nor_count + $true_count % 2}]
+        set complement_count [expr {$nand_count + $complement_count % 2}]
+    }
+    return $gates
+}
 proc and_tree_any {change role terms} {
     global tap_margins
     set margin [lindex $tap_margins 0]
@@ -378,9 +474,43 @@ proc and_tree_any {change role terms} {
             lappend entries [list [complement $term] 0 $complement_slack]
         }
     }
+
+    # Take one term in its other polarity where that saves a gate: nine true terms take ten gates, and eight true
+    # terms with one complement take eight
+    set true_count [llength [lsearch -all -index 1 $entries 1]]
+    set complement_count [expr {[llength $entries] - $true_count}]
+    set flip ""
+    set gates [tree_gate_count $true_count $complement_count]
+    if {[tree_gate_count [expr {$true_count - 1}] [expr {$complement_count + 1}]] < $gates} {
+        set flip 1
+    } elseif {[tree_gate_count [expr {$true_count + 1}] [expr {$complement_count - 1}]] < $gates} {
+        set flip 0
+    }
+    if {$flip ne ""} {
+        set best -1
+        set best_slack -1e18
+        set index -1
+        foreach entry $entries {
+            incr index
+            lassign $entry term is_true
+            if {[llength $term] == 1 || $is_true != $flip} {
+                continue
+            }
+            set other_slack [polarity_slack [complement $term]]
+            if {$other_slack > $best_slack} {
+                set best $index
+                set best_slack $other_slack
+            }
+        }
+        if {$best >= 0 && $best_slack >= [lindex $tap_margins end]} {
+            lassign [lindex $entries $best] term is_true
+            puts [format "Stepping B: %s term %s enters in its other polarity, which keeps %.1f ps, to save a gate" \
+                $role [[lindex $term 0] getName] $best_slack]
+            lset entries $best [list [complement $term] [expr {1 - $is_true}] $best_slack]
+        }
+    }
     set true_terms {}
     set complement_terms {}
-    set near_of [dict create]
     foreach entry [lsort -real -index 2 $entries] {
         lassign $entry term is_true slack
         if {$is_true} {
@@ -388,10 +518,8 @@ proc and_tree_any {change role terms} {
         } else {
             lappend complement_terms $term
         }
-        if {$slack < $margin} {
-            dict set near_of $term [signal_point $term]
-        }
     }
+
     set level 0
     while {[llength $true_terms] + [llength $complement_terms] > 1} {
         if {[llength $true_terms] == 1 && [llength $complement_terms] == 1} {
@@ -403,12 +531,12 @@ proc and_tree_any {change role terms} {
         set index 0
         while {[llength $true_terms] >= 2} {
             set true_terms [lassign $true_terms first second]
-            set near [expr {[dict exists $near_of $first] ? [dict get $near_of $first] : ""}]
+            set near [pair_point $first $second]
             lappend next_complement [spare_gate $change nand2 ${role}_${level}_[incr index]_n [list $first $second] {} $near]
         }
         while {[llength $complement_terms] >= 2} {
             set complement_terms [lassign $complement_terms first second]
-            set near [expr {[dict exists $near_of $first] ? [dict get $near_of $first] : ""}]
+            set near [pair_point $first $second]
             lappend next_true [spare_gate $change nor2 ${role}_${level}_[incr index] [list $first $second] {} $near]
         }
         set true_terms [concat $next_true $true_terms]
@@ -641,16 +769,18 @@ foreach pin [[[$read_register findITerm D] getNet] getITerms] {
         set next_driver [$pin getInst]
     }
 }
-if {$next_driver eq "" || ![regexp {^AO(\d)(\d)x} [[$next_driver getMaster] getName] -> a_width b_width]} {
-    error "the next value of [$read_register getName] does not come from an AND-OR cell"
+set next_master [expr {$next_driver eq "" ? "" : [[$next_driver getMaster] getName]}]
+if {![regexp {^(AOI|OAI|AO|OA)(\d+)x} $next_master -> next_kind next_widths]} {
+    error "the next value of [$read_register getName] does not come from an AND-OR or OR-AND cell"
 }
 set read_point [inst_point $next_driver]
 
-# The read term goes into the AND group whose inputs keep more slack, through one OR for each net of the group
+# The groups of the cell's inputs, A, B and C, each as its nets with their pins; a group of one input has a pin named
+# by its letter alone
 proc group_nets {inst prefix width} {
     set nets [dict create]
     for {set index 1} {$index <= $width} {incr index} {
-        set pin [$inst findITerm $prefix$index]
+        set pin [$inst findITerm [expr {$width == 1 ? $prefix : "$prefix$index"}]]
         dict lappend nets [$pin getNet] $pin
     }
     return $nets
@@ -667,11 +797,65 @@ proc group_slack {nets} {
     }
     return $slack
 }
-set a_nets [group_nets $next_driver A $a_width]
-set b_nets [group_nets $next_driver B $b_width]
-set read_group [expr {[group_slack $a_nets] >= [group_slack $b_nets] ? $a_nets : $b_nets}]
-puts [format "Stepping B: read data bit 7 from %s, A inputs keep %.1f ps, B inputs %.1f ps" \
-    [[$next_driver getMaster] getName] [group_slack $a_nets] [group_slack $b_nets]]
+set read_groups {}
+foreach width [split $next_widths ""] prefix [lrange {A B C} 0 [expr {[string length $next_widths] - 1}]] {
+    lappend read_groups [group_nets $next_driver $prefix $width]
+}
+
+# The read term t = read & unread sets the next value, each way through one or two gates on the inputs with most
+# slack, so that the register's D takes no gate more:
+#   AND-OR (AO):    every net of one group ORed with t, the group with fewest nets, then most slack
+#   OR-AND (OA):    one net of every group ORed with t, the net with most slack
+#   OR-AND-invert (OAI): one group of at most two nets ANDed with the complement of t in one AO22, (x1 | x2) & ~t,
+#                   which then drives every pin of the group
+#   AND-OR-invert (AOI): one net of every group ANDed with the complement of t
+# An OR is an AO22 with both A inputs on the old net, an AND an AO22 with each pair on an old net and ~t.
+proc most_slack_group {groups} {
+    set best ""
+    foreach group $groups {
+        if {$best eq "" || [dict size $group] < [dict size $best]
+            || ([dict size $group] == [dict size $best] && [group_slack $group] > [group_slack $best])} {
+            set best $group
+        }
+    }
+    return $best
+}
+proc most_slack_net {group} {
+    set best ""
+    dict for {net pins} $group {
+        if {$best eq ""
+            || [group_slack [dict create $net $pins]] > [group_slack [dict create $best [dict get $group $best]]]} {
+            set best $net
+        }
+    }
+    return [dict create $best [dict get $group $best]]
+}
+set read_nets [dict create]
+switch $next_kind {
+    AO {
+        set read_nets [most_slack_group $read_groups]
+    }
+    OA - AOI {
+        foreach group $read_groups {
+            set read_nets [dict merge $read_nets [most_slack_net $group]]
+        }
+    }
+    OAI {
+        set small_groups [lmap group $read_groups {expr {[dict size $group] <= 2 ? $group : [continue]}}]
+        if {[llength $small_groups] == 0} {
+            error "no group of [$next_driver getName] has two nets or fewer"
+        }
+        set best ""
+        foreach group $small_groups {
+            if {$best eq "" || [group_slack $group] > [group_slack $best]} {
+                set best $group
+            }
+        }
+        set read_nets $best
+    }
+}
+puts [format "Stepping B: read data bit 7 from %s, %d nets take the read term, groups keep %s ps" $next_master \
+    [dict size $read_nets] [join [lmap group $read_groups {format %.1f [group_slack $group]}] ", "]]
 
 # Put the flag register at the free spare flop nearest the read data register's next value
 # The flag's read and clear then stay beside the address registers and the read data register, and only the
@@ -734,6 +918,7 @@ proc copy_near {signal point} {
     return $best
 }
 set grant_nets [dict create]
+set grant_signals [dict create]
 set grant_points {}
 foreach {role name true} [list port_low_1 {u_selector.grant_data[11]$_SDFF_PP0_} 0 \
                               port_high_1 {u_selector.grant_data[11]$_SDFF_PP0_} 1 \
@@ -742,6 +927,7 @@ foreach {role name true} [list port_low_1 {u_selector.grant_data[11]$_SDFF_PP0_}
                               valid {u_selector.grant_valid$_SDFF_PP0_} 1] {
     set net [copy_near [register_signal $name $true] $flag_point]
     dict set grant_nets $role $net
+    dict set grant_signals $role [register_signal $name $true]
     set nearest ""
     set nearest_distance 1e18
     foreach pin [$net getITerms] {
@@ -757,6 +943,31 @@ foreach {role name true} [list port_low_1 {u_selector.grant_data[11]$_SDFF_PP0_}
 }
 set select_point [centre $grant_points]
 puts "Stepping B: pause select at [lmap value $select_point {expr {double($value) / $dbu_per_um}}] um"
+
+# Then take for each bit the copy that keeps most slack after the wire from its nearest load to the select, so that a
+# copy that keeps little (20 ps on layout y9) gives way to one a little farther that keeps more
+dict for {role signal} $grant_signals {
+    lassign $signal root inverted
+    set best [dict get $grant_nets $role]
+    set best_score -1e18
+    foreach copy $copies_of([$root getName]) {
+        lassign $copy net copy_inverted depth
+        if {$copy_inverted != $inverted} {
+            continue
+        }
+        set score [expr {[net_slack $net] - $tap_wire_cost * [load_distance $net $select_point] / $dbu_per_um
+            / [net_drive $net]}]
+        if {$score > $best_score} {
+            set best $net
+            set best_score $score
+        }
+    }
+    if {$best ne [dict get $grant_nets $role]} {
+        puts [format "Stepping B: %s taken from %s instead, which keeps %.1f ps after the wire to the select" $role \
+            [$best getName] $best_score]
+        dict set grant_nets $role $best
+    }
+}
 
 # Invert the valid bit beside the select, since the counters receive only its true polarity
 dict set grant_nets valid_n [spare_gate b inv valid_n [list [dict get $grant_nets valid]] {} $select_point]
@@ -879,14 +1090,24 @@ set offered_kept [spare_gate b nor2 offered_kept [list $access_start $delivered_
 replace_placeholder $offered_next [spare_gate b ao22 offered_next_gate \
     [list $offered_released $offered_kept $status_read $unread] {} $flag_point]
 
-# Put the flag into the read data register's next value when STATUS is read
-# The register's next value comes from an AND-OR cell (an AO32 on layout y3, an AO21 on r1), so the read term enters
-# the AND group whose inputs keep more slack, through an OR on each of its nets (an AO22 with both A inputs on the
-# old net): D = (A1 & A2 & A3) | (B1 & B2) becomes D | (read & flag & reset released) when every A input carries
-# that term ORed in.
+# Put the flag into the read data register's next value when STATUS is read, through the nets chosen above
 set index 0
-dict for {net pins} $read_group {
-    spare_gate b ao22 read_or_[incr index] [list $net $net $status_read $unread] $pins $read_point
+if {$next_kind in {AO OA}} {
+    dict for {net pins} $read_nets {
+        spare_gate b ao22 read_or_[incr index] [list $net $net $status_read $unread] $pins $read_point
+    }
+} else {
+    set read_term_n [spare_gate b nand2 read_term_n [list $status_read $unread] {} $read_point]
+    if {$next_kind eq "OAI"} {
+        set nets [dict keys $read_nets]
+        set pins [concat {*}[dict values $read_nets]]
+        spare_gate b ao22 read_and [list [lindex $nets 0] $read_term_n [lindex $nets end] $read_term_n] $pins \
+            $read_point
+    } else {
+        dict for {net pins} $read_nets {
+            spare_gate b ao22 read_and_[incr index] [list $net $read_term_n $net $read_term_n] $pins $read_point
+        }
+    }
 }
 
 # Check the budget of each change and that no cell was added, moved, resized or removed
