@@ -475,7 +475,7 @@ proc and_tree_any {change role terms} {
         }
     }
 
-    # Take one term in its other polarity where that saves a gate: nine true terms take ten gates, and eight true
+    # Take one term in its other polarity where that saves a gate: nine true terms take nine gates, and eight true
     # terms with one complement take eight
     set true_count [llength [lsearch -all -index 1 $entries 1]]
     set complement_count [expr {[llength $entries] - $true_count}]
