@@ -41,7 +41,7 @@ Corrected size
 ~~~~~~~~~~~~~~
 
 The specification's figure of about 80,000 placed cells is an estimate, and the block is larger. At ``LEAVES`` =
-1,024 it has 120,025 synthesized and 150,711 placed standard cells, besides the 27 macros. The table counts them by
+1,024 it has 119,388 synthesized and 148,430 placed standard cells, besides the 27 macros. The table counts them by
 top-level unit from the instance names, with the cells that layout adds in rows of their own. Flops are the cells
 with an inverted output ``QN``, and the inverters on ``QN`` are those whose input is such an output.
 
@@ -49,32 +49,34 @@ with an inverted output ``QN``, and the inverters on ``QN`` are those whose inpu
 Unit                               Synthesized  Flops   Inverters     Placed
                                                         on ``QN``
 ================================= ============ ======= ============= ==========
-``u_status``                       41,417       8,452   2,097         41,046
-``u_selector``                     37,525       927     492           35,209
-``u_datapath``                     34,356       5,939   3,206         33,670
-``u_counters``                     2,002        384     347           1,975
-``u_regs``                         537          104     25            535
-``u_ahb``                          318          108     24            317
-``u_handshake``                    221          87      28            219
-``u_time``                         99           24      0             99
-``u_credit``                       68           10      9             61
-``u_event_intake``                 28           13      0             28
-reset synchronizers                12           8       4             19
-top-level logic                    3,442        0       2,005         4,050
-spare cells                        ..           ..      ..            1,806
-clock tree buffers                 ..           ..      ..            1,735
-hold buffers                       ..           ..      ..            10,335
-timing repair (rebuffer, remap)    ..           ..      ..            13,902
-slew, load and port buffers        ..           ..      ..            4,596
-scan enable and scan out buffers   ..           ..      ..            1,109
-total                              120,025      16,056  8,237         150,711
+``u_status``                       38,461       8,452   89            37,901
+``u_selector``                     40,641       927     1,063         39,298
+``u_datapath``                     34,542       5,939   1,894         34,006
+``u_counters``                     1,778        384     111           1,773
+``u_regs``                         590          104     13            576
+``u_ahb``                          370          108     9             368
+``u_handshake``                    191          87      4             191
+``u_time``                         97           24      0             97
+``u_credit``                       69           10      2             66
+``u_event_intake``                 31           13      0             31
+reset synchronizers                12           8       4             20
+top-level logic                    2,606        0       937           3,215
+spare cells                        ..           ..      ..            1,582
+clock tree buffers                 ..           ..      ..            1,841
+hold buffers                       ..           ..      ..            8,803
+timing repair (rebuffer, remap)    ..           ..      ..            12,992
+slew, load and port buffers        ..           ..      ..            4,563
+scan enable and scan out buffers   ..           ..      ..            1,107
+total                              119,388      16,056  4,126         148,430
 ================================= ============ ======= ============= ==========
 
-The figures were counted by ``scripts/cells_by_unit.py`` in the synthesized netlist of commit ``790d5fb`` (``make
-synth``) and the routed netlist of its layout y4 (runs/rtl-repairs.rst). The repairs of the status flags and of the
-undertime step made the status unit 8,053 cells larger and the datapath, which holds the three estimators, 4,625 larger
-than in release 1.0, whose netlist had 105,026 cells; the selector, whose RTL did not change, came out 3,560 cells larger from the
-same synthesis settings. Fillers and taps are not counted, and the spare cells include their 258 tie cells.
+The figures were counted by ``scripts/cells_by_unit.py`` in the synthesized netlist of commit ``16370fd`` (``make
+synth``) and the routed netlist of its layout y9 (runs/rtl-repairs.rst, Small inverting cells). Synthesis there maps
+to the kit's small inverting cells, which halved the inverters on ``QN`` and took 13.5% off the standard-cell area.
+At the synthesis settings of release 1.0 (commit ``790d5fb``, 120,025 cells), the repairs of the status flags and of
+the undertime step had made the status unit 8,053 cells larger and the datapath, which holds the three estimators,
+4,625 larger than in release 1.0, whose netlist had 105,026 cells, and the selector, whose RTL did not change, came
+out 3,560 cells larger. Fillers and taps are not counted, and the spare cells include their 226 tie cells.
 
 The size differs from 80,000 for three reasons:
 
@@ -272,9 +274,10 @@ balance                        10 ps        trees end within 10 ps below and 12 
 routing and derate             30 ps        5% late derate and routed wires: 374.3 ps insertion, 49.4 ps skew
 ============================= ============ =====================================================================
 
-The repaired RTL's layout y8 ends at 377.0 ps of insertion and 47.1 ps of skew over 16,221 sinks. Routing moves
-some trees 10 to 30 ps past the balance, so the ECO stage repairs setup to an 8 ps margin and then speeds the delay
-cells of the trees that end after 372 ps while their registers keep 3 ps of setup (runs/rtl-repairs.rst).
+The repaired RTL's layout y9 ends at 368.8 ps of insertion and 47.1 ps of skew over 16,190 sinks (377.0 ps on y8,
+the layout of the larger netlist). Routing moves some trees 10 to 30 ps past the balance, so the ECO stage repairs
+setup to an 8 ps margin and then speeds the delay cells of the trees that end after 372 ps while their registers keep
+3 ps of setup (runs/rtl-repairs.rst).
 
 The first gate structure put a second level of gates, one per unit, ahead of the group gates. The tree builder
 balanced it by adding three levels, which took insertion to 446 ps, and with one level the tree above the gates still
@@ -353,7 +356,7 @@ recursion loop                    about 520 ps of logic against about 690 ps lef
 SRAM read stage                   240 ps derated clock to output into the pin-channel register, then a full
                                   cycle for the bank multiplexer and the wire
 clock tree                        insertion at most 380 ps, skew at most 60 ps
-cells                             120,025 synthesized and 150,711 placed at ``LEAVES`` = 1,024 (see Corrected
+cells                             119,388 synthesized and 148,430 placed at ``LEAVES`` = 1,024 (see Corrected
                                   size), against the specification's estimate of about 80,000 placed
 Vt                                LVT and RVT, SLVT only on critical paths, at most 32% of cells. After
                                   the timing ECO, logic cells move to a higher threshold one at a time,

@@ -75,6 +75,13 @@ c3 (leaves moved up)     1,024  790d5fb eco   +1.5     0.0      +3.9      0     
 c4 (margin 5, trim)      1,024  790d5fb eco   +1.6     0.0      +8.2      0        0               30,601     rtl-repairs
 y8 (margin 8, trim)      1,024  790d5fb eco   +2.9     0.0      +8.2      0        0               30,603     rtl-repairs
 sb41 (stepping B on y8)  1,024  790d5fb eco   +2.4     0.0      +8.2      ..       0               30,603     stepping-b
+x1 (small inv. cells)    1,024  790d5fb eco   +5.1     0.0      +9.0      0        0               28,478     rtl-repairs
+x2 (x1, repair bar cut)  1,024  790d5fb eco   +2.1     0.0      +6.8      0        0               28,152     rtl-repairs
+y9 (flow of c06ce54)     1,024  790d5fb eco   +5.1     0.0      +9.0      0        0               28,478     rtl-repairs
+sb42 (read term at D)    1,024  790d5fb eco   -150.7   -3.34    +9.0      ..       0               28,478     stepping-b
+sb44 (gates at copies)   1,024  790d5fb eco   -61.9    -0.41    +9.0      ..       0               28,478     stepping-b
+sb46 (term in group A)   1,024  790d5fb eco   -1.2     -0.002   +9.0      ..       0               28,478     stepping-b
+sb50 (stepping B on y9)  1,024  790d5fb eco   -0.6     -0.001   +9.0      ..       0               28,478     stepping-b
 ======================== ====== ======= ===== ======== ======== ========= ======== =============== ========== =======================
 
 Sign-off runs of the sign-off command are recorded in signoff-first-full, timing-closure, signoff-release,

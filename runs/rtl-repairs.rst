@@ -214,6 +214,54 @@ inversion whatever it stores. Moving the group pick's payload bits out of its tr
 puts a 64-to-1 multiplexer behind the tree on the critical path. With the 480 um2 of synthesis effort, these changes
 reach about 850 to 880 of the 1,350 um2. None of them is in the RTL, and no layout was made of them.
 
+Small inverting cells (layout y9)
+---------------------------------
+
+The placed cell area of y8 (17,047 um2 in the floorplan check's count) was read by cell kind on its placed database:
+10,865 um2 of logic, 5,917 um2 of scan flops, 241 um2 of spares and 24 um2 of port buffers. Inverters took 975 um2
+(21,000 cells), AND2 963 um2 and OR2 617 um2. Synthesis barred every fractional size (``*xp*``, ``*x1p*``), as the
+kit's platform does to ease congestion. The smallest inverting cells were then NAND3x1 (0.160 um2) or AOI21x1
+(0.117 um2) against AND3x1 or AO21x1 (0.087 um2), so NAND and NOR terms were built from AND2 or OR2 and an INVx1.
+
+Synthesis was run with the fractional sizes free (the flow of ``963906f`` otherwise):
+
+=== ========================================== ======= ================ ============================
+Run Cells barred besides delay cells and flops Cells   Std. cells (um2) Synthesis layout estimate
+=== ========================================== ======= ================ ============================
+..  ``*xp*`` and ``*x1p*`` (``963906f``)       120,025 14,903.3         misses 840 ps by 51 ps
+v0  none                                       122,419 12,970.7         by 153 ps; -68 ps with trees
+v1  ``xp33`` sizes with a stronger twin        119,388 12,886.4         by 106 ps; -40 ps with trees
+v2  as v1, and ``xp25``, ``xp2`` sizes         119,185 12,906.9         by 214 ps; -25 ps with trees
+=== ========================================== ======= ================ ============================
+
+The ``xp33`` sizes with a stronger twin of the same area are those of NAND2, INV, AOI21, OAI21, AOI22 and OAI22.
+The estimate is synthesis's own of the placed layout (wires, clock tree, port buffers).
+
+In v0 a NAND2xp33 drove 16 loads at a slew of 373 ps on the estimate's worst path, where NAND2xp5 has the same area.
+v1 takes the standard-cell area 13.5% below the flow of ``963906f``, and its layout was made with the flow of
+``963906f`` unchanged (run x1), and again with layout's bar cut to the cells that synthesis bars, so that repair may
+use the fractional sizes too (run x2):
+
+=== ========================= ====== ============ ============== ===== ===== ========= ==== ===========
+Run Change                    Placed Global route Route (setup)  Setup Hold  Insertion Skew Stepping B
+=== ========================= ====== ============ ============== ===== ===== ========= ==== ===========
+y8  as ``963906f``            63.0%  11,283 edges -26.79 ps      +2.94 +8.22 377.0     47.1 +2.42 ps
+x1  synthesis v1              55.7%  3,233 edges  -6.85 ps       +5.11 +9.04 368.8     47.1 -0.62 ps
+x2  x1, layout's bar as       55.6%  3,713 edges  -7.72 ps       +2.10 +6.79 351.5     39.2 -128.5 ps
+    synthesis's
+=== ========================= ====== ============ ============== ===== ===== ========= ==== ===========
+
+"Placed" is the floorplan check's utilization of the free area, "Global route" the gcell edges over the adjusted
+capacity (none over the full capacity in any run), and "Route (setup)" the flow's setup slack after the routing
+stage. Setup and hold are the flow's after the ECO stage, insertion and skew the clock tree check's at SS for
+``clk``, in ps. "Stepping B" is the flow's setup slack of the change script as it stands at ``c06ce54``
+(runs/stepping-b.rst, Stepping B on layout y9). Both layouts route with no violation, and the ECO stage of x1 adds
+2,149 hold buffers. The netlist of v1 is equivalent to the RTL (``make eq``).
+
+On x2 the change script missed setup by 128.5 ps: the pause select's tap on the output of ``grant_data[12]``, an
+SDFHx1 there, slowed it to 220 ps, and the port ``grant_data[12]`` and the port counters missed. The flow keeps
+layout's bar, which only limits the cells that repair adds, and takes x1 as layout y9.
+
 Stepping B on y3 and y4
 -----------------------
 

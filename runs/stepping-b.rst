@@ -562,3 +562,56 @@ slack,electrical``) passed on sb41, beside revision A's whole run:
 
 The whole sign-off run of stepping B on sb41 has not been made.
 
+
+Stepping B on layout y9 (sb42 to sb50)
+--------------------------------------
+
+Layout y9 comes from a netlist of small inverting cells (runs/rtl-repairs.rst, Small inverting cells), so the change
+script met other cells and other slack. The script of ``963906f`` accepts only an AND-OR cell ahead of the read data
+register's bit 7, and on y9 that bit's next value comes from an OAI22xp5, ``~((A1 | A2) & (B1 | B2))``, whose A2 is
+the register's own output. Each run below is the change script on the routed y9 (run x1 of that record), at four
+threads, with the flow's slack on the script's own extraction:
+
+====== ======================================================================= =========== ========= =========
+Run    Change                                                                  Setup (ps)  Hold (ps) Gates a/b
+====== ======================================================================= =========== ========= =========
+sb42   the read term ORed in at the register's D in one AO22                   -150.7      +8.98     30/29
+sb43   as sb42, a tap's fallback copy chosen by its slack after the wire       -150.5      +8.99     30/29
+sb44   as sb43, each status gate where both terms keep most slack after taps   -61.9       +8.98     30/29
+sb45   as sb44, an inverter of the near complement for a far signal            -33.2       +9.00     30/30
+sb46   as sb45, the complement of the read term ANDed into group A in one      -1.17       +8.98     30/30
+       AO22; the status tree takes access start in its other polarity
+sb47   as sb46, taps at 1.5 ps a um; the select's copies that keep 40 ps first -6.32       +9.01     30/30
+sb48   as sb47, the select's copies by slack after the wire to the flag        -17.4       +9.01     30/30
+sb49   as sb46, taps at 1.5 ps a um                                            -1.30       +8.99     30/30
+sb50   as sb49, a second pass that takes each select bit's copy with most      -0.62       +8.98     30/30
+       slack after the wire to the select (``c06ce54``)
+====== ======================================================================= =========== ========= =========
+
+The causes, read on the reports of each run:
+
+* The AHB address registers lie at the west edge, 11 to 19 um from it, and the register block's decode 60 um east
+  of them. Their copies near the registers keep 25 to 38 ps (one 77 ps); the decode's inverters keep 35 to 61 ps. The status
+  gates went to the middle of their terms' registers, where no copy kept the margin with its wire, and the fallback
+  took the copy with most slack: ``u_regs._0005_``, an INVx1 in the decode 62 um away, whose load rose from 1.8 to
+  16.6 fF and whose delay from 54 to 161 ps (sb42, -150.7 ps at ``access_read_data[7]``). The script now weighs a
+  tap's wire by the driver's strength and places a status gate where both of its terms keep most slack after their
+  taps (sb44).
+* The access start register's true value has copies only in the decode, 50 um from the flag. A gate far from every
+  copy of a signal now takes a spare inverter of the signal's complement beside it (sb45).
+* The ORed read term at the register's D added 68 ps to a D that kept 39 ps (sb45, -33.2 ps). The read term now
+  enters the OR-AND-invert cell's group A, which keeps 173 ps: a NAND2 gives the term's complement, and one AO22,
+  ``(A1 & ~t) | (A2 & ~t)``, drives both A pins, two gates where ANDing each A input would take three. The status
+  tree of nine true terms took nine gates; with access start in its other polarity (a copy that keeps 588 ps) it
+  takes eight, so change b stays at 30 (sb46).
+* The copies of ``grant_data[12]`` at the port counters keep 20.5 ps, and the select's taps on them left -1.3 ps
+  (sb49). A second pass takes for each select bit the copy that keeps most slack after its wire to the select: port
+  bit 12's complement then comes from ``_08900_`` (139 ps, 74 ps after its wire) (sb50). Choosing by the distance to
+  the flag instead moved the select and lengthened other taps (sb47, sb48).
+
+What is left on sb50 is one endpoint at -0.62 ps: ``u_selector.grant_data[11]`` to
+``u_counters.g_port[2].grants_q[29]``, through the register's own output, an SDFHx3 at (141, 127) um that the select at (87, 26) um
+taps, since the register has no other copy of that polarity. A spare inverter from the other polarity would
+make change b 31 gates. The flow's extraction has read stepping B's setup lower than the sign-off command on the
+layouts so far (sb41: +2.42 ps in the flow, +9.36 ps in the sign-off command's slack check); whether sb50 passes is
+for the sign-off command to say.

@@ -8,12 +8,14 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
 ![Placed corwen_sch (layout y4, commit 6c5fd5a; layouts y7 and y8 keep its placement): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
-**Status: revision A is signed off on layout y8, where `make signoff` on a clean clone of `f118250` gave `SIGNOFF
-PASS` (27 checks) and its clock tree meets the target (377.0 ps of insertion, 47.1 ps of skew). Stepping B is rebuilt
-on y8 as sb41, which passes its own checks and the sign-off command's slack and electrical checks, but has not had a
-whole sign-off run. The last stepping B signed off is sb40 on layout y7, where `make signoff-b` on a clean clone of
-`db99c23` gave `SIGNOFF PASS` (29 checks). Two of the requirements' targets are open: utilization (63.0% of the free
-area against 56% +- 2) and idle power (about 30% of full load at SS against 15%).**
+**Status: the current commit builds revision A's layout y9 from a netlist of the kit's small inverting cells. y9
+places at 55.7% of the free area, within the utilization target that layout y8 missed (63.0%), and meets setup, hold
+and the clock tree target in the flow (+5.11 ps, +9.04 ps; 368.8 ps of insertion, 47.1 ps of skew). Its stepping B,
+sb50, takes 30 and 30 spare gates, passes its equivalence and base-layer checks, and ends 0.62 ps short of setup in
+the flow. Neither revision of y9 has had a whole sign-off run. The signed-off layouts are y8 for revision A (`make
+signoff` on a clean clone of `f118250`: `SIGNOFF PASS`, 27 checks) and sb40 on layout y7 for stepping B (`make
+signoff-b` on a clean clone of `db99c23`: `SIGNOFF PASS`, 29 checks). Idle power is open (26.5% of full load at SS on
+y9, against 15%).**
 Release 1.0 (`1b03de4`, below) has the faults that the current RTL repairs (doc/interface.rst states the behaviour): a
 report's stale backlogged bit no longer clears a newer event's flag, the undertime charges every frame of an
 overlimit class in full, an access or sweep visit is no longer locked out of a busy bank, a class that departs in
@@ -22,16 +24,15 @@ assertion, the register handshake keeps its words through a reset of either doma
 STATUS that a fabric reset aborts no longer loses the paused-grant report. The bench passes 12 of 12 entries and the
 long runs; its new runs fail on release 1.0's RTL.
 
-Revision A's layout y8 routes clean and meets setup, hold and the clock tree target. The sign-off command reads
-+9.4 ps setup at SS and +7.3 ps hold at FF ([runs/signoff-release.rst](runs/signoff-release.rst), Release run of
-f118250). Its ECO stage repairs setup to an 8 ps margin and spends it on the gated trees that end late, which took
-the latest group pick from 382.9 ps (layout y7) to 377.0 ps ([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Clock
-insertion on layout y8). The flops of eight spare groups at the read multiplexer are on `hclk`, for stepping B's
-record of reads that reached the bus. The project checks fail on idle power (30.0% of full load at SS, most of it
-leakage). Utilization is 63.0% of the free area, because the repairs add 11% of standard-cell area to an outline that
-the locked die area fixes. Synthesis at high effort and a study of RTL changes that keep the critical paths as they
-are take off about 5% together, not the 8% that the target needs ([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Cell
-area trials).
+Layout y9 ([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Small inverting cells) differs from y8 in synthesis alone.
+Synthesis now maps to the kit's fractional sizes, which the kit's platform bars to ease congestion; layout keeps the
+bar for the cells that its repairs add. The small NAND, NOR, AOI and OAI cells take the standard-cell area from
+14,903 to 12,886 um2, and global routing counts 3,233 gcell edges over its adjusted capacity against 11,283 on y8.
+The ECO stage repairs setup to an 8 ps margin and spends it on the gated trees that end late
+([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Clock insertion on layout y8). On y8 the sign-off command read +9.4 ps
+setup at SS and +7.3 ps hold at FF ([runs/signoff-release.rst](runs/signoff-release.rst), Release run of f118250).
+The flops of the spare groups at the read multiplexer (seven on y9, eight on y8) are on `hclk`, for stepping B's
+record of reads that reached the bus. The project checks fail on idle power (26.5% of full load at SS on y9, 30.0% on y8, most of it leakage).
 
 Stepping B's change (b) holds the grants that a read of STATUS returned until a record on the `hclk` side, taken into
 the core clock by two flops, shows that the read's data reached the bus, and returns them with the next access
@@ -39,13 +40,15 @@ otherwise (doc/interface.rst, Paused-grant flag; doc/plan.rst, Stepping B). The 
 40 fabric resets over the whole data phase and after it. The RTL of release 1.0 loses 27 reports, the current one
 none, and none is given twice. In change (a) the sums of length bits 4, 5, 10, 11 and 12 drive their leaf and tenant
 copies and a spare AND-OR beside them, wired as a buffer, which drives the port copy. This keeps every sum within the
-slew limit ([runs/stepping-b.rst](runs/stepping-b.rst), Change a within the slew limit). Change (a) takes 30 spare
-gates and 3 registers and change (b) 29 gates and 12 registers. The requirements' limit of 30 is read as gates, and
-registers are counted apart. `make stepping-b-checks` passes (equivalence with the stepping-B RTL, no difference
-below V1). The sign-off command reads a worst slew of 293.9 ps, +6.0 ps setup at SS and +7.3 ps hold at FF on sb40
-([runs/signoff-release.rst](runs/signoff-release.rst), Stepping B's runs of db99c23), and idle power is 29.5% of full
-load at SS. On sb41 its slack and electrical checks read +9.4 ps setup, +7.3 ps hold and a worst slew of 295.5 ps
-([runs/stepping-b.rst](runs/stepping-b.rst), Stepping B on layout y8).
+slew limit ([runs/stepping-b.rst](runs/stepping-b.rst), Change a within the slew limit). On y9 (sb50) change (a)
+takes 30 spare gates and 3 registers and change (b) 30 gates and 12 registers. The requirements' limit of 30 is read
+as gates, and registers are counted apart. The change script finds its taps by slack and place, and on y9 it puts the
+read term into an OR-AND-invert cell and places each status gate where its terms keep most slack
+([runs/stepping-b.rst](runs/stepping-b.rst), Stepping B on layout y9). `make stepping-b-checks` passes on sb50
+(equivalence with the stepping-B RTL, no difference below V1). One path misses setup by 0.62 ps in the flow: the
+pause select's tap on the register `grant_data[11]`. The sign-off command read a worst slew of 293.9 ps, +6.0 ps
+setup at SS and +7.3 ps hold at FF on sb40 ([runs/signoff-release.rst](runs/signoff-release.rst), Stepping B's runs
+of db99c23), and idle power 29.5% of full load at SS.
 
 ## Release 1.0
 
@@ -57,7 +60,6 @@ at TT; about 30.9% at SS) and has the seven faults above.
 
 What is open stands in [signoff/pending](signoff/pending) with its figure:
 
-* utilization,
 * idle power at SS, where leakage is about two thirds of idle power ([runs/idle-power.rst](runs/idle-power.rst), At
   SS),
 * review case S3, decided against a fix in revision A and measured by the bench's `frame_count` run.
@@ -65,7 +67,7 @@ What is open stands in [signoff/pending](signoff/pending) with its figure:
 Stepping B is kept as patches in eco/stepping_b, which make applies to a copy of the sources (doc/plan.rst, Stepping
 B), and is built on revision A's routed layout by `make stepping-b`, which rewires spare cells for each change and
 adds, moves or resizes none (release 1.0: layout sb16 in [runs/stepping-b.rst](runs/stepping-b.rst), 30 spare cells
-for each change; on layout y8: sb41, 30 gates and 3 registers, 29 gates and 12 registers, as sb40 on y7).
+for each change; on layout y9: sb50, 30 gates and 3 registers, 30 gates and 12 registers).
 
 ## Targets and results
 
