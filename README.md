@@ -6,7 +6,7 @@ port, borrowing from the nearest underlimit ancestor, strict priority over four 
 It issues one grant per cycle of its 1.19 GHz core clock and is configured over AHB-Lite on a 400 MHz fabric clock.
 The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 
-![Placed corwen_sch (layout y4, commit 6c5fd5a; layouts y7 and y8 keep its placement): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
+![Placed corwen_sch (layout y9, commit 16370fd, drawn by make picture): leaf-state register files on the west edge, configuration and tenant-state macros on the east edge](runs/corwen_sch_placed.png)
 
 **Status: the current commit builds revision A's layout y9 from a netlist of the kit's small inverting cells. y9
 places at 55.7% of the free area, within the utilization target that layout y8 missed (63.0%), and meets setup, hold
