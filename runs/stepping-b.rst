@@ -613,5 +613,25 @@ What is left on sb50 is one endpoint at -0.62 ps: ``u_selector.grant_data[11]`` 
 ``u_counters.g_port[2].grants_q[29]``, through the register's own output, an SDFHx3 at (141, 127) um that the select at (87, 26) um
 taps, since the register has no other copy of that polarity. A spare inverter from the other polarity would
 make change b 31 gates. The flow's extraction has read stepping B's setup lower than the sign-off command on the
-layouts so far (sb41: +2.42 ps in the flow, +9.36 ps in the sign-off command's slack check); whether sb50 passes is
-for the sign-off command to say.
+layouts so far (sb41: +2.42 ps in the flow, +9.36 ps in the sign-off command's slack check).
+
+Checks on a clean clone of ``16370fd``, whose ``make pnr`` and ``make stepping-b`` gave y9 and sb50 with the figures
+of x1 and of the runs above (``16370fd`` differs from ``c06ce54`` in a comment of the change script):
+``make stepping-b-checks`` passes (the equivalence checker proves the changed netlist equal to the stepping-B RTL, and
+the comparison with y9's GDS finds no difference below V1), and the router reports no violation. The sign-off
+command's slack and electrical checks alone (``signoff run signoff/corwen_sch.toml --only slack,electrical`` and the
+same with ``signoff/corwen_sch_b.toml``, two checks at a time, each with its own output folder) passed on both
+revisions of y9, beside the whole sign-off run of sb41:
+
+.. code-block:: text
+
+   corwen_sch (y9)     PASS  slack 42 of 42: setup func SS +10.59 ps (pause[1] to
+                             u_status.g_group[10].tenant_closed[12]), TT +87.2 ps, FF +125.8 ps; hold SS +24.5 ps,
+                             TT +14.8 ps, FF +8.94 ps
+                       PASS  electrical 13 of 13 (worst slew scan_enable_2_2_buffer/A 284.2 ps at SS, at most 320)
+   corwen_sch_b (sb50) PASS  slack 42 of 42: setup func SS +10.57 ps (the same path), TT +87.1 ps, FF +126.3 ps;
+                             hold SS +24.5 ps, TT +14.8 ps, FF +8.89 ps
+                       PASS  electrical 13 of 13 (worst slew 284.3 ps at SS)
+
+The path that the flow reads at -0.62 ps is not among the sign-off command's worst on sb50. No whole sign-off run of
+y9 or sb50 has been made.

@@ -12,7 +12,8 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 places at 55.7% of the free area, within the utilization target that layout y8 missed (63.0%), and meets setup, hold
 and the clock tree target in the flow (+5.11 ps, +9.04 ps; 368.8 ps of insertion, 47.1 ps of skew). Its stepping B,
 sb50, takes 30 and 30 spare gates, passes its equivalence and base-layer checks, and ends 0.62 ps short of setup in
-the flow. Neither revision of y9 has had a whole sign-off run. The signed-off layouts are y8 for revision A (`make
+the flow. The sign-off command's slack and electrical checks alone pass on both (+10.6 ps setup at SS, +8.9 ps hold
+at FF, worst slew 284 ps). Neither revision of y9 has had a whole sign-off run. The signed-off layouts are y8 for revision A (`make
 signoff` on a clean clone of `f118250`: `SIGNOFF PASS`, 27 checks) and sb40 on layout y7 for stepping B (`make
 signoff-b` on a clean clone of `db99c23`: `SIGNOFF PASS`, 29 checks). Idle power is open (26.5% of full load at SS on
 y9, against 15%).**
@@ -70,6 +71,27 @@ adds, moves or resizes none (release 1.0: layout sb16 in [runs/stepping-b.rst](r
 for each change; on layout y9: sb50, 30 gates and 3 registers, 30 gates and 12 registers).
 
 ## Targets and results
+
+Layout y9 at the current commit comes from `make pnr` and `make stepping-b` on a clean clone of `16370fd`, with
+`make checks`, the floorplan, layout, timing and equivalence checks and `make stepping-b-checks` there, and the
+sign-off command's slack and electrical checks alone (`signoff run CONFIG --only slack,electrical`; runs/stepping-b.rst,
+Stepping B on layout y9). No whole sign-off run has been made of it:
+
+| Target | Limit | Revision A (layout y9) | Stepping B (sb50 on y9) | Source |
+|---|---|---|---|---|
+| Utilization | 56% +- 2 of the free area | 55.7% of 27,038 um2 placed (54.8% planned at the floorplan) | unchanged | floorplan check |
+| Core clock | 840 ps (1.19 GHz) | func +10.6 ps at SS, +87.2 at TT, +125.8 at FF; shift +504.4 at SS (flow: +5.11 at SS) | func +10.6 ps at SS, +87.1 at TT, +126.3 at FF; shift +504.4 at SS (flow: -0.62 at SS) | sign-off `slack` alone |
+| Hold | 8 ps uncertainty, SS to FF | +24.5 ps at SS, +14.8 at TT, +8.9 at FF | +24.5 ps at SS, +14.8 at TT, +8.9 at FF | sign-off `slack` alone |
+| Slew | 320 ps at SS | 13 of 13 items (worst 284.2 ps at SS) | 13 of 13 items (worst 284.3 ps at SS) | sign-off `electrical` alone |
+| Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 368.8 ps, 47.1 ps at SS over 16,190 sinks; hclk: 111.4 ps, 4.7 ps over 119 sinks | frozen (the change script moves no cell) | scripts/clock_tree.tcl |
+| Cells | about 80,000 placed (an estimate) | 119,388 synthesized, 148,430 placed | same cells, rewired | doc/plan.rst, Corrected size |
+| SLVT share | at most 32% of cells | 16.27% (24,150 of 148,430) | not run | scripts/vt_mix.py |
+| Spare cells | about 1.5% of cell area | 1.25%, 226 groups, 7 of their flops on `hclk` | 30 gates and 3 registers, 30 gates and 12 registers taken | scripts/spare_cells.tcl |
+| Idle power | at most 15% of full load | 26.5% at SS (4.67 mW against 17.64 mW), open | not run | scripts/idle_power.py |
+| Router violations | 0 | 0 (layout check 13 of 13) | 0 | routing, ECO and change-script stages |
+| Equivalence | | the netlist equals the RTL (`make eq`) | the netlist equals the stepping-B RTL; no difference below V1 | `make eq`, `make stepping-b-checks` |
+
+The table below gives the signed-off layouts.
 
 Revision A's figures for the current RTL come from `make signoff` of its steps on a clean clone of commit `f118250`
 (layout y8; runs/signoff-release.rst, Release run of f118250). Stepping B's figures for the current RTL come from
