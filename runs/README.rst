@@ -102,4 +102,5 @@ Commit      Contents                                                .ci/run Step
 ``8f91e15`` release 1.0's RTL and layout flow                       804 s   11 of 11 801 s           ..
 ``59d96f8`` repaired RTL, flow of layout y4                         1,425 s 11 of 11 1,378 s         1,199 s
 ``ee0ecef`` layout y7 and the mended stepping B                     1,415 s 11 of 11 1,309 s         1,216 s
+``bf1088d`` layout y9, small inverting cells                        1,938 s 11 of 11 1,920 s         1,752 s
 =========== ======================================================= ======= ======== =============== =============

@@ -150,9 +150,10 @@ does not list under the sign-off command's key, such as `corwen_sch:slack` or `c
 Each step is a make target. They run with `-k`, up to eight at a time, and a step waits only for the steps whose
 results it reads, so the function checks and the long bench run beside the layout. Every step prints a line `ci: STEP
 passed in N s` (or `FAILED`), and the run ends with `ci: N passed, N failed in N s`. `.ci/run` installs what it needs
-and calls it. A clean clone of `ee0ecef` (layout y7 and the mended stepping B) passed 11 of 11 steps in 1,415 s of `.ci/run` with
-an empty `HOME`, within the aim of 30 minutes. The function checks (1,309 s, most of it the mutant check) set that
-time, beside the layout chain to the ECO stage (1,216 s).
+and calls it. A clean clone of `bf1088d` (layout y9) passed 11 of 11 steps in 1,938 s of `.ci/run` with an empty
+`HOME`, 138 s over the aim of 30 minutes, with a whole sign-off run on the machine beside it. The function checks
+(1,920 s, most of it the mutant check) set that time, beside the layout chain to the ECO stage (1,752 s). A clean
+clone of `ee0ecef` (layout y7) took 1,415 s.
 
 Other targets: `make synth`, `make pnr` (floorplan to the timing ECO and GDS), `make picture`, `make views` (GDS, LEF,
 Liberty per corner, netlist, SPEF and SDC in build/views), `make checks` (clock tree, Vt mix, spare cells, scan shift
