@@ -432,11 +432,7 @@ proc polarity_slack {signal} {
     return $best
 }
 
-# The same, returning the net and whether it holds the true value or the complement, whichever costs no inverter
-# A term whose own polarity keeps less than the first margin, while a copy of its complement keeps it, enters a NOR
-# level as that complement: a tap on a short copy such as a register's QN costs about 8 ps per fF there, and the
-# complement costs no gate. The first level pairs the terms tightest first, and each gate goes where both of its
-# terms keep most slack after their taps.
+# The gates that a tree of NAND and NOR levels takes for its terms in each polarity, as and_tree_any builds it
 proc tree_gate_count {true_count complement_count} {
     set gates 0
     while {$true_count + $complement_count > 1} {
@@ -453,6 +449,13 @@ proc tree_gate_count {true_count complement_count} {
     }
     return $gates
 }
+
+# The AND of terms as and_tree forms it, returning the net and whether it holds the true value or the complement,
+# whichever costs no inverter
+# A term whose own polarity keeps less than the first margin, while a copy of its complement keeps it, enters a NOR
+# level as that complement: a tap on a short copy such as a register's QN costs about 8 ps per fF there, and the
+# complement costs no gate. The first level pairs the terms tightest first, and each gate goes where both of its
+# terms keep most slack after their taps.
 proc and_tree_any {change role terms} {
     global tap_margins
     set margin [lindex $tap_margins 0]
