@@ -186,7 +186,8 @@ power, and its signals use M2 to M7.
 The specification's limit of static IR drop is 3% per rail, and in a hierarchy that limit is shared out between the
 levels, since their drops add. This block takes 2% of each rail (14 mV at the nominal 0.70 V) from its M9 straps to
 its cells, which covers the 1.58% on ``VSS`` (11.1 mV) and 1.39% on ``VDD`` (9.73 mV) that sign-off measured with a
-source on every strap on layout y8, in the release run of ``f118250`` (stepping B on sb40: 1.59% and 1.39%). Your grid from
+source on every strap on layout y8, in the release run of ``f118250`` (stepping B on sb41, in the run of ``963906f``:
+1.59% and 1.39%). Your grid from
 the bumps to the block's straps must therefore hold its own drop within the remaining 1% (7 mV).
 
 The SRAMs have no power model of their own for the drop analysis. It takes each at the specification's estimate:
@@ -199,11 +200,11 @@ Macro                                Count    Each (mW)      Total (mW)
 all macros                           27                      36.0
 =================================== ======== ============== ===========
 
-Sign-off's power figure on layout y8 in the release run of ``f118250`` is 64.2 mW (64.63 mW for stepping B on sb40,
-in the run of ``a240396``) at TT on the bench's full-load workload, most of it in the macros by their typical
+Sign-off's power figure on layout y8 in the release run of ``f118250`` is 64.2 mW (64.63 mW for stepping B on sb41,
+in the run of ``963906f``) at TT on the bench's full-load workload, most of it in the macros by their typical
 Liberty. The project's idle power check judges its own traces at SS, the corner of the requirements' targets. On
 layout y8 it reads 19.96 mW of standard-cell power at full load and 6.00 mW idle (30.0%, against the target of 15%),
-and on stepping B (sb40) 20.44 mW and 6.03 mW (29.5%); layout r1 read 14.7% at TT. At SS
+and on stepping B (sb41) 20.40 mW and 5.99 mW (29.4%); layout r1 read 14.7% at TT. At SS
 about two thirds of the idle power is leakage. In idle the clock runs in the trunk to the gate taps, in the trees of
 the free-running registers and in the ``hclk`` tree (the design plan, Clocks, resets and test).
 
@@ -254,7 +255,9 @@ power view beyond it. These figures therefore rest on that model and are estimat
 - the macros' part of the power figure
 - the IR drop, which takes the SRAMs at the specification's estimates of 1.5 mW and 1.0 mW
 
-Revision A passed the sign-off command on layout y8 in the release run of ``f118250``, and stepping B on layout sb40
-(on y7) in the run of ``db99c23``. Stepping B on y8 (sb41) has passed the command's slack and electrical checks
-alone. Both revisions miss two targets of the requirements (utilization and idle power), whose figures stand in the
-README's target table.
+Revision A passed the sign-off command on layout y8 in the release run of ``f118250``, and stepping B on y8 (sb41)
+in the run of ``963906f``; these notes and their views describe that pair. Both miss two targets of the requirements
+(utilization and idle power), whose figures stand in the README's target table. The current commit builds layout
+y9, which meets utilization, and its stepping B (sb50). Their views pass the check of ``make views``, and the sign-off
+command's slack and electrical checks alone pass on both, but neither has had a whole sign-off run, so they are not
+handed over yet.

@@ -90,7 +90,7 @@ corwen_sch_b,bench_stale_backlog_wait_d44,4
 corwen_sch_b,bench_stale_backlog_wait_d52,4
 corwen_sch_b,bench_stale_backlog_wait_d60,4
 corwen_sch_b,bench_useful_grants_per_cycle,0.6667
-corwen_sch_b,cell_area_um2,19026.1
+corwen_sch_b,cell_area_um2,19028.3
 corwen_sch_b,core_area_um2,41313.3
 corwen_sch_b,die_area_um2,43125.9
 corwen_sch_b,excepted_endpoints,368
@@ -98,8 +98,8 @@ corwen_sch_b,exceptions,14
 corwen_sch_b,hold_slack_ns,0.007303
 corwen_sch_b,max_delays_ns,0.84
 corwen_sch_b,period_ns,0.84
-corwen_sch_b,power_mw,64.6318
-corwen_sch_b,setup_slack_ns,0.005961
+corwen_sch_b,power_mw,64.6276
+corwen_sch_b,setup_slack_ns,0.009359
 corwen_sch_b,synth_cells,120258
 corwen_sch_b,timed_endpoints,71720
-corwen_sch_b,wire_length_um,1.58798e+06
+corwen_sch_b,wire_length_um,1.58776e+06

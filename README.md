@@ -14,8 +14,8 @@ and the clock tree target in the flow (+5.11 ps, +9.04 ps; 368.8 ps of insertion
 sb50, takes 30 and 30 spare gates, passes its equivalence and base-layer checks, and ends 0.62 ps short of setup in
 the flow. The sign-off command's slack and electrical checks alone pass on both (+10.6 ps setup at SS, +8.9 ps hold
 at FF, worst slew 284 ps). Neither revision of y9 has had a whole sign-off run. The signed-off layouts are y8 for revision A (`make
-signoff` on a clean clone of `f118250`: `SIGNOFF PASS`, 27 checks) and sb40 on layout y7 for stepping B (`make
-signoff-b` on a clean clone of `db99c23`: `SIGNOFF PASS`, 29 checks). Idle power is open (26.5% of full load at SS on
+signoff` on a clean clone of `f118250`: `SIGNOFF PASS`, 27 checks) and sb41 on y8 for stepping B (`make signoff-b`
+on a clean clone of `963906f`: `SIGNOFF PASS`, 28 checks); both meet the clock tree target and miss utilization. Idle power is open (26.5% of full load at SS on
 y9, against 15%).**
 Release 1.0 (`1b03de4`, below) has the faults that the current RTL repairs (doc/interface.rst states the behaviour): a
 report's stale backlogged bit no longer clears a newer event's flag, the undertime charges every frame of an
@@ -46,10 +46,11 @@ takes 30 spare gates and 3 registers and change (b) 30 gates and 12 registers. T
 as gates, and registers are counted apart. The change script finds its taps by slack and place, and on y9 it puts the
 read term into an OR-AND-invert cell and places each status gate where its terms keep most slack
 ([runs/stepping-b.rst](runs/stepping-b.rst), Stepping B on layout y9). `make stepping-b-checks` passes on sb50
-(equivalence with the stepping-B RTL, no difference below V1). One path misses setup by 0.62 ps in the flow: the
-pause select's tap on the register `grant_data[11]`. The sign-off command read a worst slew of 293.9 ps, +6.0 ps
-setup at SS and +7.3 ps hold at FF on sb40 ([runs/signoff-release.rst](runs/signoff-release.rst), Stepping B's runs
-of db99c23), and idle power 29.5% of full load at SS.
+(equivalence with the stepping-B RTL, no difference below V1). One path misses setup by 0.62 ps in the flow's timing, at
+the pause select's tap on the register `grant_data[11]`, while the sign-off command's slack check alone reads sb50 at
++10.6 ps. On sb41 (layout y8) the whole sign-off run read a worst slew of 295.5 ps, +9.4 ps setup at SS and +7.3 ps
+hold at FF ([runs/signoff-release.rst](runs/signoff-release.rst), Stepping B's run of 963906f), and the project
+checks read idle power at 29.4% of full load at SS.
 
 ## Release 1.0
 
@@ -95,16 +96,16 @@ The table below gives the signed-off layouts.
 
 Revision A's figures for the current RTL come from `make signoff` of its steps on a clean clone of commit `f118250`
 (layout y8; runs/signoff-release.rst, Release run of f118250). Stepping B's figures for the current RTL come from
-`make signoff-b` on a clean clone of `db99c23` (layout sb40 on y7; runs/signoff-release.rst, Stepping B's runs of
-db99c23). Flow figures are on the flow's own extraction. Release 1.0's figures come from the release run of commit
+`make signoff-b` on a clean clone of `963906f` (layout sb41 on y8; runs/signoff-release.rst, Stepping B's run of
+963906f). Flow figures are on the flow's own extraction. Release 1.0's figures come from the release run of commit
 `1b03de4` (runs/signoff-release.rst), whose layouts are runs "d18" and "sb16" in [runs/](runs/README.rst), unless
 the row says otherwise.
 
-| Target | Limit | Current RTL, revision A (layout y8) | Current RTL, stepping B (sb40, on layout y7) | Release 1.0, revision A | Release 1.0, stepping B (sb16) | Source |
+| Target | Limit | Current RTL, revision A (layout y8) | Current RTL, stepping B (sb41, on layout y8) | Release 1.0, revision A | Release 1.0, stepping B (sb16) | Source |
 |---|---|---|---|---|---|---|
-| Core clock | 840 ps (1.19 GHz) | func +9.4 ps at SS, +81.2 at TT, +121.3 at FF (flow: +2.9 at SS) | func +6.0 ps at SS, +82.1 at TT, +121.9 at FF; shift passes (flow: +0.9 at SS) | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | func +9.5 ps at SS, +93.9 at TT, +140.5 at FF; shift +554.1 ps at SS, +657.5 at TT, +697.3 at FF | sign-off `slack` |
-| Hold | 8 ps uncertainty, SS to FF | +17.9 ps at SS, +12.9 at TT, +7.3 at FF | +22.3 ps at SS, +12.9 at TT, +7.3 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | sign-off `slack` |
-| Slew | 320 ps at SS | 13 of 13 items pass (worst 290.4 ps at SS) | 13 of 13 items pass (worst 293.9 ps at SS) | 13 of 13 items pass | 13 of 13 items pass | sign-off `electrical` |
+| Core clock | 840 ps (1.19 GHz) | func +9.4 ps at SS, +81.2 at TT, +121.3 at FF (flow: +2.9 at SS) | func +9.4 ps at SS, +81.6 at TT, +122.6 at FF; shift passes (flow: +2.4 at SS) | func +10.0 ps at SS, +93.4 at TT, +141.1 at FF; shift +554.0 ps at SS, +657.5 at TT, +696.4 at FF | func +9.5 ps at SS, +93.9 at TT, +140.5 at FF; shift +554.1 ps at SS, +657.5 at TT, +697.3 at FF | sign-off `slack` |
+| Hold | 8 ps uncertainty, SS to FF | +17.9 ps at SS, +12.9 at TT, +7.3 at FF | +17.9 ps at SS, +12.9 at TT, +7.3 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | +20.5 ps at SS, +12.1 at TT, +7.8 at FF (both modes) | sign-off `slack` |
+| Slew | 320 ps at SS | 13 of 13 items pass (worst 290.4 ps at SS) | 13 of 13 items pass (worst 295.5 ps at SS) | 13 of 13 items pass | 13 of 13 items pass | sign-off `electrical` |
 | Throughput | 1.0 grants per cycle | 1.0000 (bench run `workload`); sign-off `bench` 16 of 16 | 1 grant per cycle (sign-off figure); bench 16 of 16 | 1.0000 (6,000 grants in 6,000 cycles) | 1 grant per cycle (sign-off figure), bench 16 of 16 | bench run `workload` |
 | Departure to grant | 12 cycles | 11 cycles (bench run `latency`) | bench passes that run | 11 cycles | bench passes | bench run `latency` (asserted) |
 | Aging bound | every word visited within 2^21 cycles | met (`make bench-long`, aging_load) | not run | met under back-to-back departures of one leaf (classes 16 and 1028 aged after 2,162,714 and 2,162,741 cycles) | not run | `make bench-long` |
@@ -119,7 +120,7 @@ the row says otherwise.
 | LVS | clean | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | sign-off `lvs` |
 | Clock tree | insertion at most 380 ps, skew at most 60 ps | clk: 377.0 ps, 47.1 ps at SS over 16,221 sinks; hclk: 112.8 ps, 6.2 ps over 120 sinks | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | clk: 374.3 ps, 49.4 ps at SS over 14,612 sinks; hclk: 98.8 ps, 1.5 ps | frozen (sign-off `frozen`: 0 clock-tree changes beyond the renamed spares) | scripts/clock_tree.tcl |
 | IR drop | 3% per rail | 1.39% (9.73 mV) and 1.58% (11.1 mV) on the two rails | 1.39% (9.75 mV) and 1.59% (11.1 mV) | 0.92% (6.5 mV) on VSS, 0.87% (6.1 mV) on VDD | 0.92% (6.5 mV) on VSS, 0.90% (6.3 mV) on VDD | sign-off `ir` |
-| Idle power | at most 15% of full load | 30.0% at SS (6.00 mW against 19.96 mW), open | 29.5% at SS (6.03 mW against 20.44 mW), open | 15.8% at TT (2.68 mW against 16.99 mW), 30.9% at SS (5.22 mW against 16.90 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
+| Idle power | at most 15% of full load | 30.0% at SS (6.00 mW against 19.96 mW), open | 29.4% at SS (5.99 mW against 20.40 mW), open | 15.8% at TT (2.68 mW against 16.99 mW), 30.9% at SS (5.22 mW against 16.90 mW), open | 15.3% (2.685 mW against 17.54 mW), open | scripts/idle_power.py |
 | Spare cells | about 1.5% of cell area | 1.27%, 258 groups, 8 of their flops on `hclk` | 30 gates and 3 registers, 29 gates and 12 registers taken | 1.27%, a group in every grid cell | 30 and 30 taken | scripts/spare_cells.tcl |
 | Coverage | 90% of lines and branches | 99.68% of lines, 98.58% of branches (sign-off `coverage`) | 99.68% of lines, 98.35% of branches (sign-off `coverage`) | 99.06% of lines, 97.19% of branches (CI of 8f91e15) | 99.07% of lines, 97.22% of branches | sign-off `coverage` |
 | Mutants | 85% caught, 70% of control mutants | 100% (30 of 30), control 100% (20 of 20) (sign-off `mutants`) | 100% (30 of 30), control 100% (20 of 20) (sign-off `mutants`) | 100% (30 of 30), control 100% (20 of 20) (CI of 8f91e15) | 100% (30 of 30), control 100% (20 of 20) | sign-off `mutants` |
