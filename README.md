@@ -12,28 +12,29 @@ The block is one flat ASAP7 level, `corwen_sch`, with 27 SRAM macros.
 places at 55.7% of the free area, within the utilization target that layout y8 missed (63.0%), and meets setup, hold
 and the clock tree target in the flow (+5.11 ps, +9.04 ps; 368.8 ps of insertion, 47.1 ps of skew). Its stepping B,
 sb50, takes 30 and 30 spare gates, passes its equivalence and base-layer checks, and ends 0.62 ps short of setup in
-the flow. The sign-off command's slack and electrical checks alone pass on both (+10.6 ps setup at SS, +8.9 ps hold
-at FF, worst slew 284 ps). Neither revision of y9 has had a whole sign-off run. The signed-off layouts are y8 for revision A (`make
-signoff` on a clean clone of `f118250`: `SIGNOFF PASS`, 27 checks) and sb41 on y8 for stepping B (`make signoff-b`
-on a clean clone of `963906f`: `SIGNOFF PASS`, 28 checks); both meet the clock tree target and miss utilization. Idle power is open (26.5% of full load at SS on
-y9, against 15%).**
-Release 1.0 (`1b03de4`, below) has the faults that the current RTL repairs (doc/interface.rst states the behaviour): a
-report's stale backlogged bit no longer clears a newer event's flag, the undertime charges every frame of an
-overlimit class in full, an access or sweep visit is no longer locked out of a busy bank, a class that departs in
-every cycle takes a rewritten configuration word, the pins and the bus outputs take their reset values at a reset's
-assertion, the register handshake keeps its words through a reset of either domain, and in stepping B a read of
-STATUS that a fabric reset aborts no longer loses the paused-grant report. The bench passes 12 of 12 entries and the
-long runs; its new runs fail on release 1.0's RTL.
+the flow. The sign-off command's slack and electrical checks alone pass on both (+10.6 ps setup at SS, +8.9 ps hold at
+FF, worst slew 284 ps). Neither revision of y9 has had a whole sign-off run. The signed-off layouts are y8 for
+revision A (`make signoff` on a clean clone of `f118250`: `SIGNOFF PASS`, 27 checks) and sb41 on y8 for stepping B
+(`make signoff-b` on a clean clone of `963906f`: `SIGNOFF PASS`, 28 checks); both meet the clock tree target and miss
+utilization. Idle power is open (26.5% of full load at SS on y9, against 15%).** Release 1.0 (`1b03de4`, below) has
+the faults that the current RTL repairs (doc/interface.rst states the behaviour): a report's stale backlogged bit no
+longer clears a newer event's flag, the undertime charges every frame of an overlimit class in full, an access or
+sweep visit is no longer locked out of a busy bank, a class that departs in every cycle takes a rewritten
+configuration word, the pins and the bus outputs take their reset values at a reset's assertion, the register
+handshake keeps its words through a reset of either domain, and in stepping B a read of STATUS that a fabric reset
+aborts no longer loses the paused-grant report. The bench passes 12 of 12 entries and the long runs; its new runs fail
+on release 1.0's RTL.
 
 Layout y9 ([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Small inverting cells) differs from y8 in synthesis alone.
 Synthesis now maps to the kit's fractional sizes, which the kit's platform bars to ease congestion; layout keeps the
-bar for the cells that its repairs add. The small NAND, NOR, AOI and OAI cells take the standard-cell area from
-14,903 to 12,886 um2, and global routing counts 3,233 gcell edges over its adjusted capacity against 11,283 on y8.
-The ECO stage repairs setup to an 8 ps margin and spends it on the gated trees that end late
+bar for the cells that its repairs add. The small NAND, NOR, AOI and OAI cells take the standard-cell area from 14,903
+to 12,886 um2, and global routing counts 3,233 gcell edges over its adjusted capacity against 11,283 on y8. The ECO
+stage repairs setup to an 8 ps margin and spends it on the gated trees that end late
 ([runs/rtl-repairs.rst](runs/rtl-repairs.rst), Clock insertion on layout y8). On y8 the sign-off command read +9.4 ps
-setup at SS and +7.3 ps hold at FF ([runs/signoff-release.rst](runs/signoff-release.rst), Release run of f118250).
-The flops of the spare groups at the read multiplexer (seven on y9, eight on y8) are on `hclk`, for stepping B's
-record of reads that reached the bus. The project checks fail on idle power (26.5% of full load at SS on y9, 30.0% on y8, most of it leakage).
+setup at SS and +7.3 ps hold at FF ([runs/signoff-release.rst](runs/signoff-release.rst), Release run of f118250). The
+flops of the spare groups at the read multiplexer (seven on y9, eight on y8) are on `hclk`, for stepping B's record of
+reads that reached the bus. The project checks fail on idle power (26.5% of full load at SS on y9, 30.0% on y8, most
+of it leakage).
 
 Stepping B's change (b) holds the grants that a read of STATUS returned until a record on the `hclk` side, taken into
 the core clock by two flops, shows that the read's data reached the bus, and returns them with the next access
@@ -139,14 +140,15 @@ the last netlist with the RTL.
 The sign-off command's own slack, routing, grid, macro and placement checks run in `make signoff` only.
 
 The layout check (`make check-layout`) reads the routed database and the router's violation report. It fails on an
-unplaced instance, a placement that is not legal, a macro that is not fixed, lies outside the core or off the site
-and track grid, is turned or overlaps another macro, a supply pin off VDD or VSS, a supply net in pieces, a signal net without
-wires or in pieces, a signal wire above M7, a router violation, and a report that is missing or has a line it cannot
-read. The timing check (`make check-timing`) reads each mode's constraints and the extracted wires at SS, TT and FF.
-It fails on a constraint whose name matches nothing (counted from the timer's warnings as the constraints are read),
-an unconstrained endpoint (inputs that nothing reads aside), and negative setup or hold slack that signoff/pending
-does not list under the sign-off command's key, such as `corwen_sch:slack` or `corwen_sch:slack:setup/func/SS`.
-`make check-layout-bad-inputs` shows each of these failures on a bad input kept in tests/cases/checks.
+unplaced instance, a placement that is not legal, a macro that is not fixed, lies outside the core or off the site and
+track grid, is turned or overlaps another macro, a supply pin off VDD or VSS, a supply net in pieces, a signal net
+without wires or in pieces, a signal wire above M7, a router violation, and a report that is missing or has a line it
+cannot read. The timing check (`make check-timing`) reads each mode's constraints and the extracted wires at SS, TT
+and FF. It fails on a constraint whose name matches nothing (counted from the timer's warnings as the constraints are
+read), an unconstrained endpoint (inputs that nothing reads aside), and negative setup or hold slack that
+signoff/pending does not list under the sign-off command's key, such as `corwen_sch:slack` or
+`corwen_sch:slack:setup/func/SS`. `make check-layout-bad-inputs` shows each of these failures on a bad input kept in
+tests/cases/checks.
 
 Each step is a make target. They run with `-k`, up to eight at a time, and a step waits only for the steps whose
 results it reads, so the function checks and the long bench run beside the layout. Every step prints a line `ci: STEP
@@ -158,16 +160,16 @@ clone of `ee0ecef` (layout y7) took 1,415 s.
 
 Other targets: `make synth`, `make pnr` (floorplan to the timing ECO and GDS), `make picture`, `make views` (GDS, LEF,
 Liberty per corner, netlist, SPEF and SDC in build/views), `make checks` (clock tree, Vt mix, spare cells, scan shift
-simulation and idle power), `make checks-bad-inputs`, `make eq`, `make bench`, `make bench-long` (`aging_load`, 2.2 million
-cycles, then `rate_limit` and `rate_limit_alone` at every leaf weight), `make xcheck` (the four-state run), and
-`make stepping-b` (the stepping-B layout in build/pnr_b), `make stepping-b-checks` (its synthesis, equivalence and
-the base-layer comparison), `make stepping-b-bad-input`, and `make signoff`. That rebuilds everything, runs the whole sign-off command and then the project checks, and ends
-with `make signoff-b`, which builds and signs off stepping B. With `SIGNOFF_STEPS` set to the other steps it runs
-revision A alone. `SIGNOFF_JOBS` sets how many checks run at a time (two by default). The rtl check alone takes about
-33 GB, so on a machine of 47 GB a whole run needs swap: both signed-off runs ran three checks at a time with a swap
-file of 40 GB. Run one whole sign-off at a time. `make signoff SIGNOFF_FLAGS=--record` writes the run's
-figures to runs/signoff.csv. Each stage is redone when the content of its inputs changes. `build/` may be a link to a
-cache folder.
+simulation and idle power), `make checks-bad-inputs`, `make eq`, `make bench`, `make bench-long` (`aging_load`, 2.2
+million cycles, then `rate_limit` and `rate_limit_alone` at every leaf weight), `make xcheck` (the four-state run),
+and `make stepping-b` (the stepping-B layout in build/pnr_b), `make stepping-b-checks` (its synthesis, equivalence and
+the base-layer comparison), `make stepping-b-bad-input`, and `make signoff`. That rebuilds everything, runs the whole
+sign-off command and then the project checks, and ends with `make signoff-b`, which builds and signs off stepping B.
+With `SIGNOFF_STEPS` set to the other steps it runs revision A alone. `SIGNOFF_JOBS` sets how many checks run at a
+time (two by default). The rtl check alone takes about 33 GB, so on a machine of 47 GB a whole run needs swap: both
+signed-off runs ran three checks at a time with a swap file of 40 GB. Run one whole sign-off at a time. `make signoff
+SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv. Each stage is redone when the content of its
+inputs changes. `build/` may be a link to a cache folder.
 
 ## Tools
 
