@@ -633,5 +633,20 @@ revisions of y9, beside the whole sign-off run of sb41:
                              hold SS +24.5 ps, TT +14.8 ps, FF +8.89 ps
                        PASS  electrical 13 of 13 (worst slew 284.3 ps at SS)
 
-The path that the flow reads at -0.62 ps is not among the sign-off command's worst on sb50. No whole sign-off run of
-y9 or sb50 has been made.
+The path that the flow reads at -0.62 ps is not among the sign-off command's worst on sb50.
+
+Once the whole run of sb41 had ended, more of the command's checks ran on y9 and sb50 in the same clone (at
+``d4d0419``, whose change script differs from ``16370fd`` in comments and gave the same sb50), again with ``--only``
+and an output folder of their own, side by side:
+
+.. code-block:: text
+
+   corwen_sch (y9), -j 3   PASS  size, design, placement, structure, grid 7 of 7, equiv 6 of 6, macros 11 of 11,
+                                 lvs 7 of 7, routing 6 of 6, rtl 7 of 7 (2,706 s; 16,197 of 16,269 registers'
+                                 next states proved, 0 differences in 64 random runs), drc 3 of 3
+   corwen_sch_b (sb50), -j 2 PASS  placement 4 of 4, equiv 6 of 6, frozen 8 of 8, lvs 7 of 7, routing 6 of 6,
+                                 drc 3 of 3
+
+Not run on y9 or sb50: bench, coverage, mutants, gatesim, crossings, power, ir, corners, parasitics, clocks, sdc,
+constrained, exceptions and goals, and on sb50 also size, design, structure, grid, macros and rtl. No whole sign-off
+run of y9 or sb50 has been made.

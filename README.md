@@ -75,9 +75,10 @@ for each change; on layout y9: sb50, 30 gates and 3 registers, 30 gates and 12 r
 ## Targets and results
 
 Layout y9 at the current commit comes from `make pnr` and `make stepping-b` on a clean clone of `16370fd`, with
-`make checks`, the floorplan, layout, timing and equivalence checks and `make stepping-b-checks` there, and the
-sign-off command's slack and electrical checks alone (`signoff run CONFIG --only slack,electrical`; runs/stepping-b.rst,
-Stepping B on layout y9). No whole sign-off run has been made of it:
+`make checks`, the floorplan, layout, timing and equivalence checks and `make stepping-b-checks` there, and some of
+the sign-off command's checks alone (`signoff run CONFIG --only ...`; runs/stepping-b.rst, Stepping B on layout y9).
+No whole sign-off run has been made of it; bench, coverage, mutants, gatesim, crossings, power, IR drop and the
+timing audits did not run on it:
 
 | Target | Limit | Revision A (layout y9) | Stepping B (sb50 on y9) | Source |
 |---|---|---|---|---|
@@ -92,6 +93,7 @@ Stepping B on layout y9). No whole sign-off run has been made of it:
 | Idle power | at most 15% of full load | 26.5% at SS (4.67 mW against 17.64 mW), open | not run | scripts/idle_power.py |
 | Router violations | 0 | 0 (layout check 13 of 13) | 0 | routing, ECO and change-script stages |
 | Equivalence | | the netlist equals the RTL (`make eq`) | the netlist equals the stepping-B RTL; no difference below V1 | `make eq`, `make stepping-b-checks` |
+| Sign-off checks run alone | | size, design, structure, placement, grid, macros, equiv, rtl, lvs, drc, routing, slack, electrical: all pass | frozen, placement, equiv, lvs, drc, routing, slack, electrical: all pass | sign-off command with `--only` |
 
 The table below gives the signed-off layouts.
 
